@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bwca_reference.py : double-precision RLS and convergence check
+# ============================================================================
+
+import argparse
+import collections
+import math
+import random
+import sys
+
+NUM_LAYERS = 4
+SCALE      = 2.0 ** 15
+W_SCALE    = 2.0 ** 20
+
+# Largest weight errors allowed on the test cases, as magnitudes in full scale.
+# The pass radius of the default t_pass (16 * 2^-16) is 0.0156.
+TOL_FIXED_APPLIED = 0.0110
+TOL_FLOAT_APPLIED = 0.0110
+TOL_FIXED_FLOAT   = 0.0002
+
+HEADROOM = (("pi", 28), ("lp", 28), ("gamma", 31), ("k", 18), ("q", 26), ("p", 26),
+            ("e", 24), ("w", 23))
+
+
+def to_complex(sample):
+    return complex(sample[0], sample[1]) / SCALE
+
+
+def float_rls(u, x, lambda_value, delta_value):
+    """Exponentially weighted RLS on decompressed samples, giving w[e][l]."""
+    size = NUM_LAYERS
+    p = [[delta_value if i == j else 0j for j in range(size)] for i in range(size)]
+    weights = [[0j] * size for _ in range(len(x))]
+    for n, layers in enumerate(u):
+        v = [to_complex(sample) for sample in layers]
+        pi = [sum(p[i][j] * v[j] for j in range(size)) for i in range(size)]
+        gamma = lambda_value + sum(v[i].conjugate() * pi[i] for i in range(size)).real
+        k = [value / gamma for value in pi]
+        p = [[(p[i][j] - k[i] * pi[j].conjugate()) / lambda_value for j in range(size)]
+             for i in range(size)]
+        for e, element in enumerate(x):
+            w = weights[e]
+            error = to_complex(element[n]) - sum(w[l] * v[l] for l in range(size))
+            weights[e] = [w[l] + error * k[l].conjugate() for l in range(size)]
+    return weights
+
+
+def solve(matrix, vector):
+    size = len(vector)
+    rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(rows[r][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for r in range(size):
+            if r != column:
+                factor = rows[r][column] / rows[column][column]
+                rows[r] = [a - factor * b for a, b in zip(rows[r], rows[column])]
+    return [rows[i][size] / rows[i][i] for i in range(size)]
+
+
+def batch_ls(u, x, lambda_value, delta_value):
+    """Closed-form solution that the RLS reaches after the last observation:
+    the regularized, exponentially weighted least squares fit of x = w^T u."""
+    size = NUM_LAYERS
+    count = len(u)
+    vectors = [[to_complex(sample) for sample in layers] for layers in u]
+    weights = []
+    for element in x:
+        matrix = [[(lambda_value ** count / delta_value if i == j else 0j) for j in range(size)]
+                  for i in range(size)]
+        right = [0j] * size
+        for n, v in enumerate(vectors):
+            factor = lambda_value ** (count - 1 - n)
+            target = to_complex(element[n])
+            for i in range(size):
+                right[i] += factor * v[i] * target.conjugate()
+                for j in range(size):
+                    matrix[i][j] += factor * v[i] * v[j].conjugate()
+        weights.append([value.conjugate() for value in solve(matrix, right)])
+    return weights
+
+
+def compare(rb, applied):
+    """Largest errors of fixed point against applied weights and the
+    floating-point estimates, and of floating point against applied weights."""
+    cfg = rb["config"]
+    estimate = float_rls(rb["u"], rb["x"], cfg.lambda_ / 2.0 ** 17, cfg.delta / W_SCALE)
+    fixed_applied = 0.0
+    fixed_float = 0.0
+    float_applied = 0.0
+    for e, layers in enumerate(rb["weights"]):
+        for l, weight in enumerate(layers):
+            fixed = complex(*weight) / W_SCALE
+            fixed_applied = max(fixed_applied, abs(fixed - applied[e][l]))
+            fixed_float = max(fixed_float, abs(fixed - estimate[e][l]))
+            float_applied = max(float_applied, abs(estimate[e][l] - applied[e][l]))
+    return fixed_applied, fixed_float, float_applied
+
+
+def self_test():
+    """The floating-point recursion must reach the closed-form fit."""
+    rng = random.Random(7)
+    worst = 0.0
+    for lambda_value, delta_value in ((0.99, 4.0), (0.90, 4.0), (0.95, 0.5)):
+        u = [[(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(NUM_LAYERS)]
+             for _ in range(168)]
+        x = [[(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(168)]
+             for _ in range(4)]
+        recursive = float_rls(u, x, lambda_value, delta_value)
+        closed = batch_ls(u, x, lambda_value, delta_value)
+        for e in range(len(x)):
+            for l in range(NUM_LAYERS):
+                worst = max(worst, abs(recursive[e][l] - closed[e][l]))
+    passed = worst < 1e-7
+    print("float RLS against closed form  %s (largest difference %.2e)"
+          % ("pass" if passed else "FAIL", worst))
+    return 0 if passed else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Algieba-BWCA convergence check")
+    parser.add_argument("cases", nargs="*", help="cases to check (default all)")
+    parser.add_argument("--self-test", action="store_true", help="check the float RLS itself")
+    args = parser.parse_args()
+    failures = self_test() if args.self_test else 0
+
+    sys.dont_write_bytecode = True
+    import gen_cases
+    names = args.cases or list(gen_cases.CASE_NAMES)
+    header = "%-10s %4s %14s %14s %14s  %s" % ("Case", "RBs", "Fixed-applied",
+                                              "Fixed-float", "Float-applied", "Saturations")
+    rule = "%s %s %s %s %s  %s" % ("=" * 10, "=" * 4, "=" * 14, "=" * 14, "=" * 14, "=" * 11)
+    print(rule)
+    print(header)
+    print(rule)
+    peaks = collections.Counter()
+    for name in names:
+        case, block, problems = gen_cases.build(name)
+        worst = [0.0, 0.0, 0.0]
+        count = 0
+        for group in case.groups:
+            if group["rb"] is None:
+                continue
+            count += 1
+            errors = compare(group["rb"], group["signal"].applied)
+            worst = [max(a, b) for a, b in zip(worst, errors)]
+        saturations = sum(block.counts.values())
+        for quantity, value in block.counts.peaks.items():
+            peaks[quantity] = max(peaks[quantity], value)
+        print("%-10s %4d %14.6f %14.6f %14.6f  %d" % (name, count, worst[0], worst[1],
+                                                        worst[2], saturations))
+        if worst[0] > TOL_FIXED_APPLIED or worst[1] > TOL_FIXED_FLOAT \
+                or worst[2] > TOL_FLOAT_APPLIED or saturations or problems:
+            failures += 1
+    print(rule)
+    print("tolerances: fixed-applied %.4f, fixed-float %.4f, float-applied %.4f"
+          % (TOL_FIXED_APPLIED, TOL_FIXED_FLOAT, TOL_FLOAT_APPLIED))
+
+    # headroom of the recursion over all cases
+    rule = "=" * 10 + " " + "=" * 6 + " " + "=" * 12 + " " + "=" * 12 + " " + "=" * 8
+    print(rule)
+    print("%-10s %6s %12s %12s %8s" % ("Quantity", "Bits", "Limit", "Peak", "Headroom"))
+    print(rule)
+    for name, bits in HEADROOM:
+        limit = 1 << (bits - 1)
+        peak = peaks[name]
+        print("%-10s %6d %12d %12d %7.1f b" % (name, bits, limit, peak,
+                                                math.log2(limit / peak) if peak else float("inf")))
+    print(rule)
+    print("result: %s" % ("pass" if failures == 0 else "FAIL"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
