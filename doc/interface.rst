@@ -267,10 +267,11 @@ rst_stream_n alone     ``tready`` low from the       ``tvalid`` low from the
                        until the next C-plane
                        layer 0
 rst_core_n alone       no beat is accepted from the  a record whose first beat
-                       third ``clk_stream`` edge     has left is completed; all
-                       after the assertion; beats    other records are dropped
-                       accepted at the first two
-                       are discarded
+                       third ``clk_stream`` edge     was offered by the third
+                       after the assertion; beats    ``clk_stream`` edge after
+                       accepted at the first two     the assertion is completed;
+                       are discarded                 all other records are
+                                                     dropped
 both                   ``tready`` low                ``tvalid`` low
 =====================  ============================  ===========================
 

@@ -373,3 +373,28 @@ To be completed from the first synthesis.
 =========
 
 To be completed from the first synthesis.
+
+9 Kit-update ECO
+================
+
+The foundry's kit update is taken by ECO once the frozen design closes. A script
+reads the installed kit at build time and writes the update. The update bans
+the weakest drive of every buffer, inverter and clock-gate family and every
+SLVT sequential cell, and raises wire capacitance by 10% on M2 to M7, both in
+the flow's layer RC and in the extraction rules of the ECO's sign-off
+configurations. The ECO runs on each level's frozen routed database. It
+replaces banned instances, repairs timing and reroutes only what changed. It
+moves no macro or pin, keeps the outline, and changes fewer than 4% of the
+standard-cell instances beyond the replacements.
+
+10 Verification
+===============
+
+The bit-accurate model follows this specification and the interface
+description and gives the expected records of every case. A floating-point
+reference runs the same recursion in double precision on the same decompressed
+samples. On every generated case the fixed-point estimates lie within 0.011 of
+the applied weights and within 0.0002 of the double-precision estimates, and no
+quantity of the recursion saturates. The self-checking testbench compares
+every record with the model's and checks the port rules of the interface
+description, including each reset alone and together.

@@ -32,12 +32,12 @@ package bwca_pkg;
   localparam int GAIN_K_OUT   = 68;
 
   // Cycles from obs_valid at a lane pin to res_valid of element 0, layer 0
-  localparam int LANE_RES_LAT = 16;
+  localparam int LANE_RES_LAT = 20;
 
   // Cycles that lane_clk_en must be high at the lane pin before the first
   // and after the last cap_we
-  localparam int LANE_CG_LEAD = 2;
-  localparam int LANE_CG_TAIL = 3;
+  localparam int LANE_CG_LEAD = 1;
+  localparam int LANE_CG_TAIL = 0;
 
   // ---------------------------------------------------------------- defaults
   localparam logic [15:0]          DEFAULT_RB_TAG  = 16'h0000;
@@ -57,13 +57,13 @@ package bwca_pkg;
     logic [15:0]          t_warn;
   } cfg_t;
 
-  localparam cfg_t DEFAULT_CFG = '{
-    rb_tag:  DEFAULT_RB_TAG,
-    lambda:  DEFAULT_LAMBDA,
-    ilambda: DEFAULT_ILAMBDA,
-    delta:   DEFAULT_DELTA,
-    t_pass:  DEFAULT_T_PASS,
-    t_warn:  DEFAULT_T_WARN
+  localparam cfg_t DEFAULT_CFG = {
+    DEFAULT_RB_TAG,
+    DEFAULT_LAMBDA,
+    DEFAULT_ILAMBDA,
+    DEFAULT_DELTA,
+    DEFAULT_T_PASS,
+    DEFAULT_T_WARN
   };
 
 endpackage

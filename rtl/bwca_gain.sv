@@ -1,0 +1,580 @@
+// ============================================================================
+// bwca_gain.sv : RLS gain recursion on four shared multipliers
+// ============================================================================
+
+module bwca_gain (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         start,
+  input  logic         first,
+  input  logic [127:0] u_in,
+  input  logic [17:0]  lambda,
+  input  logic [16:0]  ilambda,
+  input  logic [25:0]  delta,
+  output logic [127:0] u_out,
+  output logic [143:0] k_out
+);
+
+  import bwca_pkg::*;
+
+  localparam int LANES = NUM_LAYERS;
+  localparam int ACC_W = 47;
+
+  // ==========================================================================
+  // Schedule
+  // ==========================================================================
+  // Issue cycles relative to start. Lane m works on row m of P. A result is
+  // written at the end of the cycle two after the issue of its last product.
+  localparam int PI_ISSUE    = 2;    // 16 cycles, real parts then imaginary
+  localparam int GAMMA_ISSUE = 20;   // 2 cycles
+  localparam int LP_ISSUE    = 22;   // 2 cycles
+  localparam int Q_ISSUE     = 24;   // 4 cycles, one owned word each
+  localparam int K_ISSUE     = 42;   // 2 cycles, recip ready from cycle 41
+  localparam int P_ISSUE     = 46;   // 8 cycles, two per owned word
+  localparam int IDLE_ISSUE  = 127;
+
+  // ==========================================================================
+  // Operand and result codes
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    A_ROW0, A_ROW1, A_ROW2, A_ROW3, A_ROW4, A_ROW5, A_ROW6, A_ROW7,
+    A_PI_REAL, A_PI_IMAG, A_LP_REAL, A_LP_IMAG, A_LP_BUS
+  } a_source_t;
+
+  typedef enum logic [2:0] {
+    B_U_REAL, B_U_IMAG, B_ILAMBDA, B_RECIP, B_K_REAL, B_K_IMAG, B_K_BUS
+  } b_source_t;
+
+  typedef enum logic [1:0] {
+    PRESET_ZERO, PRESET_LAMBDA, PRESET_WORD
+  } preset_t;
+
+  typedef enum logic [3:0] {
+    POST_NONE, POST_PI_REAL, POST_PI_IMAG, POST_GAMMA, POST_LP_REAL,
+    POST_LP_IMAG, POST_Q, POST_K_REAL, POST_K_IMAG, POST_P
+  } post_t;
+
+  typedef struct packed {
+    a_source_t a_source;
+    b_source_t b_source;
+    logic      zero;
+    logic      negate;
+    logic      restart;
+    preset_t   preset;
+    logic [1:0] word;
+    post_t     post;
+  } control_t;
+
+  // ==========================================================================
+  // P layout
+  // ==========================================================================
+  // Words 0 to 3 hold the diagonal, 4 to 9 the real and 10 to 15 the
+  // imaginary parts of (0,1) (0,2) (0,3) (1,2) (1,3) (2,3).
+  function automatic int pair_index(int row, int column);
+    int low;
+    int high;
+    low  = row < column ? row : column;
+    high = row < column ? column : row;
+    return low * (7 - low) / 2 + high - low - 1;
+  endfunction
+
+  function automatic int row_word(int lane, int column, int part);
+    if (column == lane) begin
+      return lane;
+    end
+    return (part != 0 ? 10 : 4) + pair_index(lane, column);
+  endfunction
+
+  // Owned word k of lane m is written by that lane. Word 0 is the diagonal,
+  // word k > 0 the real part of (m, k) if k > m, else the imaginary part of
+  // (k-1, m). Each lane so owns four words, all of them in its own row.
+  function automatic int owned_column(int lane, int word);
+    if (word == 0) begin
+      return lane;
+    end
+    return word > lane ? word : word - 1;
+  endfunction
+
+  function automatic int owned_part(int lane, int word);
+    return (word != 0 && word <= lane) ? 1 : 0;
+  endfunction
+
+  function automatic int owned_word(int lane, int word);
+    return row_word(lane, owned_column(lane, word), owned_part(lane, word));
+  endfunction
+
+  // ==========================================================================
+  // Sequence counter
+  // ==========================================================================
+  // issue is the cycle, counted from start, whose operands load at the end
+  // of the current cycle.
+  logic [6:0] issue;
+  logic       first_flag;
+  logic [7:0] k_delay;
+  logic       u_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue <= 7'(IDLE_ISSUE);
+    end else if (start) begin
+      issue <= 7'(PI_ISSUE);
+    end else if (issue != 7'(IDLE_ISSUE)) begin
+      issue <= issue + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      first_flag <= first;
+    end
+  end
+
+  // u_out loads at the end of cycle GAIN_U_OUT - 1 and k_out eight cycles
+  // later, which may already fall in the next observation.
+  assign u_load = issue == 7'(GAIN_U_OUT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k_delay <= '0;
+    end else begin
+      k_delay <= {k_delay[6:0], u_load};
+    end
+  end
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+  logic [25:0] p_word  [16];
+  logic [31:0] u_ring  [LANES];
+  logic [27:0] pi_real [LANES];
+  logic [27:0] pi_imag [LANES];
+  logic [27:0] lp_real [LANES];
+  logic [27:0] lp_imag [LANES];
+  logic [17:0] k_real  [LANES];
+  logic [17:0] k_imag  [LANES];
+  logic [16:0] recip;
+
+  // u rotates by one layer every two PI cycles and is home again after
+  // eight steps, in time for gamma and u_out.
+  logic u_rotate;
+
+  assign u_rotate = issue >= 7'(PI_ISSUE + 1) && issue <= 7'(PI_ISSUE + 15) && issue[0];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (start) begin
+        u_ring[l] <= u_in[32*l +: 32];
+      end else if (u_rotate) begin
+        u_ring[l] <= u_ring[(l + 1) % LANES];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Control decode
+  // ==========================================================================
+  control_t  control [LANES];
+  logic [27:0] lp_bus;
+  logic [17:0] k_bus;
+
+  always_comb begin
+    int offset;
+    int step;
+    int column;
+    int part;
+    int rail;
+    int imaginary;
+    int half;
+
+    offset    = 0;
+    step      = 0;
+    column    = 0;
+    part      = 0;
+    rail      = 0;
+    imaginary = 0;
+    half      = 0;
+    for (int m = 0; m < LANES; m++) begin
+      control[m].a_source = A_ROW0;
+      control[m].b_source = B_U_REAL;
+      control[m].zero     = 1'b1;
+      control[m].negate   = 1'b0;
+      control[m].restart  = 1'b0;
+      control[m].preset   = PRESET_ZERO;
+      control[m].word     = 2'd0;
+      control[m].post     = POST_NONE;
+
+      // pi = P u, one column of row m per two cycles
+      if (int'(issue) >= PI_ISSUE && int'(issue) < PI_ISSUE + 16) begin
+        offset    = int'(issue) - PI_ISSUE;
+        rail      = offset % 2;
+        imaginary = offset / 8;
+        column    = (m + offset / 2) % LANES;
+        part      = rail ^ imaginary;
+        control[m].a_source = a_source_t'(2 * column + part);
+        control[m].b_source = rail != 0 ? B_U_IMAG : B_U_REAL;
+        control[m].zero     = (part != 0 && column == m) || (first_flag && column != m);
+        control[m].negate   = imaginary == 0 ? (rail != 0 && column > m)
+                                             : (rail == 0 && column < m);
+        control[m].restart  = offset % 8 == 0;
+        if (offset == 7) begin
+          control[m].post = POST_PI_REAL;
+        end else if (offset == 15) begin
+          control[m].post = POST_PI_IMAG;
+        end
+      end
+
+      // gamma, one partial sum per lane
+      if (int'(issue) == GAMMA_ISSUE) begin
+        control[m].a_source = A_PI_REAL;
+        control[m].b_source = B_U_REAL;
+        control[m].zero     = 1'b0;
+        control[m].restart  = 1'b1;
+        control[m].preset   = m == 0 ? PRESET_LAMBDA : PRESET_ZERO;
+      end
+      if (int'(issue) == GAMMA_ISSUE + 1) begin
+        control[m].a_source = A_PI_IMAG;
+        control[m].b_source = B_U_IMAG;
+        control[m].zero     = 1'b0;
+        control[m].post     = POST_GAMMA;
+      end
+
+      // lp and q while the divider runs
+      if (int'(issue) == LP_ISSUE || int'(issue) == LP_ISSUE + 1) begin
+        control[m].a_source = int'(issue) == LP_ISSUE ? A_PI_REAL : A_PI_IMAG;
+        control[m].b_source = B_ILAMBDA;
+        control[m].zero     = 1'b0;
+        control[m].restart  = 1'b1;
+        control[m].post     = int'(issue) == LP_ISSUE ? POST_LP_REAL : POST_LP_IMAG;
+      end
+      if (int'(issue) >= Q_ISSUE && int'(issue) < Q_ISSUE + 4) begin
+        step = int'(issue) - Q_ISSUE;
+        control[m].a_source = a_source_t'(2 * owned_column(m, step) + owned_part(m, step));
+        control[m].b_source = B_ILAMBDA;
+        control[m].zero     = first_flag && step != 0;
+        control[m].restart  = 1'b1;
+        control[m].word     = 2'(step);
+        control[m].post     = POST_Q;
+      end
+
+      // k = r pi
+      if (int'(issue) == K_ISSUE || int'(issue) == K_ISSUE + 1) begin
+        control[m].a_source = int'(issue) == K_ISSUE ? A_PI_REAL : A_PI_IMAG;
+        control[m].b_source = B_RECIP;
+        control[m].zero     = 1'b0;
+        control[m].restart  = 1'b1;
+        control[m].post     = int'(issue) == K_ISSUE ? POST_K_REAL : POST_K_IMAG;
+      end
+
+      // P' = Q - k lp^H, subtracted from a preset of Q 2^14 + 2^14 - 1 so
+      // that the floor of the product sum comes out of a single shift
+      if (int'(issue) >= P_ISSUE && int'(issue) < P_ISSUE + 8) begin
+        offset = int'(issue) - P_ISSUE;
+        step   = offset / 2;
+        half   = offset % 2;
+        control[m].zero    = 1'b0;
+        control[m].restart = half == 0;
+        control[m].preset  = PRESET_WORD;
+        control[m].word    = 2'(step);
+        control[m].post    = half != 0 ? POST_P : POST_NONE;
+        if (step == 0 || step <= m) begin
+          control[m].a_source = half != 0 ? A_LP_IMAG : A_LP_REAL;
+        end else begin
+          control[m].a_source = A_LP_BUS;
+        end
+        if (step == 0 || step > m) begin
+          control[m].b_source = half != 0 ? B_K_IMAG : B_K_REAL;
+          control[m].negate   = 1'b1;
+        end else begin
+          control[m].b_source = B_K_BUS;
+          control[m].negate   = half == 0;
+        end
+      end
+    end
+  end
+
+  // Step s of P' carries lp of layer s to the lanes below it, and k of layer
+  // s-1 to the lanes above it, imaginary part first.
+  always_comb begin
+    int offset;
+    int step;
+    offset = 0;
+    step   = 0;
+    lp_bus = '0;
+    k_bus  = '0;
+    if (int'(issue) >= P_ISSUE + 2 && int'(issue) < P_ISSUE + 8) begin
+      offset = int'(issue) - P_ISSUE;
+      step   = offset / 2;
+      lp_bus = offset % 2 != 0 ? lp_imag[step] : lp_real[step];
+      k_bus  = offset % 2 != 0 ? k_real[step - 1] : k_imag[step - 1];
+    end
+  end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+  logic [ACC_W-1:0] accumulator [LANES];
+  logic [27:0]      result      [LANES];
+  post_t            post_result;
+
+  for (genvar m = 0; m < LANES; m++) begin : g_lane
+
+    // ------------------------------------------------------------ operands
+    logic [27:0] row_entry [8];
+    logic [27:0] a_next;
+    logic [17:0] b_next;
+
+    always_comb begin
+      for (int e = 0; e < 8; e++) begin
+        row_entry[e] = 28'($signed(p_word[row_word(m, e / 2, e % 2)]));
+      end
+      if (first_flag) begin
+        row_entry[2 * m] = 28'($signed(delta));
+      end
+    end
+
+    always_comb begin
+      case (control[m].a_source)
+        A_PI_REAL: a_next = pi_real[m];
+        A_PI_IMAG: a_next = pi_imag[m];
+        A_LP_REAL: a_next = lp_real[m];
+        A_LP_IMAG: a_next = lp_imag[m];
+        A_LP_BUS:  a_next = lp_bus;
+        default:   a_next = row_entry[control[m].a_source[2:0]];
+      endcase
+    end
+
+    always_comb begin
+      case (control[m].b_source)
+        B_U_REAL:  b_next = 18'($signed(u_ring[m][15:0]));
+        B_U_IMAG:  b_next = 18'($signed(u_ring[m][31:16]));
+        B_ILAMBDA: b_next = {1'b0, ilambda};
+        B_RECIP:   b_next = {1'b0, recip};
+        B_K_REAL:  b_next = k_real[m];
+        B_K_IMAG:  b_next = k_imag[m];
+        default:   b_next = k_bus;
+      endcase
+    end
+
+    // ------------------------------------------------------------ stage 1
+    logic [27:0]      a_operand;
+    logic [17:0]      b_operand;
+    logic             negate;
+    logic             zero;
+    logic             restart_issue;
+    preset_t          preset_issue;
+    logic [1:0]       word_issue;
+    post_t            post_issue;
+    logic [ACC_W-1:0] sum_word;
+    logic [ACC_W-1:0] carry_word;
+
+    always_ff @(posedge clk) begin
+      a_operand     <= a_next;
+      b_operand     <= b_next;
+      negate        <= control[m].negate;
+      zero          <= control[m].zero;
+      restart_issue <= control[m].restart;
+      preset_issue  <= control[m].preset;
+      word_issue    <= control[m].word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        post_issue <= POST_NONE;
+      end else begin
+        post_issue <= control[m].post;
+      end
+    end
+
+    bwca_gain_booth u_booth (
+      .multiplicand (a_operand),
+      .multiplier   (b_operand),
+      .negate       (negate),
+      .zero         (zero),
+      .sum_word     (sum_word),
+      .carry_word   (carry_word)
+    );
+
+    // ------------------------------------------------------------ stage 2
+    logic [ACC_W-1:0] sum_reg;
+    logic [ACC_W-1:0] carry_reg;
+    logic             restart_acc;
+    preset_t          preset_acc;
+    logic [1:0]       word_acc;
+    post_t            post_acc;
+    logic [ACC_W-1:0] preset_value;
+    logic [ACC_W-1:0] base;
+    logic [ACC_W-1:0] partial_sum;
+    logic [ACC_W-1:0] partial_carry;
+
+    always_ff @(posedge clk) begin
+      sum_reg     <= sum_word;
+      carry_reg   <= carry_word;
+      restart_acc <= restart_issue;
+      preset_acc  <= preset_issue;
+      word_acc    <= word_issue;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        post_acc <= POST_NONE;
+      end else begin
+        post_acc <= post_issue;
+      end
+    end
+
+    logic [25:0] own_word;
+
+    always_comb begin
+      own_word = p_word[owned_word(m, 0)];
+      for (int k = 1; k < 4; k++) begin
+        if (int'(word_acc) == k) begin
+          own_word = p_word[owned_word(m, k)];
+        end
+      end
+    end
+
+    always_comb begin
+      case (preset_acc)
+        PRESET_LAMBDA: preset_value = ACC_W'(lambda) << 18;
+        PRESET_WORD:   preset_value = (ACC_W'($signed(own_word)) << 14) | ACC_W'(16383);
+        default:       preset_value = '0;
+      endcase
+    end
+
+    assign base          = restart_acc ? preset_value : accumulator[m];
+    assign partial_sum   = base ^ sum_reg ^ carry_reg;
+    assign partial_carry = ((base & sum_reg) | (base & carry_reg) | (sum_reg & carry_reg)) << 1;
+
+    always_ff @(posedge clk) begin
+      accumulator[m] <= partial_sum + partial_carry;
+    end
+
+    // ------------------------------------------------------------ result
+    post_t      post_here;
+    logic [1:0] word_here;
+
+    always_ff @(posedge clk) begin
+      word_here <= word_acc;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        post_here <= POST_NONE;
+      end else begin
+        post_here <= post_acc;
+      end
+    end
+
+    always_comb begin
+      case (post_here)
+        POST_K_REAL, POST_K_IMAG: result[m] = saturate(accumulator[m], 21, 18);
+        POST_Q:                   result[m] = saturate(accumulator[m], 15, 26);
+        POST_P:                   result[m] = saturate(accumulator[m], 14, 26);
+        default:                  result[m] = saturate(accumulator[m], 15, 28);
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (post_here == POST_PI_REAL) begin
+        pi_real[m] <= result[m];
+      end
+      if (post_here == POST_PI_IMAG) begin
+        pi_imag[m] <= result[m];
+      end
+      if (post_here == POST_LP_REAL) begin
+        lp_real[m] <= result[m];
+      end
+      if (post_here == POST_LP_IMAG) begin
+        lp_imag[m] <= result[m];
+      end
+      if (post_here == POST_K_REAL) begin
+        k_real[m] <= result[m][17:0];
+      end
+      if (post_here == POST_K_IMAG) begin
+        k_imag[m] <= result[m][17:0];
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_word
+      always_ff @(posedge clk) begin
+        if ((post_here == POST_Q || post_here == POST_P) && int'(word_here) == k) begin
+          p_word[owned_word(m, k)] <= result[m][25:0];
+        end
+      end
+    end
+
+  end
+
+  assign post_result = g_lane[0].post_here;
+
+  // ==========================================================================
+  // Gamma and reciprocal
+  // ==========================================================================
+  logic [ACC_W-1:0] gamma_sum [2];
+  logic [ACC_W-1:0] gamma_carry [2];
+  logic [ACC_W-1:0] gamma_total;
+  logic             recip_busy;
+
+  assign gamma_sum[0]   = accumulator[0] ^ accumulator[1] ^ accumulator[2];
+  assign gamma_carry[0] = ((accumulator[0] & accumulator[1]) | (accumulator[0] & accumulator[2])
+                          | (accumulator[1] & accumulator[2])) << 1;
+  assign gamma_sum[1]   = gamma_sum[0] ^ gamma_carry[0] ^ accumulator[3];
+  assign gamma_carry[1] = ((gamma_sum[0] & gamma_carry[0]) | (gamma_sum[0] & accumulator[3])
+                          | (gamma_carry[0] & accumulator[3])) << 1;
+  assign gamma_total    = gamma_sum[1] + gamma_carry[1];
+
+  bwca_gain_div u_div (
+    .clk   (clk),
+    .rst   (rst),
+    .load  (post_result == POST_GAMMA),
+    .gamma (gamma_total[46:15]),
+    .recip (recip),
+    .busy  (recip_busy)
+  );
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (u_load) begin
+      for (int l = 0; l < LANES; l++) begin
+        u_out[32*l +: 32] <= u_ring[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (k_delay[7]) begin
+      for (int l = 0; l < LANES; l++) begin
+        k_out[36*l +: 36] <= {k_imag[l], k_real[l]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Helpers and checks
+  // ==========================================================================
+  function automatic logic [27:0] saturate(input logic [ACC_W-1:0] value,
+                                           input int shift, input int width);
+    logic [ACC_W-1:0] shifted;
+    logic [ACC_W-1:0] upper;
+    logic [27:0]      limit;
+    shifted = $signed(value) >>> shift;
+    upper   = $signed(shifted) >>> (width - 1);
+    if (upper == '0 || upper == '1) begin
+      return shifted[27:0];
+    end
+    limit = 28'((64'sd1 <<< (width - 1)) - 1);
+    return value[ACC_W-1] ? ~limit : limit;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst && start) begin
+      assert (int'(issue) >= SLOT_CYCLES + 1);
+    end
+    if (!rst && post_result == POST_GAMMA) begin
+      assert (!recip_busy);
+    end
+  end
+
+endmodule
