@@ -17,8 +17,9 @@ module bwca_gain (
 
   import bwca_pkg::*;
 
-  localparam int LANES = NUM_LAYERS;
-  localparam int ACC_W = 47;
+  localparam int LANES   = NUM_LAYERS;
+  localparam int ACC_W   = 47;
+  localparam int K_DELAY = GAIN_K_OUT - GAIN_U_OUT;
 
   // ==========================================================================
   // Schedule
@@ -53,17 +54,6 @@ module bwca_gain (
     POST_NONE, POST_PI_REAL, POST_PI_IMAG, POST_GAMMA, POST_LP_REAL,
     POST_LP_IMAG, POST_Q, POST_K_REAL, POST_K_IMAG, POST_P
   } post_t;
-
-  typedef struct packed {
-    a_source_t a_source;
-    b_source_t b_source;
-    logic      zero;
-    logic      negate;
-    logic      restart;
-    preset_t   preset;
-    logic [1:0] word;
-    post_t     post;
-  } control_t;
 
   // ==========================================================================
   // P layout
@@ -108,10 +98,10 @@ module bwca_gain (
   // ==========================================================================
   // issue is the cycle, counted from start, whose operands load at the end
   // of the current cycle.
-  logic [6:0] issue;
-  logic       first_flag;
-  logic [7:0] k_delay;
-  logic       u_load;
+  logic [6:0]         issue;
+  logic               first_flag;
+  logic [K_DELAY-1:0] k_delay;
+  logic               u_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,15 +119,16 @@ module bwca_gain (
     end
   end
 
-  // u_out loads at the end of cycle GAIN_U_OUT - 1 and k_out eight cycles
-  // later, which may already fall in the next observation.
+  // u_out loads at the end of cycle GAIN_U_OUT - 1. k_out loads K_DELAY
+  // cycles later, which can fall after the next start, so it is timed by a
+  // delay line and not by the counter.
   assign u_load = issue == 7'(GAIN_U_OUT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       k_delay <= '0;
     end else begin
-      k_delay <= {k_delay[6:0], u_load};
+      k_delay <= {k_delay[K_DELAY-2:0], u_load};
     end
   end
 
@@ -154,7 +145,7 @@ module bwca_gain (
   logic [17:0] k_imag  [LANES];
   logic [16:0] recip;
 
-  // u rotates by one layer every two PI cycles and is home again after
+  // u rotates by one layer every second pi cycle and is home again after
   // eight steps, in time for gamma and u_out.
   logic u_rotate;
 
@@ -173,7 +164,14 @@ module bwca_gain (
   // ==========================================================================
   // Control decode
   // ==========================================================================
-  control_t  control [LANES];
+  a_source_t   a_source     [LANES];
+  b_source_t   b_source     [LANES];
+  logic        zero_next    [LANES];
+  logic        negate_next  [LANES];
+  logic        restart_next [LANES];
+  preset_t     preset_next  [LANES];
+  logic [1:0]  word_next    [LANES];
+  post_t       post_next    [LANES];
   logic [27:0] lp_bus;
   logic [17:0] k_bus;
 
@@ -194,14 +192,14 @@ module bwca_gain (
     imaginary = 0;
     half      = 0;
     for (int m = 0; m < LANES; m++) begin
-      control[m].a_source = A_ROW0;
-      control[m].b_source = B_U_REAL;
-      control[m].zero     = 1'b1;
-      control[m].negate   = 1'b0;
-      control[m].restart  = 1'b0;
-      control[m].preset   = PRESET_ZERO;
-      control[m].word     = 2'd0;
-      control[m].post     = POST_NONE;
+      a_source[m]     = A_ROW0;
+      b_source[m]     = B_U_REAL;
+      zero_next[m]    = 1'b1;
+      negate_next[m]  = 1'b0;
+      restart_next[m] = 1'b0;
+      preset_next[m]  = PRESET_ZERO;
+      word_next[m]    = 2'd0;
+      post_next[m]    = POST_NONE;
 
       // pi = P u, one column of row m per two cycles
       if (int'(issue) >= PI_ISSUE && int'(issue) < PI_ISSUE + 16) begin
@@ -210,59 +208,61 @@ module bwca_gain (
         imaginary = offset / 8;
         column    = (m + offset / 2) % LANES;
         part      = rail ^ imaginary;
-        control[m].a_source = a_source_t'(2 * column + part);
-        control[m].b_source = rail != 0 ? B_U_IMAG : B_U_REAL;
-        control[m].zero     = (part != 0 && column == m) || (first_flag && column != m);
-        control[m].negate   = imaginary == 0 ? (rail != 0 && column > m)
-                                             : (rail == 0 && column < m);
-        control[m].restart  = offset % 8 == 0;
+
+        a_source[m]     = a_source_t'(2 * column + part);
+        b_source[m]     = rail != 0 ? B_U_IMAG : B_U_REAL;
+        zero_next[m]    = (part != 0 && column == m) || (first_flag && column != m);
+        negate_next[m]  = imaginary == 0 ? (rail != 0 && column > m)
+                                         : (rail == 0 && column < m);
+        restart_next[m] = offset % 8 == 0;
         if (offset == 7) begin
-          control[m].post = POST_PI_REAL;
+          post_next[m] = POST_PI_REAL;
         end else if (offset == 15) begin
-          control[m].post = POST_PI_IMAG;
+          post_next[m] = POST_PI_IMAG;
         end
       end
 
       // gamma, one partial sum per lane
       if (int'(issue) == GAMMA_ISSUE) begin
-        control[m].a_source = A_PI_REAL;
-        control[m].b_source = B_U_REAL;
-        control[m].zero     = 1'b0;
-        control[m].restart  = 1'b1;
-        control[m].preset   = m == 0 ? PRESET_LAMBDA : PRESET_ZERO;
+        a_source[m]     = A_PI_REAL;
+        b_source[m]     = B_U_REAL;
+        zero_next[m]    = 1'b0;
+        restart_next[m] = 1'b1;
+        preset_next[m]  = m == 0 ? PRESET_LAMBDA : PRESET_ZERO;
       end
       if (int'(issue) == GAMMA_ISSUE + 1) begin
-        control[m].a_source = A_PI_IMAG;
-        control[m].b_source = B_U_IMAG;
-        control[m].zero     = 1'b0;
-        control[m].post     = POST_GAMMA;
+        a_source[m]  = A_PI_IMAG;
+        b_source[m]  = B_U_IMAG;
+        zero_next[m] = 1'b0;
+        post_next[m] = POST_GAMMA;
       end
 
       // lp and q while the divider runs
       if (int'(issue) == LP_ISSUE || int'(issue) == LP_ISSUE + 1) begin
-        control[m].a_source = int'(issue) == LP_ISSUE ? A_PI_REAL : A_PI_IMAG;
-        control[m].b_source = B_ILAMBDA;
-        control[m].zero     = 1'b0;
-        control[m].restart  = 1'b1;
-        control[m].post     = int'(issue) == LP_ISSUE ? POST_LP_REAL : POST_LP_IMAG;
+        a_source[m]     = int'(issue) == LP_ISSUE ? A_PI_REAL : A_PI_IMAG;
+        b_source[m]     = B_ILAMBDA;
+        zero_next[m]    = 1'b0;
+        restart_next[m] = 1'b1;
+        post_next[m]    = int'(issue) == LP_ISSUE ? POST_LP_REAL : POST_LP_IMAG;
       end
       if (int'(issue) >= Q_ISSUE && int'(issue) < Q_ISSUE + 4) begin
         step = int'(issue) - Q_ISSUE;
-        control[m].a_source = a_source_t'(2 * owned_column(m, step) + owned_part(m, step));
-        control[m].b_source = B_ILAMBDA;
-        control[m].zero     = first_flag && step != 0;
-        control[m].restart  = 1'b1;
-        control[m].word     = 2'(step);
-        control[m].post     = POST_Q;
+
+        a_source[m]     = a_source_t'(2 * owned_column(m, step) + owned_part(m, step));
+        b_source[m]     = B_ILAMBDA;
+        zero_next[m]    = first_flag && step != 0;
+        restart_next[m] = 1'b1;
+        word_next[m]    = 2'(step);
+        post_next[m]    = POST_Q;
       end
 
       // k = r pi
       if (int'(issue) == K_ISSUE || int'(issue) == K_ISSUE + 1) begin
-        control[m].a_source = int'(issue) == K_ISSUE ? A_PI_REAL : A_PI_IMAG;
-        control[m].b_source = B_RECIP;
-        control[m].zero     = 1'b0;
-        control[m].restart  = 1'b1;
-        control[m].post     = int'(issue) == K_ISSUE ? POST_K_REAL : POST_K_IMAG;
+        a_source[m]     = int'(issue) == K_ISSUE ? A_PI_REAL : A_PI_IMAG;
+        b_source[m]     = B_RECIP;
+        zero_next[m]    = 1'b0;
+        restart_next[m] = 1'b1;
+        post_next[m]    = int'(issue) == K_ISSUE ? POST_K_REAL : POST_K_IMAG;
       end
 
       // P' = Q - k lp^H, subtracted from a preset of Q 2^14 + 2^14 - 1 so
@@ -271,29 +271,31 @@ module bwca_gain (
         offset = int'(issue) - P_ISSUE;
         step   = offset / 2;
         half   = offset % 2;
-        control[m].zero    = 1'b0;
-        control[m].restart = half == 0;
-        control[m].preset  = PRESET_WORD;
-        control[m].word    = 2'(step);
-        control[m].post    = half != 0 ? POST_P : POST_NONE;
+
+        zero_next[m]    = 1'b0;
+        restart_next[m] = half == 0;
+        preset_next[m]  = PRESET_WORD;
+        word_next[m]    = 2'(step);
+        post_next[m]    = half != 0 ? POST_P : POST_NONE;
         if (step == 0 || step <= m) begin
-          control[m].a_source = half != 0 ? A_LP_IMAG : A_LP_REAL;
+          a_source[m] = half != 0 ? A_LP_IMAG : A_LP_REAL;
         end else begin
-          control[m].a_source = A_LP_BUS;
+          a_source[m] = A_LP_BUS;
         end
         if (step == 0 || step > m) begin
-          control[m].b_source = half != 0 ? B_K_IMAG : B_K_REAL;
-          control[m].negate   = 1'b1;
+          b_source[m]    = half != 0 ? B_K_IMAG : B_K_REAL;
+          negate_next[m] = 1'b1;
         end else begin
-          control[m].b_source = B_K_BUS;
-          control[m].negate   = half == 0;
+          b_source[m]    = B_K_BUS;
+          negate_next[m] = half == 0;
         end
       end
     end
   end
 
-  // Step s of P' carries lp of layer s to the lanes below it, and k of layer
-  // s-1 to the lanes above it, imaginary part first.
+  // In step s of P' the lp bus carries lp of layer s to the lanes below s,
+  // and the k bus carries k of layer s-1, imaginary part first, to lane s
+  // and the lanes above it.
   always_comb begin
     int offset;
     int step;
@@ -333,18 +335,18 @@ module bwca_gain (
     end
 
     always_comb begin
-      case (control[m].a_source)
+      case (a_source[m])
         A_PI_REAL: a_next = pi_real[m];
         A_PI_IMAG: a_next = pi_imag[m];
         A_LP_REAL: a_next = lp_real[m];
         A_LP_IMAG: a_next = lp_imag[m];
         A_LP_BUS:  a_next = lp_bus;
-        default:   a_next = row_entry[control[m].a_source[2:0]];
+        default:   a_next = row_entry[a_source[m][2:0]];
       endcase
     end
 
     always_comb begin
-      case (control[m].b_source)
+      case (b_source[m])
         B_U_REAL:  b_next = 18'($signed(u_ring[m][15:0]));
         B_U_IMAG:  b_next = 18'($signed(u_ring[m][31:16]));
         B_ILAMBDA: b_next = {1'b0, ilambda};
@@ -370,18 +372,18 @@ module bwca_gain (
     always_ff @(posedge clk) begin
       a_operand     <= a_next;
       b_operand     <= b_next;
-      negate        <= control[m].negate;
-      zero          <= control[m].zero;
-      restart_issue <= control[m].restart;
-      preset_issue  <= control[m].preset;
-      word_issue    <= control[m].word;
+      negate        <= negate_next[m];
+      zero          <= zero_next[m];
+      restart_issue <= restart_next[m];
+      preset_issue  <= preset_next[m];
+      word_issue    <= word_next[m];
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         post_issue <= POST_NONE;
       end else begin
-        post_issue <= control[m].post;
+        post_issue <= post_next[m];
       end
     end
 
@@ -544,7 +546,7 @@ module bwca_gain (
   end
 
   always_ff @(posedge clk) begin
-    if (k_delay[7]) begin
+    if (k_delay[K_DELAY-1]) begin
       for (int l = 0; l < LANES; l++) begin
         k_out[36*l +: 36] <= {k_imag[l], k_real[l]};
       end

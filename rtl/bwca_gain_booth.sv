@@ -63,6 +63,8 @@ module bwca_gain_booth (
   end
 
   // ---------------------------------------------------------------- tree
+  // Every row is sign-extended to the full width, so the two outputs add up
+  // to the product modulo 2^47, which the accumulator relies on.
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x,
                                                    input logic [WIDTH-1:0] y,
                                                    input logic [WIDTH-1:0] z);
