@@ -79,13 +79,13 @@ module bwca_lane (
   // An observation owns a context for its 72 issue cycles (count 0 to 71,
   // count 0 in the cycle after obs_valid). The next observation takes the
   // other context while element 7 of the last one is still being updated.
-  logic [1:0] ctx_active;
+  logic [1:0]      ctx_active;
   logic [1:0][6:0] ctx_count;
-  logic [1:0] ctx_first;
-  logic [1:0] ctx_last;
-  logic [1:0] ctx_bank;
+  logic [1:0]      ctx_first;
+  logic [1:0]      ctx_last;
+  logic [1:0]      ctx_bank;
   logic [1:0][7:0] ctx_index;
-  logic       ctx_new;
+  logic            ctx_new;
 
   assign ctx_new = ctx_active[0];
 
@@ -149,11 +149,13 @@ module bwca_lane (
   logic [1:0] product_hit;
   logic [1:0] update_hit;
   logic [1:0] sample_hit;
+  logic [1:0] error_hit;
 
   for (genvar c = 0; c < 2; c++) begin : g_hit
     assign product_hit[c] = ctx_active[c] && !ctx_count[c][6] && !ctx_count[c][2] && !ctx_first[c];
     assign update_hit[c]  = ctx_active[c] && ctx_count[c][2] && ctx_count[c] >= 7'd12;
-    assign sample_hit[c]  = ctx_active[c] && !ctx_count[c][6] && ctx_count[c][2:0] == 3'd6;
+    assign sample_hit[c]  = ctx_active[c] && !ctx_count[c][6] && ctx_count[c][2:0] == 3'd2;
+    assign error_hit[c]   = ctx_active[c] && ctx_count[c][2:0] == 3'd1 && ctx_count[c] >= 7'd9 && ctx_count[c] <= 7'd65;
   end
 
   typedef struct packed {
@@ -168,23 +170,26 @@ module bwca_lane (
   logic       issue_update;
   logic       issue_ctx;
   logic [2:0] issue_slot;
+  logic [1:0] issue_layer;
   op_tag_t    issue_tag;
 
   assign issue_update = |update_hit;
   assign issue_valid  = issue_update || (|product_hit);
   assign issue_ctx    = issue_update ? update_hit[1] : product_hit[1];
-  assign issue_slot   = ctx_count[issue_ctx][5:3];
+  assign issue_slot   = issue_ctx ? ctx_count[1][5:3] : ctx_count[0][5:3];
+  assign issue_layer  = issue_ctx ? ctx_count[1][1:0] : ctx_count[0][1:0];
 
   assign issue_tag.update  = issue_update;
   assign issue_tag.first   = ctx_first[issue_ctx];
   assign issue_tag.last    = ctx_last[issue_ctx];
   assign issue_tag.element = issue_slot - 3'(issue_update);
-  assign issue_tag.layer   = ctx_count[issue_ctx][1:0];
+  assign issue_tag.layer   = issue_layer;
 
   // ---------------------------------------------------------------- operation pipeline
-  // Stage 1 reads the weight macro, stage 2 loads the operands, stages 3
-  // and 4 multiply, stage 5 accumulates or saturates the new weight.
-  logic [5:1] op_valid;
+  // Tag 1 is the weight macro read, tag 2 the operand load, tags 3 and 4
+  // the multiplier stages, and tag 5 the product, which is saturated into
+  // a new weight or into the error of the element.
+  logic    [5:1] op_valid;
   op_tag_t [5:1] op_tag;
 
   always_ff @(posedge clk_lane) begin
@@ -234,6 +239,63 @@ module bwca_lane (
     .wdata (weight_wdata)
   );
 
+  // ---------------------------------------------------------------- element samples
+  // The sample of element j is read at count 8j+2, in time for the operands
+  // of its last product.
+  logic        sample_ctx;
+  logic [2:0]  sample_element;
+  logic [7:0]  sample_index;
+  logic        sample_read;
+  logic        sample_bank;
+  logic        sample_half;
+  logic [7:0]  sample_addr;
+  logic [1:0]  sample_word;
+  logic [31:0] sample;
+
+  assign sample_ctx     = sample_hit[1];
+  assign sample_element = sample_ctx ? ctx_count[1][5:3] : ctx_count[0][5:3];
+  assign sample_index   = ctx_index[sample_ctx];
+
+  always_ff @(posedge clk_lane) begin
+    if (rst) begin
+      sample_read <= 1'b0;
+    end else begin
+      sample_read <= |sample_hit;
+    end
+  end
+
+  // Address 42 (j mod 4) + 3 s + c/4 equals 42 (j mod 4) + index/4
+  always_ff @(posedge clk_lane) begin
+    if (|sample_hit) begin
+      sample_bank <= ctx_bank[sample_ctx];
+      sample_half <= sample_element[2];
+      sample_addr <= 8'(7'd42 * sample_element[1:0]) + 8'(sample_index[7:2]);
+      sample_word <= sample_index[1:0];
+    end
+  end
+
+  bwca_lane_capture u_capture (
+    .clk         (clk_lane),
+    .rst         (rst),
+    .write       (cap_write),
+    .write_bank  (cap_write_bank),
+    .write_half  (cap_write_half),
+    .write_addr  (cap_write_addr),
+    .write_data  (cap_write_data),
+    .read        (sample_read),
+    .read_bank   (sample_bank),
+    .read_half   (sample_half),
+    .read_addr   (sample_addr),
+    .read_sample (sample_word),
+    .sample      (sample)
+  );
+
+  logic signed [15:0] x_re;
+  logic signed [15:0] x_im;
+
+  assign x_re = sample[15:0];
+  assign x_im = sample[31:16];
+
   // ---------------------------------------------------------------- operands
   logic signed [22:0] weight_re_part;
   logic signed [22:0] weight_im_part;
@@ -251,50 +313,53 @@ module bwca_lane (
   assign k_re_part      = gain_held[36 * op_tag[2].layer +: 18];
   assign k_im_part      = gain_held[36 * op_tag[2].layer + 18 +: 18];
 
-  logic signed [23:0] op_a_re;
-  logic signed [23:0] op_a_im;
-  logic signed [17:0] op_b_re;
-  logic signed [18:0] op_b_im;
-  logic signed [22:0] op_w_re;
-  logic signed [22:0] op_w_im;
+  logic signed [23:0] operand_a_re;
+  logic signed [23:0] operand_a_im;
+  logic signed [17:0] operand_b_re;
+  logic signed [17:0] operand_b_im;
+  logic signed [22:0] operand_w_re;
+  logic signed [22:0] operand_w_im;
 
-  // Products take w and u, updates take e, conj(k) and the old weight
-  always_ff @(posedge clk_lane) begin
-    if (op_valid[2]) begin
-      if (op_tag[2].update) begin
-        op_a_re <= error_re;
-        op_a_im <= error_im;
-        op_b_re <= k_re_part;
-        op_b_im <= -19'(k_im_part);
-        op_w_re <= op_tag[2].first ? 23'sd0 : weight_re_part;
-        op_w_im <= op_tag[2].first ? 23'sd0 : weight_im_part;
-      end else begin
-        op_a_re <= 24'(weight_re_part);
-        op_a_im <= 24'(weight_im_part);
-        op_b_re <= 18'(u_re_part);
-        op_b_im <= 19'(u_im_part);
-        op_w_re <= 23'sd0;
-        op_w_im <= 23'sd0;
-      end
+  // Products take w and u, and the last of an element also takes x 2^6 on
+  // the weight addend. Updates take e, k and the old weight.
+  always_comb begin
+    if (op_tag[2].update) begin
+      operand_a_re = error_re;
+      operand_a_im = error_im;
+      operand_b_re = k_re_part;
+      operand_b_im = k_im_part;
+      operand_w_re = op_tag[2].first ? 23'sd0 : weight_re_part;
+      operand_w_im = op_tag[2].first ? 23'sd0 : weight_im_part;
+    end else begin
+      operand_a_re = 24'(weight_re_part);
+      operand_a_im = 24'(weight_im_part);
+      operand_b_re = 18'(u_re_part);
+      operand_b_im = 18'(u_im_part);
+      operand_w_re = (op_tag[2].layer == 2'd3) ? {x_re[15], x_re, 6'd0} : 23'sd0;
+      operand_w_im = (op_tag[2].layer == 2'd3) ? {x_im[15], x_im, 6'd0} : 23'sd0;
     end
   end
 
   // ---------------------------------------------------------------- complex multiplier
-  logic signed [42:0] prod_re;
-  logic signed [42:0] prod_im;
+  logic signed [28:0] prod_re;
+  logic signed [28:0] prod_im;
 
   bwca_lane_cmul u_cmul (
-    .clk         (clk_lane),
-    .stage1_load (op_valid[3]),
-    .stage2_load (op_valid[4]),
-    .a_re        (op_a_re),
-    .a_im        (op_a_im),
-    .b_re        (op_b_re),
-    .b_im        (op_b_im),
-    .w_re        (op_w_re),
-    .w_im        (op_w_im),
-    .p_re        (prod_re),
-    .p_im        (prod_im)
+    .clk          (clk_lane),
+    .operand_load (op_valid[2]),
+    .stage1_load  (op_valid[3]),
+    .stage2_load  (op_valid[4]),
+    .update       (op_tag[2].update),
+    .accumulate   (!op_tag[2].update && op_tag[2].layer != 2'd0),
+    .bias         (!op_tag[2].update && op_tag[2].layer == 2'd3),
+    .a_re         (operand_a_re),
+    .a_im         (operand_a_im),
+    .b_re         (operand_b_re),
+    .b_im         (operand_b_im),
+    .w_re         (operand_w_re),
+    .w_im         (operand_w_im),
+    .p_re_high    (prod_re),
+    .p_im_high    (prod_im)
   );
 
   // ---------------------------------------------------------------- accumulate and update
@@ -305,25 +370,21 @@ module bwca_lane (
     return {value[28], {22{!value[28]}}};
   endfunction
 
-  function automatic logic signed [23:0] sat24(input logic signed [28:0] value);
-    if (value[28:23] == {6{value[28]}}) begin
+  function automatic logic signed [23:0] sat24(input logic signed [27:0] value);
+    if (value[27:23] == {5{value[27]}}) begin
       return value[23:0];
     end
-    return {value[28], {23{!value[28]}}};
+    return {value[27], {23{!value[27]}}};
   endfunction
 
-  logic signed [42:0] sum_re;
-  logic signed [42:0] sum_im;
+  // The fourth product of an element gives x 2^5 - floor(y / 2^15)
+  logic signed [23:0] error_sum_re;
+  logic signed [23:0] error_sum_im;
 
   always_ff @(posedge clk_lane) begin
-    if (op_valid[5] && !op_tag[5].update) begin
-      if (op_tag[5].layer == 2'd0) begin
-        sum_re <= prod_re;
-        sum_im <= prod_im;
-      end else begin
-        sum_re <= sum_re + prod_re;
-        sum_im <= sum_im + prod_im;
-      end
+    if (op_valid[5] && !op_tag[5].update && op_tag[5].layer == 2'd3) begin
+      error_sum_re <= sat24(prod_re[28:1]);
+      error_sum_im <= sat24(prod_im[28:1]);
     end
   end
 
@@ -346,7 +407,7 @@ module bwca_lane (
       new_last    <= op_tag[5].last;
       new_element <= op_tag[5].element;
       new_layer   <= op_tag[5].layer;
-      new_weight  <= {sat23(prod_im[42:14]), sat23(prod_re[42:14])};
+      new_weight  <= {sat23(prod_im), sat23(prod_re)};
     end
   end
 
@@ -354,77 +415,16 @@ module bwca_lane (
   assign weight_waddr = {new_element, new_layer};
   assign weight_wdata = new_weight;
 
-  // ---------------------------------------------------------------- element samples
-  // The sample of element j is read at count 8j+6 and meets the complete
-  // sum of its products two cycles later.
-  logic       sample_ctx;
-  logic [2:0] sample_element;
-  logic       sample_read;
-  logic       sample_bank;
-  logic       sample_half;
-  logic [7:0] sample_addr;
-  logic [1:0] sample_word;
-  logic [2:1] sample_valid;
-  logic [2:1] sample_first;
-  logic       sample_first_read;
-  logic [31:0] sample;
-
-  assign sample_ctx   = sample_hit[1];
-  assign sample_element = ctx_count[sample_ctx][5:3];
-
-  always_ff @(posedge clk_lane) begin
-    if (rst) begin
-      sample_read  <= 1'b0;
-      sample_valid <= '0;
-    end else begin
-      sample_read  <= |sample_hit;
-      sample_valid <= {sample_valid[1], sample_read};
-    end
-  end
-
-  // Address 42 (j mod 4) + 3 s + c/4 equals 42 (j mod 4) + index/4
-  always_ff @(posedge clk_lane) begin
-    if (|sample_hit) begin
-      sample_bank       <= ctx_bank[sample_ctx];
-      sample_half       <= sample_element[2];
-      sample_addr       <= 8'(7'd42 * sample_element[1:0]) + 8'(ctx_index[sample_ctx][7:2]);
-      sample_word       <= ctx_index[sample_ctx][1:0];
-      sample_first_read <= ctx_first[sample_ctx];
-    end
-    sample_first <= {sample_first[1], sample_first_read};
-  end
-
-  bwca_lane_capture u_capture (
-    .clk         (clk_lane),
-    .rst         (rst),
-    .write       (cap_write),
-    .write_bank  (cap_write_bank),
-    .write_half  (cap_write_half),
-    .write_addr  (cap_write_addr),
-    .write_data  (cap_write_data),
-    .read        (sample_read),
-    .read_bank   (sample_bank),
-    .read_half   (sample_half),
-    .read_addr   (sample_addr),
-    .read_sample (sample_word),
-    .sample      (sample)
-  );
-
   // ---------------------------------------------------------------- a priori error
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
-  logic signed [27:0] y_re_scaled;
-  logic signed [27:0] y_im_scaled;
+  // Loaded at count 8j+9. A first observation has no products, so e = x 2^5.
+  logic error_first;
 
-  assign x_re        = sample[15:0];
-  assign x_im        = sample[31:16];
-  assign y_re_scaled = sample_first[2] ? 28'sd0 : sum_re[42:15];
-  assign y_im_scaled = sample_first[2] ? 28'sd0 : sum_im[42:15];
+  assign error_first = error_hit[1] ? ctx_first[1] : ctx_first[0];
 
   always_ff @(posedge clk_lane) begin
-    if (sample_valid[2]) begin
-      error_re <= sat24((29'(x_re) <<< 5) - 29'(y_re_scaled));
-      error_im <= sat24((29'(x_im) <<< 5) - 29'(y_im_scaled));
+    if (|error_hit) begin
+      error_re <= error_first ? 24'(x_re) <<< 5 : error_sum_re;
+      error_im <= error_first ? 24'(x_im) <<< 5 : error_sum_im;
     end
   end
 
@@ -450,8 +450,7 @@ module bwca_lane (
     if (rst) begin
       lane_busy <= 1'b0;
     end else begin
-      lane_busy <= obs_valid || (|ctx_active) || (|op_valid) || new_valid
-                || sample_read || (|sample_valid);
+      lane_busy <= obs_valid || (|ctx_active) || (|op_valid) || new_valid;
     end
   end
 

@@ -1,14 +1,14 @@
 // ============================================================================
-// bwca_lane_csa.sv : carry-save adder tree, rows to sum and carry
+// bwca_lane_csa.sv : carry-save adder tree of 3:2 compressors
 // ============================================================================
 
 module bwca_lane_csa #(
-  parameter int ROWS  = 23,
-  parameter int WIDTH = 43
+  parameter int ROWS    = 23,
+  parameter int OUTPUTS = 2,
+  parameter int WIDTH   = 43
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  input  logic [ROWS-1:0][WIDTH-1:0]    rows,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] result
 );
 
   // Each level takes rows in groups of three and passes the rest on
@@ -16,7 +16,7 @@ module bwca_lane_csa #(
     int count;
     count = ROWS;
     for (int k = 0; k < level; k++) begin
-      if (count > 2) begin
+      if (count > OUTPUTS) begin
         count = 2 * (count / 3) + count % 3;
       end
     end
@@ -26,7 +26,7 @@ module bwca_lane_csa #(
   function automatic int level_count();
     int level;
     level = 0;
-    while (rows_at(level) > 2) begin
+    while (rows_at(level) > OUTPUTS) begin
       level++;
     end
     return level;
@@ -62,7 +62,6 @@ module bwca_lane_csa #(
     end
   end
 
-  assign sum   = tree[LEVELS][0];
-  assign carry = (rows_at(LEVELS) > 1) ? tree[LEVELS][1] : '0;
+  assign result = tree[LEVELS][OUTPUTS-1:0];
 
 endmodule
