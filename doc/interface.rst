@@ -98,8 +98,8 @@ bytes long, two beats, with a payload size of 40. eAxC ID 0 to 3 is layer
 =======  =============================  =====================================
 Bytes    Field                          Accepted value
 =======  =============================  =====================================
-8        dataDirection, payloadVersion, 0x10
-         filterIndex
+8        dataDirection,                 0x10
+         payloadVersion, filterIndex
 9        frameId                        not checked
 10-11    subframeId, slotId, symbolId   symbolId (bits 5:0 of byte 11) is the
                                         expected symbol
@@ -127,8 +127,8 @@ Its eAxC ID is the layer, 0 to 3.
 =======  =============================  =====================================
 Bytes    Field                          Accepted value
 =======  =============================  =====================================
-8        dataDirection, payloadVersion, 0x10
-         filterIndex
+8        dataDirection,                 0x10
+         payloadVersion, filterIndex
 9-11     frameId, subframeId, slotId,   not checked
          startSymbolId
 12       numberOfSections               1
@@ -178,30 +178,49 @@ A C-plane packet of layer 0 starts a fill, which completes with the U-plane
 packet of symbol 13, element 31. A fill needs a FREE buffer, and ingest stalls
 until one is free.
 
-A packet is malformed when any accepted value above is not met, when its length
-differs from its payload size plus 4, when ``tkeep`` is not all ones on a beat
-other than the last, or when the last beat's ``tkeep`` is not the contiguous run
-of low bytes that the length gives. The outcomes are these.
+Packets are split at ``tlast`` only. The beat after a ``tlast`` is taken as the
+header of the next packet, whatever came before it, and every header field of
+sections 2.1 to 2.3 is checked on that beat. A data packet is the next
+expected one when its message type and eAxC ID, and for a U-plane packet its
+symbolId, are those of the next packet in the order above. A U-plane packet
+with the wrong symbolId is therefore out of order, with the same outcome as a
+packet in the wrong place.
+
+A packet is malformed when any accepted value above is not met, when its
+message type is none of the three, when its length differs from its payload
+size plus 4, when ``tkeep`` is not all ones on a beat other than the last, or
+when the last beat's ``tkeep`` is not the contiguous run of low bytes that the
+length gives. A packet whose ``tlast`` comes early ends there, and the next
+beat is a new header. A packet whose ``tlast`` comes late is found malformed at
+the first beat past its length, keeps every beat up to its ``tlast`` and is one
+malformed packet. The outcomes are these, taken in this order.
 
 =============================================  ================================
 Case                                           Outcome
 =============================================  ================================
-Malformed packet                               dropped and counted; a fill in
-                                               progress is discarded
-Data packet other than the next expected one,  dropped and counted; the fill
-during a fill, except C-plane layer 0          is discarded
+Malformed first beat                           dropped and counted, and a fill
+                                               in progress is discarded
+Configuration packet                           applied, also during a fill
 C-plane layer 0 during a fill                  the fill is discarded and
                                                counted, and the packet starts
                                                a new fill
-Data packet other than C-plane layer 0 with    dropped and counted
-no fill in progress
+C-plane layer 0 with no fill in progress       starts a fill
+Next expected data packet                      accepted
+Other data packet during a fill                dropped and counted, and the
+                                               fill is discarded
+Other data packet with no fill in progress     dropped and counted
+Malformed later beat of an accepted packet     dropped and counted, and the
+                                               fill is discarded
 =============================================  ================================
 
-A gap in the packet order is found by the packet that follows it. When the
-missing packet was the last of an RB, that packet is the next RB's C-plane
-layer 0, so only the broken RB is lost. The error count is a 16-bit counter
-that saturates at 65535 and is cleared by a core reset. It appears in every
-record header.
+Every packet dropped under these rules is counted once. A C-plane layer 0 that
+restarts a fill and then fails at a later beat is counted once, for the
+restart, and the fill that it started is discarded too. A gap in the packet
+order is found by the packet that follows it. When the missing packet was the
+last of an RB, that packet is the next RB's C-plane layer 0, so only the broken
+RB is lost. The error count is a 16-bit counter that saturates at 65535 and is
+cleared by a core reset. It appears in every record header. Packets that ingest
+ignores after a stream reset are not counted (section 4).
 
 2.5 Shared resources
 --------------------
@@ -211,15 +230,15 @@ Where requests meet on one resource, the outcomes are these.
 =============================================  ================================
 Requests                                       Outcome
 =============================================  ================================
-Ingest writes and record reads on one          record reads win; ingest waits
-layer-capture macro                            a cycle
-C-plane writes and tracker reads on the        tracker reads win; ingest waits
-configured-weight macro
-Configuration packet during an RB's analysis   writes the current configuration
-                                               or the filling buffer's set,
-                                               never the analyzed one's
-Gain reads and tracker writes on one           never meet: the last gain read
-layer-capture macro                            precedes the first tracker write
+Ingest writes and record reads on one          record reads win, and ingest
+layer-capture macro                            waits a cycle
+C-plane writes and tracker reads on the        tracker reads win, and ingest
+configured-weight macro                        waits
+Configuration packet during an RB's analysis   writes the current configuration,
+                                               never the analyzed buffer's set
+Gain reads and tracker writes on one           never meet, because the last
+layer-capture macro                            gain read precedes the first
+                                               tracker write
 =============================================  ================================
 
 3 Records
@@ -239,7 +258,9 @@ Bits     Field
 63:48    error count after the RB's last packet, counting no later packet
 =======  ==============================================================
 
-Beats 1 to 4 are the scored results of layers 0 to 3.
+The RB count advances only for RBs that are analyzed, so a discarded fill does
+not advance it, and it wraps at 2^16. Beats 1 to 4 are the scored results of
+layers 0 to 3.
 
 =======  ==============================================================
 Bits     Field
@@ -256,26 +277,46 @@ Bits     Field
 The resets act at the ports as follows. The minimum length of each is 20 ns
 with both clocks running.
 
-=====================  ============================  ===========================
-Reset                  Stream input ``s_axis``       Record output ``m_axis``
-=====================  ============================  ===========================
-rst_stream_n alone     ``tready`` low from the       ``tvalid`` low from the
-                       reset's assertion; packets    assertion; the record not
-                       queued and being received     wholly sent is sent again
-                       and the RB being filled are   whole after release
-                       discarded; input is ignored
-                       until the next C-plane
-                       layer 0
-rst_core_n alone       no beat is accepted from the  a record whose first beat
-                       third ``clk_stream`` edge     was offered by the third
-                       after the assertion; beats    ``clk_stream`` edge after
-                       accepted at the first two     the assertion is completed;
-                       are discarded                 all other records are
-                                                     dropped
-both                   ``tready`` low                ``tvalid`` low
-=====================  ============================  ===========================
+==================  ==============================  ==============================
+Reset               Stream input ``s_axis``         Record output ``m_axis``
+==================  ==============================  ==============================
+rst_stream_n alone  ``tready`` low from the         ``tvalid`` low from the
+                    reset's assertion. Packets      assertion. The record not
+                    queued and being received and   wholly sent is sent again
+                    the RB being filled are         whole after release.
+                    discarded, and input is
+                    ignored until the next C-plane
+                    layer 0.
+rst_core_n alone    No beat is accepted from the    A record whose first beat was
+                    fourth ``clk_stream`` edge      offered by the fourth
+                    after the assertion, and beats  ``clk_stream`` edge after the
+                    accepted before it are          assertion is completed, and
+                    discarded.                      all other records are dropped.
+both                ``tready`` low                  ``tvalid`` low
+==================  ==============================  ==============================
+
+The core reset reaches the stream side through a two-flop synchronizer whose
+input path is bounded to one core period, so the stream side sees it at the
+second edge after the assertion, or at the third when the path is long or the
+first flop resolves late. In zero-delay simulation the stream side always sees
+it at the second edge, so no beat is accepted from the third edge and only a
+record offered by the third edge completes.
 
 The analysis of a FULL or ANALYZING buffer goes on through a stream reset, and
 its records wait for the stream side. A record that was wholly accepted before a
 stream reset is not sent again. After a reset ends, each port accepts or offers
 a transfer from the first cycle in which it shows ready or valid.
+
+After a stream reset, ingest ignores input until a packet whose first beat has
+message type 0x02 and eAxC ID 0 arrives, and it drops the packets before it
+without counting them. That packet is checked as usual, so it either starts a
+fill or is counted. Configuration packets are checked, counted when malformed
+and applied during this time, because a resent RB starts with its
+configuration packet. A stream reset changes neither the error count nor the
+RB count. When it discards a fill, the current configuration returns to its
+value at the start of that fill.
+
+A core reset ends this state and leaves none of its own. After a core reset,
+every data packet before the first C-plane layer 0 is counted as section 2.4
+gives. The error count and the RB count restart from 0, and the configuration
+from its defaults.

@@ -211,13 +211,59 @@ t_pass      16            2.4e-4
 t_warn      256           3.9e-3
 ==========  ============  ========================
 
-A configuration packet received while no fill is in progress writes the current
-configuration. When a fill starts, the current configuration is copied into the
-buffer's set. A configuration packet received during a fill writes only that
-buffer's set. When the fill completes, the buffer's set is copied into the
-current configuration, so settings persist until they are changed. When a fill
-is discarded, its set is dropped and the current configuration stays as it was.
-Every unit reads the set of the buffer that it works on.
+Every accepted configuration packet writes the current configuration, also
+during a fill. When a fill starts, the current configuration is copied into
+the buffer's set, and when the fill completes it is copied again, so the set
+takes every packet received up to the fill's last packet and settings persist
+until they are changed. When a fill is discarded, the current configuration is
+restored from the buffer's set, so the packets received during that fill are
+forgotten. A buffer's set is valid while the buffer is FULL or ANALYZING, and
+every unit reads the set of the buffer that it works on.
+
+3.3 Fill handshakes
+-------------------
+
+The sequencer owns the buffer states and names the buffer to be filled on
+``fill_buf``. Ingest reports the start, completion and discard of each fill
+with one-cycle registered pulses, under the rules below.
+
+=================  ===========================================================
+Signal             Rule
+=================  ===========================================================
+``fill_buf``       constant from ``fill_begin`` to ``fill_end`` or
+                   ``fill_discard``, valid from the second cycle after any
+                   fill pulse
+``fill_buf_free``  valid from the second cycle after any fill pulse. Ingest
+                   samples it through a register and ignores it for three
+                   cycles after it decides a pulse.
+``fill_begin``     at the first beat of a C-plane layer 0, only after
+                   ``fill_buf_free`` was seen high
+``fill_end``       at least one cycle after the fill's last ``cap_we`` at the
+                   ingest port, and after its last configured-weight word was
+                   granted
+``fill_discard``   on an error or a stream reset during a fill only
+=================  ===========================================================
+
+Ingest writes the captures, layer words and configured-weight words of an
+accepted packet before its last beat is checked. A later error discards the
+whole fill, so no such word is ever analyzed. A C-plane layer 0 that fails at
+a later beat has already raised ``fill_begin``, so the sequencer sees
+``fill_begin`` and then ``fill_discard``. A C-plane layer 0 that restarts a
+fill gives ``fill_discard`` for the old fill and then ``fill_begin`` for the
+new one.
+
+Ingest latches the error count for the record headers as the fill's last
+packet completes, and the buffer's set takes its final value in the next
+cycle, both before ``fill_end``. The top keeps one error count per buffer,
+loaded at ``fill_end``. The top's two register stages on the capture bus delay
+the last capture writes behind ``fill_end``. This needs no wait in the
+sequencer, because the first capture read of an analysis comes at least 64
+cycles after its ``G(0)``.
+
+Without stalls from the stream, a fill takes 2,782 core cycles, limited by the
+capture bus and the layer merges. An element packet takes 3 cycles, a layer
+packet 17 cycles for layer 0 and 27 for layers 1 to 3, and a C-plane packet 20
+cycles.
 
 4 Observation schedule
 ======================
@@ -235,7 +281,7 @@ Cycle              Event
 G(n)               macro read of word ``n`` (address valid at the macro)
 G(n) + 2           ``start`` and ``u(n)`` at the gain unit
 G(n) + 62          ``u(n)`` leaves the gain unit (``GAIN_U_OUT = 60``)
-G(n) + 63          last write of ``P(n)`` (edge at the end of this cycle)
+G(n) + 63          bound for the last write of ``P(n)`` (edge at the end)
 G(n) + 64          ``obs_valid`` and ``obs_u = u(n)`` at lanes 0 and 1, L(n)
 G(n) + 68          ``obs_valid`` at lanes 2 and 3
 G(n) + 70          ``k(n)`` leaves the gain unit (``GAIN_K_OUT = 68``)
@@ -252,17 +298,103 @@ come with ``obs_valid``. The next RB's ``G(0)`` may be the current RB's
 ``G(167) + 64``, so RBs run back to back. The sequencer then starts the next
 RB's first gain recursion during the lanes' slot 167.
 
+An RB's analysis therefore takes 10,752 core cycles (12.6 us), which sets the
+throughput of the block as long as each fill completes within one analysis.
+
 4.2 Gain unit recursion
 -----------------------
 
-The recursion of observation ``n`` runs from the macro read at ``G(n)`` to the
-last write of ``P(n)`` at ``G(n) + 63``, 64 cycles. Its cycle table is in
-``bwca_gain`` and section 4.2.1, with the slack stated there.
+The recursion of observation ``n`` starts with the macro read at ``G(n)`` and
+must write the last word of ``P(n)`` by the edge that ends cycle ``G(n) + 63``.
+Section 4.2.1 gives the gain unit's margin against this bound.
+
+The unit has four multiplier lanes, one per row of ``P``. Lane ``m`` forms
+``pi_m``, its share of ``gamma``, ``lp_m``, ``k_m`` and the four words of ``P``
+that it owns. Each lane has one signed 28 by 18 radix-4 Booth multiplier, whose
+product is kept in carry-save form, and a 47-bit accumulator. The reciprocal
+comes from a radix-2 restoring divider. ``P`` is held in 16 words of flops (4
+diagonal, 6 real and 6 imaginary parts).
+
+Cycle ``S`` is the cycle of ``start``, so ``S = G(n) + 2``. A product issues
+in the cycle in which its operands sit in the lane's operand registers. It is
+accumulated in the next cycle, and its sum is shifted, saturated and written
+at the edge that ends the cycle after that. A result can therefore feed a
+product that issues four cycles after the last product of its sum.
 
 4.2.1 Gain unit cycle table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be completed with the gain unit's schedule.
+The cycles of the recursion of observation ``n`` are these. All four lanes
+issue in the same cycles, and the cycles named in the last column also count
+from ``S``.
+
+=========  ===========  ========================================  =========================================
+Cycle S+   Cycle G(n)+  Lanes 0 to 3                              Other
+=========  ===========  ========================================  =========================================
+0          2            idle                                      ``u(n)`` into the u ring, ``first``
+                                                                  latched
+2 to 9     4 to 11      ``pi`` real part, 7 products and one      u ring steps one layer at the end of
+                        empty slot                                every even cycle from 2 to 16
+10 to 17   12 to 19     ``pi`` imaginary part, likewise           ``pi`` real written at the end of 11
+18, 19     20, 21       idle                                      ``pi`` imaginary written at the end
+                                                                  of 19
+20, 21     22, 23       ``gamma``, ``Re(conj(u_m) pi_m)``, lane   u ring home again
+                        0 starting from ``LAMBDA 2^18``
+22, 23     24, 25       ``lp_m = ILAMBDA pi_m``                   ``gamma`` summed over the lanes in 23,
+                                                                  divider loaded at the end of 23
+24 to 27   26 to 29     ``Q`` of the four owned words, written    17 divider steps in 24 to 40
+                        in place at the end of 26 to 29
+28 to 41   30 to 43     idle                                      ``r`` valid from 41
+42, 43     44, 45       ``k_m = R pi_m``                          ``k`` written at the end of 44 and 45
+46 to 53   48 to 55     ``P'`` of the owned words, two            ``P`` words written at the end of 49,
+                        products each                             51, 53 and 55
+59         61           idle                                      ``u_out`` loads ``u(n)``, visible
+                                                                  from 60
+67         69           next recursion                            ``k_out`` loads ``k(n)``, visible
+                                                                  from 68
+=========  ===========  ========================================  =========================================
+
+In the ``pi`` cycles ``S + 2 + 2t + h`` (``t`` from 0 to 7, ``h`` 0 or 1),
+lane ``m`` multiplies a part of ``P_mj`` with ``j = (m + t) mod 4`` by the u
+ring entry at position ``m``, which then holds ``u_j``. The real part of
+``pi`` takes ``Re P Re u`` at ``h = 0`` and ``Im P Im u`` at ``h = 1``, and
+the imaginary part takes ``Im P Re u`` and ``Re P Im u``, each with the sign
+that the Hermitian storage of ``P`` requires. The slot with ``Im P_mm`` is
+empty. In the first observation the diagonal operand is
+``delta``, and the off-diagonal products of ``pi`` and ``Q`` are cleared. The
+u ring is a shift register of the four layers, so every lane reads its own
+position and no lane needs a multiplexer over the layers of ``u``.
+
+In the ``P'`` cycles ``S + 46 + 2s + h``, lane ``m`` works on its owned word
+``s``. Word 0 is ``P'_mm``. For ``s > m`` the word is the real part of
+``P'_ms``, and the lp bus brings ``lp_s``. For ``0 < s <= m`` it is the
+imaginary part of
+``P'_(s-1)m``, and the k bus brings ``k_(s-1)``, imaginary part first. The
+accumulator starts from ``Q 2^14 + 2^14 - 1`` and subtracts both products, so
+one arithmetic shift gives ``Q - floor(sum / 2^14)``. The owned words are
+these.
+
+======  ==============  ==============  ==============  ==============
+Lane    Word 0          Word 1          Word 2          Word 3
+======  ==============  ==============  ==============  ==============
+0       ``P_00``        ``Re P_01``     ``Re P_02``     ``Re P_03``
+1       ``P_11``        ``Im P_01``     ``Re P_12``     ``Re P_13``
+2       ``P_22``        ``Im P_02``     ``Im P_12``     ``Re P_23``
+3       ``P_33``        ``Im P_03``     ``Im P_13``     ``Im P_23``
+======  ==============  ==============  ==============  ==============
+
+``P(n)`` is complete at the edge that ends cycle ``S + 55`` (``G(n) + 57``),
+six cycles ahead of the bound at ``S + 61``, so the recursion uses 58 of its
+64 cycles. The chain that sets this is ``pi`` (16 cycles), ``gamma`` (2 cycles
+and the lane sum), the divider (17 cycles), ``k`` (2 cycles) and ``P'`` (8
+cycles), with four cycles between dependent products. ``lp`` and ``Q`` are
+formed while the divider works and add nothing to the chain.
+
+The widths follow from the formats. The largest sum is that of ``P'``, where
+``|Q| 2^14 < 2^39`` and two products of at most ``2^17 2^27`` keep it below
+``2^46``. The ``gamma`` sum is at most ``8 2^42 + 2^35``. The divider starts
+from a partial remainder of ``2^18``, and 17 quotient bits suffice because
+``G > 2^18`` gives ``2^35 / G < 2^17``.
 
 4.3 Lane element slots
 ----------------------
@@ -282,20 +414,136 @@ groups, and with lanes 2 and 3 four cycles behind lanes 0 and 1, the tracker
 receives exactly two results in each cycle of the burst: lanes 0 and 1 in the
 first four cycles of each eight, lanes 2 and 3 in the other four.
 
+4.3.1 Lane cycle table
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted from ``V``, the cycle of the lane's ``obs_valid``. A signal
+is given in the cycle in which it is visible at a register output or macro pin,
+and a load at ``t`` happens at the edge that ends cycle ``t``. The lane counts
+each observation from 0 in cycle ``V + 1`` to 71 in cycle ``V + 72``. Two
+observation contexts alternate, so element 7 of one observation can finish
+while the next observation starts.
+
+The complex multiplier has an operand stage and two arithmetic stages. Stage 1
+forms the Booth partial products and reduces them to three carry-save rows,
+and stage 2 adds them. Each stage works during its cycle and loads its result
+at the end of it. An operation issued at count ``c`` passes through these
+cycles.
+
+==============  ===============  ===============================================
+Cycle           Stage            Work
+==============  ===============  ===============================================
+V + 2 + c       weight read      ``re`` and ``raddr`` at the weight macro
+V + 3 + c       operand          read data into the operand registers, Booth
+                                 digits encoded ahead of them
+V + 4 + c       multiplier 1     partial products and carry-save tree
+V + 5 + c       multiplier 2     last tree level and carry-propagate add
+V + 6 + c       product          saturation into a weight or an error
+V + 7 + c       write            new weight at the weight macro's write port
+V + 8 + c       result           ``res_*`` at the pins (``obs_last`` only)
+==============  ===============  ===============================================
+
+A first observation issues no products, because its weights are zero, so its
+error is ``e = x 2^5``. Its updates read no weight and take the old weight as
+zero. Element slot ``s`` covers counts ``8s`` to ``8s + 7``, and stage 1 of
+the multiplier is busy in every cycle, as follows.
+
+=============  ===================  ==============================================
+Count          Stage 1 cycle        Operation
+=============  ===================  ==============================================
+8s + l         V + 4 + 8s + l       product ``w_sl u_l``, ``s`` from 0 to 7,
+                                    ``l`` from 0 to 3
+8s + 4 + l     V + 8 + 8s + l       update of element ``s - 1``, layer ``l``,
+                                    ``s`` from 1 to 8
+=============  ===================  ==============================================
+
+The updates of element 7 take counts 68 to 71, which is element slot 0 of the
+next observation when the observations are 64 cycles apart. That slot has no
+other updates. A next observation that does not follow back to back can only
+be the first of an RB, which issues no products.
+
+The products of an element are accumulated negated, and the element's sample
+enters with the fourth product as ``x 2^20`` together with a rounding offset
+of ``2^15 - 1``. Bits 15 upward of the sum are then
+``x 2^5 - floor(y / 2^15)``, and the error is that value saturated to 24 bits,
+with no separate subtraction. For element ``j`` the events of one observation
+are these.
+
+==================  ===========================================================
+Cycle               Event
+==================  ===========================================================
+V + 2 + 8j + l      weight read of ``w_jl`` for the product, ``l`` from 0 to 3
+V + 4 + 8j          capture read of element ``j`` from macro (``obs_bank``,
+                    ``j / 4``) at address
+                    ``42 (j mod 4) + floor(obs_index / 4)``
+V + 6 + 8j          sample ``x`` (bits ``32 (obs_index mod 4)`` upward) at its
+                    register, loaded with the operands of the fourth product
+V + 10 + 8j         saturated sum of the four products at its register
+V + 11 + 8j         error ``e_j`` at its register, held until ``V + 18 + 8j``
+V + 14 + 8j + l     weight read of ``w_jl`` for the update
+V + 19 + 8j + l     weight write of the new ``w_jl``
+V + 20 + 8j + l     result ``(j, l)`` at the pins on an ``obs_last``
+                    observation
+==================  ===========================================================
+
+The lane latches its inputs at these loads.
+
+==================  ===========================================================
+Load at             Register
+==================  ===========================================================
+V                   ``obs_u``, and the context ``obs_first``, ``obs_last``,
+                    ``obs_bank`` and ``obs_index``
+V + 8               ``obs_k`` into the gain input register
+V + 12              gain input register into the held gain
+==================  ===========================================================
+
+The updates read the held gain in their operand loads from ``V + 15`` to
+``V + 74``. The copy at ``V + 12`` comes after the previous observation's last
+read, which is at ``V + 10`` when observations are back to back. The macros
+are used in these cycles of each observation.
+
+=====================  ======================================================
+Macro port             Cycles
+=====================  ======================================================
+Capture, read          ``V + 4 + 8j``, ``j`` from 0 to 7
+Weight, read           ``V + 2 + 8s + l`` for products, ``s`` from 0 to 7, and
+                       ``V + 6 + 8s + l`` for updates, ``s`` from 1 to 8
+Weight, write          ``V + 19 + 8j + l``
+Capture, write         the cycle after ``cap_we`` at the pins
+=====================  ======================================================
+
+Product reads and update reads fall in different halves of each element slot,
+and a read and a write of one weight address never meet in a cycle. The
+schedule constants are these.
+
+=================  =======  ===================================================
+Constant           Value    Meaning
+=================  =======  ===================================================
+LANE_RES_LAT       20       ``obs_valid`` to the result of element 0, layer 0
+LANE_CG_LEAD       1        cycles that ``lane_clk_en`` is high at the pin
+                            before the first ``cap_we``
+LANE_CG_TAIL       0        cycles that ``lane_clk_en`` stays high at the pin
+                            after the last ``cap_we``
+=================  =======  ===================================================
+
+``lane_busy`` is high at the pins from ``V + 1`` to the cycle of the last
+result of the last observation, ``V + 79``. When it falls, the lane holds no
+work and ``res_valid`` is already low.
+
 5 Memories
 ==========
 
 All memories sit behind wrappers. The project's own simulation models of the
 macros write the whole word, with no OR of the old contents.
 
-=================  ================  =====  =======  ===========================
-Memory             Macro             Count  Level    Wrapper
-=================  ================  =====  =======  ===========================
-Element capture    fakeram_256x128   16     4/lane   bwca_sram_256x128
-Layer capture      fakeram_256x128   2      top      bwca_sram_256x128
-Configured weight  fakeram_256x64    1      top      bwca_sram_256x64
-Lane weight        fakeregfile_32x46 4      1/lane   bwca_rf_32x46
-=================  ================  =====  =======  ===========================
+=================  =================  =====  =======  ===================
+Memory             Macro              Count  Level    Wrapper
+=================  =================  =====  =======  ===================
+Element capture    fakeram_256x128    16     4/lane   bwca_sram_256x128
+Layer capture      fakeram_256x128    2      top      bwca_sram_256x128
+Configured weight  fakeram_256x64     1      top      bwca_sram_256x64
+Lane weight        fakeregfile_32x46  4      1/lane   bwca_rf_32x46
+=================  =================  =====  =======  ===================
 
 The address maps are these.
 
@@ -318,10 +566,31 @@ Configured weight  Word ``64 b + 32 p + 4 j + l`` holds the configured weights
 Lane weight        Address ``4 j + l`` holds ``w_jl``, real part in bits 22:0.
 =================  =========================================================
 
-Ingest merges the four layers of a layer-capture word by read, merge and write.
-It stages the weights of one C-plane packet's elements ``16p`` to ``16p + 7``
-and writes each configured-weight word when the weight of element
-``16p + 8 + j`` arrives.
+Ingest fills a layer-capture word in four steps. Layer 0 writes its sample
+into all four slots without a read, and layers 1 to 3 each read the word,
+replace their own slot and write it back. The two weights of a
+configured-weight word (elements ``16p + j`` and ``16p + 8 + j``) lie 32 bytes
+apart in the C-plane packet. Ingest therefore writes the word from the beat in
+its check register and the packet's next beat, which waits in its beat
+register. The ingest side of the macro ports follows these rules.
+
+======================  ========================================================
+Port                    Rule
+======================  ========================================================
+``cap_we``              at most one bit a cycle, one capture word a cycle
+``lc_req``, ``lc_we``   combinational from registers, with ``lc_grant`` used
+                        only in the cycle of the request
+``lc_rdata``            used only in the cycle after a granted read
+``cw_req``              registered, with the word and address held until
+                        ``cw_grant``. A waiting word is dropped when its fill
+                        is discarded.
+``fifo_pop``            combinational from ``fifo_empty``, ``far_rst`` and
+                        registers, so no grant reaches it
+======================  ========================================================
+
+A layer-capture read whose merged word cannot be written in the next cycle,
+because ``lc_grant`` is low then, is dropped and read again. With the grant
+high, the port carries two requests for each of the 12 words of layers 1 to 3.
 
 6 Clocking, resets and test
 ===========================
@@ -340,6 +609,25 @@ core reset and for 8 cycles after it. The gain unit's gate follows the same
 rule for analysis and reset. A lane's synchronous reset therefore acts even
 though the lane is idle.
 
+Because of the enable register, ``lane_clk_en`` in cycle ``t`` gives the gated
+edge at the end of ``t + 1``. A ``cap_we`` in cycle ``C`` at the lane pins
+needs the edges at the end of ``C`` (input register) and ``C + 1`` (macro
+write), so ``lane_clk_en`` must be high in cycles ``C - 1`` and ``C``, which
+gives the values of section 4.3.1. An observation likewise needs
+``lane_clk_en`` from ``V - 1``. Ingest raises ``cap_clk_req[i]`` at least 4
+cycles before each ``cap_we[i]`` at its port and keeps it high for 4 cycles
+after it. It also raises the request from two packets before lane ``i``'s
+first element of each symbol, so the request can be high without a write. The
+top delays both the request and the capture bus by two register stages, so
+the lead of 4 cycles holds at the lane pins.
+
+The lane registers ``rst_core_n`` on its gated clock. With ``rst_core_n`` low
+from cycle ``R`` and ``lane_clk_en`` high from ``R``, the lane's reset
+register is set at ``R + 1`` and its control state (contexts, valid bits and
+``lane_busy``) is cleared at ``R + 2``. Data registers and macros keep their
+contents, and the first observation of the next RB ignores the weights that
+are left.
+
 6.2 Resets
 ----------
 
@@ -350,11 +638,50 @@ of its reset state, so the other domain acts on it at its own clock edges. Each
 reset must be held low for at least 20 ns with both clocks running, which is 10
 ``clk_stream`` and 17 ``clk_core`` periods.
 
+The four reset signals of ``bwca_reset`` are these.
+
+==================  ==========  ===============================================
+Signal              Domain      Source
+==================  ==========  ===============================================
+``core_rst``        clk_core    ``rst_core_n`` through ``u_core_rst_sync``
+``core_far_rst``    clk_core    ``stream_rst`` through ``u_core_far_sync``
+``stream_rst``      clk_stream  ``rst_stream_n`` through ``u_stream_rst_sync``
+``stream_far_rst``  clk_stream  ``core_rst`` through ``u_stream_far_sync``
+==================  ==========  ===============================================
+
+The two flops of each ``bwca_rst_sync`` are the only flops of the design with
+an asynchronous reset, and every other register resets synchronously. The far
+synchronizers have no clear, because a clear by the own reset would hide the
+other domain's reset state for two cycles after the own reset is released.
+Each half of both FIFOs is reset by its domain's own reset or far reset.
+
 What each reset does at each port is in the interface description. In short, a
 stream reset discards the packets queued and being received and the RB being
 filled, and resends the record not wholly sent. A core reset aborts the
 analysis, empties the buffers, restores the default configuration, and drops
 every record that has not started to leave.
+
+The minimum length is set by the core reset. The record path restarts its
+commit pointer at 0 after a core reset, so the serializer's sent count must
+read 0 in the core before ``core_rst`` is released. The worst case after the
+assertion of ``rst_core_n``, with late resolution of each synchronizer, is
+given in the following table.
+
+========================================================  ==========
+Step                                                      Time (ns)
+========================================================  ==========
+``stream_far_rst`` asserted                               7.2
+``sent_gray`` cleared                                     9.2
+``sent_gray`` cleared at ``u_sent_sync.sync_out``         13.9
+``sent_bin`` cleared in ``bwca_record``                   15.1
+``core_rst`` released, at the earliest                    20.0
+========================================================  ==========
+
+A stream reset needs less. The last sent count has changed before the
+assertion and reaches the commit pointer within 6 ns, and the record path
+keeps rewinding to the commit pointer until ``core_far_rst`` falls. Ingest
+needs at least two cycles of core reset, because the configuration sets take
+their defaults through the current configuration in the second cycle.
 
 6.3 Scan
 --------
@@ -363,6 +690,115 @@ Scan is full mux-D scan, with chains of at most about 512 flops, one clock
 domain per chain, and three chains per lane. In ``test_mode`` the reset
 synchronizers pass the pin resets and the clock gates are open. No chain ends
 on a synchronizer's first stage.
+
+In ``test_mode``, ``bwca_reset`` also drives ``core_far_rst`` from
+``rst_stream_n`` and ``stream_far_rst`` from ``rst_core_n`` directly, so each
+reset pin reaches the logic of both domains through a multiplexer. These paths
+are listed as crossings of scheme ``other`` in mode ``shift``, because that
+mode has no functional crossing. ``test_mode`` is static in each mode.
+
+``rst_stream_n`` reaches ``m_axis_tvalid`` and ``s_axis_tready`` through the
+asynchronous set of its synchronizer and a gate, and in ``test_mode``
+``rst_core_n`` reaches ``s_axis_tready`` as well. The SDC of both modes bounds
+every path from the reset pins by the same ``set_max_delay`` as the crossings
+(section 6.4).
+
+6.4 Clock-domain crossings
+--------------------------
+
+Data crosses between the clocks only through the two instances of
+``bwca_afifo``. The ingest FIFO (289 bits, four entries) carries ``{tlast,
+tkeep, tdata}`` from ``clk_stream`` to ``clk_core``. The record FIFO (320 bits,
+two entries, beat 0 in bits 63:0) carries one whole record from ``clk_core``
+to ``clk_stream``. Control crosses as Gray pointers, as the serializer's Gray
+count of records sent and as the reset state of each domain, every one of them
+through a ``bwca_sync`` (stages ``sync_meta`` and ``sync_out``). The crossings
+of mode ``func`` are listed in the following table.
+
+======================================  ========================================  ================  =====================================
+Source register (domain)                Destination                               Scheme            Gated by
+======================================  ========================================  ================  =====================================
+``u_ingest_fifo.wptr_gray`` (stream)    ``u_ingest_fifo.u_wptr_sync.sync_meta``   ``synchroniser``  clear ``core_rst | core_far_rst``
+``u_ingest_fifo.rptr_gray`` (core)      ``u_ingest_fifo.u_rptr_sync.sync_meta``   ``synchroniser``  clear ``stream_rst | stream_far_rst``
+``u_ingest_fifo.mem`` (stream)          ingest beat register behind               ``qualified``     read multiplexer select ``rptr_bin``
+                                        ``fifo_tdata``, ``fifo_tkeep`` and                          and ``fifo_pop``, both behind
+                                        ``fifo_tlast``                                              ``rempty``
+``u_record_fifo.wptr_gray`` (core)      ``u_record_fifo.u_wptr_sync.sync_meta``   ``synchroniser``  clear ``stream_rst | stream_far_rst``
+``u_record_fifo.rptr_gray`` (stream)    ``u_record_fifo.u_rptr_sync.sync_meta``   ``synchroniser``  clear ``core_rst | core_far_rst``
+``u_record_fifo.mem`` (core)            ``u_serializer.record``                   ``qualified``     load enable ``fifo_rinc``, behind
+                                                                                                    ``rempty``
+``u_serializer.sent_gray`` (stream)     ``u_sent_sync.sync_meta``                 ``synchroniser``  clear ``core_rst``
+``u_reset.u_stream_rst_sync.sync_out``  ``u_reset.u_core_far_sync.sync_meta``     ``synchroniser``  none
+``u_reset.u_core_rst_sync.sync_out``    ``u_reset.u_stream_far_sync.sync_meta``   ``synchroniser``  none
+``rst_core_n`` (pin)                    ``u_reset.u_core_rst_sync``, both flops,  ``reset``         none
+                                        asynchronous set
+``rst_stream_n`` (pin)                  ``u_reset.u_stream_rst_sync``, both       ``reset``         none
+                                        flops, asynchronous set
+======================================  ========================================  ================  =====================================
+
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of at
+most 1.176 ns together with ``set_false_path -hold``, and the rules below and
+the reset length of section 6.2 assume that bound. The synchronous clear of
+each FIFO synchronizer must be named as the gating of its crossing in the
+sign-off configuration.
+
+Every pointer crossing changes one bit per increment. A reset of one half
+clears its pointer in one step, which can change several bits, but the other
+half is then held in reset by the far reset that comes with it. The sent count
+behaves the same way with the core reset. The storage words are written in the
+source clock only, and the read side reaches them through a multiplexer
+selected by its own read pointer. A word is read only after the write pointer
+that covers it has passed the synchronizer, so it has been stable for at least
+two destination cycles.
+
+``rempty`` and ``wfull`` are flops that follow the synchronized pointer by one
+cycle. In a core reset alone, the record FIFO's write half clears
+``wptr_gray`` at the first core edge after the assertion, later than the
+change of ``u_reset.u_core_rst_sync.sync_out``. Both changes cross within
+1.176 ns, less than one stream period, so the cleared pointer can reach the
+stream side at most one cycle ahead of ``stream_far_rst``. A combinational
+``rempty`` would then show the FIFO as not empty for one cycle and let the
+serializer take a stale word. With the registered flag the far reset is seen
+first, and it blocks the serializer and clears the read half. The ingest FIFO
+is protected the same way in a stream reset alone.
+
+Each half leaves reset with its flag set and holds it for three cycles of its
+own clock, two for the cleared synchronizer to take the other pointer and one
+for the registered flag. With the minimum reset length the other pointer is
+already at its reset value by then, so the hold is a second line of defence.
+
+6.5 Record path
+---------------
+
+The record path reads a record's four words from the record buffer, adds the
+header and writes the record into the record FIFO. The serializer copies a
+FIFO entry and sends it as five beats. It keeps a 4-bit Gray count of records
+wholly sent, which the core reads through ``u_sent_sync`` to move its commit
+pointer. Two batches (one per buffer) can wait at once, and they drain
+oldest first.
+
+The record path issues at most 8 records ahead of its commit pointer, which
+keeps the sent count free of wrap. In practice the two FIFO entries, the
+serializer and the record being assembled bound the lead to 4. A record takes
+about seven core cycles to read and assemble and six stream cycles to send
+(five beats and one idle cycle before the next entry), so the stream side sets
+the rate at 12 ns per record.
+
+The resets act on the record path as follows.
+
+=================  ============================================================
+Reset              Action
+=================  ============================================================
+Stream reset       ``m_axis_tvalid`` falls with the asynchronous assertion of
+                   ``stream_rst``. The serializer keeps its sent count. While
+                   ``core_far_rst`` is high, the record path rewinds to the
+                   first record not counted as sent, and it resumes when
+                   ``core_far_rst`` falls.
+Core reset         The serializer learns of it only from ``stream_far_rst``.
+                   A record already taken is completed and not counted, and
+                   no entry is taken while ``stream_far_rst`` is high. The
+                   sent count is cleared by ``stream_far_rst`` only.
+=================  ============================================================
 
 7 Floorplan
 ===========
@@ -398,3 +834,113 @@ the applied weights and within 0.0002 of the double-precision estimates, and no
 quantity of the recursion saturates. The self-checking testbench compares
 every record with the model's and checks the port rules of the interface
 description, including each reset alone and together.
+
+10.1 Testbench
+--------------
+
+The testbench ``bwca_tb`` drives the top through its ports only and reads the
+generated cases. A run is selected with ``+test=NAME``. ``clk_core`` takes its
+period from ``+period_ns``, and ``clk_stream`` runs at 2.0 ns with a phase
+drawn from ``+seed`` and the run's name. ``scan_en``, ``test_mode`` and
+``scan_in`` are held at 0. Every run starts from both resets, and the checks
+below are active from the assertion of the first reset to the end of the run.
+
+=================  ==========================================================
+Check              Rule
+=================  ==========================================================
+Unknown values     ``s_axis_tready`` and ``m_axis_tvalid`` known at every
+                   ``clk_stream`` edge, ``m_axis_tdata`` and ``m_axis_tlast``
+                   known while ``tvalid`` is high
+Handshake          ``tvalid``, ``tdata`` and ``tlast`` of ``m_axis`` held
+                   until ``tready``, except in a stream reset
+Record form        five beats, ``tlast`` on the fifth only, header element
+                   equal to the record index modulo 32
+Record contents    every beat equal to the model's
+Stream reset       ``s_axis_tready`` and ``m_axis_tvalid`` low 10 ps after the
+                   assertion and at every edge while the pin is low, and a
+                   record cut by the reset expected again from its first beat
+Core reset         the port rules of the interface description, section 4,
+                   and no record offered from the fourth edge after the
+                   assertion until one analysis after the restarted traffic's
+                   first complete RB
+Completion         every expected record arrives, and none follows within
+                   1 us of the last
+=================  ==========================================================
+
+The sender drives random data on ``s_axis`` while ``tvalid`` is low, so a beat
+taken without ``tvalid`` shows as a malformed packet in the error counts of the
+headers. The runs are listed below with the findings of the design review that
+each covers.
+
+============  ======================================================  ================
+Run           What it shows                                           Findings
+============  ======================================================  ================
+workload      4 RBs of the workload case back to back without         DR-2, DR-5, R2-6
+              backpressure, all 128 records compared. It prints
+              ``FIGURE rb_cycles``, the largest ``clk_core`` count
+              between the first record beats of consecutive RBs.
+idle          4 us of running clocks without traffic after reset,     DR-3
+              with ``s_axis_tready`` high and nothing on ``m_axis``
+from_idle     4 us idle with the lanes gated, then the single case,   DR-2, DR-3
+              whose 32 records must all leave although traffic ends
+              after one RB
+config        sets changed between back-to-back RBs, one set written  DR-1, R2-3
+              within a fill, two RBs without a configuration packet
+backpressure  3 RBs with 30% gaps in ``s_axis_tvalid``, 50% random    DR-8
+              ``m_axis_tready`` and ``m_axis`` held for one analysis
+              plus 1.5 us, so that both record batches wait and the
+              third RB waits for its record region
+conform       grades 1 and 2 and a saturated ``err_pow``              R2-6, section 1.3
+malformed     the malformed case with its error counts, then junk     DR-12, interface
+              packets past 65535 errors and the first RB of the       section 2.4
+              reset case, whose headers must carry the saturated
+              count and the next RB count
+reset_stream  stream resets of 20 ns mid-packet in the first fill,    DR-6, DR-8,
+              between packets in the second fill, with the sender     R2-1, R2-4,
+              stalled on a full buffer, with a record three beats     R2-5
+              out under backpressure and just after a record's last
+              beat. The RB being filled is sent again, and the first
+              RB's records must begin within 11,400 cycles of its
+              last beat.
+reset_core    core reset with two beats of a record sent and the      DR-6, DR-8, R2-1
+              rest held, after a counted error and with a set other
+              than the default. That record completes, the rest of
+              the config case is dropped, and the single case then
+              gives its records with RB count, error count and set
+              restarted.
+reset_both    initial resets in random order and gap, then both       DR-7, DR-8, R2-2
+              resets (core first, in the first fill), both resets
+              (stream first), core alone and stream alone, each at a
+              random beat of a random record while the third RB
+              fills. Traffic restarts after each, and its records
+              are checked before the next reset.
+reset_sweep   core and then stream resets in each ``clk_core`` and    DR-7, DR-8, R2-1
+              each ``clk_stream`` cycle of a beat entering the
+              ingest FIFO (14 each), stream resets in each cycle of
+              a record leaving through the record FIFO (19), then
+              one core reset with a record two beats out
+============  ======================================================  ================
+
+The four-state check (``make check-xreset``) runs the top in Icarus from
+unknown values in every register, holds both resets low for 20 ns and requires
+``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` to be known at every
+``clk_stream`` edge for 4 us after release. It covers R2-2 on the RTL.
+
+The RTL assertions are evaluated in every run. They check that the held gain
+of a lane is stable through an element's updates, that observations start at
+least 64 cycles apart, that the tracker receives at most two results a cycle,
+in the order of the record words and without a gap, that gain reads, tracker
+writes and record reads never meet on a layer-capture macro, and that the
+buffer states follow section 3.1.
+
+10.2 Limits of the verification
+-------------------------------
+
+The following are not covered by these runs:
+
+- glitches and delays of a netlist,
+- metastability and crossing delay, because the testbench uses the RTL
+  ``bwca_sync``, which always resolves at the first edge,
+- the asynchronous assertion of a reset close to a clock edge, where the sink
+  and the serializer can disagree on the last handshake,
+- scan shift and ``test_mode``.
