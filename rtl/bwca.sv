@@ -339,11 +339,15 @@ module bwca
   end
 
   // configuration of the analyzed buffer, held from G(0) for the whole RB
+  cfg_t gain_cfg;
+
+  assign gain_cfg = cfg_set[gain_read_buf];
+
   always_ff @(posedge clk_core) begin
     if (gain_read && gain_first) begin
-      gain_lambda  <= cfg_set[gain_read_buf].lambda;
-      gain_ilambda <= cfg_set[gain_read_buf].ilambda;
-      gain_delta   <= cfg_set[gain_read_buf].delta;
+      gain_lambda  <= gain_cfg.lambda;
+      gain_ilambda <= gain_cfg.ilambda;
+      gain_delta   <= gain_cfg.delta;
     end
   end
 
@@ -590,14 +594,18 @@ module bwca
     end
   end
 
+  cfg_t track_cfg;
+
+  assign track_cfg = cfg_set[track_buf];
+
   bwca_tracker u_tracker (
     .clk             (clk_core),
     .rst             (core_rst),
     .arm             (track_arm),
     .arm_buf         (track_buf),
-    .t_pass          (cfg_set[track_buf].t_pass),
-    .t_warn          (cfg_set[track_buf].t_warn),
-    .rb_tag          (cfg_set[track_buf].rb_tag),
+    .t_pass          (track_cfg.t_pass),
+    .t_warn          (track_cfg.t_warn),
+    .rb_tag          (track_cfg.rb_tag),
     .err_count       (err_snapshot[track_buf]),
     .res_valid       (track_valid),
     .res_element     (track_element),
