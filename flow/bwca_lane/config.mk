@@ -1,0 +1,31 @@
+# ============================================================================
+# config.mk : ORFS configuration of the element lane
+# ============================================================================
+
+export DESIGN_NAME     = bwca_lane
+export FLOW_LEVEL      = flow/bwca_lane
+include flow/common/settings.mk
+
+export SDC_FILE        = flow/sdc/bwca_lane_flow.sdc
+export LAYER_PARASITICS_FILE = $(FLOW_LEVEL)/setup.tcl
+
+# ---------------------------------------------------------------- macros
+export ADDITIONAL_LEFS = $(SRAM_LEF_DIR)/fakeram_256x128.lef \
+                         $(SRAM_LEF_DIR)/fakeregfile_32x46.lef
+MACRO_LIBS             = $(SRAM_LIB_DIR)/fakeram_256x128.lib \
+                         $(SRAM_LIB_DIR)/fakeregfile_32x46.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------- floorplan
+# Two columns of two 16.72 x 84 um capture macros flush with the core edges
+# and a 24.45 um logic channel between them. The channel is the only
+# placeable area, hence the density.
+export DIE_AREA        = 0 0 60.048 170.37
+export CORE_AREA       = 1.08 1.08 58.968 169.29
+export PLACE_DENSITY   = 0.72
+
+# ---------------------------------------------------------------- pins and routing
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5 M3
+export MAX_ROUTING_LAYER = M6
