@@ -15,7 +15,9 @@ export FLOW_HOME
 # DFFHQx4 (no scan twin) and the falling-edge flops.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 
-ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS steps of one level run in order, also when CI runs the levels side
+# by side with -j.
+ORFS          = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # Own scripts run through ORFS's run target, whose pipe into tee hides the
@@ -154,7 +156,7 @@ ci:
 	$(MAKE) top-global-place
 	$(MAKE) check-lane-flow check-flow
 	$(MAKE) early
-	$(MAKE) check-floorplan test-floorplan-check
+	$(MAKE) test-floorplan-check check-floorplan
 
 clean:
 	rm -rf build/bwca_lane build/bwca

@@ -11,7 +11,7 @@ package bwca_pkg;
   localparam int NUM_LAYERS        = 4;
   localparam int NUM_RE            = 168;
   localparam int SLOT_CYCLES       = 64;
-  localparam int TOP_SCAN_CHAINS   = 16;
+  localparam int TOP_SCAN_CHAINS   = 32;
   localparam int LANE_SCAN_CHAINS  = 3;
 
   // ---------------------------------------------------------------- formats

@@ -46,7 +46,7 @@ module bwca_tb;
   logic         m_axis_tvalid;
   logic         m_axis_tlast;
   logic         m_axis_tready = 1'b0;
-  logic [15:0]  scan_out;
+  logic [bwca_pkg::TOP_SCAN_CHAINS-1:0] scan_out;
 
   bwca dut (
     .clk_core      (clk_core),
@@ -64,7 +64,7 @@ module bwca_tb;
     .m_axis_tready (m_axis_tready),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (16'h0000),
+    .scan_in       ('0),
     .scan_out      (scan_out)
   );
 

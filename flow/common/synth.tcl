@@ -30,6 +30,10 @@ foreach cell [concat $::env(DONT_USE_CELLS) $::env(SYNTH_DONT_USE)] {
 }
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
+# Gray-coded registers are crossing sources. Kept, they are not merged with
+# the binary count that shares their top bit, so each bit keeps its name.
+setattr -set keep 1 w:*_gray %ci1 t:*dff* %i
+
 # ---------------------------------------------------------------- generic
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $extra_map]
 synth -flatten -run :fine {*}$synth_args
