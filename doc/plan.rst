@@ -803,12 +803,205 @@ Core reset         The serializer learns of it only from ``stream_far_rst``.
 7 Floorplan
 ===========
 
-To be completed from the first synthesis.
+Both levels are placed on the ASAP7 site of 0.054 by 0.27 um, with a core
+margin of 1.08 um (four rows) inside the die. Every macro is placed by script
+from its master name and kept 1.08 um from the nearest row, which is the
+keep-out in both directions. Macros sit on a 0.144 um grid in x, which puts
+vertical pins on both M3 and M5 tracks, and on a 0.048 um grid in y, which
+puts the memories' M4 pins on track.
+
+7.1 Element lane
+----------------
+
+The lane holds four element-capture macros (``fakeram_256x128``,
+16.72 x 84 um) in two columns and the lane-weight register file
+(``fakeregfile_32x46``, 6.08 x 16.8 um) between them. The outline follows from
+the macros.
+
+==============================  ===============================  ============
+Quantity                        Derivation                       Value
+==============================  ===============================  ============
+Column height                   2 x 84                           168.00 um
+Core height                     623 rows of 0.27 um              168.21 um
+Die height                      168.21 + 2 x 1.08                170.37 um
+Logic channel                   between the columns              24.448 um
+Core width                      2 x 16.72 + 24.448               57.888 um
+Die width                       57.888 + 2 x 1.08 (1,112 sites)  60.048 um
+Die area                        60.048 x 170.37                  10,230 um2
+Macro area                      4 x 1,404.48 + 102.14            5,720 um2
+==============================  ===============================  ============
+
+The macros fill 56% of the outline. The columns are flush with the west and
+east core edges. The west column is mirrored (MY), so the pins of all four
+capture macros, on the macro's left edge in M4, face the channel. Bank 0 is
+the west column and bank 1 the east one, half 0 below half 1. The register
+file is in R0 at the centre of the channel. The rows of the channel are
+22.29 um wide once the keep-outs are taken off, about 3,590 um2 beside the
+register file.
+
+The first synthesis gives 1,699 um2 of standard cells (1,339 flops), which
+fill 47% of the channel rows. After the scan swap, taps and placement
+buffering the placed cells take 1,828 um2 (51%). The global placement density
+is 0.72 because the channel is the only placeable area.
+
+All 487 signal pins are on the south edge, on M3 and M5, between the two
+columns (x = 17.80 to 42.25 um), since the macros block M1 to M4 along the
+rest of the edge. The root clock gate and the register of its enable are
+placed just inside the core above the ``clk_core`` pin. Lane signals use M1
+to M6. The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um, both at a 5.4 um pitch, and the M6 straps are the supply pins. The
+M5 straps meet the macros' M4 supply bars.
+
+7.2 Top level
+-------------
+
+The top core is a rectangle 1.6 times as wide as it is tall, sized so that
+the standard cells of both levels and all 23 macros fill 52% of it at the
+first synthesis.
+
+==============================  ===============================  ============
+Quantity                        Derivation                       Value
+==============================  ===============================  ============
+Top standard cells              synthesis                        6,064 um2
+Lane standard cells             4 x 1,699                        6,795 um2
+Capture and layer macros        18 x 16.72 x 84                  25,281 um2
+Configured-weight macro         16.72 x 42                       702 um2
+Lane-weight macros              4 x 6.08 x 16.8                  409 um2
+Total                                                            39,251 um2
+Core area at 52%                39,251 / 0.52                    75,483 um2
+Core height                     sqrt(75,483 / 1.6), 804 rows     217.08 um
+Core width                      1.6 x 217.08 (6,432 sites)       347.328 um
+Utilization                     39,251 / 75,398                  52.1%
+Die                             core + 2 x 1.08 each way         349.488 x 219.24 um
+==============================  ===============================  ============
+
+The regions are these.
+
+==================  ================================  =========================
+Region              Contents                          Extent
+==================  ================================  =========================
+Lane row            four lanes in R0, lane 0 west,    x 108.14 to 348.34 um,
+                    flush with the north edge         y 47.76 to 218.13 um
+Distribution        obs, cap and res buses and their  240.2 x 46.7 um below
+channel             pipeline registers, the gain      the lanes
+                    unit's west end
+West strip          stream pins, FIFOs, ingest,       107.1 um wide, full
+                    sequencer, gain unit, tracker,    height
+                    record path, memory column
+Memory column       both layer-capture macros and     x 43.78 um, from the north
+                    the configured-weight macro, MY,  edge down, 2.16 um apart
+                    pins facing east
+==================  ================================  =========================
+
+The memory column stands two fifths of the way across the west strip, so
+that ingest and the record path keep the part beside the stream pins and the
+gain unit and tracker take the part between the column and the lanes. All
+396 top pins are on the west edge, on M4 and M6. Signals use M1 to M7. The
+grid adds M7 straps of 0.544 um at 10.8 um, M8 and M9 straps of 1.6 um at
+21.6 um for power alone, and the M9 straps are the supply pins. The M7 straps
+cross the lane row and meet the lanes' M6 pins (466 V6 arrays over lane 0).
+The V6 and V8 arrays use cut pitches of 0.078 and 0.114 um.
+
+After placement the top's own cells take 6,787 um2 (45,967 cells), and the
+core reads 68% utilized when the lanes count by their outlines.
+
+7.3 Scan
+--------
+
+Flops are swapped for their mux-D twins (``SDFHx1`` to ``SDFHx3``) at the
+floorplan stage and stitched by location after the first global placement.
+Each chain runs out along one half of a strip of the die and back along the
+other, so both ends lie at the pin edge. A synchronizer's first stage is
+always followed by its own second stage. The four reset synchronizer flops
+have an asynchronous reset, no scan twin, and stay out of the chains.
+
+=========  ======  ====================================  =================
+Level      Chains  Contents                              Length
+=========  ======  ====================================  =================
+bwca_lane  3       clk_core                              446 to 447
+bwca       28      clk_core, each of the first twelve    at most 512
+                   through one lane chain
+bwca       4       clk_stream                            at most 512
+=========  ======  ====================================  =================
+
+The top holds 8,929 scan flops of its own (7,422 core and 1,507 stream) and
+the lanes 5,356, so it needs at least 29 chains of 512. Its 32 chain ports
+(``TOP_SCAN_CHAINS``) give chains 0 to 27 to ``clk_core`` and 28 to 31 to
+``clk_stream``.
 
 8 Budgets
 =========
 
-To be completed from the first synthesis.
+8.1 Cells
+---------
+
+The flat synthesis, with the lane a black box at the top, counts these cells.
+Buffers and ties are included.
+
+=========  =======  ================  ==============  ========  ==============
+Level      Cells    Std. cell area    Flops           SLVT      Limit (x 1.5)
+=========  =======  ================  ==============  ========  ==============
+bwca_lane  14,065   1,699 um2         1,339           0         21,000
+bwca       45,444   6,064 um2         8,929 + 4       0         66,000
+Whole      101,700  12,859 um2        14,289
+=========  =======  ================  ==============  ========  ==============
+
+The split between units comes from a mapping that keeps each unit as its own
+module, which counts 5.2% more cells at the top and 1.6% more in the lane than
+the flat runs. Its largest units are these.
+
+====================  =========  ===============
+Unit                  Cells      Estimate
+====================  =========  ===============
+Gain unit             20,111     10,000
+Tracker               9,904      3,500 with the
+                                 record path
+Ingest                6,502      7,000 with both
+                                 FIFOs
+Ingest FIFO           2,936
+Top glue and          4,547
+pipelines
+Record FIFO           1,431
+Record path           1,271
+Serializer            821
+Sequencer             331        1,500
+Lane multiplier       10,604     7,000 a lane
+====================  =========  ===============
+
+Both levels come out about twice the estimates. The four Booth multipliers of
+the gain unit, the lane's complex multiplier and the tracker's squares hold
+most of the cells, and the delay-oriented mapping adds about 13% at the top.
+The count nearest 50,000 would select three lanes, but a 3-lane build needs 88
+cycles per observation, 14,784 cycles per RB against the limit of 10,795 of
+section 4, and 21 macros against the 23 of section 5, so ``NUM_LANES`` stays
+4. In the lane, the complex multiplier holds most of the cells.
+
+8.2 Timing at placement
+-----------------------
+
+Timing after detailed placement, at the slow corner with 5% derates, 10% on
+the typical-only SRAM views, ideal clocks and the setup uncertainty of each
+clock, is this.
+
+===========  =========================  ===========  =====  ===========
+Level        Path                       Worst slack  TNS    Target
+===========  =========================  ===========  =====  ===========
+bwca_lane    clk_core, register to      +226 ps      0      >= -59 ps
+             register (multiplier)
+bwca_lane    scan_en to SE              +109 ps      0
+bwca         clk_core (ingest to layer  +101 ps      0      >= -59 ps
+             write data)
+bwca         clk_stream (m_axis)        +550 ps      0      >= -100 ps
+bwca         test_mode to tready        +48 ps       0
+===========  =========================  ===========  =====  ===========
+
+Global routing of the placed databases, with a layer adjustment of 0.25,
+leaves no overflow on either level. The lane's busiest layer is M3 at 61%,
+the top's M2 at 25%.
+
+The lane's ports take 700 ps of the 1,176 ps period on the outside, in and
+out. Every lane port is registered inside, so the lane needs less than 100
+ps of it.
 
 9 Kit-update ECO
 ================
