@@ -281,12 +281,14 @@ with both clocks running.
 Reset               Stream input ``s_axis``         Record output ``m_axis``
 ==================  ==============================  ==============================
 rst_stream_n alone  ``tready`` low from the         ``tvalid`` low from the
-                    reset's assertion. Packets      assertion. The record not
-                    queued and being received and   wholly sent is sent again
-                    the RB being filled are         whole after release.
-                    discarded, and input is
-                    ignored until the next C-plane
-                    layer 0.
+                    reset's assertion and high      assertion. The record not
+                    again from the sixth            wholly sent is sent again
+                    ``clk_stream`` edge after its   whole after release.
+                    release. Packets queued and
+                    being received and the RB
+                    being filled are discarded,
+                    and input is ignored until
+                    the next C-plane layer 0.
 rst_core_n alone    No beat is accepted from the    A record whose first beat was
                     fourth ``clk_stream`` edge      offered by the fourth
                     after the assertion, and beats  ``clk_stream`` edge after the

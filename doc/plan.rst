@@ -296,7 +296,8 @@ The broadcast from the gain unit to the lane pins has two register stages.
 both for 64 cycles. ``obs_first``, ``obs_last``, ``obs_bank`` and ``obs_index``
 come with ``obs_valid``. The next RB's ``G(0)`` may be the current RB's
 ``G(167) + 64``, so RBs run back to back. The sequencer then starts the next
-RB's first gain recursion during the lanes' slot 167.
+RB's first gain recursion during the lanes' slot 167. A later start keeps the
+slot grid, so ``G(0) - G(167)`` of consecutive RBs is always a multiple of 64.
 
 An RB's analysis therefore takes 10,752 core cycles (12.6 us), which sets the
 throughput of the block as long as each fill completes within one analysis.
@@ -1050,8 +1051,10 @@ Record form        five beats, ``tlast`` on the fifth only, header element
                    equal to the record index modulo 32
 Record contents    every beat equal to the model's
 Stream reset       ``s_axis_tready`` and ``m_axis_tvalid`` low 10 ps after the
-                   assertion and at every edge while the pin is low, and a
-                   record cut by the reset expected again from its first beat
+                   assertion and at every edge while the pin is low, a record
+                   cut by the reset expected again from its first beat, and
+                   ``s_axis_tready`` high at the sixth ``clk_stream`` edge
+                   after the release of a stream reset alone
 Core reset         the port rules of the interface description, section 4,
                    and no record offered from the fourth edge after the
                    assertion until one analysis after the restarted traffic's
@@ -1084,10 +1087,14 @@ backpressure  3 RBs with 30% gaps in ``s_axis_tvalid``, 50% random    DR-8
               plus 1.5 us, so that both record batches wait and the
               third RB waits for its record region
 conform       grades 1 and 2 and a saturated ``err_pow``              R2-6, section 1.3
-malformed     the malformed case with its error counts, then junk     DR-12, interface
-              packets past 65535 errors and the first RB of the       section 2.4
-              reset case, whose headers must carry the saturated
-              count and the next RB count
+malformed     the malformed case with its error counts, including     DR-12, interface
+              two C-plane layer 0 packets that restart a fill and     section 2.4
+              fail at a later beat (counted once each), an RB with
+              layer PRBs at exponents 3 and 1 and ``G`` of its last
+              observation at a rounding edge, then junk packets past
+              65535 errors and the first RB of the reset case, whose
+              headers must carry the saturated count and the next
+              RB count
 reset_stream  stream resets of 20 ns mid-packet in the first fill,    DR-6, DR-8,
               between packets in the second fill, with the sender     R2-1, R2-4,
               stalled on a full buffer, with a record three beats     R2-5
@@ -1100,7 +1107,9 @@ reset_core    core reset with two beats of a record sent and the      DR-6, DR-8
               than the default. That record completes, the rest of
               the config case is dropped, and the single case then
               gives its records with RB count, error count and set
-              restarted.
+              restarted. A core reset while idle follows, then two
+              RBs back to back with a core reset inside the second's
+              final-weight burst, whose records must never leave.
 reset_both    initial resets in random order and gap, then both       DR-7, DR-8, R2-2
               resets (core first, in the first fill), both resets
               (stream first), core alone and stream alone, each at a

@@ -53,7 +53,7 @@ def grade_of(err_pow, cfg):
 class Signal:
     """Applied and configured weights, samples and their BFP form for one RB."""
 
-    def __init__(self, rng, perturb=None):
+    def __init__(self, rng, perturb=None, quiet=None, edge=None):
         self.perturb = dict(perturb or {})
         self.clipped = 0
         self.redrawn = 0
@@ -68,6 +68,11 @@ class Signal:
                     for l in range(model.NUM_LAYERS)] for _ in range(model.NUM_RE)]
         power = [2 * SYMBOL_AMPLITUDE ** 2 * (1.0 if len(lv) == 2 else 5.0 / 9.0)
                  for lv in levels]
+        if quiet:
+            self.quieten(rng, symbols, quiet)
+        self.edge = None
+        if edge is not None:
+            self.edge = place_gamma_edge(random.Random(rng.getrandbits(32)), symbols, edge)
 
         # layer packets first, so the captures use what the block decompresses
         self.u_packets = {}
@@ -97,6 +102,15 @@ class Signal:
                 self.x_packets[(s, e)] = (exponent, mantissas)
                 for c in range(model.NUM_SUBCARRIERS):
                     self.x[e][12 * s + c] = restored[c]
+
+    def quieten(self, rng, symbols, quiet):
+        """Layer PRBs of QUIET_SYMBOL at low power, so that they travel at the
+        given exponent and their samples have low bits set."""
+        for layer, exponent in quiet.items():
+            for c in range(model.NUM_SUBCARRIERS):
+                n = model.NUM_SUBCARRIERS * QUIET_SYMBOL + c
+                symbols[n][layer] = (rng.randint(-255, 255) << exponent,
+                                     rng.randint(-255, 255) << exponent)
 
     def draw_element(self, rng):
         # redraw when the worst sum of the four layers could clip the capture
@@ -136,11 +150,140 @@ class Signal:
         return exponent, mantissas, [(restored[2 * c], restored[2 * c + 1])
                                      for c in range(len(samples))]
 
+    def configured_layer(self, layer):
+        return [self.configured[e][layer] for e in range(model.NUM_ELEMENTS)]
+
     def expected_grades(self, cfg):
         grades = {}
         for (e, l), target in self.perturb.items():
             grades[(e, l)] = 2 if target == "max" else grade_of(target, cfg)
         return grades
+
+
+# ============================================================================
+# Gamma at a rounding edge
+# ============================================================================
+
+QUIET_SYMBOL   = 12
+EDGE_RE        = model.NUM_RE - 1
+EDGE_CARRY_BIT = 10
+EDGE_TRIALS    = 2000000
+
+
+def restored_layers(symbols):
+    """Layer samples as the block decompresses them, for every RE."""
+    u = [[None] * model.NUM_LAYERS for _ in range(model.NUM_RE)]
+    for s in range(model.NUM_SYMBOLS):
+        for l in range(model.NUM_LAYERS):
+            flat = [part for c in range(model.NUM_SUBCARRIERS)
+                    for part in symbols[model.NUM_SUBCARRIERS * s + c][l]]
+            exponent, mantissas, _ = model.compress_prb(flat)
+            restored = model.decompress(exponent, mantissas)
+            for c in range(model.NUM_SUBCARRIERS):
+                u[model.NUM_SUBCARRIERS * s + c][l] = (restored[2 * c], restored[2 * c + 1])
+    return u
+
+
+def recip_of(gamma):
+    if gamma <= 1 << 18:
+        return model.R_MAX
+    return min(model.R_MAX, (1 << 35) // gamma)
+
+
+def gain_of(pi, recip):
+    counts = model.Saturations()
+    return [(model.sat((recip * real) >> 21, model.K_W, "k", counts),
+             model.sat((recip * imag) >> 21, model.K_W, "k", counts)) for real, imag in pi]
+
+
+def lane_shares(p, u, cfg):
+    """pi and the share of the gamma sum that each multiplier lane forms,
+    Re(conj(u_m) pi_m), with LAMBDA 2^18 in lane 0."""
+    counts = model.Saturations()
+    pi = []
+    for i in range(model.NUM_LAYERS):
+        sum_real = 0
+        sum_imag = 0
+        for j in range(model.NUM_LAYERS):
+            p_real, p_imag = model.p_entry(p, i, j)
+            sum_real += p_real * u[j][0] - p_imag * u[j][1]
+            sum_imag += p_real * u[j][1] + p_imag * u[j][0]
+        pi.append((model.sat(sum_real >> 15, model.PI_W, "pi", counts),
+                   model.sat(sum_imag >> 15, model.PI_W, "pi", counts)))
+    shares = [pi[m][0] * u[m][0] + pi[m][1] * u[m][1] for m in range(model.NUM_LAYERS)]
+    shares[0] += cfg.lambda_ << 18
+    return pi, shares, sum(counts.values())
+
+
+def edge_of(p, u, cfg):
+    """G and the gains that G + 1 would give, when the lane shares of the
+    last observation put their sum within 2^11 of the next step of G, with
+    bit 10 set in an odd number of shares 0 to 2, no carry into it from them
+    and bit 10 of share 3 clear. A wrong carry out of that bit then moves G by
+    one, and G + 1 gives another R and another K."""
+    pi, shares, saturated = lane_shares(p, u, cfg)
+    if saturated:
+        return None
+    total = sum(shares)
+    bit = EDGE_CARRY_BIT
+    if (total & 0x7FFF) + (2 << bit) < 1 << 15:
+        return None
+    half = shares[0] ^ shares[1] ^ shares[2]
+    carry = ((shares[0] & shares[1]) | (shares[0] & shares[2]) | (shares[1] & shares[2])) << 1
+    if not (half >> bit) & 1 or (carry >> bit) & 1 or (shares[3] >> bit) & 1:
+        return None
+    gamma = total >> 15
+    if recip_of(gamma) == recip_of(gamma + 1):
+        return None
+    gain = gain_of(pi, recip_of(gamma))
+    bumped = gain_of(pi, recip_of(gamma + 1))
+    if gain == bumped:
+        return None
+    return gamma, bumped
+
+
+def place_gamma_edge(rng, symbols, cfg):
+    """Choose the layer samples of the last RE so that G sits at the edge of
+    edge_of, keeping each sample on the grid of its PRB's exponent."""
+    u = restored_layers(symbols)
+    p = model.initial_p(cfg.delta)
+    counts = model.Saturations()
+    for n in range(EDGE_RE):
+        p, _, _ = model.gain_step(p, u[n], cfg, counts)
+    symbol = EDGE_RE // model.NUM_SUBCARRIERS
+    grid = []
+    for l in range(model.NUM_LAYERS):
+        flat = [part for c in range(model.NUM_SUBCARRIERS)
+                for part in symbols[model.NUM_SUBCARRIERS * symbol + c][l]]
+        exponent = model.compress_prb(flat)[0]
+        grid.append((exponent, SYMBOL_AMPLITUDE >> exponent))
+    for _ in range(EDGE_TRIALS):
+        candidate = [(rng.randint(-limit, limit) << exponent, rng.randint(-limit, limit) << exponent)
+                     for exponent, limit in grid]
+        found = edge_of(p, candidate, cfg)
+        if found is not None:
+            symbols[EDGE_RE] = candidate
+            return found
+    raise RuntimeError("no layer samples put G at a rounding edge")
+
+
+def bumped_weights(rb):
+    """Final weights of an RB when G of its last observation is one higher,
+    and that G."""
+    cfg = rb["config"]
+    counts = model.Saturations()
+    p = model.initial_p(cfg.delta)
+    weights = [[(0, 0)] * model.NUM_LAYERS for _ in range(model.NUM_ELEMENTS)]
+    for n in range(model.NUM_RE):
+        p_next, gain, gamma = model.gain_step(p, rb["u"][n], cfg, counts)
+        if n == EDGE_RE:
+            pi = lane_shares(p, rb["u"][n], cfg)[0]
+            gain = gain_of(pi, recip_of(gamma + 1))
+            edge = gamma
+        p = p_next
+        for e in range(model.NUM_ELEMENTS):
+            weights[e] = model.lane_step(weights[e], rb["u"][n], rb["x"][e][n], gain, counts)
+    return weights, edge
 
 
 # ============================================================================
@@ -256,13 +399,14 @@ class Case:
         self.groups.append({"label": label, "first_beat": len(self.beats), "cfg": cfg,
                             "signal": signal, "records": records})
 
-    def signal(self, perturb=None):
-        return Signal(self.rng, perturb)
+    def signal(self, perturb=None, quiet=None, edge=None):
+        return Signal(self.rng, perturb, quiet, edge)
 
-    def good_rb(self, label, cfg, config_packet=None, perturb=None, mid=None):
+    def good_rb(self, label, cfg, config_packet=None, perturb=None, mid=None, quiet=None,
+                edge=False):
         """A whole RB, optionally preceded by a configuration packet and with
         packets inserted before given positions of the RB (mid)."""
-        signal = self.signal(perturb)
+        signal = self.signal(perturb, quiet, cfg if edge else None)
         self.begin(label, cfg, signal)
         if config_packet is not None:
             self.emit(self.packets.config(config_packet))
@@ -514,6 +658,21 @@ def case_malformed():
               lambda packets: malformed_uplane(packets[last], "numPrbu 2"), trailing=0)
     case.emit(case.packets.uplane(0, 0, 0, [0] * 24), 1)
     case.good_rb("good at the end", base)
+
+    # A C-plane layer 0 that restarts a fill and fails at a later beat is
+    # counted once. The next C-plane layer 0 then finds no fill in progress.
+    for label, beats in (("restart with a tkeep hole in beat 2", {"tkeep": {2: 0xFFFFFFDF}}),
+                         ("restart with tlast on beat 3", {"tlast": 3})):
+        case_signal = case.signal()
+        case.begin(label, records=False)
+        packets = case.packets.rb(case_signal)
+        for packet in packets[:position(1, 6)]:
+            case.emit(packet)
+        case.emit(to_beats(case.packets.cplane(0, case_signal.configured_layer(0)), **beats), 1)
+
+    # Low-power layers travel at small exponents, and the last observation puts
+    # G at a rounding edge.
+    case.good_rb("good with quiet layers and G at an edge", base, quiet={1: 3, 3: 1}, edge=True)
     return case
 
 
@@ -575,6 +734,14 @@ def evaluate(case):
                             % (group["label"], rb["err_count"], cumulative[rb["last_beat"]]))
         if rb["u"] != signal.u or rb["x"] != signal.x or rb["configured"] != signal.configured:
             problems.append("%s: parsed samples differ from the generated ones" % group["label"])
+        if signal.edge is not None:
+            weights, gamma = bumped_weights(rb)
+            if gamma != signal.edge[0]:
+                problems.append("%s: G %d at the edge, %d intended" % (group["label"], gamma,
+                                                                      signal.edge[0]))
+            if weights == rb["weights"]:
+                problems.append("%s: G + 1 at the last observation changes no weight"
+                                % group["label"])
         expected = signal.expected_grades(rb["config"])
         for e in range(model.NUM_ELEMENTS):
             for l in range(model.NUM_LAYERS):

@@ -29,6 +29,14 @@ module bwca_tb;
   // shows an analysis running through a stream reset
   localparam int  RECORD_DUE_CYCLES = 11400;
 
+  // After a stream reset alone, the first beat can be taken at this
+  // clk_stream edge after the release of rst_stream_n
+  localparam int  STREAM_READY_EDGE = 6;
+
+  // The final-weight burst ends about 20 cycles before the RB's first record
+  // beat and lasts 64, so this lead puts a reset inside it.
+  localparam int  BURST_LEAD_CYCLES = 50;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -253,6 +261,9 @@ module bwca_tb;
   bit     stream_fell     = 1'b0;
   bit     core_fell       = 1'b0;
   int     core_edges      = 1000;
+  real    core_release_ns = 0.0;
+  bit     stream_alone    = 1'b0;
+  int     release_edges   = -1;
   bit     quiet_armed     = 1'b0;
   real    quiet_end_ns    = 0.0;
   bit     tready_expected = 1'b0;
@@ -452,11 +463,28 @@ module bwca_tb;
   endfunction
 
   always @(negedge rst_stream_n) begin
-    stream_fell = 1'b1;
+    stream_fell   = 1'b1;
     stream_resets++;
+    stream_alone  = rst_core_n && now_ns() > core_release_ns + 100.0;
+    release_edges = -1;
     #(10ps);
     if (checks_on && s_axis_tready !== 1'b0) fail("s_axis_tready high after the stream reset asserted");
     if (checks_on && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high after the stream reset asserted");
+  end
+
+  // A release that falls on a clk_stream edge has no defined order in a
+  // zero-delay simulation, so the edge count is judged only 20 ps or more away.
+  always @(posedge rst_stream_n) begin
+    real offset_ps;
+    offset_ps = $realtime / 1ps - stream_phase_ps;
+    offset_ps = offset_ps - STREAM_PERIOD_PS * $floor(offset_ps / STREAM_PERIOD_PS);
+    if (stream_alone && rst_core_n && offset_ps > 20.0 && offset_ps < STREAM_PERIOD_PS - 20.0) begin
+      release_edges = 0;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    core_release_ns = now_ns();
   end
 
   always @(negedge rst_core_n) begin
@@ -526,6 +554,23 @@ module bwca_tb;
         fail($sformatf("s_axis beat accepted at clk_stream edge %0d after the core reset", core_edges));
       end
       if (tready_expected && s_axis_tready !== 1'b1) fail("s_axis_tready low while idle");
+
+      // s_axis ready after a stream reset alone
+      if (release_edges >= 0 && core_window) release_edges = -1;
+      if (release_edges >= 0) begin
+        release_edges++;
+        if (release_edges < STREAM_READY_EDGE && s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready high at clk_stream edge %0d after the stream reset's release",
+                         release_edges));
+          release_edges = -1;
+        end else if (release_edges == STREAM_READY_EDGE) begin
+          if (s_axis_tready !== 1'b1) begin
+            fail($sformatf("s_axis_tready low at clk_stream edge %0d after the stream reset's release",
+                           release_edges));
+          end
+          release_edges = -1;
+        end
+      end
 
       // m_axis handshake rules
       if (last_valid && !last_ready && !stream_window) begin
@@ -925,6 +970,7 @@ module bwca_tb;
   task automatic test_reset_core();
     segment_t segments [$];
     int rb_count;
+    int records;
     load_case(0, "config");
     load_case(1, "single");
     make_junk();
@@ -955,6 +1001,24 @@ module bwca_tb;
       end
     join
     wait_records(4 + records_before(1, case_rb_count[1]), analysis_ns(case_rb_count[1] + 1) + 6000.0);
+    drain(1000.0);
+
+    // Core reset while idle, two RBs back to back, and a core reset in the
+    // final-weight burst of the second. Its records never leave, and the
+    // restarted RB gives the case's records.
+    records = records_done;
+    expect_after_core_reset(1, 0, records_before(1, 1));
+    reset_pins(0.0, RESET_NS, 0.0, 0.0);
+    wait_ns(50.0);
+    segments.delete();
+    segments.push_back('{1, 0, rb_end(1, 0)});
+    segments.push_back('{1, 0, rb_end(1, 0)});
+    sender_command(segments);
+    wait_records(records + records_before(1, 1), analysis_ns(2) + 4000.0);
+    wait_ns(rb_first_ns[0] + (RB_CYCLES - BURST_LEAD_CYCLES) * core_period_ns - now_ns());
+    note("core reset in the final-weight burst of the second RB");
+    core_reset_restart(1, 1);
+    wait_records(records + 2 * records_before(1, 1), analysis_ns(2) + 6000.0);
     drain(1000.0);
   endtask
 
