@@ -36,12 +36,17 @@ RTL          := $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(RTL) flow/common/synth.tcl flow/common/bwca_clock_gate_icg.v flow/common/settings.mk
 PLAN_INPUTS  := flow/common/scan.tcl flow/common/setup.tcl
 PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/supplies.tcl
+CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
+GRT_INPUTS   := flow/common/grt_post.tcl
+FINAL_INPUTS := flow/common/final_report.tcl
 
-.PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-abstract \
-        top-synth top-floorplan top-global-place top-place \
+.PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-cts \
+        lane-global-route lane-route lane-final lane-abstract \
+        top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final \
+        pictures signoff signoff-lane signoff-top signoff-checks \
         check-flow check-lane-flow check-floorplan test-floorplan-check early signoff-quick ci clean
 
-all: top-place
+all: top-final
 
 # Reruns ORFS steps of one level without their dependency checks, for
 # example make lane-steps STEPS="do-3_3_place_gp do-3_4_place_resized".
@@ -70,16 +75,50 @@ lane-place: $(LANE_RESULTS)/3_place.odb
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 	$(LANE) do-place
 
-# Views of the placed lane for the top, written one corner a session so
-# that each view keeps its own clock-to-output.
-lane-abstract: $(LANE_VIEWS)/bwca_lane.lef
+lane-cts: $(LANE_RESULTS)/4_cts.odb
 
-$(LANE_VIEWS)/bwca_lane.lef: $(LANE_RESULTS)/3_place.odb flow/common/abstract.tcl
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(LANE) do-cts
+
+lane-global-route: $(LANE_RESULTS)/5_1_grt.odb
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(GRT_INPUTS)
+	$(LANE) do-5_1_grt
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-final: $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(FINAL_INPUTS)
+	$(LANE) do-finish do-gds
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/6_final.gds ;
+
+# Views of the routed lane for the top, written one corner a session so
+# that each view keeps its own clock-to-output. The LEF replaces the last
+# one only when it differs, so that a new route alone reruns the top from
+# its tree and not from its floorplan.
+lane-abstract: $(LANE_VIEWS)/views.stamp
+
+# CI sets LANE_VIEW_STAGE = 3_place and takes the views of the placed lane.
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_INPUT := $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.gds,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb)
+
+$(LANE_VIEWS)/views.stamp: $(LANE_VIEW_INPUT) flow/common/abstract.tcl
 	mkdir -p $(LANE_VIEWS)
-	$(LANE) CORNERS=slow VIEW_DIR=$(LANE_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
-	$(LANE) CORNERS=fast VIEW_DIR=$(LANE_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
-	$(LANE) CORNERS=typical VIEW_DIR=$(LANE_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
-	cp $(LANE_RESULTS)/scan_chains.txt $(LANE_VIEWS)/bwca_lane_scan.txt
+	$(LANE) CORNERS=slow VIEW_DIR=$(LANE_VIEWS) VIEW_STAGE=$(LANE_VIEW_STAGE) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+	$(LANE) CORNERS=fast VIEW_DIR=$(LANE_VIEWS) VIEW_STAGE=$(LANE_VIEW_STAGE) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+	$(LANE) CORNERS=typical VIEW_DIR=$(LANE_VIEWS) VIEW_STAGE=$(LANE_VIEW_STAGE) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+	cmp -s $(LANE_VIEWS)/bwca_lane.lef.new $(LANE_VIEWS)/bwca_lane.lef \
+	  || cp $(LANE_VIEWS)/bwca_lane.lef.new $(LANE_VIEWS)/bwca_lane.lef
+	cmp -s $(LANE_RESULTS)/scan_chains.txt $(LANE_VIEWS)/bwca_lane_scan.txt \
+	  || cp $(LANE_RESULTS)/scan_chains.txt $(LANE_VIEWS)/bwca_lane_scan.txt
+	touch $@
+
+$(LANE_VIEWS)/bwca_lane.lef $(LANE_VIEWS)/bwca_lane_scan.txt: $(LANE_VIEWS)/views.stamp ;
 
 lane: lane-abstract
 
@@ -99,7 +138,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/bwca_la
 
 top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_INPUTS) $(LANE_VIEWS)/bwca_lane_scan.txt
 	$(TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -107,7 +146,35 @@ top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-top: top-place
+# The tree is balanced against the lanes' own insertion delay, which their
+# timing views carry.
+LANE_TIMING  := $(LANE_VIEWS)/bwca_lane_slow.lib $(LANE_VIEWS)/bwca_lane_fast.lib $(LANE_VIEWS)/bwca_lane_typical.lib
+
+$(LANE_TIMING): $(LANE_VIEWS)/views.stamp ;
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) $(LANE_TIMING)
+	$(TOP) do-cts
+
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(GRT_INPUTS)
+	$(TOP) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(FINAL_INPUTS) $(LANE_RESULTS)/6_final.gds
+	$(TOP) do-finish do-gds
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
+
+top: top-final
 
 # ---------------------------------------------------------------- flow checks
 # Unconstrained endpoints, constraints that match nothing, illegal macros
@@ -139,8 +206,21 @@ test-floorplan-check:
 
 # ---------------------------------------------------------------- sign-off
 signoff-quick:
-	signoff run signoff/bwca_lane.toml --only lock,design,bench
-	signoff run signoff/bwca.toml --only lock,design,bench
+	signoff run signoff/bwca_lane.toml --only lock,design,bench,coverage,mutants -j 4
+	signoff run signoff/bwca.toml --only lock,design,bench,coverage,mutants -j 4
+
+# The top's levels check reads the lane's own run, so the lane goes first.
+signoff: signoff-lane signoff-top signoff-checks
+
+signoff-lane: $(LANE_VIEWS)/views.stamp
+	signoff run signoff/bwca_lane.toml
+
+signoff-top: signoff-lane $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/bwca.toml
+
+signoff-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	$(MAKE) check-xreset check-slvt check-outline check-scan-shift test-checks CHECK_STAGE=6_final
+	$(MAKE) check-floorplan test-floorplan-check
 
 early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bwca_lane.toml --early $(LANE_RESULTS)/3_place.odb
@@ -149,10 +229,29 @@ early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 # Project checks beyond sign-off, with their own targets
 -include scripts/checks.mk
 
+# ---------------------------------------------------------------- pictures
+# Each level's latest layout as a small PNG for the run records, for
+# example make pictures TOP_PICTURE_STAGE=5_1_grt before the top is routed.
+PYTHON_EXE        ?= python3
+LANE_PICTURE_STAGE ?= 6_final
+TOP_PICTURE_STAGE  ?= 6_final
+
+pictures: runs/bwca_lane.png runs/bwca.png
+
+runs/bwca_lane.png: $(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_def.tcl scripts/layout_picture.py
+	PICTURE_DB=$< PICTURE_DEF=build/bwca_lane/picture.def openroad -no_init -exit scripts/layout_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/bwca_lane/picture.def $@ 240 680
+
+runs/bwca.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(LANE_VIEWS)/bwca_lane.lef scripts/layout_def.tcl scripts/layout_picture.py
+	PICTURE_DB=$< PICTURE_DEF=build/bwca/picture.def openroad -no_init -exit scripts/layout_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/bwca/picture.def $@ 700 440 $(LANE_VIEWS)/bwca_lane.lef
+
 # ---------------------------------------------------------------- CI
+# The testbench checks run beside the flow. The lane's views come from its
+# placement, so CI stops short of the lane's clock tree and route.
+ci: export LANE_VIEW_STAGE = 3_place
 ci:
-	$(MAKE) signoff-quick
-	$(MAKE) -j2 lane-abstract top-synth
+	$(MAKE) -j3 signoff-quick lane-abstract top-synth
 	$(MAKE) top-global-place
 	$(MAKE) check-lane-flow check-flow
 	$(MAKE) early

@@ -20,7 +20,7 @@ CHAIN_SLACK = 1.05
 SLVT_SHARE = 0.35
 
 TARGETS = {
-    "bwca": {"pin_side": "west", "chains": 16, "max_layer": "M7", "supply_layers": ["M9"]},
+    "bwca": {"pin_side": "west", "chains": 32, "max_layer": "M7", "supply_layers": ["M9"]},
     "bwca_lane": {"pin_side": "south", "chains": 3, "max_layer": "M6", "supply_layers": ["M6"]},
 }
 

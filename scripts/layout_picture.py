@@ -11,7 +11,7 @@ import klayout.lay as lay
 # ---------------------------------------------------------------- arguments
 def_file, png_file = sys.argv[1], sys.argv[2]
 width, height = int(sys.argv[3]), int(sys.argv[4])
-extra_lefs = sys.argv[5:]
+extra_lefs = [os.path.abspath(path) for path in sys.argv[5:]]
 
 # ---------------------------------------------------------------- views
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")

@@ -24,6 +24,7 @@ BLOCK_FAST_VIEWS       = $(LANE_VIEWS)/bwca_lane_fast.lib
 # The lane's register file is inside the black box, but its wrapper is among
 # the sources that the front end reads, so synthesis needs the cell too.
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SRAM_LIB_DIR)/fakeregfile_32x46.lib
+export ADDITIONAL_GDS  = build/bwca_lane/results/asap7/bwca_lane/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # ---------------------------------------------------------------- floorplan

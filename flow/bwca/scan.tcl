@@ -2,7 +2,7 @@
 # scan.tcl : scan chains of the top
 # ============================================================================
 
-# Chains 14 and 15 hold the stream flops. Chains 0 to 13 hold the core flops
+# Chains 28 to 31 hold the stream flops. Chains 0 to 27 hold the core flops
 # and the twelve lane chains, one lane chain in each of the first twelve,
 # spliced in where the chain turns back to the west edge.
 source $::env(FLOW_COMMON)/scan.tcl
@@ -12,7 +12,7 @@ set report $::env(RESULTS_DIR)/scan_chains.txt
 file delete $report
 
 # ---------------------------------------------------------------- stream
-scan_stitch clk_stream {14 15} west $report
+scan_stitch clk_stream {28 29 30 31} west $report
 
 # ---------------------------------------------------------------- lane chains
 # Lane chains nearer the east edge go with the lower strips, which reach
@@ -48,7 +48,10 @@ foreach unit $units {
 foreach segment $segments {
   incr total [lindex $segment 3]
 }
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set core_chains {}
+for { set index 0 } { $index < 28 } { incr index } {
+  lappend core_chains $index
+}
 set target [expr { ($total + [llength $core_chains] - 1) / [llength $core_chains] }]
 set lengths {}
 foreach index $core_chains {

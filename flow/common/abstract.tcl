@@ -1,19 +1,26 @@
 # ============================================================================
-# abstract.tcl : LEF and one corner's Liberty of a placed block
+# abstract.tcl : LEF and one corner's Liberty of a block
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# CI takes the views from the placed lane, so that the top's global
+# placement does not wait for the lane's route.
+set stage 6_final
+if { [info exists ::env(VIEW_STAGE)] } {
+  set stage $::env(VIEW_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 
-# The views are written without the clock port's driving cell, which the
-# timing model would otherwise add to every arc.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
+# The views are written without driving cells, since the timing model
+# would otherwise add the clock port's driver to every arc. The top times
+# its own drivers.
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
 set views_sdc $::env(OBJECTS_DIR)/views.sdc
 set target [open $views_sdc w]
 foreach line [split [read $source] "\n"] {
-  if { ![string match "set_driving_cell*get_ports {clk_core}*" $line] } {
+  if { ![string match "set_driving_cell *" $line] } {
     puts $target $line
   }
 }
@@ -21,11 +28,15 @@ close $source
 close $target
 read_sdc $views_sdc
 source $::env(LAYER_PARASITICS_FILE)
-
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+if { $stage eq "6_final" } {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef.new

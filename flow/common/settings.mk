@@ -69,3 +69,7 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_LEVEL)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/clock.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/supplies.tcl
 export POST_RESIZE_TCL       = $(FLOW_COMMON)/repair_placed.tcl
+
+# Settings from the clock tree on, kept apart so that they rerun only the
+# stages that read them.
+include $(FLOW_COMMON)/backend.mk

@@ -9,8 +9,9 @@ source flow/sdc/bwca_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Both ports are static within a mode. Their functional budget of 40% of the
-# period, taken against the other clock's bound on crossings, would ask for
-# impossible paths into the stream ports, so here they count from the edge.
-set_input_delay {*}$core_edge -max 0 $test_inputs
-set_input_delay {*}$stream_edge -max 0 -add_delay $test_inputs
+# Both ports are static within a mode, so the flow repairs no setup from
+# them. After the tree their functional budgets count from the registers'
+# mean arrival, several hundred picoseconds into the period, and the crossing
+# bound then asks an impossible path of test_mode into s_axis_tready. Sign-off
+# holds them by case analysis in function and times them in shift.
+set_false_path -setup -from $test_inputs

@@ -70,12 +70,18 @@ set_input_delay {*}$core_edge -min 0 $test_inputs
 set_input_delay {*}$stream_edge -max 800 -add_delay $test_inputs
 set_input_delay {*}$stream_edge -min 0 -add_delay $test_inputs
 
-# Chains 0 to 13 hold core flops and lane chains, and 14 and 15 stream
-# flops. Each is timed against its own clock.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set stream_scan_in [get_ports {scan_in[14] scan_in[15]}]
-set stream_scan_out [get_ports {scan_out[14] scan_out[15]}]
+# Chains 0 to 27 hold core flops, the first twelve through one lane chain
+# each, and chains 28 to 31 stream flops. Each is timed against its own clock.
+set core_scan_in {}
+set core_scan_out {}
+for { set index 0 } { $index < 28 } { incr index } {
+  lappend core_scan_in "scan_in\[$index\]"
+  lappend core_scan_out "scan_out\[$index\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set stream_scan_in [get_ports {scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
+set stream_scan_out [get_ports {scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
 set_input_delay {*}$core_edge -max 471 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max 471 $core_scan_out

@@ -1,0 +1,66 @@
+# ============================================================================
+# eco.mk : kit-update ECO of the lane and the top
+# ============================================================================
+
+KIT_UPDATE       := build/kit_update
+LANE_ECO_WORK    := build/bwca_lane_eco
+TOP_ECO_WORK     := build/bwca_eco
+LANE_ECO_RESULTS := $(LANE_ECO_WORK)/results/asap7/bwca_lane/base
+TOP_ECO_RESULTS  := $(TOP_ECO_WORK)/results/asap7/bwca/base
+LANE_ECO_VIEWS   := $(LANE_ECO_WORK)/views
+
+# Each level's ECO runs ORFS on the frozen level's configuration in a work
+# folder of its own. The final report extracts with the raised rules, and
+# the top reads the lane's ECO views and GDS in place of the frozen ones.
+ECO_ARGS          = KIT_UPDATE_DIR=$(KIT_UPDATE) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+LANE_ECO          = $(ORFS) DESIGN_CONFIG=flow/bwca_lane/config.mk WORK_HOME=$(LANE_ECO_WORK) $(ECO_ARGS)
+TOP_ECO           = $(ORFS) DESIGN_CONFIG=flow/bwca/config.mk WORK_HOME=$(TOP_ECO_WORK) $(ECO_ARGS) \
+                    LANE_VIEWS=$(LANE_ECO_VIEWS) ADDITIONAL_GDS=$(LANE_ECO_RESULTS)/6_final.gds
+
+.PHONY: kit-update eco-lane eco-top signoff-eco
+
+# ---------------------------------------------------------------- kit update
+kit-update: $(KIT_UPDATE)/banned.tsv
+
+KIT              := $(FLOW_HOME)/platforms/asap7
+
+$(KIT_UPDATE)/banned.tsv: eco/kit_update.py $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard $(KIT)/lib/NLDM/*_TT_nldm_*.lib*)
+	python3 eco/kit_update.py --platform $(KIT) --out $(KIT_UPDATE)
+
+# ---------------------------------------------------------------- lane
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv eco/eco.tcl
+	$(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
+	  RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
+	$(LANE_ECO) do-6_report do-gds
+
+# The frozen flow's view script, one corner a session, extracting the ECO
+# layout with the raised rules.
+$(LANE_ECO_VIEWS)/bwca_lane.lef: $(LANE_ECO_RESULTS)/6_final.gds flow/common/abstract.tcl
+	mkdir -p $(LANE_ECO_VIEWS)
+	$(LANE_ECO) CORNERS=slow VIEW_DIR=$(LANE_ECO_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+	$(LANE_ECO) CORNERS=fast VIEW_DIR=$(LANE_ECO_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+	$(LANE_ECO) CORNERS=typical VIEW_DIR=$(LANE_ECO_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+
+eco-lane: $(LANE_ECO_VIEWS)/bwca_lane.lef eco/eco_check.py
+	openroad -python -no_init eco/eco_check.py $(LANE_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.odb \
+	  $(KIT_UPDATE)/dont_use.txt $(LANE_ECO_WORK)/eco_check.txt
+
+# ---------------------------------------------------------------- top
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv eco/eco.tcl $(LANE_ECO_VIEWS)/bwca_lane.lef
+	$(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_final.gds
+	$(TOP_ECO) do-6_report do-gds
+
+eco-top: eco-lane $(TOP_ECO_RESULTS)/6_final.gds
+	openroad -python -no_init eco/eco_check.py $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb \
+	  $(KIT_UPDATE)/dont_use.txt $(TOP_ECO_WORK)/eco_check.txt
+
+# ---------------------------------------------------------------- sign-off
+# The top's levels check reads the lane's ECO run, so the lane goes first.
+signoff-eco: eco-top
+	signoff run signoff/bwca_lane_eco.toml
+	signoff run signoff/bwca_eco.toml
