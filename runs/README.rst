@@ -29,12 +29,14 @@ Top, 32 chains    detailed placement  +82.7 ps   0     -          -         -   
 The first two rows are the earlier runs, before the scan ports were
 widened. The records of the others are these.
 
-==================  ===========================================================
-Record              Content
-==================  ===========================================================
-lane_route.rst      memory clocks, repair after the tree, global route
-top_place.rst       chain allocation, placement, clock-tree trial
-==================  ===========================================================
+===================  ==========================================================
+Record               Content
+===================  ==========================================================
+trial_synthesis.rst  cell counts per unit and level, lane-count decision
+mutants.rst          mutant survivors and the tests added for them
+lane_route.rst       memory clocks, repair after the tree, global route
+top_place.rst        chain allocation, placement, clock-tree trial
+===================  ==========================================================
 
 2 Pictures
 ==========

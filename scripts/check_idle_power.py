@@ -142,21 +142,24 @@ def build(args, design, out_dir):
         if name not in nets:
             raise CheckError(f"module {name} not found in the netlists")
 
-    program = os.path.join(out_dir, "obj", "power_sim")
-    sources = packages + bench_files + [WINDOW] + [copy for copy, _ in copies] + models + [COUNTER]
-    if os.path.isfile(program) and all(os.path.getmtime(program) > os.path.getmtime(path) for path in sources):
-        print("check_idle_power: simulation model is up to date")
-        return program, nets
     # Unoptimized C++ builds in about two minutes instead of eleven, and a
     # whole workload run still takes seconds. The kit's models are in 10 ps
     # steps, which would round the testbench's 588 ps half period of
     # clk_core to 590 ps unless the files without a timescale get 1 ps.
-    log = os.path.join(out_dir, "verilator.log")
-    command = ["verilator", "--binary", "--timing", "--timescale", design["bench"].get("timescale") or "1ns/1ps",
+    program = os.path.join(out_dir, "obj", "power_sim")
+    sources = packages + bench_files + [WINDOW] + [copy for copy, _ in copies] + models + [COUNTER]
+    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
                "--top-module", bench["top"],
                "-Mdir", os.path.join(out_dir, "obj"), "-o", "power_sim", "-j", str(args.threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
                "-Wno-MULTIDRIVEN", "-Wno-COMBDLY", "-Wno-LATCH", "-Wno-ZERODLY", "-CFLAGS", "-O0"] + sources
+    stamp = os.path.join(out_dir, "verilator.cmd")
+    write_text(stamp, " ".join(command) + "\n")
+    if os.path.isfile(program) and all(os.path.getmtime(program) > os.path.getmtime(path)
+                                       for path in sources + [stamp]):
+        print("check_idle_power: simulation model is up to date")
+        return program, nets
+    log = os.path.join(out_dir, "verilator.log")
     print("check_idle_power: building the gate-level model of both levels")
     if run(command, log, 90) != 0 or not os.path.isfile(program):
         raise CheckError(f"Verilator failed, see {log}:\n{tail(log)}")

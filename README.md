@@ -13,8 +13,10 @@ times, and the top `bwca`, with 23 SRAM macros in all.
 ![Top level after detailed placement](runs/bwca.png)
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplans with positive setup slack at the slow corner. Clock trees, routing,
-GDS and the full sign-off runs are the open work.
+floorplans with positive setup slack at the slow corner. The lane has its
+clock tree and is in detailed routing, with a hold miss at global route. The
+top's clock tree, both levels' GDS and the full sign-off runs are the open
+work, and `signoff/pending` lists what they leave open.
 
 ## Targets and results
 
@@ -23,12 +25,13 @@ Each figure names the run that made it. The runs are recorded in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | `signoff --only bench`, workload run |
-| Setup, clk_core, lane (placed, SS, OCV) | at least -59 ps at placement | +208.8 ps | lane detailed placement |
+| Setup, clk_core, lane (placed, SS, OCV) | at least -59 ps at placement | +108.7 ps | lane detailed placement, 16 chains |
+| Setup and hold, lane at global route (after its clock tree) | at least 0 | setup +72.0 ps, hold -26.1 ps on 309 endpoints, no overflow | lane, routed |
 | Setup, clk_core, top (placed, SS, OCV) | at least -59 ps at placement | +82.7 ps | top detailed placement |
 | Setup, clk_stream, top (placed) | at least -100 ps at placement | +551 ps | top detailed placement, first floorplan |
 | Setup and hold after routing, every mode and corner | at least 0 | not measured | open |
 | Core skew, flat across both levels | at most 80 ps | not measured | open |
-| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600, 52.1% | floorplan derivation, specification section 7.2 |
+| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600, 52.1% | top floorplan, 32 chains |
 | Standard cells, top (sign-off size figure) | at most 66,000 | 43,248 (45,509 cells) | trial synthesis |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,304 (14,060 cells) | trial synthesis |
 | SLVT share of cells | at most 35% | 0% at placement | `make check-slvt` |
