@@ -97,17 +97,19 @@ takes the following steps.
 3. Every banned instance is swapped for its replacement in place. Macros,
    pins and the outline are not touched.
 4. Slew, capacitance, setup and hold are repaired with the flow's margins and
-   the extended dont-use list. No buffer is removed, and gates are neither
-   cloned nor pin-swapped.
+   the extended dont-use list. Nets that the repair changes are estimated
+   from placement, and the others keep their extraction. No buffer is
+   removed, and gates are neither cloned nor pin-swapped.
 5. New and resized cells are legalized while every other cell is LOCKED. The
-   placer may move them up to 30 um across and 80 um along the rows, because
-   the rows beside the ports and the memories' inputs are full of port and
-   hold buffers. The repair and legalization run a second time.
+   placer may move them up to 30 um sideways and 80 um up or down (60 and
+   160 um if that fails), because the rows beside the ports and the
+   memories' inputs are full of port and hold buffers. Repair and
+   legalization then run a second time.
 6. The wires of every net that meets a new, moved or resized cell are
    removed, unless the cell kept its pin shapes and place. Those nets are
-   routed globally and in detail, and the rest keep their wires. Should the
-   router stop with DRT-1231, every signal net is routed again on the saved
-   guides.
+   routed globally, with any overflow left to the detailed router, and then
+   in detail. The other nets keep their wires. Should the router stop with
+   DRT-1231, every signal net is routed again on the saved guides.
 7. Fillers are placed again and ``6_1_fill.odb`` is written. ORFS's final
    report and GDS merge then write ``6_final.*``, extracting with the raised
    rules.
@@ -137,31 +139,45 @@ and a goal of no removed cell.
 ``kit_update.py`` was run on the installed platform. The raised ``setRC.tcl``
 differs from the platform's only in the capacitance of M2 to M7 and of the
 two default wire RCs, each by a factor of 1.10. Read through the lane's setup,
-it gave exactly 1.10 times the wire capacitance of the platform's on every
-net of the placed lane. The rules differ only in the coupling and fringe
-columns of 1,845 table rows of M2 to M7.
+it gave 1.10 times the platform's wire capacitance on every net of the placed
+lane. The rules differ only in the coupling and fringe columns of 1,845 table
+rows of M2 to M7. Extracted with both sets, a routed lane had 27.77 pF of net
+capacitance with the kit's rules and 30.55 pF with the raised ones (a ratio
+of 1.1000).
 
-The replacement and legalization steps were run on copies of the lane's
-placed and clock-tree databases, which have no routing, so the stage stopped
-after legalization there.
+The ECO stage was run on copies of the lane at three stages. The placed and
+clock-tree databases have no routing, so the stage stopped after
+legalization there. The routed database was a scratch route of the lane
+with the flow's settings, not the frozen level.
 
-=======================  ==========  =============
-Figure                   Placed      Clock tree
-=======================  ==========  =============
-Banned instances         877         4,130
-Replaced                 877         4,130
-Remaining                0           0
-Other cells changed      613         148 (0.8%)
-Setup slack, ps          105 / 105   -15 / 2
-Hold slack, ps           -6 / 10     7 / 10
-=======================  ==========  =============
+=========================  ==========  ============  ===============
+Figure                     Placed      Clock tree    Routed
+=========================  ==========  ============  ===============
+Banned instances           877         4,130         4,218
+Replaced                   877         4,130         4,218
+Remaining                  0           0             0
+Other cells changed        613         148 (0.8%)    436 (2.4%)
+Setup slack, ps            105 / 105   -15 / 2       46 / 89
+Hold slack, ps             -6 / 10     7 / 10        -15 / 10
+Largest move, um           5           51            59
+=========================  ==========  ============  ===============
 
-The slacks are before and after the ECO. On the placed database the clocks
-are ideal and the hold repair of the memories' inputs, which the clock-tree
-stage normally makes, fell to the ECO, so its change count is not a measure
-of the routed ECO. On the clock-tree database the placer first failed on 290
-replacements with its default reach, and passed once the reach was widened.
+The slacks are before and after the ECO, at the slow and fast corners. On the
+routed copy they rest on the raised extraction before the swap, and on
+placement estimates for the nets that the ECO changed. Its changed count is
+the stage's own (10 slew buffers, 425 hold buffers and one resize), since the
+database after routing was not written. On the placed database the clocks
+are ideal and the hold repair of the memories' inputs fell to the ECO, so its
+count is no measure of the routed ECO. On the clock-tree database the placer
+first failed on 290 replacements at its default reach of 100 rows, and passed
+once the reach was widened.
 
-Not tested yet: the rerouting, fill, final report and GDS steps, the views of
-the ECO lane, the top's ECO, and the sign-off runs of both ECO
-configurations.
+The reroute of the routed copy did not finish. Its 6,381 touched nets are a
+third of the lane's. The incremental global route dropped one clock rule
+(GRT-0273) every few minutes for 20 minutes without clearing its overflow,
+and was stopped. With the overflow left to the detailed router, that router
+stood at 273,058 violations 60% through its first pass after 40 minutes,
+against 1,713 at the same point when the whole lane was routed from scratch,
+and it was stopped there. The ECO's routing, fill, final
+report, GDS and views, the check script on a routed result, the top's ECO
+and the sign-off runs of both ECO configurations are therefore untested.

@@ -96,10 +96,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "Replaced $replaced banned instances."
 
-# A swapped cell keeps the extracted wires of its nets until they are
-# routed again. Placement estimates are made afresh.
-if { !$routed } {
-  estimate_parasitics -placement
+# Nets that the repair adds or changes get placement estimates with the
+# raised RC, and every other net keeps its extraction. A swapped cell keeps
+# the extracted wires of its nets until they are routed again.
+estimate_parasitics -placement
+if { $routed } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -149,8 +153,15 @@ foreach round {1 2} {
   repair_timing_helper -setup {*}$repair_args
   repair_timing_helper -hold {*}$repair_args
   legalize $start
-  if { !$routed } {
-    estimate_parasitics -placement
+  estimate_parasitics -placement
+  if { $routed } {
+    # Nets that the first round split with buffers no longer match the
+    # extraction (STA-1651). They keep the figures of the whole old net
+    # until they are rerouted.
+    suppress_message STA 1651
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
   }
   report_worst_slack -max
   report_worst_slack -min
@@ -213,7 +224,12 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 955 "Rerouting [dict size $touched] nets."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# The incremental router inherits the frozen wires' usage, and in the
+# lane's full channel it never clears the last overflow. It then drops one
+# clock rule every few minutes (GRT-0273). Its remaining congestion is left
+# to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
