@@ -5,8 +5,9 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 
-# Each ORFS run uses this many threads. CI runs the two levels side by side.
-NUM_CORES    := 3
+# Each ORFS run uses this many threads; detailed routing repeats exactly only
+# at a fixed count. CI runs the two levels side by side with 4 each.
+NUM_CORES    ?= 8
 
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
@@ -39,6 +40,7 @@ PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/
 CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
+HOLD_ECO_INPUTS := flow/common/hold_eco.tcl
 
 .PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-cts \
         lane-global-route lane-route lane-final lane-abstract \
@@ -87,8 +89,16 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(GRT_INPUTS)
 
 lane-route: $(LANE_RESULTS)/5_route.odb
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's result is kept as 5_2_drt.odb. The hold ECO reads it and
+# writes 5_2_route.odb, which the fill stage reads, so a change of the ECO
+# alone does not route the lane again.
+$(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE) do-5_2_route
+	cp $(LANE_RESULTS)/5_2_route.odb $@
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS)
+	$(LANE) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
+	$(LANE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 lane-final: $(LANE_RESULTS)/6_final.gds
 
@@ -164,8 +174,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(GRT_INPUTS)
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS)
+	$(TOP) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
@@ -218,9 +233,12 @@ signoff-lane: $(LANE_VIEWS)/views.stamp
 signoff-top: signoff-lane $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/bwca.toml
 
+# Flat timing and idle power read the netlists and parasitics that the two
+# sign-off runs write.
 signoff-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	$(MAKE) check-xreset check-slvt check-outline check-scan-shift test-checks CHECK_STAGE=6_final
 	$(MAKE) check-floorplan test-floorplan-check
+	$(MAKE) check-flat-timing check-idle-power test-checks2
 
 early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bwca_lane.toml --early $(LANE_RESULTS)/3_place.odb
@@ -228,6 +246,10 @@ early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 
 # Project checks beyond sign-off, with their own targets
 -include scripts/checks.mk
+-include scripts/checks2.mk
+
+# The kit-update ECO of both levels
+-include eco/eco.mk
 
 # ---------------------------------------------------------------- pictures
 # Each level's latest layout as a small PNG for the run records, for
@@ -250,6 +272,7 @@ runs/bwca.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(LANE_VIEWS)/bwca_lane.l
 # The testbench checks run beside the flow. The lane's views come from its
 # placement, so CI stops short of the lane's clock tree and route.
 ci: export LANE_VIEW_STAGE = 3_place
+ci: export NUM_CORES = 4
 ci:
 	$(MAKE) -j3 signoff-quick lane-abstract top-synth
 	$(MAKE) top-global-place

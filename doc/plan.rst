@@ -822,7 +822,7 @@ the macros.
 ==============================  ===============================  ============
 Quantity                        Derivation                       Value
 ==============================  ===============================  ============
-Column height                   2 x 84                           168.00 um
+Column height                   2 x 84 + 0.144                   168.144 um
 Core height                     623 rows of 0.27 um              168.21 um
 Die height                      168.21 + 2 x 1.08                170.37 um
 Logic channel                   between the columns              24.448 um
@@ -835,7 +835,11 @@ Macro area                      4 x 1,404.48 + 102.14            5,720 um2
 The macros fill 56% of the outline. The columns are flush with the west and
 east core edges. The west column is mirrored (MY), so the pins of all four
 capture macros, on the macro's left edge in M4, face the channel. Bank 0 is
-the west column and bank 1 the east one, half 0 below half 1. The register
+the west column and bank 1 the east one, half 0 below half 1. The two
+macros of a column stand 0.144 um (three M4 tracks) apart. Abutted, the
+access wire of the lower macro's topmost read-data pin came within M4
+spacing of the upper macro's obstruction, and the router could not clear
+the two markers. The register
 file is in R0 at the centre of the channel. The rows of the channel are
 22.29 um wide once the keep-outs are taken off, about 3,590 um2 beside the
 register file.

@@ -29,8 +29,13 @@ set master [[$block findInst [lindex $captures 0]] getMaster]
 set macro_width [expr { [$master getWidth] / double($dbu) }]
 set macro_height [expr { [$master getHeight] / double($dbu) }]
 
+# The upper macro of each column stands 0.144 um (three M4 tracks) above the
+# lower one. Abutted, the lower macro's top read-data pin left its access
+# wire within M4 spacing of the upper macro's obstruction, which the router
+# could not clear.
+set stack_gap 0.144
 foreach name $captures column {west west east east} level {0 1 0 1} {
-  set y [expr { $core_bottom + $level * $macro_height }]
+  set y [expr { $core_bottom + $level * ($macro_height + $stack_gap) }]
   if { $column eq "west" } {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
   } else {

@@ -51,8 +51,11 @@ set_output_delay {*}$stream_edge -min 0 $stream_outputs
 
 # ---------------------------------------------------------------- resets
 # The reset pins are asynchronous to both clocks. In test mode they reach the
-# domain resets directly, within one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n}]
+# domain resets directly, within one core period. The bound ends at the
+# registers: a path from a reset pin through to an output port is timed by
+# the port's own 4000 ps budget, not by this bound.
+set reset_endpoints [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n}] -to $reset_endpoints
 set_false_path -hold -from [get_ports {rst_core_n rst_stream_n}]
 
 # ---------------------------------------------------------------- scan ports
