@@ -178,8 +178,13 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS)
-	$(TOP) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
+# The top's hold is repaired after the tree with a wider margin, and its
+# router's result goes on unchanged. TOP_HOLD_ECO = 1 runs the lane's hold
+# ECO on it too.
+TOP_HOLD_ECO ?= 0
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
+	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN),cp $< $(TOP_RESULTS)/5_2_route.odb)
 	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds

@@ -701,8 +701,21 @@ module bwca
   // ==========================================================================
   // Checks
   // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks start once a reset has held for four cycles. In gate-level
+  // simulation every flop starts at a random value, the reset synchronizer's
+  // too, so a single cycle of reset proves nothing.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!core_rst) begin
+    if (!core_rst) reset_cycles <= '0;
+    else if (reset_cycles != 3'd4) reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst && checks_on) begin
       for (int b = 0; b < 2; b++) begin
         assert (!(gain_use[b] && track_use[b]))
           else $error("gain read and tracker write meet on layer macro %0d", b);
@@ -713,5 +726,6 @@ module bwca
       end
     end
   end
+`endif
 
 endmodule

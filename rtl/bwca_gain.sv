@@ -570,13 +570,27 @@ module bwca_gain (
     return value[ACC_W-1] ? ~limit : limit;
   endfunction
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has held for four cycles. In gate-level
+  // simulation every flop starts at a random value, the reset synchronizer's
+  // too, so a single cycle of reset proves nothing.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && start) begin
+    if (!rst) reset_cycles <= '0;
+    else if (reset_cycles != 3'd4) reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on && start) begin
       assert (int'(issue) >= SLOT_CYCLES + 1);
     end
-    if (!rst && post_result == POST_GAMMA) begin
+    if (!rst && checks_on && post_result == POST_GAMMA) begin
       assert (!recip_busy);
     end
   end
+`endif
 
 endmodule

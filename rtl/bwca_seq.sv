@@ -253,8 +253,21 @@ module bwca_seq
   end
 
   // ---------------------------------------------------------------- checks
+`ifndef SYNTHESIS
+  // Checks start once a reset has held for four cycles. In gate-level
+  // simulation every flop starts at a random value, the reset synchronizer's
+  // too, so a single cycle of reset proves nothing.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst) reset_cycles <= '0;
+    else if (reset_cycles != 3'd4) reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(fill_begin && !fill_buf_free))
         else $error("fill_begin on a buffer that is not free");
       assert (!(fill_end && buf_state[fill_buf] != BUF_FILLING))
@@ -263,5 +276,6 @@ module bwca_seq
         else $error("tracker done on a buffer that is not analyzed");
     end
   end
+`endif
 
 endmodule

@@ -304,8 +304,21 @@ module bwca_tracker
   // ---------------------------------------------------------------- checks
   // The burst is 64 consecutive cycles of one pair each, in the order of the
   // record words, so a gap, a lone result or a repeat is an error.
+`ifndef SYNTHESIS
+  // Checks start once a reset has held for four cycles. In gate-level
+  // simulation every flop starts at a random value, the reset synchronizer's
+  // too, so a single cycle of reset proves nothing.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst) reset_cycles <= '0;
+    else if (reset_cycles != 3'd4) reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert ($countones(res_valid) <= 2)
         else $error("more than two final weights in one cycle");
       assert (res_valid[0] == res_valid[1] && res_valid[2] == res_valid[3])
@@ -324,5 +337,6 @@ module bwca_tracker
         else $error("lanes 0 and 1 disagree on element or layer");
     end
   end
+`endif
 
 endmodule

@@ -6,94 +6,97 @@
 Element lane, routed
 ======================
 
-1 Run
-=====
+1 Runs
+======
 
-The lane was taken from synthesis through the clock tree and global route
-into detailed route, with the flow's own tree and routing hooks. The
-figures below are at the slow corner for setup and the fast corner for
-hold, with the lane's flow SDC and the flow's parasitic estimates.
+The lane was taken from synthesis to GDS and its hand-off views with the
+flow's own tree, routing and hold ECO stages, at 8 threads. Setup is at the
+slow corner and hold at the fast corner, with the lane's flow SDC. The
+figures up to global route are the flow's estimates, and those after
+detailed route are from extraction with the kit's rules.
 
-=====================  ===========  ===========  ==========  ===========
-Stage                  Setup slack  Hold slack   Overflow    Cells
-=====================  ===========  ===========  ==========  ===========
-Detailed placement     +208.8 ps    not timed    -           15,916
-Clock tree, repaired   +110.7 ps    +10.0 ps     -           18,797
-Global route           +72.0 ps     -26.1 ps     0           18,800
-=====================  ===========  ===========  ==========  ===========
+==============================  ===========  ===========  ========  ========
+Stage                           Setup slack  Hold slack   Overflow  DRC
+==============================  ===========  ===========  ========  ========
+Clock tree, repaired            +113.3 ps    +10.0 ps     -         -
+Global route                    +11.8 ps     -27.1 ps     0         -
+Detailed route (7 passes)       +30.3 ps     -17.1 ps     -         0
+Hold ECO, routed again          +30.3 ps     +10.0 ps     -         0
+==============================  ===========  ===========  ========  ========
 
-The placement figure is higher than the earlier +108.7 ps, because the test
-inputs now count from the registers' mean arrival alone (see 2.3).
+The tree step inserted 2,576 hold buffers. The hold ECO added 245 cells (3
+slew buffers and 242 hold buffers) and touched 478 nets.
 
 2 Causes and fixes
 ==================
 
-2.1 Memory clocks
------------------
+2.1 Stacked capture macros
+--------------------------
 
-The memories' clock pins are taken off before the tree is built and hung
-on the register tree afterwards. Hung straight on the leaf of the nearest
-register, all six pins (four capture macros and both register-file clocks)
-landed on one leaf, and the tree step stopped with 3,241 hold buffers and
-RSZ-0060::
+With the two capture macros of each column abutted, the detailed router
+stopped at two markers for six passes and was stopped after the tenth::
 
-    704.88  313.89  532.68 ^ u_capture.u_cap_b0_h1.u_macro/clk (fakeram_256x128)
-                               -267.05   slack (VIOLATED)
+    violation type: Metal Spacing
+      srcs: inst:u_capture.u_cap_b1_h0.u_macro net:u_capture.macro_rdata\[384\]
+      bbox = (42.2480, 85.1040) - (42.2720, 85.1520) on Layer M4
 
-Each memory now gets a buffer of its own at its clock pins. Fed one stage
-above the leaf, the memories were clocked about 80 ps after their
-registers and needed 3,288 hold buffers. Fed four stages up, which is about
-what the buffer and its long input wire add, they take 2,567.
+The access wire of the lower macro's topmost read-data pin reaches 0.072 um
+above the macro and came within M4 spacing of the upper macro's
+obstruction. The upper macro now stands 0.144 um (three M4 tracks) higher.
+The next route converged to 0 violations.
 
-2.2 Repair after the tree and at global route
----------------------------------------------
+2.2 Hold after routing
+----------------------
 
-Setup is repaired after the tree with a margin of 60 ps, since the lane's
-register paths read up to 60 ps worse at global route. Hold is repaired
-with the standard 10 ps margin and a buffer cap of 35% of the instances. A
-hold margin of 30 ps took 5,466 buffers, which the detailed placer could not
-legalize in the channel (DPL-0036, 659 cells).
+Extraction reads hold 10 ps better than global route, but 287 endpoints
+still missed, mostly scan inputs in the multiplier and the capture macros'
+write data. The ``hold_eco.tcl`` stage repairs them on extracted
+parasitics with 10 ps to spare and legalizes only the new cells. Its first
+form removed the wires of the 463 touched nets alone. The router then took
+the remaining wires for obstacles of their own nets, reached 278,380
+violations 30% into its first pass and crashed in a connectivity check. The
+stage now removes every signal wire and routes the level again from the
+incremental global route's guides (about 25 minutes).
 
-The stock repair at global route was dropped. Its incremental reroute ran
-for over 15 minutes, disabling the clock rule of one net every three
-minutes (GRT-0273). A fresh global route after hold repair at that stage
-did not converge either, after more than 60 extra iterations. The stage
-hook now repairs slew alone.
+2.3 Router patches
+------------------
 
-2.3 Test inputs
----------------
-
-The flow SDC times ``scan_en`` and ``test_mode`` as ordinary inputs. Their
-700 ps budget from the registers' mean arrival left the root clock gate's
-test enable 42 ps short at global route, because the gate sits at the clock
-pin ahead of the tree. Their maximum input delay is now 0 from the mean
-arrival. Sign-off holds both by case analysis in function.
+The first sign-off run of the routed lane failed routing (5,189 M2 min-area
+and 1,139 M3 corner-spacing markers among others) and DRC (9,494 V1
+enclosures), and noted that no wire had a patch. The ECO stage had written
+its database after extracting parasitics, which drops the router's patches.
+It now writes first. The next sign-off run passed routing, DRC and LVS.
 
 3 Congestion
 ============
 
-The congestion report of the final global route is this::
+The congestion report of the global route is this::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              114418         39285           34.33%             0 /  0 /  0
-    M3              151989        105077           69.13%             0 /  0 /  0
-    M4              116370         25981           22.33%             0 /  0 /  0
-    M5              174760         70139           40.13%             0 /  0 /  0
-    M6              165054         13981            8.47%             0 /  0 /  0
-    Total           722591        254463           35.22%             0 /  0 /  0
+    M2              114356         41829           36.58%             0 /  0 /  0
+    M3              151989        110781           72.89%             0 /  0 /  0
+    M4              116252         28458           24.48%             0 /  0 /  0
+    M5              174471         78136           44.78%             0 /  0 /  0
+    M6              165054         19636           11.90%             0 /  0 /  0
+    Total           722122        278840           38.61%             0 /  0 /  0
 
-4 Open
-======
+4 Hand-off views
+================
 
-Hold reads -26 ps at global route (309 endpoints), since no hold repair runs
-after the tree. The channel holds 2,567 hold buffers, which is why the
-repair at global route could not be kept. Fewer buffers need the memories
-clocked earlier still, or fewer hold paths on the scan inputs.
+The LEF and the three Liberty views are written from the routed lane, one
+corner a session, without the clock port's driving cell. The views give the
+lane's clock pin these insertion delays (rise).
 
-The detailed route was still running when this record was written, with
-430 violations after its third pass (4,026 after the first). Fill, GDS,
-the hand-off views and the lane's sign-off run had not been reached, so
-extracted timing, DRC and LVS of the lane are not checked.
+========  =====================  =====================
+Corner    min_clock_tree_path    max_clock_tree_path
+========  =====================  =====================
+slow      198.4 ps               350.8 ps
+typical   148.0 ps               263.4 ps
+fast      119.7 ps               214.2 ps
+========  =====================  =====================
+
+The minimum is that of the memories' clock pins, which hang four stages
+above the leaves.
 
 .. image:: bwca_lane.png
    :width: 240

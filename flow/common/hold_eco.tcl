@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# Slew on the extracted wires exceeded the kit's 320 ps limit on a few
+# long nets, which the estimates at global route had passed.
+repair_design_helper
 repair_timing_helper -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -max_buffer_percent 10
 
@@ -61,9 +65,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Extraction drops the router's patches from the wires in memory, so an
+# unchanged level is passed on as the router's own file.
 if { $changed == 0 } {
   utl::info FLW 964 "Hold needs no repair: the routed database is kept as it is."
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
   exit
 }
 utl::info FLW 961 "Legalizing $changed new or resized instances."
@@ -112,10 +118,12 @@ if { ![design_is_routed] } {
 }
 
 # ---------------------------------------------------------------- result
+# The database is written ahead of the extraction, which would drop the
+# router's patches (min-area and corner fixes) from the wires.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "Routed, after the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
