@@ -1149,4 +1149,8 @@ The following are not covered by these runs:
   ``bwca_sync``, which always resolves at the first edge,
 - the asynchronous assertion of a reset close to a clock edge, where the sink
   and the serializer can disagree on the last handshake,
-- scan shift and ``test_mode``.
+- scan shift and ``test_mode``,
+- the RTL's own assertions (buffer ownership, sequencer and tracker order,
+  gain unit issue spacing) before a reset has held for four core cycles,
+  because in gate-level simulation every flop, the reset synchronizers'
+  too, starts at a random value.

@@ -39,10 +39,3 @@ export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5
 export MAX_ROUTING_LAYER = M7
 
-# ---------------------------------------------------------------- clock tree
-# The tree builder balances the top's registers against the lanes' insertion
-# delay with a chain of delay buffers that overshoots, so lane-to-top paths
-# need hold buffers by the thousand. Hold is repaired with 25 ps to spare, so
-# that the routed top needs no hold ECO, whose full reroute takes about an
-# hour at this size.
-export HOLD_SLACK_MARGIN = 25
