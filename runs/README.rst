@@ -23,13 +23,13 @@ Lane, 16 chains        detailed placement  +108.7 ps  0     -          -        
 Top, 16 chains         detailed placement  +69.6 ps   0     -          -         -
 Lane, macros abutted   detailed route      +72.0 ps   0     -26.1 ps   0         2
 Top, 32 chains         detailed placement  +82.7 ps   0     -          -         -
-Lane, macros apart     GDS, hold ECO       +30.3 ps   0     +10.0 ps   0         0
-Top, routed lane       detailed route      -125.5 ps  -     -72.8 ps   0         -
+Lane, macros apart     GDS, hold ECO       +25.6 ps   0     +9.3 ps    0         0
+Top, routed lane       GDS                 -111.2 ps  -4.2  -71.6 ps   0         0
 =====================  ==================  =========  ====  =========  ========  =====
 
 The first two rows are the earlier runs, before the scan ports were
-widened. The top's routed row gives its global-route figures. The records
-of the runs are these.
+widened. The last two rows give the sign-off runs' slack at GDS, the top's
+TNS in nanoseconds. The records of the runs are these.
 
 ===================  ==========================================================
 Record               Content

@@ -75,3 +75,22 @@ The worst hold paths are the scan inputs of the broadcast registers
 (``bcast_u1``), launched at 452 ps and captured at 603 ps. Setup and hold
 are not repaired at global route, so both misses go into detailed route
 as they are.
+
+4 Detailed route and GDS
+========================
+
+The detailed router took 7 passes and 1 h 8 min at 8 threads (17,597
+violations after the first pass, 2,675, 2,010, 107, 2, 2, then 0), with a
+peak of 24.7 GiB. The hold ECO was not run on the top (``TOP_HOLD_ECO`` is
+0), so the routed database went to fill and GDS as the router left it. The
+flow's final report reads setup -111.2 ps and 4.2 ns of total negative
+slack at the slow corner, and the setup skew of its worst pair is 533 ps::
+
+    Clock clk_core
+     814.06 source latency u_seq.lane_clk_en[1]$_SDFF_PP1_/CLK ^
+    -299.76 target latency u_lane1/clk_core ^
+
+The sign-off run of the routed top is recorded in ``signoff.rst``.
+
+.. image:: bwca.png
+   :width: 700

@@ -10,43 +10,75 @@ and C-plane data and in-band configuration on a 256-bit AXI4-Stream. The block
 has two levels: the element lane `bwca_lane`, hardened once and placed four
 times, and the top `bwca`, with 23 SRAM macros in all.
 
-![Top level after detailed placement](runs/bwca.png)
+![Top level](runs/bwca.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans with positive setup slack at the slow corner. The lane has its
-clock tree and is in detailed routing, with a hold miss at global route. The
-top's clock tree, both levels' GDS and the full sign-off runs are the open
-work, and `signoff/pending` lists what they leave open.
+The design is **not signed off**. Both levels are routed to GDS and have a full sign-off
+run in both modes at every corner (recorded in `runs/signoff.rst`). The lane
+passes 24 checks and is open on IR drop, clock slew and signal slew. The top
+passes 21, including DRC, LVS, routing, IR drop and power, and misses setup
+and hold, clock skew and slew, its gate-level runs and the register
+comparison with the RTL. The top's clock tree against the lanes' insertion
+delay is the main open cause. `signoff/pending` lists every miss with its
+figure.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are recorded in `runs/`.
+Each figure names the run that made it. The runs are recorded in `runs/`,
+and the sign-off runs' figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | `signoff --only bench`, workload run |
-| Setup, clk_core, lane (placed, SS, OCV) | at least -59 ps at placement | +108.7 ps | lane detailed placement, 16 chains |
-| Setup and hold, lane at global route (after its clock tree) | at least 0 | setup +72.0 ps, hold -26.1 ps on 309 endpoints, no overflow | lane, routed |
-| Setup, clk_core, top (placed, SS, OCV) | at least -59 ps at placement | +82.7 ps | top detailed placement |
-| Setup, clk_stream, top (placed) | at least -100 ps at placement | +551 ps | top detailed placement, first floorplan |
-| Setup and hold after routing, every mode and corner | at least 0 | not measured | open |
-| Core skew, flat across both levels | at most 80 ps | not measured | open |
-| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600, 52.1% | top floorplan, 32 chains |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 43,248 (45,509 cells) | trial synthesis |
-| Standard cells, lane (sign-off size figure) | at most 21,000 | 13,304 (14,060 cells) | trial synthesis |
-| SLVT share of cells | at most 35% | 0% at placement | `make check-slvt` |
-| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | top detailed placement |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `signoff --only mutants` |
-| Coverage, lines and branches | 90% each | top 100%, 98.5%; lane 100%, 97.7% | `signoff --only coverage` |
-| Idle standard-cell power | at most 15% of workload | not measured | open |
-| Static IR drop | 2.0% top, 1.0% lane | not measured | open |
-| DRC and LVS | no class beyond a stock block's | not run | open |
+| Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, workload |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -111.2 ps (158 endpoints), hold -71.6 ps (1,008 endpoints, function) | top sign-off run |
+| Core skew, flat across both levels | at most 80 ps | 173.5 ps (SS), 137.6 ps (FF) | `make check-flat-timing` |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,298 (44,566 cells) | top sign-off run |
+| Placed cells, top, and all levels | about 50,000 instances | 58,109 in the top, 95,514 over all levels | top sign-off run |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run |
+| Gate-level runs, top | every run | 0 of 22 (lane RTL assertions before reset) | top sign-off run |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run |
+| Idle standard-cell power | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
+| Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +25.6 ps, hold +9.3 ps | lane sign-off run |
+| Clock skew, lane alone | - | 51 ps | lane sign-off run |
+| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 51.9% of synthesized cells and macros, 53.9% with the lane as placed | `make check-floorplan`, `make check-outline` |
+| Standard cells, lane (sign-off size figure) | at most 21,000 | 13,304 (14,060 cells) | lane sign-off run |
+| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.39% routed | `make check-slvt CHECK_STAGE=6_final` |
+| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 376 | floorplan check of the placed levels |
+| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final` |
+| Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` |
+| Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run |
+| Coverage, lane, lines and branches | 90% each | 100%, 97.7% | lane sign-off run |
+| Static IR drop, lane | at most 1.0% | 2.45% (VSS) | lane sign-off run |
+| DRC and LVS, lane | no class beyond a stock block's | pass, 0 router markers | lane sign-off run |
+| Clock slew, lane | at most 60 ps | 82.1 ps on 3 of 1,339 pins (TT) | lane sign-off run |
+| Signal slew, lane | at most 320 ps | 337.5 ps on 24 scan-enable pins (SS) | lane sign-off run |
 
 The lane count follows the measured synthesis, as recorded in the trial
 synthesis run: both levels come out about twice the plan's estimates, and four
 lanes are kept because a 3-lane build could not meet the throughput limit or
 the memory list of the specification.
+
+## RTL freeze
+
+The RTL of both levels is frozen. A later change to `rtl/` needs a reason
+from a report, a review or a failing test, given in its commit message. The
+last changes before the freeze moved the RTL's own assertions out of
+synthesis and start them once a reset has held for four cycles, which the
+gate-level runs called for. The top's outline is fixed with the freeze, from
+the first synthesis at 52% starting utilization and a 1.6:1 core
+(specification section 7.2), and is to join the locked limits.
+
+The outline is given in this table.
+
+| Quantity | Value |
+|---|---|
+| Die width | 349.488 um |
+| Die height | 219.24 um |
+| die_area_um2 | 76,621.75 |
+| Core | 347.328 x 217.08 um, 1.600:1, 1.08 um margin |
+| Starting utilization | 52.1% at the first synthesis (39,251 um2 in 75,398 um2), 51.9% at the frozen RTL |
+| Lane outline | 60.048 x 170.37 um, 10,230 um2 |
 
 ## Test
 
@@ -61,9 +93,18 @@ lane's abstract, the constraint, macro and supply checks of the placed top,
 `signoff run --early` on both levels, and the floorplan and scan check.
 `.ci/run` calls it on a fresh clone.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the
-sign-off command and the project's own checks. It takes hours and runs
-outside CI.
+`make signoff` rebuilds every level from a clean checkout to GDS, the lane
+with its hold ECO, and runs the sign-off command on both levels and the
+project's own checks: the four-state reset simulation, the SLVT share, the
+outline, the scan shift through every chain, flat timing across both levels
+and idle power, each with its test on a bad input. It takes hours and runs
+outside CI. `make signoff-eco` runs the kit-update ECO of both levels and
+its sign-off.
+
+The sign-off command does not trace scan chains, time the hierarchy flat or
+measure idle power, SLVT share or the outline, so the project's own scripts
+in `scripts/` do. The SDCs set no clock slew limit beyond the command's own,
+so no separate clock-slew script is run.
 
 ## Tools
 
@@ -86,4 +127,4 @@ Python 3.
 | `scripts/` | the project's own checks and small utilities |
 | `eco/` | the kit-update ECO scripts |
 | `doc/` | specification, interface description, integration notes, design review |
-| `runs/` | the runs table, run records and layout pictures |
+| `runs/` | the runs table, run records, sign-off figures and layout pictures |
