@@ -65,8 +65,11 @@ takes ports only.
 3 Own checks
 ============
 
-Each check was run on the routed levels, and each has a test that it fails
-on a bad input (``make test-checks test-checks2``).
+Each check was run on the routed levels. Each has a test on a bad input
+(``make test-checks test-checks2``). ``make test-checks`` passed. In ``make
+test-checks2`` the flat-timing test with a tightened clock is WRONG, because
+it expects hold to pass at the slow corner on the real netlists, which the
+top misses. It stays in as a listed miss.
 
 =====================================  =================================  =======
 Check                                  Result                             Verdict
