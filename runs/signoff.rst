@@ -49,10 +49,15 @@ top's own checks now are, changes the lane's synthesized netlist (14,060 to
 15,053 cells in a trial), so the change waits for the lane's next
 implementation.
 
-The rtl check found 114 registers of ``u_gain.u_ring`` whose next states
-differ from the RTL, and 32 registers of ``u_gain.u_ring[0]`` with no
-partner. The gate-level runs from seed 1 and from all ones pass on the same
-netlist, but the cause was not analyzed in this pass. The equiv and rtl
+The rtl check reported 114 registers whose next states differ from the
+RTL. Its list of points (``rtl/points.txt``) holds 115 undecided registers,
+all products of the tracker (``prod_hh_s4``, ``prod_hl_s4``,
+``prod_ll_s4``), 82 unmatched registers (``u_gain.u_ring[0]``,
+``u_gain.u_out`` and ``u_gain.g_lane[1].b_operand``), which synthesis
+appears to have merged with registers of equal value, and the 32 registers
+of ``u_gain.u_ring[1]`` that are fed from them. A ``[[retimed]]`` entry for
+the merged registers was not tried in this pass. The gate-level runs from
+seed 1 and from all ones pass on the same netlist. The equiv and rtl
 checks also see the lanes' ``scan_in`` pins driven by the scan stitch,
 where synthesis ties them low.
 
