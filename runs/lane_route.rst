@@ -95,8 +95,9 @@ typical   148.0 ps               263.4 ps
 fast      119.7 ps               214.2 ps
 ========  =====================  =====================
 
-The minimum is that of the memories' clock pins, which hang four stages
-above the leaves.
+The minimum is presumably that of the memories' clock pins, which hang four
+stages above the leaves. The lane's own sign-off run puts its registers'
+mean clock arrival at 349 ps at the slow corner, with 51 ps of skew.
 
 .. image:: bwca_lane.png
    :width: 240
