@@ -32,7 +32,7 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -111.2 ps (158 endpoints), hold -71.6 ps (1,008 endpoints, function) | top sign-off run |
 | Core skew, flat across both levels | at most 80 ps | 173.5 ps (SS), 137.6 ps (FF) | `make check-flat-timing` |
 | Standard cells, top (sign-off size figure) | at most 66,000 | 42,298 (44,566 cells) | top sign-off run |
-| Placed cells, top, and all levels | about 50,000 instances | 58,109 in the top, 95,514 over all levels | top sign-off run |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 58,109; 95,514 | top sign-off run |
 | Static IR drop, top | at most 2.0% | 1.53% | top sign-off run |
 | DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run |
 | Gate-level runs, top | every run | 0 of 22 (lane RTL assertions before reset) | top sign-off run |
