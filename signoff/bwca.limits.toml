@@ -68,3 +68,10 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.5 }
 [[goal]]
 figure = "bench_rb_cycles"
 max = 10795
+
+# Outline fixed at RTL freeze: die 349.488 x 219.24 um, core 347.328 x 217.08 um
+# (1.6:1), 52% starting utilization at the first synthesis.
+[[goal]]
+figure = "die_area_um2"
+min = 76621.0
+max = 76622.5
