@@ -462,10 +462,22 @@ module bwca_lane (
   assign scan_out    = '0;
 
   // ---------------------------------------------------------------- checks
-  // The checks are held off until the pin reset has cleared the lane
-  logic check_off;
+`ifndef SYNTHESIS
+  // The checks start once the pin reset has held for four cycles and stay
+  // off while it is asserted. In gate-level simulation every flop starts at
+  // a random value, so the lane's state means nothing before that. Nothing
+  // here reaches synthesis.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+  logic       check_off;
 
-  assign check_off = rst || !rst_core_n;
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) reset_cycles <= '0;
+    else if (reset_cycles != 3'd4) reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) checks_on <= 1'b1;
+  end
+
+  assign check_off = !checks_on || rst || !rst_core_n;
 
   // The held gain stays stable through the four updates of an element, as
   // it is never reloaded while layers 0 to 2 load their operands
@@ -483,5 +495,6 @@ module bwca_lane (
   // The bank being filled is never the bank analyzed
   assert property (@(posedge clk_lane) disable iff (check_off)
     !(cap_write && sample_read && cap_write_bank == sample_bank && cap_write_half == sample_half));
+`endif
 
 endmodule

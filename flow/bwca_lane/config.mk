@@ -9,6 +9,16 @@ include flow/common/settings.mk
 export SDC_FILE        = flow/sdc/bwca_lane_flow.sdc
 export LAYER_PARASITICS_FILE = $(FLOW_LEVEL)/setup.tcl
 
+# ---------------------------------------------------------------- sources
+# The lane reads its own sources only. With the whole rtl/ folder, an edit
+# of a top-level file alone changed the lane's netlist (the routed lane's
+# 14,060 cells came out as 14,392 from the same lane sources), since the
+# front end numbers its objects across every file it reads.
+LANE_RTL               = rtl/bwca_pkg.sv rtl/bwca_lane.sv rtl/bwca_lane_booth.sv \
+                         rtl/bwca_lane_capture.sv rtl/bwca_lane_cmul.sv rtl/bwca_lane_csa.sv \
+                         rtl/bwca_rf_32x46.sv rtl/bwca_sram_256x128.sv
+export VERILOG_FILES   = $(LANE_RTL) $(SYNTH_CLOCK_GATE)
+
 # ---------------------------------------------------------------- macros
 export ADDITIONAL_LEFS = $(SRAM_LEF_DIR)/fakeram_256x128.lef \
                          $(SRAM_LEF_DIR)/fakeregfile_32x46.lef
