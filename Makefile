@@ -34,13 +34,17 @@ LANE_VIEWS   := build/bwca_lane/views
 RTL          := $(sort $(wildcard rtl/*.sv))
 
 # What each stage reads besides the stage before it
-SYNTH_INPUTS := $(RTL) flow/common/synth.tcl flow/common/bwca_clock_gate_icg.v flow/common/settings.mk
+SYNTH_FLOW   := flow/common/synth.tcl flow/common/bwca_clock_gate_icg.v flow/common/settings.mk
+SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW)
+# The lane's synthesis reads its own sources only (flow/bwca_lane/config.mk).
+LANE_SYNTH_INPUTS := rtl/bwca_pkg.sv $(wildcard rtl/bwca_lane*.sv) rtl/bwca_rf_32x46.sv \
+                     rtl/bwca_sram_256x128.sv $(SYNTH_FLOW)
 PLAN_INPUTS  := flow/common/scan.tcl flow/common/setup.tcl
 PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/supplies.tcl
 CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
-HOLD_ECO_INPUTS := flow/common/hold_eco.tcl
+HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl
 
 .PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-cts \
         lane-global-route lane-route lane-final lane-abstract \
@@ -63,7 +67,7 @@ top-steps:
 # own scripts kept here, since ORFS does not see them.
 lane-synth: $(LANE_RESULTS)/1_2_yosys.v
 
-$(LANE_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) flow/bwca_lane/config.mk flow/sdc/bwca_lane_flow.sdc flow/sdc/bwca_lane_func.sdc
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_INPUTS) flow/bwca_lane/config.mk flow/sdc/bwca_lane_flow.sdc flow/sdc/bwca_lane_func.sdc
 	$(LANE) $(LANE_RESULTS)/clock_period.txt
 	$(LANE) do-yosys-canonicalize do-yosys
 
@@ -164,7 +168,7 @@ $(LANE_TIMING): $(LANE_VIEWS)/views.stamp ;
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) $(LANE_TIMING)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca/lane_clock.tcl $(LANE_TIMING)
 	$(TOP) do-cts
 
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
@@ -178,10 +182,9 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-# The top's hold is repaired after the tree with a wider margin, and its
-# router's result goes on unchanged. TOP_HOLD_ECO = 1 runs the lane's hold
-# ECO on it too.
-TOP_HOLD_ECO ?= 0
+# The top's routed database gets the lane's post-route repair too.
+# TOP_HOLD_ECO = 0 passes the router's result on unchanged.
+TOP_HOLD_ECO ?= 1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
 	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN),cp $< $(TOP_RESULTS)/5_2_route.odb)

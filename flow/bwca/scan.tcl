@@ -77,3 +77,6 @@ foreach index $core_chains legs [scan_order $units $lengths west] {
   scan_record $out $index clk_core $length $items
 }
 close $out
+
+# The scan enable gets its own buffer tree, 16 pins to a leaf buffer.
+scan_enable_tree scan_en 16 BUFx4_ASAP7_75t_L

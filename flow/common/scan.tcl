@@ -345,3 +345,79 @@ proc scan_record { out index clock length items } {
   puts $out [format "%-4s %-12s %5d  %s  %s" $index $clock $length {*}$names]
   utl::info FLW 904 "Scan chain $index on $clock holds $length flops."
 }
+
+# ---------------------------------------------------------------- scan enable
+# The scan enable reaches every scan flop, so it gets a buffer tree of its
+# own here rather than from the repair of long nets, which left 24 SE pins
+# of the lane at 337.5 ps of slew at the slow corner (limit 320). The loads
+# are split in halves across their longer extent until a group holds at
+# most leaf_size pins; each group gets a buffer at its centre. The buffers
+# are grouped the same way, eight to a buffer, until eight or fewer are
+# left on the port's net. Buffers are placed at the centres and left to the
+# placer.
+proc scan_enable_split { items limit } {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr { ([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1 }]
+  set items [lsort -integer -index $index $items]
+  set middle [expr { [llength $items] / 2 }]
+  return [concat [scan_enable_split [lrange $items 0 [expr { $middle - 1 }]] $limit] \
+    [scan_enable_split [lrange $items $middle end] $limit]]
+}
+
+proc scan_enable_tree { enable_port leaf_size master } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $enable_port] getNet]
+  set buffer_master [$db findMaster $master]
+  set items {}
+  foreach iterm [scan_loads $port_net] {
+    set box [$iterm getBBox]
+    lappend items [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+  }
+  set loads [llength $items]
+  set level 0
+  set limit $leaf_size
+  set buffers 0
+  while { [llength $items] > 8 } {
+    set next {}
+    set group_index 0
+    foreach group [scan_enable_split $items $limit] {
+      set name "scan_en_tree_${level}_${group_index}"
+      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buf"]
+      set x 0
+      set y 0
+      foreach item $group {
+        lassign $item ix iy iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr x $ix
+        incr y $iy
+      }
+      set x [expr { $x / [llength $group] }]
+      set y [expr { $y / [llength $group] }]
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr group_index
+      incr buffers
+    }
+    set items $next
+    set limit 8
+    incr level
+  }
+  utl::info FLW 905 "Scan enable $enable_port: $loads loads under $buffers buffers in $level levels."
+}
