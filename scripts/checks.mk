@@ -21,10 +21,12 @@ check-slvt: $(CHECK_LANE_BASE)/$(CHECK_STAGE).odb $(CHECK_TOP_BASE)/$(CHECK_STAG
 	python3 scripts/check_slvt.py $^
 
 # ---------------------------------------------------------------- outline
-# The top is judged at its floorplan, with the lane as placed, which is the
-# database that the lane's views come from.
-check-outline: $(CHECK_TOP_BASE)/2_floorplan.odb $(CHECK_LANE_BASE)/3_place.odb
-	python3 scripts/check_outline.py --top $(word 1,$^) --lane $(word 2,$^)
+# Utilization is judged on the synthesized netlists of both levels. The
+# floorplanned top with the placed lane is printed beside it, unjudged.
+check-outline: $(CHECK_TOP_BASE)/2_floorplan.odb $(CHECK_LANE_BASE)/3_place.odb \
+               $(CHECK_TOP_BASE)/1_synth.odb $(CHECK_LANE_BASE)/1_synth.odb
+	python3 scripts/check_outline.py --top $(word 1,$^) --lane $(word 2,$^) \
+	  --top-synth $(word 3,$^) --lane-synth $(word 4,$^)
 
 # ---------------------------------------------------------------- scan shift
 check-scan-shift: check-scan-shift-lane check-scan-shift-top

@@ -66,10 +66,18 @@ expect_failure slvt_missing "not found" "PASS" \
 outline=$cases/outline_aspect
 expect_failure outline "FAIL: aspect ratio 1.1995|PASS: starting utilization" "FAIL: [^a]" \
   python3 scripts/check_outline.py --top $outline/bwca.def --lane $outline/bwca_lane.def \
-  --lef $outline/bwca_lane.lef
+  --top-synth $outline/bwca.def --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
+sparse=$cases/outline_sparse_synthesis
+expect_failure outline_synthesis "PASS: aspect ratio 1.6000|FAIL: starting utilization 35.01% of the synthesized" \
+  "FAIL: [^s]" \
+  python3 scripts/check_outline.py --top $sparse/bwca.def --lane $outline/bwca_lane.def \
+  --top-synth $sparse/bwca_synth.def --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
 expect_failure outline_missing "not found" "PASS" \
   python3 scripts/check_outline.py --top "$out_dir/missing.odb" --lane $outline/bwca_lane.def \
-  --lef $outline/bwca_lane.lef
+  --top-synth $outline/bwca.def --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
+expect_failure outline_missing_synthesis "not found" "PASS" \
+  python3 scripts/check_outline.py --top $outline/bwca.def --lane $outline/bwca_lane.def \
+  --top-synth "$out_dir/missing_synth.odb" --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
 
 # ---------------------------------------------------------------- scan shift
 scan=$cases/scan_broken

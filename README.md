@@ -41,7 +41,7 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Idle standard-cell power | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +25.6 ps, hold +9.3 ps | lane sign-off run |
 | Clock skew, lane alone | - | 51 ps | lane sign-off run |
-| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 51.9% of synthesized cells and macros, 53.9% with the lane as placed | `make check-floorplan`, `make check-outline` |
+| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 51.9% of the synthesized netlists, which is judged, and 53.9% with the lane as placed, for comparison | `make check-floorplan`, `make check-outline` |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,304 (14,060 cells) | lane sign-off run |
 | SLVT share of cells | at most 35% | lane 0.27% routed, top 0.39% routed | `make check-slvt CHECK_STAGE=6_final` |
 | Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 376 | floorplan check of the placed levels |
