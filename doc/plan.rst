@@ -940,6 +940,26 @@ the lanes 5,356, so it needs at least 29 chains of 512. Its 32 chain ports
 8.1 Cells
 ---------
 
+The planned size is that of the first synthesis, and it replaces the first
+estimate. It is given in this table in round figures, in standard cells with
+buffers and ties.
+
+=========================  ============  ==============================
+Part                       Planned size  First estimate
+=========================  ============  ==============================
+bwca                       45,000        22,000
+bwca_lane, each            14,000        7,000
+Whole, top and four lanes  101,000       50,000
+Gain unit                  20,000        10,000
+Tracker                    10,000        3,500 with the record path
+=========================  ============  ==============================
+
+The block is about twice the first estimate, mainly because of multipliers
+and flops. The gain unit's four 28 by 18 Booth multipliers alone take more
+cells than its whole estimate, and the tracker carries four 10 by 10 products
+and two 46-bit weights through six pipeline stages. Both FIFOs keep their
+entries in flops, and the delay-oriented mapping adds about 13% at the top.
+
 The flat synthesis, with the lane a black box at the top, counts these cells.
 Buffers and ties are included.
 
@@ -956,7 +976,7 @@ module, which counts 5.2% more cells at the top and 1.6% more in the lane than
 the flat runs. Its largest units are these.
 
 ====================  =========  ===============
-Unit                  Cells      Estimate
+Unit                  Cells      First estimate
 ====================  =========  ===============
 Gain unit             20,111     10,000
 Tracker               9,904      3,500 with the
@@ -973,13 +993,11 @@ Sequencer             331        1,500
 Lane multiplier       10,604     7,000 a lane
 ====================  =========  ===============
 
-Both levels come out about twice the estimates. The four Booth multipliers of
-the gain unit, the lane's complex multiplier and the tracker's squares hold
-most of the cells, and the delay-oriented mapping adds about 13% at the top.
-The count nearest 50,000 would select three lanes, but a 3-lane build needs 88
-cycles per observation, 14,784 cycles per RB against the limit of 10,795 of
-section 4, and 21 macros against the 23 of section 5, so ``NUM_LANES`` stays
-4. In the lane, the complex multiplier holds most of the cells.
+The count nearest the first estimate of 50,000 would select three lanes, but a
+3-lane build needs 88 cycles per observation, 14,784 cycles per RB against the
+limit of 10,795 of section 4, and 21 macros against the 23 of section 5, so
+``NUM_LANES`` stays 4. In the lane, the complex multiplier holds most of the
+cells.
 
 8.2 Timing at placement
 -----------------------
