@@ -48,7 +48,49 @@ The sign-off runs write their figures to ``signoff.csv`` (``signoff run
 2 Pictures
 ==========
 
-``make pictures`` writes ``bwca_lane.png`` and ``bwca.png`` from the latest
-database of each level, named by ``LANE_PICTURE_STAGE`` and
-``TOP_PICTURE_STAGE`` (``6_final`` unless given). The pictures kept here
-show both levels at GDS.
+``make pictures`` writes one picture of the lane and three of the top from
+the latest database of each level, named by ``LANE_PICTURE_STAGE`` and
+``TOP_PICTURE_STAGE`` (``6_final`` unless given). The lane's picture is
+drawn by KLayout, and the top's by ``scripts/layout_maps.py`` from the facts
+that ``scripts/layout_facts.tcl`` reads out of the database. Each PNG of the
+top names its stage, commit and date in its comment. The pictures are listed
+in this table.
+
+===================  ==========================================================
+File                 Contents
+===================  ==========================================================
+bwca_lane.png        the lane's macros, cells and wires on M1 to M4
+bwca.png             standard-cell area over the area free of macros, in bins
+                     of 2.16 um (eight rows), white for 0 to dark blue for
+                     100%, with each lane's own cells and macros drawn inside
+                     its green outline
+bwca_clocks.png      each clock sink of the top at its late arrival of the
+                     rising edge at the slow corner, on the routed SPEF,
+                     ``clk_core`` from blue to red and ``clk_stream`` from dark
+                     to light purple, the clock pins of the lanes and
+                     memories as framed squares
+bwca_congestion.png  usage over capacity of every gcell after global routing,
+                     summed over M2 to M7, white for 0 to dark red for 100%
+                     and purple above, macros and lanes in grey
+===================  ==========================================================
+
+The pictures kept here show the routed top of the last full run with its
+routed lanes, made on 2026-12-25. The table below gives the figures that
+``make pictures`` printed for them.
+
+======================================  ==========================
+Figure                                  Value
+======================================  ==========================
+Placeable bins above 90% density        4.5%
+``clk_core`` arrival, top registers     633 to 814 ps
+``clk_core`` arrival, lane clock pins   305 to 385 ps
+``clk_core`` arrival, memory clock      604 to 616 ps
+pins
+``clk_stream`` arrival, registers       215 to 240 ps
+Open gcells above 90%, above 100%       0.7%, none
+======================================  ==========================
+
+The lanes' clock pins are reached about 300 ps before the top's registers,
+which leaves the lanes' own insertion delay to close the difference. A bin's
+density counts each cell in the bin of its centre, so single bins read up to
+120%.

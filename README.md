@@ -12,6 +12,12 @@ times, and the top `bwca`, with 23 SRAM macros in all.
 
 ![Top level](runs/bwca.png)
 
+The picture shows the standard-cell density of the routed top, with the four
+lanes (green outlines) drawn from the lane's own database and the memories in
+grey (`make pictures`, `6_final` of the last full run, 2026-12-25). The clock
+arrival and congestion pictures beside it are described in the flow runs'
+section 2.
+
 The design is **not signed off**. Both levels are routed to GDS and have a full sign-off
 run in both modes at every corner (recorded in `runs/signoff.rst`). The lane
 passes 24 checks and is open on IR drop, clock slew and signal slew. The top
