@@ -280,7 +280,7 @@ def placement_picture(facts, lane, path, comment):
 def clock_picture(facts, lane, path, comment):
     sinks = facts["sinks"]
     if not sinks:
-        raise FactsError("no clock sinks in the facts, so PICTURE_TIMING was not set")
+        raise FactsError("no clock sinks in the facts, which were read without PICTURE_TIMING = 1")
     print(f"layout_maps: {path}: slow corner, parasitics from {facts.get('parasitics')}")
     if facts["unreached"]:
         print(f"layout_maps: note: {facts['unreached']} clock pins are not reached by a rising edge")
