@@ -26,7 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 
 if { $routed } {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if { [info exists ::env(RCX_RULES)] } {
+    set rules $::env(RCX_RULES)
+  }
+  extract_parasitics -ext_model_file $rules
   write_spef $::env(VIEW_OUT).spef
 } else {
   puts "level_views: [file tail $::env(VIEW_DB)] is not routed, so its parasitics are estimated from the placement"
