@@ -256,6 +256,9 @@ early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 # The kit-update ECO of both levels
 -include eco/eco.mk
 
+# Hand-off views of both levels
+-include scripts/views.mk
+
 # ---------------------------------------------------------------- pictures
 # Each level's latest layout as a small PNG for the run records, for
 # example make pictures TOP_PICTURE_STAGE=5_1_grt before the top is routed.
