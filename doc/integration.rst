@@ -9,92 +9,301 @@ Algieba-BWCA integration notes
 1 Block
 =======
 
-Algieba-BWCA is a hard block of the instrument ASIC, placed twice, once for
-each 32-element subarray. Each copy is self-contained: it has its own two
-clocks, two resets, two AXI4-Stream ports and scan ports, and it takes its
-configuration in band on the ingest stream. The ports and their behaviour are
-given in the interface description, and the function and schedule in the
-specification.
+Algieba-BWCA is a hard block of the instrument ASIC. Each instance is
+self-contained: it has its own two clocks, two resets, two AXI4-Stream ports
+and scan ports, and it takes its configuration in band on the ingest stream.
+The block is built in two levels, the top ``bwca`` and the element lane
+``bwca_lane``, which is hardened once and placed four times inside the top
+(``u_lane0`` to ``u_lane3``). The chip sees only the top. The ports and their
+behaviour are given in the interface description, and the function and
+schedule in the specification.
 
-2 Clocks and resets
+The figures below come from the last routed databases of both levels and
+from their sign-off runs of 2026-12-25 (lane at 16:10, top at 16:36 UTC).
+The lane is being routed again, so every figure of the lane, and every figure
+of the top that includes the lanes, will change with the next routed run.
+
+2 Ports and budgets
 ===================
 
-The block needs the clocks below. They may be unrelated in phase and
-frequency ratio, because every path between them is a synchronized crossing.
+All 396 pins of the top are on its west edge, on M4 and M6. Every input is
+signed off with a ``BUFx4_ASAP7_75t_R`` driver, clocks included, and every
+output with a load of 5 fF. The budgets below are the delays outside the
+block that the block is signed off with, in picoseconds.
 
-==========  ==========  =============  ===========  =========================
-Clock       Period      Setup margin   Hold margin  Source
-==========  ==========  =============  ===========  =========================
-clk_core    1.176 ns    30 ps          8 ps         chip core clock
-clk_stream  2.000 ns    60 ps          8 ps         capture-memory controller
-==========  ==========  =============  ===========  =========================
+================================  =====  ============  ============  ============
+Ports                             Dir    Clock         Function      Shift
+                                                       max / min     max / min
+================================  =====  ============  ============  ============
+s_axis_tdata, s_axis_tkeep,       in     clk_stream    800 / 800     4000 / 0
+s_axis_tvalid, s_axis_tlast
+s_axis_tready                     out    clk_stream    900 / 0       4000 / 0
+m_axis_tdata, m_axis_tvalid,      out    clk_stream    800 / 0       4000 / 0
+m_axis_tlast
+m_axis_tready                     in     clk_stream    900 / 900     4000 / 0
+scan_en, test_mode                in     clk_core      471 / 0       4000 / 0
+                                         clk_stream    800 / 0       4000 / 0
+scan_in[27:0]                     in     clk_core      471 / 0       4000 / 0
+scan_out[27:0]                    out    clk_core      471 / 0       4000 / 0
+scan_in[31:28]                    in     clk_stream    800 / 0       4000 / 0
+scan_out[31:28]                   out    clk_stream    800 / 0       4000 / 0
+rst_core_n, rst_stream_n          in     none          1176 to the   1176 to the
+                                                       registers     registers
+================================  =====  ============  ============  ============
 
-Each reset must be held low for at least 20 ns with both clocks running. A
-reset asserted while a clock is stopped takes effect in that domain only when
-its clock runs again. The block comes out of reset idle, with its lanes' and
-gain unit's clocks gated, and it needs no configuration packet before the first
-RB, because each configuration set starts at the defaults of the
-specification, section 3.2.
+Each delay counts from the clock's arrival at the block's registers, taken at
+their mean over the clock tree, and not from the clock pin. Seen from the
+pins, the chip's budget is the delay in the table plus the block's mean
+insertion delay of that clock (section 3). For example, ``s_axis_tdata``
+changes 800 ps plus 212 ps after the ``clk_stream`` edge at the block's pin
+at the SS corner, where 212 ps is the mean arrival of the top's sign-off run.
+The reset pins have a maximum delay of one core period to the registers and
+no hold check. ``scan_en`` and ``test_mode`` are static
+within a mode and must be held low in function mode.
 
-3 Port timing
-=============
+3 Clocks
+========
 
-The port budgets are set by the adjacent capture-memory controller and are
-the ones the block is signed off with. All pins are on the west edge of the
-block, on M4 and M6.
+The block needs the two clocks below. They may be unrelated in phase and
+frequency ratio, because every path between them is a synchronized crossing,
+bounded to 1176 ps without clock latency and with no hold check.
 
-================  =====  ==============  ==============  ====================
-Port group        Dir    Clock           Delay outside   Drive or load
-================  =====  ==============  ==============  ====================
-s_axis_t*         in     clk_stream      800 ps          BUFx4_ASAP7_75t_R
-s_axis_tready     out    clk_stream      900 ps          5 fF
-m_axis_t*         out    clk_stream      800 ps          5 fF
-m_axis_tready     in     clk_stream      900 ps          BUFx4_ASAP7_75t_R
-scan_in           in     clk_core or     40% of period   BUFx4_ASAP7_75t_R
-                         clk_stream
-scan_out          out    clk_core or     40% of period   5 fF
-                         clk_stream
-================  =====  ==============  ==============  ====================
+==========  ========  =======  ====================  ====================
+Clock       Function  Shift    Uncertainty in        Source
+                               function, setup/hold
+==========  ========  =======  ====================  ====================
+clk_core    1.176 ns  10 ns    30 / 8 ps             chip core clock
+clk_stream  2.000 ns  10 ns    60 / 8 ps             capture-memory
+                                                     controller
+==========  ========  =======  ====================  ====================
 
-``scan_en`` and ``test_mode`` are static in each mode and must be held low in
-function mode.
+Shift uses 60 ps of setup and 8 ps of hold uncertainty on both clocks. The
+insertion delay of each clock from the block's pin to its sinks is given
+below from the hand-off views (``make views`` of 2026-12-25, its clock
+reports, with the mode ``func`` SDC and the extracted SPEF). The spread is
+the largest minus the smallest latency over all sinks, the macros' clock
+pins included. The mean is the sign-off runs'
+mean arrival at the registers, which is the reference of the port budgets.
 
-4 Test
+============  ==========  ======  ======  ======  ======  =========
+Level         Clock       Corner  Min     Max     Spread  Mean
+============  ==========  ======  ======  ======  ======  =========
+bwca_lane     clk_core    SS      304.4   413.6   109.3   349
+                          TT      227.4   314.7   87.3    261
+                          FF      183.7   259.4   75.8    213
+bwca          clk_core    SS      465.8   814.1   348.2   656
+                          TT      361.4   639.3   277.9   513
+                          FF      303.6   550.6   247.0   433
+bwca          clk_stream  SS      188.0   240.5   52.5    212
+                          TT      138.9   183.3   44.4    160
+                          FF      111.8   151.4   39.6    131
+============  ==========  ======  ======  ======  ======  =========
+
+All figures are rising-edge latencies in picoseconds. The top's
+``clk_core`` minimum is that of the lanes' registers, the latency to the
+lane's clock pin plus the lane view's minimum clock-tree path, and its
+maximum is at registers of the sequencer and of the broadcast pipeline.
+Measured flat across both levels, the core clock skew between related
+registers is 173.5 ps at SS (``make check-flat-timing``), against the
+specification's 80 ps, which is open.
+
+The registers that face the ports are held within 5% of the period of the
+mean (58.8 ps for ``clk_core``, 100 ps for ``clk_stream``). In the top's
+sign-off run, 7 of the 56 ``clk_core`` port registers stand up to 60.4 ps
+from the mean at SS, which is open. The ``clk_stream`` port registers stand
+within 10.7 ps. The top's tree is not yet balanced against the lanes'
+insertion delay, so the top's figures will change with its next routed run.
+
+4 Resets
+========
+
+Each reset pin is low active. It asserts its own domain asynchronously and
+is released through a two-flop reset synchronizer in that domain. The other
+domain sees it through a two-flop synchronizer of the reset state, at its own
+clock edges.
+
+============  ==========  ==================================================
+Reset         Domain      Minimum length
+============  ==========  ==================================================
+rst_core_n    clk_core    20 ns with both clocks running (17 core periods)
+rst_stream_n  clk_stream  20 ns with both clocks running (10 stream periods)
+============  ==========  ==================================================
+
+A reset asserted while a clock is stopped reaches the other domain only when
+that domain's clock runs again. The block comes out of reset idle, with its
+lanes' and gain unit's clocks gated, and it needs no configuration packet
+before the first RB, because each configuration set starts at the defaults of
+the specification, section 3.2. In ``test_mode`` both pins reach the domain
+resets directly, bypassing the synchronizers, and they must be held static
+while the chains shift.
+
+5 Test
 ======
 
-Scan is full mux-D scan in 32 chains of at most 512 flops, shifted at
-100 MHz with ``scan_en = 1`` and ``test_mode = 1``. Chains 0 to 27 are
-clocked by ``clk_core`` and chains 28 to 31 by ``clk_stream``. In
-``test_mode`` the reset synchronizers pass the pin resets directly, and every
-clock gate is open. ASAP7's scan flop has an inverting output, so a chain
-inverts the pattern once for each flop.
+Scan is full mux-D scan in 32 chains, shifted at 100 MHz on both clocks with
+``scan_en = 1`` and ``test_mode = 1``. In ``test_mode`` every clock gate is
+open. ASAP7's scan flop has an inverting output, so a chain inverts the
+pattern once for each flop. The chains of the top's routed run are these.
 
-5 Power
-=======
+=======  ==========  ======  ==============================================
+Chains   Clock       Flops   Path
+=======  ==========  ======  ==============================================
+0-11     clk_core    457     top flops and one lane chain each, chains
+                             0-2 through ``u_lane3``, 3-5 ``u_lane2``,
+                             6-8 ``u_lane1`` and 9-11 ``u_lane0``
+12-26    clk_core    457     top flops
+27       clk_core    439     top flops
+28       clk_stream  376     top flops
+29-31    clk_stream  377     top flops
+=======  ==========  ======  ==============================================
 
-The standard cells are signed off at the power of the sustained workload
-(back-to-back RBs), and the macros at the assumptions below, which rest on
-the typical-only macro views and are estimates.
+The lane's own chains hold 446, 446 and 447 flops. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. The scan ports are timed as given in
+section 2. The four reset synchronizer flops have no scan twin and are not
+in any chain.
 
-===================  =======  ==============  ======================
-Macro                Count    Power each      Note
-===================  =======  ==============  ======================
-fakeram_256x128      18       3.0 mW          active
-fakeram_256x64       1        1.5 mW
-fakeregfile_32x46    4        1.5 mW          inside the lanes
-===================  =======  ==============  ======================
+6 Power grid
+============
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V at the TT corner
+(0.63 V at SS). The top's supply pins are its M9 straps, so the chip grid
+must feed every strap.
+
+=========  ===============================  ==========================  =========
+Level      Supply pins                      Grid                        Pin
+                                                                        shapes
+=========  ===============================  ==========================  =========
+bwca       M9 straps, 1.6 um at 21.6 um     M1/M2 rails, M5 and M6 at   16 VDD,
+                                            5.4 um, M7 at 10.8 um, M8   16 VSS
+                                            and M9 at 21.6 um
+bwca_lane  M6 straps, 0.288 um at 5.4 um    M1/M2 rails, M5 and M6 at   31 VDD,
+                                            5.4 um                      32 VSS
+=========  ===============================  ==========================  =========
+
+The top's M7 straps cross the lane row and meet the lanes' M6 pins.
+
+7 Power and IR drop
+===================
+
+The block is signed off at the power of the sustained workload (back-to-back
+RBs, run ``test=workload``, mode ``func``, TT corner). The top takes
+156.0 mW, of which the four lanes take 32.8 mW each and the top's own
+standard cells 9.9 mW. The lane's standard cells take 6.0 mW.
 
 The static IR drop limit is shared between the levels: 1.0% inside the lane
-and 2.0% at the top, 3% in all. The top's supply pins are its M9 straps, so
-the chip grid must feed every strap. The specification's idle target is a
-standard-cell power, with clocks running and no traffic, of at most 15% of the
-workload's. The measured figures, and which of them are still open, are in the
-README.
+and 2.0% at the top, 3% in all from the top's M9 pins to a cell in a lane.
+Each level is analyzed with ideal supplies at its own pins.
 
-6 Hand-off views
+=========  =======  ===========================  ===========================
+Level      Limit    VDD                          VSS
+=========  =======  ===========================  ===========================
+bwca       2.0%     1.53% (10.7 mV) at u_lane2   1.43% (9.99 mV) at u_lane0
+bwca_lane  1.0%     2.27% (15.9 mV) at the       2.45% (17.2 mV) at the
+                    lane-weight register file    lane-weight register file
+=========  =======  ===========================  ===========================
+
+The lane's drop is over its limit and open, at the register file, whose
+supply reaches its M4 bars through the one M5 strap pair that crosses it.
+Added up, the two levels reach 3.8% on VDD and 3.9% on VSS at present, and
+the lane's figure will change with its next routed run.
+
+Every macro is counted with the power of its own Liberty at the workload's
+activity plus a fixed figure added to each instance (``power.macro_mw`` of
+the sign-off configurations). The memory views are typical only, and their
+Liberty power is that of a generated model, so the figures below are
+estimates. Each lane is counted with its own run, so the four lanes' macros
+carry the same figures.
+
+======================================  ==================  ========  =======  =====
+Instance                                Macro               Liberty   Added    Used
+                                                            mW        mW       mW
+======================================  ==================  ========  =======  =====
+u_layer_mem0.u_macro                    fakeram_256x128     2.42      3.0      5.42
+u_layer_mem1.u_macro                    fakeram_256x128     2.42      3.0      5.42
+u_weight_mem.u_macro                    fakeram_256x64      2.41      1.5      3.91
+u_lane0/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane0/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane0/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane0/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane0/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane1/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane1/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane1/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane1/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane1/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane2/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane2/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane2/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane2/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane2/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane3/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane3/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane3/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane3/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
+u_lane3/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+======================================  ==================  ========  =======  =====
+
+The 23 macros take 122.2 mW in all, 78% of the block's power. The Liberty
+column is each instance's power in the sign-off runs' per-instance report,
+and the added column is the macro power of each level's sign-off limits.
+
+The specification's idle target is a standard-cell power, with clocks running
+and no traffic, of at most 15% of the workload's. The measured figures, and
+which of them are still open, are in the README.
+8 Hand-off views
 ================
 
-The hand-off views of each level are its GDS, LEF, Liberty at the slow,
-typical and fast corners, netlist, SPEF and the SDC of each mode. They are
-built by make from a clean checkout, and the README lists which of them exist
-at the present state of the layout and which checks they have passed.
+Each level is handed off as the files below, which ``make views`` writes into
+``build/views/<level>/`` from the level's routed database. The sizes are those
+of the run of 2026-12-25 on the databases of section 1, which took 2 min 8 s
+for the lane and 4 min 31 s for the top on two threads.
+
+=========================  =======================================  ========  ========
+File                       Contents                                 Top       Lane
+=========================  =======================================  ========  ========
+LEVEL.gds                  layout, the top with the lanes merged    107.2 MB  24.0 MB
+LEVEL.lef                  abstract, obstructions over used layers  70 kB     75 kB
+LEVEL_slow.lib             timing model, SS corner                  306 kB    312 kB
+LEVEL_typical.lib          timing model, TT corner                  305 kB    312 kB
+LEVEL_fast.lib             timing model, FF corner                  305 kB    311 kB
+LEVEL.v                    netlist, the lanes as instances          6.4 MB    1.8 MB
+LEVEL_slow.spef            parasitics for the SS corner             95.5 MB   30.1 MB
+LEVEL_typical.spef         parasitics for the TT corner             95.5 MB   30.1 MB
+LEVEL_fast.spef            parasitics for the FF corner             95.5 MB   30.1 MB
+LEVEL_func.sdc             constraints of mode ``func``             148 kB    215 kB
+LEVEL_shift.sdc            constraints of mode ``shift``            1.9 MB    207 kB
+LEVEL_clocks_CORNER.rpt    clock insertion delay, section 3         7 kB      6 kB
+=========================  =======================================  ========  ========
+
+Each timing model is written in its own session with only its corner's
+libraries loaded, so that the fast model does not take the slow delays. The
+models are written from the implementation constraints without any driving
+cell, because a driver on the clock port would otherwise be added to every
+arc. ``scan_en`` and ``test_mode`` are timed as ordinary inputs in them, so
+each model covers both modes. The top's models are built on the lanes' models
+of the same corner.
+
+ASAP7 has one set of extraction rules, with a single process corner, so the
+three SPEF files of a level are copies of one extraction and are identical.
+The corners differ only in their cell libraries. The netlist of the top
+instantiates ``bwca_lane``, so a flat analysis reads the lane's netlist and
+SPEF with the top's.
+
+The mode SDC files are the sign-off constraints of section 2 written out by
+the timer after it has read them on the routed level with propagated clocks.
+They source nothing and name no installation path or environment variable.
+Each port delay that counts from the mean clock arrival is written with the
+register that stands nearest that mean as ``-reference_pin``. ``make views``
+reads each SDC again in a fresh ``sta`` session with only the slow
+libraries and the netlist, and fails on any error or warning from that read
+and on any ``source``, installation path or environment reference in the
+text. ``make test-views-sdc`` shows that this check rejects the lane's
+source SDC and a copy that names a port the netlist lacks. The top's shift
+SDC is the largest file, because its reset bound lists every register pin
+that it ends at.
+
+``VIEWS_VARIANT = eco`` writes the views of the kit-update ECO into
+``build/views_eco/`` with the ECO's extraction rules. ``VIEWS_LANE_INPUT``,
+``VIEWS_TOP_INPUT`` and ``VIEWS_DIR`` set the input results folders and the
+output folder of any other variant.
+
