@@ -85,6 +85,9 @@ define level_views
 	VIEW_LIBS='$(call views_libs,FF) $(if $(5),$(5)/bwca_lane_fast.lib)' VIEW_NETLIST=$(3)/$(1).v VIEW_DESIGN=$(1) \
 	  VIEW_SPEF=$(3)/$(1)_fast.spef VIEW_SDC=$(3)/$(1)_func.sdc sta -no_init -no_splash -exit scripts/view_clocks.tcl \
 	  > $(3)/$(1)_clocks_fast.rpt
+	for corner in slow typical fast; do \
+	  grep -q ' latency$$' $(3)/$(1)_clocks_$$corner.rpt || { echo "views: no latency in $(1)_clocks_$$corner.rpt"; exit 1; }; \
+	done
 	touch $(3)/views.stamp
 endef
 
@@ -103,10 +106,10 @@ views-lane: $(VIEWS_LANE)/views.stamp
 
 views-top: $(VIEWS_TOP)/views.stamp
 
-$(VIEWS_LANE)/views.stamp: $(VIEWS_LANE_INPUT)/6_final.odb $(VIEW_INPUTS) flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc
+$(VIEWS_LANE)/views.stamp: $(VIEWS_LANE_INPUT)/6_final.gds $(VIEW_INPUTS) flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc
 	$(call level_views,bwca_lane,$(VIEWS_LANE_INPUT),$(VIEWS_LANE),,)
 
-$(VIEWS_TOP)/views.stamp: $(VIEWS_TOP_INPUT)/6_final.odb $(VIEWS_LANE)/views.stamp $(VIEW_INPUTS) flow/sdc/bwca_func.sdc flow/sdc/bwca_shift.sdc
+$(VIEWS_TOP)/views.stamp: $(VIEWS_TOP_INPUT)/6_final.gds $(VIEWS_LANE)/views.stamp $(VIEW_INPUTS) flow/sdc/bwca_func.sdc flow/sdc/bwca_shift.sdc
 	$(call level_views,bwca,$(VIEWS_TOP_INPUT),$(VIEWS_TOP),$(VIEWS_TOP_ARGS),$(VIEWS_LANE))
 
 # ---------------------------------------------------------------- test
