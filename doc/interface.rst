@@ -29,8 +29,8 @@ m_axis_tlast      out    1      clk_stream, output delay 800 ps
 m_axis_tready     in     1      clk_stream, input delay 900 ps
 scan_en           in     1      0 in mode func, 1 in mode shift
 test_mode         in     1      0 in mode func, 1 in mode shift
-scan_in           in     16     shift mode
-scan_out          out    16     shift mode
+scan_in           in     32     shift mode
+scan_out          out    32     shift mode
 ================  =====  =====  ==========================================
 
 Both streams follow AXI4-Stream. A beat transfers at a ``clk_stream`` edge at
