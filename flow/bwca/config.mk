@@ -9,6 +9,11 @@ include flow/common/settings.mk
 export SDC_FILE        = flow/sdc/bwca_flow.sdc
 export LAYER_PARASITICS_FILE = $(FLOW_LEVEL)/setup.tcl
 
+# ---------------------------------------------------------------- synthesis
+# Register arrays go to flops before generic synthesis, so that every word
+# keeps its own name in the netlist.
+export SYNTH_MAP_ARRAYS = 1
+
 # ---------------------------------------------------------------- macros
 # The lane is synthesized on its own, so the top reads it as a black box and
 # places the views of its build.

@@ -34,6 +34,16 @@ set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # the binary count that shares their top bit, so each bit keeps its name.
 setattr -set keep 1 w:*_gray %ci1 t:*dff* %i
 
+# ---------------------------------------------------------------- register arrays
+# Register arrays are mapped to flops here, one word for each index. Left to
+# the generic memory passes, an array whose words are all written together
+# is widened first, and its flops take the names of the wide words
+# (u_ring[0][32] for u_ring[1][0]), which the equivalence checks cannot pair.
+if { [env_var_equals SYNTH_MAP_ARRAYS 1] } {
+  memory_map
+  opt_clean
+}
+
 # ---------------------------------------------------------------- generic
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $extra_map]
 synth -flatten -run :fine {*}$synth_args
