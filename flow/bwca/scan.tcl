@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Chains 28 to 31 hold the stream flops. Chains 0 to 27 hold the core flops
-# and the twelve lane chains, one lane chain in each of the first twelve,
-# spliced in where the chain turns back to the west edge.
+# and the twelve lane chains, one lane chain at the head of each of the
+# first twelve.
 source $::env(FLOW_COMMON)/scan.tcl
 
 set block [ord::get_db_block]
@@ -15,8 +15,10 @@ file delete $report
 scan_stitch clk_stream {28 29 30 31} west $report
 
 # ---------------------------------------------------------------- lane chains
-# Lane chains nearer the east edge go with the lower strips, which reach
-# the channel, and those of lane 0 with the strips of the west part.
+# Chain c of lane l heads top chain 3l + c, fed straight from that scan_in
+# port. The RTL gives the lane's scan inputs exactly these ports, so the
+# lanes' inputs stay the same in functional mode and the equivalence checks
+# compare them as they are.
 set lane_chains [dict create]
 set chain_file [open build/bwca_lane/views/bwca_lane_scan.txt]
 foreach line [split [read $chain_file] "\n"] {
@@ -26,18 +28,20 @@ foreach line [split [read $chain_file] "\n"] {
 }
 close $chain_file
 
-set segments {}
+set segments [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "bwca_lane" } {
     continue
   }
+  if { ![regexp {^u_lane(\d+)$} [$inst getName] -> lane] } {
+    utl::error FLW 905 "Lane instance [$inst getName] has no lane number."
+  }
   dict for {chain length} $lane_chains {
     scan_detach_segment $inst $chain
-    set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
-    lappend segments [list [$box xMin] $inst $chain $length]
+    set index [expr { $lane * [dict size $lane_chains] + $chain }]
+    dict set segments $index [list $inst $chain $length]
   }
 }
-set segments [lsort -integer -decreasing -index 0 $segments]
 
 # ---------------------------------------------------------------- core
 set units [scan_units clk_core]
@@ -45,8 +49,8 @@ set total 0
 foreach unit $units {
   incr total [llength $unit]
 }
-foreach segment $segments {
-  incr total [lindex $segment 3]
+dict for {index segment} $segments {
+  incr total [lindex $segment 2]
 }
 set core_chains {}
 for { set index 0 } { $index < 28 } { incr index } {
@@ -56,23 +60,21 @@ set target [expr { ($total + [llength $core_chains] - 1) / [llength $core_chains
 set lengths {}
 foreach index $core_chains {
   set length $target
-  if { $index < [llength $segments] } {
-    set length [expr { $target - [lindex $segments $index 3] }]
+  if { [dict exists $segments $index] } {
+    set length [expr { $target - [lindex [dict get $segments $index] 2] }]
   }
   lappend lengths $length
 }
 
 set out [open $report a]
 foreach index $core_chains legs [scan_order $units $lengths west] {
-  lassign $legs outward homeward
-  set items $outward
-  set length [llength [concat $outward $homeward]]
-  if { $index < [llength $segments] } {
-    lassign [lindex $segments $index] x inst chain segment_length
-    lappend items [list $inst $chain]
+  set items [concat {*}$legs]
+  set length [llength $items]
+  if { [dict exists $segments $index] } {
+    lassign [dict get $segments $index] inst chain segment_length
+    set items [linsert $items 0 [list $inst $chain]]
     incr length $segment_length
   }
-  lappend items {*}$homeward
   scan_connect $index $items
   scan_record $out $index clk_core $length $items
 }
