@@ -932,7 +932,10 @@ bwca       4       clk_stream                            at most 512
 The top holds 8,929 scan flops of its own (7,422 core and 1,507 stream) and
 the lanes 5,356, so it needs at least 29 chains of 512. Its 32 chain ports
 (``TOP_SCAN_CHAINS``) give chains 0 to 27 to ``clk_core`` and 28 to 31 to
-``clk_stream``.
+``clk_stream``. Chain c of lane n heads top chain 3n + c and takes that
+chain's ``scan_in`` port directly, which is the connection that the RTL
+makes. The lanes' scan inputs are then the same in the RTL and the layout,
+and the equivalence checks compare them in functional mode.
 
 8 Budgets
 =========
