@@ -22,6 +22,11 @@ SESSION = os.path.join(kit_cells.SCRIPTS, "idle_power.tcl")
 
 LIMIT_PCT = 15.0
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+LEVELS = ["top"] + LANES
+
+# The sign-off's power corner
+CORNER = "TT"
+CELL_KINDS = ("clock", "sequential", "combinational")
 
 # Run, and the FIGURE lines that bound its window
 RUNS = {"workload": ("+test=workload", "workload_from_ns", "workload_to_ns"),
@@ -252,13 +257,13 @@ def activity_table(counts, nets, table):
 # ---------------------------------------------------------------- power
 def power(args, name, table, out_dir):
     try:
-        libs = check_flat_timing.corner_libs("TT", out_dir, gate_copies=False)
+        libs = check_flat_timing.corner_libs(CORNER, out_dir, gate_copies=False)
     except check_flat_timing.CheckError as error:
         raise CheckError(str(error))
     spef = {key: "" for key in ("top_spef", "lane_spef")}
     for key, pattern in (("top_spef", args.top_spef), ("lane_spef", args.lane_spef)):
         if pattern:
-            spef[key] = os.path.abspath(pattern.replace("{corner}", "TT"))
+            spef[key] = os.path.abspath(pattern.replace("{corner}", CORNER))
             if not os.path.isfile(spef[key]):
                 raise CheckError(f"parasitics {spef[key]} not found")
     settings = {"libs": "[list " + " ".join("{" + lib + "}" for lib in libs) + "]",
@@ -289,27 +294,46 @@ def power(args, name, table, out_dir):
     lines = [line.split() for line in text.splitlines() if line.startswith("POWER ")]
     if not lines or lines[-1] != ["POWER", "end"]:
         raise CheckError(f"{name}: the power session ended early, see {log}:\n{tail(log)}")
-    result = {"groups": {}}
+    result = {"groups": {}, "trees": {}}
     for fields in lines[:-1]:
         try:
             if fields[1] == "nets" and len(fields) == 6:
                 result["nets"] = dict(zip(("annotated", "design", "simulated", "found"), map(int, fields[2:])))
-            elif fields[1] == "group" and len(fields) == 9:
+            elif fields[1] == "parasitics" and len(fields) == 4:
+                result["unannotated_drivers"] = dict(zip(("loaded", "floating"), map(int, fields[2:])))
+            elif fields[1] in ("group", "tree") and len(fields) == 9 and fields[2] in LEVELS \
+                    and (fields[1] == "tree" or fields[3] in CELL_KINDS + ("macros",)):
                 values = dict(zip(("count", "internal_w", "switching_w", "leakage_w", "total_w"),
                                   map(float, fields[4:])))
                 values["count"] = int(values["count"])
-                result["groups"][f"{fields[2]} {fields[3]}"] = values
+                result[f"{fields[1]}s"][f"{fields[2]} {fields[3]}"] = values
             else:
                 raise ValueError
         except ValueError:
             raise CheckError(f"{name}: cannot read '{' '.join(fields)}' in {log}")
     if "nets" not in result or not result["groups"]:
         raise CheckError(f"{name}: no net count or power groups in {log}")
+    if spef["top_spef"]:
+        drivers = result.get("unannotated_drivers")
+        if drivers is None:
+            raise CheckError(f"{name}: no parasitic annotation count in {log}")
+        if drivers["loaded"]:
+            raise CheckError(f"{name}: {drivers['loaded']} drivers of loaded nets have no parasitics, "
+                             f"so the SPEF does not fit the netlists, see {log}")
+    for level in LEVELS:
+        if not any(key.startswith(f"{level} ") for key in result["groups"]):
+            raise CheckError(f"{name}: no cells of {level} in {log}")
+        if f"{level} clock" not in result["groups"]:
+            raise CheckError(f"{name}: {level} has no clock tree in {log}")
     return result
 
 
+def kind_power(result, kinds):
+    return sum(values["total_w"] for key, values in result["groups"].items() if key.split()[1] in kinds)
+
+
 def cell_power(result):
-    return sum(values["total_w"] for key, values in result["groups"].items() if key.endswith(" cells"))
+    return kind_power(result, CELL_KINDS)
 
 
 # ---------------------------------------------------------------- main
@@ -317,7 +341,7 @@ def main():
     parser = argparse.ArgumentParser(description="idle standard-cell power against the workload's")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-spef", default="", help="SPEF of the top; {corner} stands for TT")
+    parser.add_argument("--top-spef", default="", help=f"SPEF of the top; {{corner}} stands for {CORNER}")
     parser.add_argument("--lane-spef", default="", help="SPEF of the lane, read for every copy")
     parser.add_argument("--sdc", required=True, help="function mode SDC, for port drivers and loads")
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
@@ -379,21 +403,33 @@ def main():
         return 1
 
     # ---------------------------------------------------------------- verdict
+    print(f"check_idle_power:   {'run':8s} {'level':8s} " + " ".join(f"{kind:>13s}" for kind in CELL_KINDS)
+          + f" {'macros':>13s} {'total':>9s} (mW, corner {CORNER})")
     for name, result in summary["runs"].items():
-        for key, values in sorted(result["groups"].items()):
-            print(f"check_idle_power:   {name:8s} {key:16s} {values['count']:6d} instances "
+        for level in LEVELS:
+            row = [result["groups"].get(f"{level} {kind}", {"total_w": 0.0})["total_w"] * 1e3
+                   for kind in CELL_KINDS + ("macros",)]
+            print(f"check_idle_power:   {name:8s} {level:8s} " + " ".join(f"{value:13.3f}" for value in row)
+                  + f" {sum(row):9.3f}")
+        for key, values in sorted(result["trees"].items()):
+            print(f"check_idle_power:   {name:8s} {key:24s} clock tree, {values['count']:5d} cells "
                   f"{values['total_w'] * 1e3:9.3f} mW")
     workload = cell_power(summary["runs"]["workload"])
     idle = cell_power(summary["runs"]["idle"])
     share = 100.0 * idle / workload if workload > 0 else float("inf")
     passed = workload > 0 and share <= args.limit_pct
-    summary |= {"workload_cells_mw": workload * 1e3, "idle_cells_mw": idle * 1e3, "idle_pct": share,
-                "verdict": "PASS" if passed else "FAIL"}
+    for name, result in summary["runs"].items():
+        summary[f"{name}_clock_mw"] = kind_power(result, ("clock",)) * 1e3
+        summary[f"{name}_macros_mw"] = kind_power(result, ("macros",)) * 1e3
+        summary[f"{name}_total_mw"] = kind_power(result, CELL_KINDS + ("macros",)) * 1e3
+    summary |= {"corner": CORNER, "workload_cells_mw": workload * 1e3, "idle_cells_mw": idle * 1e3,
+                "idle_pct": share, "verdict": "PASS" if passed else "FAIL"}
     summary_path = os.path.join(out_dir, "idle_power.json")
     with open(summary_path, "w") as handle:
         json.dump(summary, handle, indent=2)
     print(f"check_idle_power: {'PASS' if passed else 'FAIL'}: idle standard-cell power {idle * 1e3:.3f} mW "
           f"is {share:.1f}% of the workload's {workload * 1e3:.3f} mW (limit {args.limit_pct:g}%), "
+          f"with macros {summary['idle_total_mw']:.3f} and {summary['workload_total_mw']:.3f} mW, "
           f"figures in {summary_path}")
     return 0 if passed else 1
 
