@@ -6,9 +6,9 @@ CHECK2_BUILD      := build/checks2
 CHECK2_TOP_OUT    ?= build/signoff/bwca
 CHECK2_LANE_OUT   ?= build/signoff/bwca_lane
 
-# Both checks read the netlists and SPEF that sign-off writes for each level.
-# Before a sign-off run they can be given directly, for example those that
-# make level-views writes from the flow's databases.
+# Flat timing reads the netlists and SPEF that sign-off writes for each
+# level. Before a sign-off run they can be given directly, for example those
+# that make level-views writes from the flow's databases.
 CHECK2_TOP_NETLIST  ?= $(CHECK2_TOP_OUT)/layout/final.v
 CHECK2_LANE_NETLIST ?= $(CHECK2_LANE_OUT)/layout/final.v
 CHECK2_TOP_SPEF     ?= $(CHECK2_TOP_OUT)/parasitics/{corner}.spef
@@ -16,6 +16,11 @@ CHECK2_LANE_SPEF    ?= $(CHECK2_LANE_OUT)/parasitics/{corner}.spef
 
 # Ideal clocks serve only until the levels have a clock tree.
 CHECK2_CLOCKS       ?= propagated
+
+# Idle power reads the routed levels from the flow, with the single SPEF
+# that the flow extracts, which sign-off takes for its typical corner.
+CHECK2_POWER_TOP    ?= build/bwca/results/asap7/bwca/base/6_final
+CHECK2_POWER_LANE   ?= build/bwca_lane/results/asap7/bwca_lane/base/6_final
 
 .PHONY: check-flat-timing check-idle-power level-views test-checks2
 
@@ -30,8 +35,8 @@ check-flat-timing:
 # ---------------------------------------------------------------- idle power
 check-idle-power:
 	python3 scripts/check_idle_power.py \
-	  --top-netlist $(CHECK2_TOP_NETLIST) --lane-netlist $(CHECK2_LANE_NETLIST) \
-	  --top-spef '$(CHECK2_TOP_SPEF)' --lane-spef '$(CHECK2_LANE_SPEF)' \
+	  --top-netlist $(CHECK2_POWER_TOP).v --lane-netlist $(CHECK2_POWER_LANE).v \
+	  --top-spef $(CHECK2_POWER_TOP).spef --lane-spef $(CHECK2_POWER_LANE).spef \
 	  --sdc flow/sdc/bwca_func.sdc --out $(CHECK2_BUILD)/idle_power
 
 # ---------------------------------------------------------------- views
@@ -57,4 +62,4 @@ level-views:
 # made from the netlists above in the test's build folder.
 test-checks2:
 	scripts/test_checks2.sh $(CHECK2_BUILD)/test $(CHECK2_TOP_NETLIST) $(CHECK2_LANE_NETLIST) \
-	  '$(CHECK2_TOP_SPEF)' '$(CHECK2_LANE_SPEF)' $(CHECK2_CLOCKS)
+	  '$(CHECK2_TOP_SPEF)' '$(CHECK2_LANE_SPEF)' $(CHECK2_CLOCKS) $(CHECK2_POWER_TOP) $(CHECK2_POWER_LANE)

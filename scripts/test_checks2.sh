@@ -11,6 +11,8 @@ lane_netlist=${3:-build/signoff/bwca_lane/layout/final.v}
 top_spef=${4:-}
 lane_spef=${5:-}
 clocks=${6:-propagated}
+power_top=${7:-build/bwca/results/asap7/bwca/base/6_final}
+power_lane=${8:-build/bwca_lane/results/asap7/bwca_lane/base/6_final}
 cases=tests/cases/checks
 mkdir -p "$out_dir"
 wrong=0
@@ -53,7 +55,7 @@ mutate() {
   fi
 }
 
-for netlist in "$top_netlist" "$lane_netlist"; do
+for netlist in "$top_netlist" "$lane_netlist" "$power_top.v" "$power_lane.v"; do
   if [[ ! -f $netlist ]]; then
     echo "test_checks2: FAIL: netlist $netlist not found"
     exit 1
@@ -86,21 +88,28 @@ expect_failure flat_missing "not found" "PASS" \
 # Clock gates cannot be held open in a netlist without breaking its function,
 # because synthesis turned register enables into gates. A block that never
 # idles is given instead: the idle run takes the workload's own activity.
-idle=(python3 scripts/check_idle_power.py --top-netlist "$top_netlist" --lane-netlist "$lane_netlist"
-      --top-spef "$top_spef" --lane-spef "$lane_spef" --sdc flow/sdc/bwca_func.sdc
-      --out "$out_dir/idle_reference")
-"${idle[@]}" > "$out_dir/idle_reference.log" 2>&1
+idle=(python3 scripts/check_idle_power.py --top-netlist "$power_top.v" --lane-netlist "$power_lane.v"
+      --sdc flow/sdc/bwca_func.sdc --out "$out_dir/idle_reference")
+"${idle[@]}" --top-spef "$power_top.spef" --lane-spef "$power_lane.spef" > "$out_dir/idle_reference.log" 2>&1
 if [[ -f $out_dir/idle_reference/workload_activity.tsv ]]; then
   cp "$out_dir/idle_reference/workload_activity.tsv" "$out_dir/idle_never_gated.tsv"
   expect_failure idle_never_gated "FAIL: idle standard-cell power|is 100.0% of the workload's" "" \
-    "${idle[@]}" --activity idle="$out_dir/idle_never_gated.tsv"
+    "${idle[@]}" --top-spef "$power_top.spef" --lane-spef "$power_lane.spef" \
+    --activity idle="$out_dir/idle_never_gated.tsv"
+
+  # The top's SPEF cut to its header leaves every top net without wires.
+  sed '/^\*D_NET/,$d' "$power_top.spef" > "$out_dir/idle_header_only.spef"
+  expect_failure idle_header_only "drivers of loaded nets have no parasitics" "PASS" \
+    "${idle[@]}" --top-spef "$out_dir/idle_header_only.spef" --lane-spef "$power_lane.spef" \
+    --activity workload="$out_dir/idle_reference/workload_activity.tsv" \
+    --activity idle="$out_dir/idle_reference/idle_activity.tsv"
 else
   echo "test_checks2: WRONG: idle_never_gated: no workload activity, see $out_dir/idle_reference.log"
   wrong=$((wrong + 1))
 fi
 
 expect_failure idle_missing "not found" "PASS" \
-  python3 scripts/check_idle_power.py --top-netlist "$top_netlist" --lane-netlist "$out_dir/missing.v" \
+  python3 scripts/check_idle_power.py --top-netlist "$power_top.v" --lane-netlist "$out_dir/missing.v" \
   --sdc flow/sdc/bwca_func.sdc --out "$out_dir/idle_missing"
 
 # ---------------------------------------------------------------- verdict
