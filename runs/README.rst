@@ -40,6 +40,7 @@ lane_route.rst       stacked macros, hold ECO, router patches, hand-off views
 top_place.rst        chain allocation, placement, clock-tree trial
 top_route.rst        the top's clock tree against the lanes, global route
 signoff.rst          the sign-off runs of both levels and the own checks
+idle_power.rst       idle power by level and clock tree, against sign-off
 ===================  ==========================================================
 
 The sign-off runs write their figures to ``signoff.csv`` (``signoff run

@@ -98,3 +98,8 @@ corner, against 593 to 767 ps for the top's own::
 
 The SDCs set no clock slew limit, so the clock slew is judged by the
 sign-off command alone.
+
+The idle power check counts standard cells only, at 36.81 mW for the
+workload, while the top's sign-off gives 156.0 mW. The two are reconciled
+in ``idle_power.rst``. The difference is mainly the 61.5 mW of macro power
+that the specification assumes and sign-off adds.

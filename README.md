@@ -38,7 +38,7 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Gate-level runs, top | every run | 0 of 22 (lane RTL assertions before reset) | top sign-off run |
 | Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run |
 | Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run |
-| Idle standard-cell power | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
+| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +25.6 ps, hold +9.3 ps | lane sign-off run |
 | Clock skew, lane alone | - | 51 ps | lane sign-off run |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 51.9% of synthesized cells and macros, 53.9% with the lane as placed | `make check-floorplan`, `make check-outline` |
