@@ -97,10 +97,11 @@ if [[ -f $out_dir/idle_reference/workload_activity.tsv ]]; then
     "${idle[@]}" --top-spef "$power_top.spef" --lane-spef "$power_lane.spef" \
     --activity idle="$out_dir/idle_never_gated.tsv"
 
-  # The top's SPEF cut to its header leaves every top net without wires.
-  sed '/^\*D_NET/,$d' "$power_top.spef" > "$out_dir/idle_header_only.spef"
-  expect_failure idle_header_only "drivers of loaded nets have no parasitics" "PASS" \
-    "${idle[@]}" --top-spef "$out_dir/idle_header_only.spef" --lane-spef "$power_lane.spef" \
+  # The top's SPEF cut after its first net leaves the other top nets
+  # without wires.
+  awk '/^\*D_NET/ { nets++ } nets < 2' "$power_top.spef" > "$out_dir/idle_one_net.spef"
+  expect_failure idle_one_net "drivers of loaded nets have no parasitics" "PASS" \
+    "${idle[@]}" --top-spef "$out_dir/idle_one_net.spef" --lane-spef "$power_lane.spef" \
     --activity workload="$out_dir/idle_reference/workload_activity.tsv" \
     --activity idle="$out_dir/idle_reference/idle_activity.tsv"
 else
