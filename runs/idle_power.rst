@@ -25,7 +25,9 @@ their simulated activity and a gated branch that stays still costs only
 leakage. After the power of every instance is known, the SDC's clocks are
 defined and every cell that passes a clock on is put in the tree of that
 clock. Macros are measured by their Liberty power and reported, but the
-target covers the standard cells only.
+target covers the standard cells only. The check fails when a driver of a
+loaded net has no parasitics, when a level has no clock tree, and when less
+than 95% of the nets have simulated activity.
 
 The inputs of the check and of the top's sign-off power are compared in the
 table below.
@@ -49,9 +51,10 @@ Physical cells    not in the netlist                   fill, decap and tap, 0 mW
 =========
 
 The check's figures by level and kind are given below, in mW at TT. The
-run is ``make check-idle-power`` of commit ``addaa67`` on 2026-12-25, with
-``CHECK2_POWER_LANE`` set to the routed lane of the lane's sign-off run,
-because ``build/bwca_lane`` was then being rebuilt.
+run is ``make check-idle-power`` of commit ``71f023c`` on 2026-12-25, with
+``CHECK2_POWER_TOP`` set to the top's routed database and
+``CHECK2_POWER_LANE`` to a copy of the lane's routed database of its
+sign-off run, because ``build/bwca_lane`` was then being rebuilt.
 
 =========  ========  ===========  ==========  =============  ======  ======
 Run        Level     Clock tree   Sequential  Combinational  Macros  Total
@@ -123,3 +126,18 @@ glitch power, since the activity comes from zero-delay runs. The make rule
 reads ``build/bwca_lane`` and was not run on the lane that is being
 rebuilt there, so the figures above must be taken again once that lane is
 routed.
+
+The idle-power part of ``make test-checks2`` was run on the same inputs.
+Each bad input was rejected, as the table below shows. A SPEF cut to its
+header was tried first and refused by OpenSTA as a syntax error, so the cut
+now keeps one net, and idle_one_net was then run alone with the test's own
+command. The flat-timing part was not run again.
+
+==================  ====================================  ==============================
+Test                Bad input                             Result
+==================  ====================================  ==============================
+idle_never_gated    idle run given the workload activity  FAIL, 100.0% of the workload
+idle_one_net        top SPEF cut after its first net      FAIL, 58,550 drivers without
+                                                          parasitics
+idle_missing        lane netlist missing                  FAIL, not found
+==================  ====================================  ==============================
