@@ -1,15 +1,21 @@
 # ============================================================================
-# hold_eco.tcl : hold repair on the detailed-routed database
+# hold_eco.tcl : slew and hold repair on the detailed-routed database
 # ============================================================================
 #
 # Hold is repaired after the tree on placement estimates. On the routed
 # wires the fast corner reads a few tens of picoseconds worse at the
 # memories' inputs, and buffers added at global route crowded the lane's
-# channel so much that routing did not converge. This stage repairs hold
-# on extracted parasitics, moves only the new and resized cells and routes
-# the level again from the incremental global route's guides. It
-# reads 5_2_drt.odb (the router's result) and writes 5_2_route.odb, which
-# the fill stage reads.
+# channel so much that routing did not converge. This stage repairs slew,
+# load, setup and hold on extracted parasitics, moves only the new and resized
+# cells and routes again only the nets that they touch, from the
+# incremental global route's guides. Every other wire, the clock tree's
+# among them, stays as the router left it. It reads 5_2_drt.odb (the
+# router's result) and writes 5_2_route.odb, which the fill stage reads.
+
+# ---------------------------------------------------------------- parasitics
+# extract_routed.tcl runs in a session of its own and writes only a SPEF.
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+  $::env(FLOW_COMMON)/extract_routed.tcl >@ stdout 2>@ stderr
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
@@ -25,14 +31,8 @@ if { [info exists ::env(HOLD_ECO_MARGIN)] } {
   set margin $::env(HOLD_ECO_MARGIN)
 }
 
-# ---------------------------------------------------------------- parasitics
-# The kit has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/hold_eco_start.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_drt.spef
 }
 puts "Routed, before the ECO:"
 report_worst_slack -max
@@ -40,15 +40,33 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- repair
+# Each net's pins are kept, so that any net whose pins change is routed
+# again, whatever the repair did to it.
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+set start_pins {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
 global_route -start_incremental
 
 # Slew on the extracted wires exceeded the kit's 320 ps limit on a few
-# long nets, which the estimates at global route had passed.
+# long nets, which the estimates at global route had passed. Setup is
+# repaired by sizing and buffering only, since removed buffers and cloned
+# gates would leave routed wires on pins of other nets.
 repair_design_helper
+repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -max_buffer_percent 10
 
@@ -65,8 +83,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Extraction drops the router's patches from the wires in memory, so an
-# unchanged level is passed on as the router's own file.
+# An unchanged level is passed on as the router's own file.
 if { $changed == 0 } {
   utl::info FLW 964 "Hold needs no repair: the routed database is kept as it is."
   file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
@@ -80,11 +97,11 @@ foreach inst $locked {
 check_placement
 
 # ---------------------------------------------------------------- rerouting
-# With the wires of the touched nets alone removed, the router took the
-# untouched wires for obstacles of their own nets and stopped with 278,000
-# violations and a crash (checkConnectivity). Every signal net therefore
-# loses its wires, and the incremental global route's guides route the
-# level again. The count of touched nets is logged for the record.
+# The nets of every new, resized or moved instance lose their wires and are
+# routed again from the incremental global route's guides; the router keeps
+# all other wires. (Routing every net again had been needed only while the
+# extraction in this session spoilt the wires that the router kept: it then
+# stalled at about 278,000 violations.)
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -101,10 +118,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 962 "[dict size $touched] nets touched by the repair."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_eco_congestion.rpt
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  set name [$net getName]
+  if { ![$net isSpecial] \
+    && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]) } {
+    dict set touched $name $net
+  }
+}
+
+set clocks 0
+dict for {name net} $touched {
+  if { [$net getSigType] eq "CLOCK" } {
+    incr clocks
+  }
+}
+utl::info FLW 962 "[dict size $touched] nets touched by the repair, $clocks of them clock nets; their wires are routed again."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_eco_congestion.rpt
+dict for {name net} $touched {
+  if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -112,7 +143,40 @@ foreach net [$block getNets] {
 set route_args [list -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# A new cell beside an old one can leave the old cell's pins without an
+# access point that fits the old wires, and the router then stops with
+# DRT-1231 on a net that the repair never touched. The nets of that
+# instance then lose their wires too and the router starts again. The
+# router names the pin in its log only, which the flow writes to the
+# stage's log file.
+proc inaccessible_instance { } {
+  set name ""
+  foreach log [glob -nocomplain $::env(LOG_DIR)/*hold_eco*.log] {
+    set stream [open $log]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+      set name $pin
+    }
+    close $stream
+  }
+  return [file dirname $name]
+}
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route {*}$route_args } message] } {
+    break
+  }
+  set inst [$block findInst [inaccessible_instance]]
+  if { $attempt == 3 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
+    error $message
+  }
+  utl::warn FLW 965 "No access point on a pin of [$inst getName]: its nets are routed again."
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if { ![design_is_routed] } {
   error "The hold ECO leaves unrouted nets."
 }
