@@ -26,6 +26,12 @@ MACRO_LIBS             = $(SRAM_LIB_DIR)/fakeram_256x128.lib \
                          $(SRAM_LIB_DIR)/fakeram_256x64.lib
 BLOCK_SLOW_VIEWS       = $(LANE_VIEWS)/bwca_lane_slow.lib
 BLOCK_FAST_VIEWS       = $(LANE_VIEWS)/bwca_lane_fast.lib
+
+# The lanes' clock pins are clocked by a branch of their own, aligned with
+# the lane's register insertion from its routed views.
+export CTS_BRANCH_TCL      = $(FLOW_LEVEL)/lane_clock.tcl
+export LANE_INSERTION_SLOW = $(LANE_VIEWS)/bwca_lane_insertion_slow.txt
+export LANE_INSERTION_FAST = $(LANE_VIEWS)/bwca_lane_insertion_fast.txt
 # The lane's register file is inside the black box, but its wrapper is among
 # the sources that the front end reads, so synthesis needs the cell too.
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SRAM_LIB_DIR)/fakeregfile_32x46.lib

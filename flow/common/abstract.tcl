@@ -37,6 +37,48 @@ if { $stage eq "6_final" } {
 }
 
 set corner [lindex $::env(CORNERS) 0]
+
+# ---------------------------------------------------------------- insertion
+# The block's own clock insertion from its clock port, registers and
+# memories apart, for the top's clock tree: the view folds it into every
+# arc, and the top times the block's flops by it.
+report_worst_slack -max
+set arrivals [dict create registers {} memories {}]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match SDFH* $master] } {
+    set group registers
+    set pins CLK
+  } elseif { [string match fake* $master] } {
+    set group memories
+    set pins {clk}
+  } else {
+    continue
+  }
+  foreach pin_name $pins {
+    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+    if { $pin ne "" } {
+      dict lappend arrivals $group [get_property $pin arrival_max_rise]
+    }
+  }
+}
+set out [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_insertion_$corner.txt w]
+puts $out "# $::env(DESIGN_NAME) clock insertion from the clock port at the $corner corner, ps"
+puts $out [format "%-10s %6s %8s %8s %8s" group count min mean max]
+dict for {group values} $arrivals {
+  if { [llength $values] == 0 } {
+    continue
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  puts $out [format "%-10s %6d %8.1f %8.1f %8.1f" $group [llength $values] \
+    [lindex $values 0] [expr { $sum / [llength $values] }] [lindex $values end]]
+}
+close $out
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef.new

@@ -77,6 +77,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- hardened blocks
+if { [info exists ::env(CTS_BRANCH_TCL)] } {
+  source $::env(CTS_BRANCH_TCL)
+  estimate_parasitics -placement
+}
+
 # ---------------------------------------------------------------- repair
 # Setup is repaired first with 60 ps to spare, since the lane's register
 # paths read up to 60 ps worse at global route than with these placement
