@@ -32,6 +32,10 @@ BLOCK_FAST_VIEWS       = $(LANE_VIEWS)/bwca_lane_fast.lib
 export CTS_BRANCH_TCL      = $(FLOW_LEVEL)/lane_clock.tcl
 export LANE_INSERTION_SLOW = $(LANE_VIEWS)/bwca_lane_insertion_slow.txt
 export LANE_INSERTION_FAST = $(LANE_VIEWS)/bwca_lane_insertion_fast.txt
+
+# The clock gates are balanced on global-route parasitics, which see the
+# detours around the lanes that the placement estimate does not.
+export CTS_ROUTED_BALANCE  = 1
 # The lane's register file is inside the black box, but its wrapper is among
 # the sources that the front end reads, so synthesis needs the cell too.
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SRAM_LIB_DIR)/fakeregfile_32x46.lib

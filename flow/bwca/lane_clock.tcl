@@ -10,10 +10,9 @@
 # levels of a symmetric tree, so that every lane pin sees the same stages
 # and wire. Its depth is then chosen so that the lanes' flops (pin arrival
 # plus the lane's own register insertion from its routed views) line up
-# with the top's registers at the slow corner. Whichever side is early gets
-# delay stages at its root.
-source $::env(FLOW_COMMON)/place.tcl
-source $::env(FLOW_COMMON)/scan.tcl
+# with the top's registers, which clock_balance.tcl has balanced. Whichever
+# side is early gets delay stages at its root.
+source $::env(FLOW_COMMON)/clock_balance.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,51 +40,6 @@ set lane_insertion [list [lane_register_insertion $::env(LANE_INSERTION_SLOW)] \
   [lane_register_insertion $::env(LANE_INSERTION_FAST)]]
 
 # ---------------------------------------------------------------- helpers
-proc branch_buffer { name master x y input output } {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  place_fixed_near $inst $x $y
-  $inst setPlacementStatus FIRM
-  return $inst
-}
-
-proc branch_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc pin_center { iterm } {
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
-    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
-}
-
-# With both corners loaded, the late arrival is the slow corner's and the
-# early one the fast corner's.
-proc mean_arrival { pins property } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr { $sum + [get_property $pin $property] }]
-  }
-  return [expr { $sum / [llength $pins] }]
-}
-
-# Registers of the clk_core tree: scan flops whose clock comes from clk_core.
-proc core_register_pins { } {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] \
-      && [scan_clock_root [$inst findITerm CLK]] eq "clk_core" } {
-      lappend pins [get_pins "[$inst getName]/CLK"]
-    }
-  }
-  return $pins
-}
-
 # ---------------------------------------------------------------- lane pins
 set lane_pins {}
 foreach entry $::hard_block_clocks {
@@ -154,106 +108,20 @@ foreach pair {{0 1} {2 3}} side {west east} {
 utl::info FLW 973 [format "Lane clock branch: %d trunk repeaters over %.0f um, then a two-level tree." \
   [llength $points] $length]
 
-# ---------------------------------------------------------------- gate balance
-# The tree builder balances the clock gates' inputs, not the registers
-# behind them: each gate's own subtree was tight, but the gates' outputs
-# spread over 150 ps at the slow corner, and the ungated registers over
-# 90 ps behind a deep delay chain. Registers are grouped by the nearest
-# clock gate above them, or by their leaf net where there is none, and
-# each early group gets delay stages in front of that gate or leaf driver,
-# so that it reaches the 90th percentile of all registers' arrivals.
-set ::leaf_delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set ::leaf_delay_count 0
-
-proc clock_input { inst } {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    return [$inst findITerm CLK]
-  }
-  return [$inst findITerm A]
-}
-
-proc insert_leaf_delay { driver count } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pin [clock_input $driver]
-  set input [$pin getNet]
-  $pin disconnect
-  lassign [$driver getLocation] x y
-  for { set stage 0 } { $stage < $count } { incr stage } {
-    set net [branch_net "clock_leaf_delay_$::leaf_delay_count"]
-    branch_buffer "clock_leaf_delay_${::leaf_delay_count}_buf" $::leaf_delay_master \
-      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $input $net
-    set input $net
-    incr ::leaf_delay_count
-  }
-  $pin connect $input
-}
-
-# The nearest clock gate above a register's clock pin, or its leaf driver.
-proc clock_group { iterm } {
-  set net [$iterm getNet]
-  set leaf [[scan_driver $net] getInst]
-  for { set depth 0 } { $depth < 40 && $net ne "NULL" } { incr depth } {
-    if { [llength [$net getBTerms]] } {
-      break
-    }
-    set driver [scan_driver $net]
-    if { $driver eq "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $leaf
-}
-
-proc balance_gates { register_pins step tolerance } {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set arrivals {}
-  set groups [dict create]
-  foreach pin $register_pins {
-    lappend arrivals [get_property $pin arrival_max_rise]
-    dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] $pin
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr { int(0.9 * [llength $arrivals]) }]]
-  set stages 0
-  set gates 0
-  dict for {driver pins} $groups {
-    set mean [mean_arrival $pins arrival_max_rise]
-    set count [expr { int(round(($target - $mean) / $step)) }]
-    if { $target - $mean < $tolerance || $count < 1 } {
-      continue
-    }
-    insert_leaf_delay $driver $count
-    incr stages $count
-    incr gates
-  }
-  utl::info FLW 976 [format "Gate balance: %d stages in front of %d gates or leaves towards %.1f ps at the slow corner (%.1f to %.1f ps before)." \
-    $stages $gates $target [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-set register_pins [core_register_pins]
-balance_gates $register_pins 22.0 12.0
-balance_gates $register_pins 22.0 12.0
-
 # ---------------------------------------------------------------- alignment
 # The lanes' flops are clocked at the pin's arrival plus the lane's register
 # insertion. The branch's long wires do not speed up at the fast corner as
 # the cells do, so the offsets at the slow and fast corners differ: delay
 # stages go at the root of whichever side is early on their mean, and the
 # count is corrected from the measured step.
+set register_pins [core_register_pins]
 set lane_pin_list {}
 foreach entry $lane_pins {
   lappend lane_pin_list [get_pins "[[[lindex $entry 2] getInst] getName]/clk_core"]
 }
 
 proc lane_offset { register_pins lane_pin_list lane_insertion } {
-  estimate_parasitics -placement
-  report_worst_slack -max
+  clock_parasitics
   set result {}
   foreach property {arrival_max_rise arrival_min_rise} insertion $lane_insertion {
     set registers [mean_arrival $register_pins $property]
@@ -300,7 +168,7 @@ set offset [report_offset "Before alignment" [lane_offset $register_pins $lane_p
 set step 0.0
 for { set round 0 } { $round < 3 && abs($offset) > 8.0 } { incr round } {
   if { $step == 0.0 } {
-    set count 4
+    set count [expr { int(round(abs($offset) / 18.0)) }]
   } else {
     set count [expr { int(round(abs($offset) / $step)) }]
   }
@@ -327,8 +195,7 @@ set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for { set round 0 } { $round < 3 } { incr round } {
-  estimate_parasitics -placement
-  report_worst_slack -max
+  clock_parasitics
   set resized 0
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {

@@ -77,11 +77,29 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- register groups
+source $::env(FLOW_COMMON)/clock_balance.tcl
+set ::clock_routing [expr { [info exists ::env(CTS_ROUTED_BALANCE)] && $::env(CTS_ROUTED_BALANCE) }]
+if { $::clock_routing } {
+  source_env_var_if_exists FASTROUTE_TCL
+  global_route
+  global_route -start_incremental
+}
+set ::leaf_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::leaf_delay_count 0
+set register_pins [core_register_pins]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  balance_gates $register_pins 22.0 12.0
+}
+
 # ---------------------------------------------------------------- hardened blocks
 if { [info exists ::env(CTS_BRANCH_TCL)] } {
   source $::env(CTS_BRANCH_TCL)
-  estimate_parasitics -placement
 }
+if { $::clock_routing } {
+  global_route -end_incremental
+}
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 # Setup is repaired first with 60 ps to spare, since the lane's register
