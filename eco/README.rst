@@ -91,28 +91,39 @@ Target            Result
 configuration. It reads the frozen ``6_final.odb`` and ``6_final.sdc`` and
 takes the following steps.
 
-1. The level's layer setup is read with the raised ``setRC.tcl``, and the
-   routed nets are extracted with the raised rules for both corners.
-2. The fillers are removed and the incremental global route is started.
+1. The frozen database is extracted with the kit's rules and with the raised
+   ones, and its setup is timed at the slow corner in each mode named by
+   ``MARGIN_SDCS``. Each extraction and each timing runs in a session of its
+   own (``eco/extract.tcl``, ``eco/margin.tcl``) that writes only a SPEF or
+   a report line. Extraction rewrites the wires that it reads and drops the
+   router's patches, and a route in the same session then meets its own
+   spoilt wires, so the ECO session never extracts.
+2. The ECO session reads the level's layer setup with the raised
+   ``setRC.tcl`` and the raised SPEF for both corners. The fillers are
+   removed and the incremental global route is started.
 3. Every banned instance is swapped for its replacement in place. Macros,
    pins and the outline are not touched.
-4. Slew, capacitance, setup and hold are repaired with the flow's margins and
-   the extended dont-use list. Nets that the repair changes are estimated
-   from placement, and the others keep their extraction. No buffer is
-   removed, and gates are neither cloned nor pin-swapped.
-5. New and resized cells are legalized while every other cell is LOCKED. The
-   placer may move them up to 30 um sideways and 80 um up or down (60 and
-   160 um if that fails), because the rows beside the ports and the
-   memories' inputs are full of port and hold buffers. Repair and
-   legalization then run a second time.
-6. The wires of every net that meets a new, moved or resized cell are
-   removed, unless the cell kept its pin shapes and place. Those nets are
-   routed globally, with any overflow left to the detailed router, and then
-   in detail. The other nets keep their wires. Should the router stop with
-   DRT-1231, every signal net is routed again on the saved guides.
-7. Fillers are placed again and ``6_1_fill.odb`` is written. ORFS's final
-   report and GDS merge then write ``6_final.*``, extracting with the raised
-   rules.
+4. New and resized cells are legalized while every other cell is LOCKED.
+   The placer first looks for a gap within 5 um sideways and 2 um up or
+   down, then within 30 and 80 um, then 60 and 160 um.
+5. Slew, capacitance, setup and hold are repaired with the flow's margins
+   and the extended dont-use list, and legalized the same way. Nets that the
+   repair changes are estimated from placement, and the others keep their
+   extraction. No buffer is removed, and gates are neither cloned nor
+   pin-swapped, so that no routed wire is left on a pin of another net.
+6. The incremental global route ends. The wires of every net whose pins
+   changed, or that meets a new, moved or reshaped cell, are removed, and
+   those nets are routed in detail. A cell that kept its place and pin
+   shapes (a Vt swap) keeps its wires, and so does every untouched net, the
+   clock nets among them. Should the router stop with DRT-1231, the nets of
+   the instance that it names lose their wires too and it starts again.
+7. Fillers are placed again and ``6_1_fill.odb`` is written. That database
+   is then extracted with the raised rules and timed like the frozen one.
+   ORFS's final report and GDS merge write ``6_final.*``, extracting with
+   the raised rules.
+
+The legalization, net selection and rerouting procedures are shared in
+``flow/common/reroute.tcl``.
 
 ``eco/eco_check.py`` then compares the ECO database with the frozen one and
 fails the target when a bar is missed.
@@ -125,7 +136,14 @@ Banned instances remaining         none
 Other cells changed                under 4% of the frozen standard cells
                                    (added, removed, resized or moved)
 Macros moved or changed            none
+Pins moved or changed              none
 =================================  ==========================================
+
+Given the ECO sign-off's ``report.json`` as a fifth argument, the check also
+prints sign-off's ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` beside its own counts of every cell, replacements included.
+``make test-eco-check`` gives the check the frozen lane as its own ECO, which
+still holds every banned instance, and passes only when the check fails.
 
 Pins, pin order, outline, ports and logic are held by the ``[frozen]`` table
 of each ECO configuration. Placement is not held there, because every

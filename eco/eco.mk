@@ -17,7 +17,7 @@ LANE_ECO          = $(ORFS) DESIGN_CONFIG=flow/bwca_lane/config.mk WORK_HOME=$(L
 TOP_ECO           = $(ORFS) DESIGN_CONFIG=flow/bwca/config.mk WORK_HOME=$(TOP_ECO_WORK) $(ECO_ARGS) \
                     LANE_VIEWS=$(LANE_ECO_VIEWS) ADDITIONAL_GDS=$(LANE_ECO_RESULTS)/6_final.gds
 
-.PHONY: kit-update eco-lane eco-top signoff-eco
+.PHONY: kit-update eco-lane eco-top signoff-eco test-eco-check
 
 # ---------------------------------------------------------------- kit update
 kit-update: $(KIT_UPDATE)/banned.tsv
@@ -28,9 +28,11 @@ $(KIT_UPDATE)/banned.tsv: eco/kit_update.py $(KIT)/setRC.tcl $(KIT)/rcx_patterns
 	python3 eco/kit_update.py --platform $(KIT) --out $(KIT_UPDATE)
 
 # ---------------------------------------------------------------- lane
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv eco/eco.tcl
+ECO_SCRIPTS      := eco/eco.tcl eco/extract.tcl eco/margin.tcl flow/common/reroute.tcl
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
 	$(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
-	  RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+	  MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc' RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ECO) do-6_report do-gds
@@ -47,10 +49,20 @@ eco-lane: $(LANE_ECO_VIEWS)/bwca_lane.lef eco/eco_check.py
 	openroad -python -no_init eco/eco_check.py $(LANE_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.odb \
 	  $(KIT_UPDATE)/dont_use.txt $(LANE_ECO_WORK)/eco_check.txt
 
+# The frozen lane, taken as its own ECO, still holds every banned instance,
+# and the check must reject it. This target passes only when it does.
+test-eco-check: $(KIT_UPDATE)/banned.tsv
+	@if openroad -python -no_init eco/eco_check.py $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb \
+	  $(KIT_UPDATE)/dont_use.txt $(LANE_ECO_WORK)/eco_check_bad.txt; then \
+	  echo "eco_check accepted the frozen lane as its own ECO"; exit 1; \
+	else \
+	  echo "eco_check rejected the frozen lane as its own ECO, as it must"; \
+	fi
+
 # ---------------------------------------------------------------- top
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv eco/eco.tcl $(LANE_ECO_VIEWS)/bwca_lane.lef
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS) $(LANE_ECO_VIEWS)/bwca_lane.lef
 	$(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
-	  RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+	  MARGIN_SDCS='flow/sdc/bwca_func.sdc flow/sdc/bwca_shift.sdc' RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_final.gds
 	$(TOP_ECO) do-6_report do-gds

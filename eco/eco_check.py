@@ -2,6 +2,7 @@
 # eco_check.py : banned cells, change budget and macros after the ECO
 # ============================================================================
 
+import json
 import os
 import sys
 
@@ -15,6 +16,18 @@ def read(path):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     return database.getChip().getBlock()
+
+
+def pins(block):
+    """{port: sorted pin shapes}."""
+    shapes = {}
+    for bterm in block.getBTerms():
+        boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        shapes[bterm.getName()] = sorted(boxes)
+    return shapes
 
 
 def cells(block):
@@ -31,9 +44,12 @@ def cells(block):
 
 
 frozen_path, eco_path, banned_path, report_path = sys.argv[1:5]
+signoff_path = sys.argv[5] if len(sys.argv) > 5 else None
 banned = set(open(banned_path).read().split())
-frozen, frozen_macros = cells(read(frozen_path))
-eco, eco_macros = cells(read(eco_path))
+frozen_block, eco_block = read(frozen_path), read(eco_path)
+frozen, frozen_macros = cells(frozen_block)
+eco, eco_macros = cells(eco_block)
+frozen_pins, eco_pins = pins(frozen_block), pins(eco_block)
 
 # ---------------------------------------------------------------- counts
 was_banned = {name for name, place in frozen.items() if place[0] in banned}
@@ -46,7 +62,27 @@ resized = {name for name in others & eco.keys() if frozen[name][0] != eco[name][
 moved = {name for name in others & eco.keys() if frozen[name][1:] != eco[name][1:]}
 changed = added | removed | resized | moved
 macros_moved = sorted(name for name in frozen_macros if eco_macros.get(name) != frozen_macros[name])
+pins_moved = sorted(name for name in frozen_pins.keys() | eco_pins.keys() if frozen_pins.get(name) != eco_pins.get(name))
 limit = CHANGE_LIMIT * len(frozen)
+
+# Every cell, replacements included, as sign-off counts them
+kept = frozen.keys() & eco.keys()
+all_counts = {
+    "cells_added": len(eco.keys() - frozen.keys()),
+    "cells_removed": len(frozen.keys() - eco.keys()),
+    "cells_resized": sum(frozen[name][0] != eco[name][0] for name in kept),
+    "cells_moved": sum(frozen[name][1:] != eco[name][1:] for name in kept),
+}
+
+# Sign-off's own figures of the same run, when its report is given
+failures = []
+signoff = {}
+if signoff_path:
+    try:
+        figures = json.load(open(signoff_path))["figures"]
+        signoff = {key: figures[key] for key in all_counts}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        failures.append(f"sign-off figures unreadable in {signoff_path} ({error!r})")
 
 rows = [
     ("Standard-cell instances, frozen", len(frozen), ""),
@@ -59,17 +95,22 @@ rows = [
     ("Other cells resized", len(resized), ""),
     ("Other cells moved", len(moved), ""),
     ("Other cells changed", len(changed), f"under {limit:.0f} ({CHANGE_LIMIT:.0%})"),
+    ("Other cells changed, % of frozen", f"{100 * len(changed) / len(frozen):.2f}", f"under {CHANGE_LIMIT:.0%}"),
     ("Macros moved or changed", len(macros_moved), "0 allowed"),
+    ("Pins moved or changed", len(pins_moved), "0 allowed"),
 ]
-failures = []
-if len(replaced) != len(was_banned):
-    failures.append(f"{len(was_banned) - len(replaced)} banned instances of the frozen design were removed rather than replaced")
+rows += [(f"All {key.replace('_', ' ')}", value, f"sign-off {signoff[key]}" if key in signoff else "")
+         for key, value in all_counts.items()]
+if was_banned - eco.keys():
+    failures.append(f"{len(was_banned - eco.keys())} banned instances of the frozen design were removed rather than replaced")
 if remaining:
     failures.append(f"banned instances remain, for example {', '.join(remaining[:5])}")
 if len(changed) >= limit:
     failures.append(f"{len(changed)} other cells changed, {len(changed) / len(frozen):.2%} of the standard cells")
 if macros_moved:
     failures.append(f"macros moved or changed: {', '.join(macros_moved[:5])}")
+if pins_moved:
+    failures.append(f"pins moved or changed: {', '.join(pins_moved[:5])}")
 
 # ---------------------------------------------------------------- report
 lines = [f"{'Count':<36}{'Value':>8}  Bar"] + [f"{label:<36}{value:>8}  {bar}" for label, value, bar in rows]

@@ -155,24 +155,26 @@ def find_bans(libraries):
 
 # ---------------------------------------------------------------- raised RC
 def raise_set_rc(source, target):
-    raised = set()
+    raised = {}
     lines = []
     for line in source.read_text().splitlines():
         match = re.match(r"(\s*set_layer_rc\s+-layer\s+M(\d+)\s.*-capacitance\s+)(\S+)(.*)$", line)
         wire = re.match(r"(\s*set_wire_rc\s+-(?:signal|clock)\s.*-capacitance\s+)(\S+)(.*)$", line)
         if match and int(match[2]) in RAISED_LAYERS:
             line = f"{match[1]}{float(match[3]) * CAPACITANCE_SCALE:.5E}{match[4]}"
-            raised.add(f"M{match[2]}")
+            raised[f"M{match[2]}"] = (float(match[3]), float(match[3]) * CAPACITANCE_SCALE)
         elif wire:
             # The default wire RC averages the signal layers, all of them in M2 to M7.
             line = f"{wire[1]}{float(wire[2]) * CAPACITANCE_SCALE:.5E}{wire[3]}"
+            kind = re.search(r"-(signal|clock)", line)[1]
+            raised[f"{kind} wire"] = (float(wire[2]), float(wire[2]) * CAPACITANCE_SCALE)
         lines.append(line)
-    missing = {f"M{layer}" for layer in RAISED_LAYERS} - raised
+    missing = {f"M{layer}" for layer in RAISED_LAYERS} - raised.keys()
     if missing:
         sys.exit(f"kit_update: {source} sets no capacitance for {', '.join(sorted(missing))}")
     header = f"# {source.name} of the kit with the capacitance of M2 to M7 raised by 10%"
     target.write_text("\n".join([header] + lines) + "\n")
-    return sorted(raised)
+    return raised
 
 
 def raise_rules(source, target):
@@ -230,8 +232,12 @@ def main():
         summary.append(f"{name:<28}{family:<11}{rule:<24}{drive:>9}{area:>11.5f}  {replacement}")
     weakest = sum(rule != "SLVT sequential" for _, rule, _, _, _ in bans.values())
     summary += ["", f"{len(bans)} cells banned: {weakest} of the weakest drive and {len(bans) - weakest} other SLVT sequential cells",
-                f"Capacitance raised by {CAPACITANCE_SCALE - 1:.0%} on {', '.join(layers)} in setRC.tcl and in "
-                f"{sum(tables.values())} rows of the extraction rules"]
+                "", f"{'Layer':<14}{'Kit (fF/um)':>13}{'Update (fF/um)':>16}{'Rule rows':>11}"]
+    for name, (kit, update) in layers.items():
+        rows = tables.get(int(name[1:]), "") if re.fullmatch(r"M\d+", name) else ""
+        summary.append(f"{name:<14}{kit:>13.5E}{update:>16.5E}{rows:>11}")
+    summary += ["", f"Capacitance raised by {CAPACITANCE_SCALE - 1:.0%} in setRC.tcl and in "
+                f"{sum(tables.values())} coupling and fringe rows of the extraction rules"]
     (args.out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
 
