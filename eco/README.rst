@@ -196,6 +196,8 @@ third of the lane's. The incremental global route dropped one clock rule
 and was stopped. With the overflow left to the detailed router, that router
 stood at 273,058 violations 60% through its first pass after 40 minutes,
 against 1,713 at the same point when the whole lane was routed from scratch,
-and it was stopped there. The ECO's routing, fill, final
-report, GDS and views, the check script on a routed result, the top's ECO
-and the sign-off runs of both ECO configurations are therefore untested.
+and it was stopped there. That session had extracted parasitics before it
+routed, which drops the router's patches from the wires in memory, so the
+router met its own spoilt wires. The stage now extracts in separate
+sessions, and its run on the frozen lane is recorded in the run record
+"Element lane, kit update". The top's ECO and its sign-off are untested.
