@@ -145,8 +145,8 @@ Repaired and legalized           +59.24 ps     +2.22 ps
 
 The ECO session never extracted, so the router worked on the frozen wires as
 the lane's router had left them. The wires of 4,860 nets were removed (18 of
-them clock nets, at the dummy clock loads among the replacements), and the incremental global route ended with congestion
-(GRT-0115). The detailed router's counts at the end of each pass are these,
+them clock nets, at the dummy clock loads among the replacements), and the
+incremental global route ended with congestion (GRT-0115). The detailed router's counts at the end of each pass are these,
 at 4 threads.
 
 ==========  ===========  ==========
@@ -161,11 +161,10 @@ The first pass of the earlier trial, which extracted in the routing
 session, stood at 273,058 violations 60% of the way through, and this one
 at 30,659. The lane's own full route ended its first pass with 4,624 and
 reached none in 16 minutes at 6 threads. This router removed a third of its
-markers in the second pass and a tenth in the third, and it was stopped 62
-minutes in, at the start of the fourth, so the ECO database was not written. Most
-of the markers of this run are shorts (17,036 on M3, 4,804 on M2) and
-end-of-line keep-outs on M2 to M5, in the rows where the replacements
-crowd the frozen wires.
+markers in the second pass and a tenth in the third. It was stopped 62
+minutes in, at the start of the fourth, so the ECO database was not
+written. After the first pass most markers were shorts (17,036 on M3 and
+4,804 on M2) and end-of-line keep-outs on M2 to M5.
 
 6 Sign-off
 ==========
@@ -183,11 +182,13 @@ script was run with the frozen lane as its own ECO
 7 Open items
 ============
 
-The reroute does not converge in a useful time. Its cause is the placement
-of the replacements rather than the method: 1,255 of them moved more than
-5 um out of the full hold-buffer rows, the lane's wire length grew by 16%,
-and their 4,860 nets were routed through rows whose frozen wires stay in
-place. The remedy is still to be chosen and weighed against the rule that
+The reroute does not converge in a useful time. The likely cause is the
+placement of the replacements: 1,255 of them moved more than 5 um out of
+the full hold-buffer rows, the lane's half-perimeter wire length grew by
+16%, and their 4,860 nets had to be routed among frozen wires that stay in
+place. A replay with every cell free to move still found no site within
+20 um sideways and 10 um up or down for 257 replacements, so the rows
+around the memories' inputs have no room to give. The remedy is still to be chosen and weighed against the rule that
 the lane is routed incrementally from its frozen wires. These are the
 candidates.
 
