@@ -192,9 +192,9 @@ around the memories' inputs have no room to give. The remedy is still to be chos
 the lane is routed incrementally from its frozen wires. These are the
 candidates.
 
-* Make room in the hold-buffer rows before the swap, by moving a bounded
-  number of frozen cells a few sites, which counts against the 4% budget
-  of 708 cells.
+* Move frozen cells to make room before the swap. Every such move counts
+  against the 4% budget of 708 cells, and the replay shows that the
+  memory-input rows would need moves beyond 20 um.
 * Reroute every signal net from a fresh global route, with the clock wires
   kept, as the lane's hold ECO once did in about 25 minutes.
 * Let the router run all its passes, at an unknown cost in hours.
