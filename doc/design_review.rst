@@ -173,3 +173,123 @@ it stood, and each is fixed in the specification.
      - A word holds lanes 0 and 1, or lanes 2 and 3, for the same element slot
        and layer.
      - tracker assertion; ``workload`` and ``conform`` against the model.
+
+3 Review of the first full pass
+===============================
+
+The first routed pass of both levels and its sign-off runs were reviewed
+against the reports. Each finding below gives the cause that the reports
+show, the fix at that cause or the reason for none, and the run that shows
+it. The lane figures are from the lane's sign-off run of the routed lane
+(``make signoff-lane``, 2026-12-25), and the top's from the runs recorded in
+the flow runs' records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - ID
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - L-1
+     - The tree builder put the lanes' clock pins on its macro tree and
+       balanced the top's registers against their insertion with a chain of
+       17 BUFx24. Flat skew was 173.5 ps at SS, and the tree took 11,867 hold
+       buffers.
+     - The lanes' pins come off the tree builder's nets. A placed branch (five
+       BUFx24 repeaters along the south side, then a two-level symmetric tree
+       under the lane row) clocks them, and delay stages at the root of the
+       early side line the lanes' flops (pin plus the lane's register
+       insertion at SS and FF from its routed views) up with the top's
+       registers. The branch routes like the other clock nets (M4 to M7); no
+       non-default rule was added to it.
+     - Top tree step (``FLW-0973`` to ``FLW-0975`` in its log), flat timing.
+       The tree step inserted 7,455 hold buffers in the first run with the
+       branch. Most are on scan inputs (L-4), so hundreds were not reached.
+   * - L-2
+     - A gated subtree spread by about 100 ps once routed. The placement
+       estimate did not see the clock wires' detours around the lanes: on
+       global-route parasitics the registers spread from 496 to 720 ps at SS
+       where the estimate gave 504 to 643 ps.
+     - Registers are balanced behind their clock gates (delay stages in front
+       of early gates or leaves, the branch's own stages taken out of late
+       ones, late leaves hung higher), at the top on global-route parasitics.
+       The tree builder already estimates clock wires with M5's RC, and clock
+       nets route on M4 to M7, so the layers were not the cause; sink
+       clustering was left at the default.
+     - Tree trial on the top: 642 to 729 ps at SS on global-route parasitics
+       against 664 to 820 ps when balanced on placement estimates.
+   * - L-3
+     - The top repaired only on global-route estimates and left 388 pins over
+       the slew limit and hold at -71.6 ps.
+     - The post-route repair stage of the lane (slew, load, setup and hold on
+       extracted parasitics, new cells legalized alone, touched nets routed
+       again) runs on the top too (``TOP_HOLD_ECO = 1``). Its extraction runs
+       in a session of its own and the mode SDC is read again on the
+       extracted parasitics.
+     - Top route record, top sign-off run.
+   * - L-4
+     - 2,164 shift endpoints and the broadcast registers' scan inputs missed
+       hold.
+     - No reorder and no lock-up latch. Before repair, the scan inputs' median
+       hold slack at FF is -0.4 ps against the 10 ps margin on the tree trial,
+       so the count follows from the scan flop's hold time against a direct
+       QN to SI wire and not from skew between branches, and the lanes' flops
+       now lie within about 25 ps of the top's registers. The post-route repair
+       covers shift paths, since the flow SDC leaves scan_en free. This stays
+       a listed weakness.
+     - Top sign-off run, shift mode.
+   * - L-5
+     - Lane drop 2.45% at the register file, fed by one M5 strap pair.
+     - Each macro has a grid of its own with M5 straps across every supply
+       bar, 1.08 um apart over the register file.
+     - Lane sign-off: 0.67%.
+   * - L-6
+     - Lane slew 337.5 ps on 24 scan-enable pins, and 82.1 ps of clock slew at
+       TT after the full reroute.
+     - The scan stage builds the scan enable's buffer tree (16 pins to a leaf
+       buffer). The post-route repair keeps every clock wire.
+     - Lane sign-off: clock slew and slew within their limits on the first
+       routed run with these fixes (58.5 ps, 303.1 ps).
+   * - L-7
+     - The top's gate-level runs failed on the lane's RTL assertion before
+       any reset.
+     - The lane's checks start once the pin reset has held four cycles and
+       sit outside synthesis; the netlist with them equals the netlist without
+       them. The lane now reads its own sources only, since edits of the
+       top's files had changed its netlist (14,060 routed, 14,392 from its
+       sources).
+     - Lane and top sign-off, gatesim.
+   * - L-8
+     - The rtl check left 82 gain-unit registers unmatched and 115 tracker
+       products undecided; equiv failed on the lanes' scan inputs.
+     - The gain unit's ring of words was mapped as a memory and widened, so
+       its flops took the wide words' names. The top maps arrays to flops
+       before generic synthesis (``SYNTH_MAP_ARRAYS``). The RTL already drives
+       each lane's scan input from a scan_in port; the stitch now starts top
+       chain 3N+c with lane N's chain c, as the RTL has it.
+     - Top sign-off, rtl and equiv. The undecided tracker products fell to 53
+       ``prod_hl_s4`` bits, which rest on random runs.
+   * - L-9
+     - The outline check judged the placed lane with its hold buffers.
+     - It judges the synthesized netlists of both levels and prints the placed
+       figure beside it.
+     - ``make check-outline``: 52.16%, with a bad case in ``make test-checks``.
+   * - L-10
+     - The idle-power check's 36.81 mW did not match the top's 156.0 mW.
+     - Reconciled in the idle-power record: sign-off adds 61.5 mW of assumed
+       macro power and the macros' Liberty power, the check counts standard
+       cells only. The check reads both routed levels with all four lanes and
+       both clock trees.
+     - ``make check-idle-power``, idle-power record.
+   * - L-11
+     - The README's picture showed outlines and flat fill only.
+     - The top's pictures show cell density, clock arrival at SS and
+       global-route congestion.
+     - ``make pictures``.
+   * - L-12
+     - The kit update's +10% capacitance was not timed on a closed database.
+     - The frozen lane loses 8.7 ps of setup at SS with the raised rules
+       (+49.7 to +41.0 ps). The top's figure waits for its closed database.
+     - Lane ECO record.
