@@ -11,6 +11,11 @@ export FLOW_SDC_FILE         = $(SDC_FILE)
 export PRE_CTS_TCL           = $(FLOW_COMMON)/cts_pre.tcl
 export POST_CTS_TCL          = $(FLOW_COMMON)/cts_post.tcl
 
+# The tree step drops the routing variables, and its hook routes globally
+# with the platform's settings, so they are passed under names of its own.
+export CTS_SIGNAL_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CTS_CLOCK_LAYERS      = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
 # The memories' inputs need about 63 ps of hold at the fast corner. Stock
 # hold repair keeps 10 ps to spare, and the tree's hook asks for more.
 export HOLD_SLACK_MARGIN     = 10

@@ -81,7 +81,8 @@ estimate_parasitics -placement
 source $::env(FLOW_COMMON)/clock_balance.tcl
 set ::clock_routing [expr { [info exists ::env(CTS_ROUTED_BALANCE)] && $::env(CTS_ROUTED_BALANCE) }]
 if { $::clock_routing } {
-  source_env_var_if_exists FASTROUTE_TCL
+  set_global_routing_layer_adjustment $::env(CTS_SIGNAL_LAYERS) 0.25
+  set_routing_layers -signal $::env(CTS_SIGNAL_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
   global_route
   global_route -start_incremental
 }

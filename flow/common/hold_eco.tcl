@@ -35,14 +35,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_drt.spef
 }
 
-# The port budgets count from the registers' mean clock arrival. The
-# stage's SDC fixed that reference at the tree, where it came out up to 60
-# ps later than on the routed wires, so that the flow read +68 ps of setup
-# on lane inputs that sign-off missed by 77 ps. The mode SDC is read again
-# on the extracted parasitics.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
 puts "Routed, before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
