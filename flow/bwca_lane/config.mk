@@ -39,3 +39,8 @@ export PLACE_DENSITY   = 0.72
 export IO_PLACER_H     = M4
 export IO_PLACER_V     = M5 M3
 export MAX_ROUTING_LAYER = M6
+
+# ---------------------------------------------------------------- clock tree
+# The routed lane was balanced in two passes that only added stages.
+export CTS_BALANCE_PASSES = 2
+export CTS_BALANCE_LATE   = 0

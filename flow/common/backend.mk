@@ -16,6 +16,11 @@ export POST_CTS_TCL          = $(FLOW_COMMON)/cts_post.tcl
 export CTS_SIGNAL_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CTS_CLOCK_LAYERS      = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
+# Passes of the register-group balance after the tree, and whether late
+# groups lose stages or hang higher (clock_balance.tcl).
+export CTS_BALANCE_PASSES   ?= 3
+export CTS_BALANCE_LATE     ?= 1
+
 # The memories' inputs need about 63 ps of hold at the fast corner. Stock
 # hold repair keeps 10 ps to spare, and the tree's hook asks for more.
 export HOLD_SLACK_MARGIN     = 10

@@ -217,6 +217,8 @@ proc balance_gates { register_pins step tolerance } {
       insert_leaf_delay $driver $count
       incr stages $count
       incr gates
+    } elseif { !$::balance_late } {
+      continue
     } elseif { [remove_leaf_delay $driver $count] > 0 } {
       incr removed
     } else {

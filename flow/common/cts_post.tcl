@@ -89,7 +89,8 @@ if { $::clock_routing } {
 set ::leaf_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::leaf_delay_count 0
 set register_pins [core_register_pins]
-for { set pass 0 } { $pass < 3 } { incr pass } {
+set ::balance_late $::env(CTS_BALANCE_LATE)
+for { set pass 0 } { $pass < $::env(CTS_BALANCE_PASSES) } { incr pass } {
   balance_gates $register_pins 22.0 12.0
 }
 
