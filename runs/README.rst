@@ -12,24 +12,33 @@ Flow runs
 Each decisive run of the two levels is listed below. Setup is taken at the
 slow corner and hold at the fast corner, with the flow SDC of the level.
 Slack before the clock tree is with ideal clocks, so hold is not timed
-there. Slack after detailed routing is from extraction. Area is the
-standard-cell area without macros.
+there. Slack after detailed routing is from extraction.
 
-=====================  ==================  =========  ====  =========  ========  =====
-Run                    Stage reached       WNS        TNS   Worst      Overflow  DRC
-                                                            hold
-=====================  ==================  =========  ====  =========  ========  =====
-Lane, 16 chains        detailed placement  +108.7 ps  0     -          -         -
-Top, 16 chains         detailed placement  +69.6 ps   0     -          -         -
-Lane, macros abutted   detailed route      +72.0 ps   0     -26.1 ps   0         2
-Top, 32 chains         detailed placement  +82.7 ps   0     -          -         -
-Lane, macros apart     GDS, hold ECO       +25.6 ps   0     +9.3 ps    0         0
-Top, routed lane       GDS                 -111.2 ps  -4.2  -71.6 ps   0         0
-=====================  ==================  =========  ====  =========  ========  =====
+==========================  ==================  =========  =======  =========  ========  =====  ==========
+Run                         Stage reached       WNS        TNS      Worst      Overflow  DRC    Cell area
+                                                           (ns)     hold                         (um2)
+==========================  ==================  =========  =======  =========  ========  =====  ==========
+Lane, 16 chains             detailed placement  +108.7 ps  0        -          -         -      -
+Top, 16 chains              detailed placement  +69.6 ps   0        -          -         -      -
+Lane, macros abutted        detailed route      +72.0 ps   0        -26.1 ps   0         2      -
+Top, 32 chains              detailed placement  +82.7 ps   0        -          -         -      -
+Lane, macros apart          GDS, hold ECO       +25.6 ps   0        +9.3 ps    0         0      -
+Top, routed lane            GDS                 -111.2 ps  -4.2     -71.6 ps   0         0      -
+Lane, macro grids           GDS, repair         +49.7 ps   0        +9.5 ps    0         0      2,164
+Lane, balanced gates        GDS, repair         -76.9 ps   -0.46    +5.2 ps    0         0      2,147
+Top, lane branch            post-route repair   -101.7 ps  -1.06    -76.1 ps   0         -      -
+Top, balanced on GR         see top_route.rst   -96.8 ps   -2.91    -75.2 ps   0         -      -
+==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
-widened. The last two rows give the sign-off runs' slack at GDS, the top's
-TNS in nanoseconds. The records of the runs are these.
+widened. The lane rows from "macros apart" on and the "routed lane" row
+give the sign-off runs' slack at GDS. The "lane branch" row is the top's
+slack after detailed route, before its post-route repair, which was
+stopped (top_route.rst, section 4). The last row is the top's global route
+until its sign-off run is recorded. The cell area is the sign-off's
+standard-cell area without macros, where one was run.
+
+The records of the runs are these.
 
 ===================  ==========================================================
 Record               Content

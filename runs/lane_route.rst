@@ -10,42 +10,65 @@ Element lane, routed
 ======
 
 The lane was taken from synthesis to GDS and its hand-off views with the
-flow's own tree, routing and post-route repair stages, at 8 threads
-(``make lane-abstract``, 2026-12-25, commits c3cb957 and 2346940). Setup is
-at the slow corner and hold at the fast corner, with the lane's flow SDC.
-The figures up to global route are the flow's estimates, and those after
-detailed route are from extraction with the kit's rules.
+flow's own tree, routing and post-route repair stages, at 4 to 8 threads
+(2026-12-25). Setup is at the slow corner and hold at the fast corner, with
+the lane's flow SDC. The figures up to global route are the flow's
+estimates, and those after detailed route are from extraction with the
+kit's rules. The first run below had no register balancing after the tree;
+the second, which is the lane as it stands, balanced its clock gates in two
+passes (``FLW-0976``: 18 stages in front of 12 gates or leaves, then 8 in
+front of 8) and was routed again from its tree.
 
-==============================  ===========  ===========  ========  ========
-Stage                           Setup slack  Hold slack   Overflow  DRC
-==============================  ===========  ===========  ========  ========
-Clock tree, repaired            +95.8 ps     +10.0 ps     -         -
-Global route                    +51.3 ps     -17.2 ps     0         -
-Detailed route (5 passes)       +46.7 ps     -3.4 ps      -         0
-Post-route repair, rerouted     +46.7 ps     +10.0 ps     -         0
-Sign-off, SS and FF             +49.7 ps     +9.5 ps      -         0
-==============================  ===========  ===========  ========  ========
+==============================  =================  =================
+Stage                           Unbalanced tree    Balanced tree
+==============================  =================  =================
+Clock tree, setup / hold        +95.8 / +10.0 ps   +103.9 / +10.0 ps
+Hold buffers at the tree        2,304              2,047
+Global route, setup / hold      +51.3 / -17.2 ps   +74.3 / -9.6 ps
+Detailed route, setup / hold    +46.7 / -3.4 ps    +68.5 / -4.2 ps
+Router passes, minutes          5, 17              8, 27
+Repair: cells, rerouted nets    152, 296           153, 303
+After repair, setup / hold      +46.7 / +10.0 ps   +68.5 / +10.1 ps
+Sign-off setup / hold           +49.7 / +9.5 ps    -76.9 / +5.2 ps
+Sign-off verdict                24 passed, record  25 passed; slack,
+                                failed             electrical, record
+                                                   failed
+==============================  =================  =================
 
-The tree step inserted 2,304 hold buffers. The post-route repair added 152
-cells (151 hold buffers and one slew buffer) and rerouted the 296 nets
-they touched, none of them a clock net. Detailed routing took 17 minutes
-and the repair with its reroute about 12. The sign-off run of this
-database (``signoff run signoff/bwca_lane.toml``, 2026-12-25) passed every
-check but the record, whose figures are those of the previous lane; its
-figures are in ``signoff.csv``.
+No rerouted net was a clock net in either repair, and both routes ended
+with 0 violations. The record check fails because ``signoff.csv`` holds the
+previous lane's figures (14,060 synthesized cells). The balanced lane's
+sign-off run (``signoff run signoff/bwca_lane.toml``, 2026-12-25) misses
+setup by 76.9 ps on 15 of 3,304 endpoints, all from ``obs_k`` inputs into
+``gain_in`` registers, and slew on two pins of the same path::
 
-The table compares the run with the previous routed lane.
+    fail setup/func/SS: -0.076866 ns (at least 0), obs_k[105] to gain_in[105]$_DFFE_PP_/D;
+         15 of 3304 endpoints miss, by 0.4641 ns in all
+    fail slew/func/SS: 2 pins over; worst hold4264/A 0.3429 ns (at most 0.32)
+
+The path's data is 442 ps, of which a hold buffer (``HB4xp67``) on the
+13.9 fF input net takes 232 ps at 0.34 ns of slew, and its capture register
+sits 57 ps before the port budget's reference register behind two of the
+balance's stages. The flow's repair read these paths with positive slack on
+the same parasitics; the cause of that difference was not found. A trial
+that read the mode SDC again after the extraction moved the reference and
+added hold buffers to these inputs, and sign-off then missed by 129.6 ps on
+39 endpoints, so that trial was dropped.
+
+The table compares the sign-off runs of the previous routed lane and the
+lane as it stands.
 
 ===========================  ============  ============
-Figure                       Previous      This run
+Figure                       Previous      Balanced
 ===========================  ============  ============
 Synthesized cells            14,060        14,392
-Placed cells                 17,677        17,697
-Setup slack, SS              +25.6 ps      +49.7 ps
-Hold slack, FF               +9.3 ps       +9.5 ps
-Static IR drop (limit 1%)    2.45%         0.67%
-Clock slew, TT (limit 60)    82.1 ps       58.5 ps
-Slew, SS (limit 320 ps)      337.5 ps      303.1 ps
+Placed cells                 17,677        17,457
+Setup slack, SS              +25.6 ps      -76.9 ps
+Hold slack, FF               +9.3 ps       +5.2 ps
+Port-register skew, SS       -             11.8 ps
+Static IR drop (limit 1%)    2.45%         0.66%
+Clock slew, TT (limit 60)    82.1 ps       49.3 ps
+Slew, SS (limit 320 ps)      337.5 ps      342.9 ps
 Power                        32.8 mW       32.8 mW
 ===========================  ============  ============
 
@@ -69,16 +92,20 @@ The previous run dropped 2.45% at the register file, whose eleven M4 supply
 bars met the one M5 strap pair of the core grid that crossed its 6.08 um
 width. Each macro now has a grid of its own, with M5 straps 1.08 um apart
 over the register file and 2.16 um over the capture macros, joined to
-every bar and to the M6 straps. The drop fell to 0.67%.
+every bar and to the M6 straps. The drop fell to 0.67% in the unbalanced
+run and 0.66% in the balanced one.
 
 2.3 Scan enable and clock slew
 ------------------------------
 
 The scan enable's slew reached 337.5 ps on 24 pins at SS after repair had
 buffered it. The scan stage now builds its tree: 1,339 loads under 146
-BUFx4 in three levels. The clock slew of 82.1 ps at TT came from the
-previous repair stage, which routed every net again, clocks included. The
-new stage reroutes only the nets it touched and keeps every clock wire.
+BUFx4 in three levels, and no scan-enable pin is over the limit since. The
+clock slew of 82.1 ps at TT came from the previous repair stage, which
+routed every net again, clocks included. The new stage reroutes only the
+nets it touched and keeps every clock wire (49.3 ps at TT). The two pins
+still over the slew limit lie on the hold buffers of an ``obs_k`` input
+(section 1).
 
 2.4 Post-route repair
 ---------------------
@@ -107,7 +134,8 @@ The congestion report of the global route is this::
     M6              165054         14687            8.90%             0 /  0 /  0
     Total           711918        261795           36.77%             0 /  0 /  0
 
-The macros' own M5 straps took 6% of the M5 resource (174,471 to 164,248).
+This is the unbalanced run's report. The macros' own M5 straps took 6% of
+the M5 resource (174,471 to 164,248).
 
 4 Hand-off views
 ================
@@ -120,13 +148,15 @@ clock tree uses (``bwca_lane_insertion_CORNER.txt``).
 ========  ===========================  ==================
 Corner    Registers, min / mean / max  Memories
 ========  ===========================  ==================
-slow      249.8 / 262.0 / 368.4 ps     216.6 ps
-typical   185.2 / 194.4 / 276.6 ps     160.8 ps
-fast      149.1 / 156.5 / 224.9 ps     129.5 ps
+slow      288.7 / 302.4 / 368.4 ps     216.6 ps
+typical   213.9 / 224.1 / 276.6 ps     160.8 ps
+fast      171.5 / 179.7 / 224.9 ps     129.5 ps
 ========  ===========================  ==================
 
-At every corner the mean lies about 12 ps above the minimum and about 100
-ps below the maximum.
+At every corner the mean lies about 13 ps above the minimum. The maximum
+belongs to a late group that the balance, which only added stages here,
+could not bring down; the unbalanced tree gave 249.8 / 262.0 / 368.4 ps at
+the slow corner.
 
 .. image:: bwca_lane.png
    :width: 240

@@ -9,88 +9,89 @@ Top level, routed
 1 Runs
 ======
 
-The top was placed again on the routed lane's views and taken through its
-clock tree, global and detailed route to GDS at 8 threads. Setup is at the
-slow corner and hold at the fast corner, with the top's flow SDC. Figures up
-to global route are the flow's estimates.
+The top was placed on the balanced lane's views and taken through its
+clock tree, global and detailed route, post-route repair and GDS at 8
+threads (2026-12-25). Setup is at the slow corner and hold at the fast
+corner, with the top's flow SDC. Figures up to global route are the flow's
+estimates, and those after detailed route are from extraction. The first
+column is the previous session's run, the second a run whose register
+groups were balanced on placement estimates (stopped in its post-route
+repair, section 4), and the third the run that stands.
 
-=================================  ===========  ===========  ==============
-Stage                              Setup slack  Hold slack   Hold buffers
-=================================  ===========  ===========  ==============
-Detailed placement (ideal clocks)  +56.9 ps     not timed    -
-Clock tree, hold margin 25 ps      +37.7 ps     -108.0 ps    2,669
-Clock tree, hold margin 10 ps      +47.5 ps     +10.0 ps     11,867
-Clock tree, no insertion delay     +6.5 ps      +10.0 ps     13,523
-Global route (margin 10 ps)        -125.5 ps    -72.8 ps     11,867
-=================================  ===========  ===========  ==============
-
-The second row was the flow's first setting and was dropped, because
-repair gave up (RSZ-0064) on ``u_seq.lane_clk_en[1]``, a path from the
-lanes' ``lane_busy`` whose setup slack cannot take 177 ps of delay. The
-fourth row is a trial on a copy of the same placement. The route went on
-from the third row.
+===============================  ==============  ==============  ==============
+Stage                            Tree builder's  Balanced on     Balanced on
+                                 macro tree      placement       global route
+===============================  ==============  ==============  ==============
+Hold buffers at the tree         11,867          7,455           8,101
+Global route, setup              -125.5 ps       -54.8 ps        -96.8 ps
+Global route, hold               -72.8 ps        -83.6 ps        -75.2 ps
+Global route, TNS                -5.05 ns        -0.81 ns        -2.91 ns
+Global route, overflow           0               0               0
+Detailed route, setup / hold     -111.2 / -71.6  -101.7 / -76.1  see section 4
+===============================  ==============  ==============  ==============
 
 2 Clock tree
 ============
 
-The tree builder reads each lane's insertion delay from its view and puts
-the lanes' clock pins on a macro tree. It balances the registers against
-them with a chain of 17 ``BUFx24`` delay buffers in front of the register
-tree. The chain overshoots. At the fast corner the lanes' clock pins are
-clocked at about 192 ps and the top's registers at about 524 ps, 332 ps
-later, while the lane's view gives 120 to 214 ps from its pin to its
-flops. At the slow corner the registers reach 807 ps (rise) and the
-configured-weight macro, which hangs on its own buffer, 373 ps::
+The tree builder had put the lanes' clock pins on its macro tree and
+balanced the top's registers against their insertion delay with 17
+``BUFx24`` in front of the register tree; flat skew was 173.5 ps at SS. The
+lanes' pins now come off its nets (``FLW-0954``), and the tree builder
+clocks only the top's registers and clock gates. Three scripted steps
+follow.
 
-    Clock clk_core
-    rise -> rise
-        min     max
-     373.12         network latency u_weight_mem.u_macro/clk
-             807.30 network latency u_seq.lane_clk_en[1]$_SDFF_PP1_/CLK
+1. Register groups behind each clock gate are balanced (``clock_balance.tcl``).
+   The tree builder balanced the gates' inputs: each gate's subtree was
+   within about 20 ps, but the gates' outputs spread over 150 ps at SS. On
+   global-route parasitics, which see the clock wires' detours around the
+   lanes, the three passes gave::
 
-Every path from a lane output into a top register is then about 120 ps
-short of hold at the fast corner, which is what the 11,867 hold buffers
-pay for. Without the lanes' insertion delay (fourth row) the lanes are
-clocked late instead, and hold repair takes more buffers and most of the
-setup slack. The lanes are to be taken off the tree builder's nets like
-the memories and hung on the tree where their own insertion delay lines
-them up with the registers.
+       Gate balance: 238 stages added in front of 98 gates or leaves, ... towards 560.2 ps (482.7 to 676.1 ps before)
+       Gate balance: 101 stages added in front of 61 gates or leaves, stages taken out in front of 16, ... (516.1 to 676.1 ps before)
+       Gate balance: 96 stages added in front of 91 gates or leaves, stages taken out in front of 6, ... (560.3 to 688.6 ps before)
+
+2. A placed branch clocks the four lane pins: five BUFx24 repeaters over
+   395 um from the clock root down the west side and along the south side,
+   then one buffer under the middle of the lane row and one under each pair
+   of lanes.
+
+3. The lanes' flops (pin arrival plus the lane's register insertion from
+   its routed views, 302.4 ps at SS and 179.7 ps at FF) are lined up with
+   the registers by delay stages at the root of the early side::
+
+       Before alignment: registers 636.7 / 356.2 ps, lane flops 700.5 / 418.6 ps (slow / fast), offset 63.8 / 62.4 ps.
+       Round 0, 4 delay stages: registers 709.8 / 394.2 ps, lane flops 700.3 / 418.4 ps (slow / fast), offset -9.5 / 24.2 ps.
+
+The branch's long wires do not speed up at the fast corner as its cells do,
+so the lanes end 9.5 ps early at SS and 24.2 ps late at FF. Hold repair at
+the tree then inserted 8,101 buffers. Before repair, on the trial with the
+same structure, scan inputs made 4,425 of the 6,050 hold endpoints under
+the 10 ps margin, with a median slack of -0.4 ps, so most of the count is
+one buffer per scan input and not skew between branches.
+
+On global-route parasitics the trial tree came to 642 to 729 ps at SS for
+the top's registers, against 664 to 820 ps for the tree balanced on
+placement estimates (middle column), whose routed registers spread from
+633 to 814 ps.
 
 3 Global route
 ==============
 
-Global route has no overflow (18.9% of the resources used). Timing reads
-much worse than after the tree, because the clock nets' routed wires
-spread the register tree. The worst setup path is inside the gain unit,
-launched at 798 ps and captured at 699 ps::
+Global route has no overflow (19.1% of the resources used). Setup reads
+-96.8 ps against -54.8 ps for the tree balanced on placement estimates,
+and the worst paths in both are data paths of the gain unit and the
+tracker, which the post-route repair sizes.
 
-    798.48  798.48   clock network delay (propagated)
-                     ^ u_gain.g_lane[1].zero$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_L)
-    ...
-                     ^ u_gain.g_lane[0].carry_reg[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-    699.25 1875.25   clock network delay (propagated)
-                               -125.49   slack (VIOLATED)
+4 Detailed route and post-route repair
+======================================
 
-The worst hold paths are the scan inputs of the broadcast registers
-(``bcast_u1``), launched at 452 ps and captured at 603 ps. Setup and hold
-are not repaired at global route, so both misses go into detailed route
-as they are.
-
-4 Detailed route and GDS
-========================
-
-The detailed router took 7 passes and 1 h 8 min at 8 threads (17,597
-violations after the first pass, 2,675, 2,010, 107, 2, 2, then 0), with a
-peak of 24.7 GiB. The hold ECO was not run on the top (``TOP_HOLD_ECO`` is
-0), so the routed database went to fill and GDS as the router left it. The
-flow's final report reads setup -111.2 ps and 4.2 ns of total negative
-slack at the slow corner, and the setup skew of its worst pair is 533 ps::
-
-    Clock clk_core
-     814.06 source latency u_seq.lane_clk_en[1]$_SDFF_PP1_/CLK ^
-    -299.76 target latency u_lane1/clk_core ^
-
-The sign-off run of the routed top is recorded in ``signoff.rst``.
-
-.. image:: bwca.png
-   :width: 700
+The run balanced on placement estimates was routed in 70 minutes (0
+violations) and read -101.7 ps of setup and -76.1 ps of hold on extracted
+parasitics. Its post-route repair sized 21 cells and took setup to +3.1 ps,
+then inserted 2,374 hold buffers and left one endpoint,
+``u_lane1/scan_in[1]``, at -25.4 ps (RSZ-0064). It rerouted 5,087 nets, one
+of them a clock net. The router stopped once on a pin without an access
+point (DRT-1231) on an untouched register, and the stage routed that
+register's nets again and went on, with 11,921 violations after its first
+pass. That run was stopped there, to give the machine to the run that
+stands.
