@@ -95,3 +95,39 @@ point (DRT-1231) on an untouched register, and the stage routed that
 register's nets again and went on, with 11,921 violations after its first
 pass. That run was stopped there, to give the machine to the run that
 stands.
+
+The run that stands was routed in 60 minutes to 0 violations. On
+extracted parasitics it read -155.8 ps of setup, -82.3 ps of hold and
+-3.38 ns of TNS. Its post-route repair resized 179 cells and added 21
+buffers for slew (345 violations), sized 33 cells for setup (79 endpoints,
+to +7.1 ps) and inserted 1,861 hold buffers for 1,908 endpoints (to +10.0
+ps), then rerouted the 4,128 nets they touched, one of them a clock net::
+
+    [INFO FLW-0961] Legalizing 2089 new or resized instances.
+    [INFO FLW-0962] 4128 nets touched by the repair, 1 of them clock nets; their wires are routed again.
+    [INFO DRT-0199]   Number of violations = 11112.
+    [INFO DRT-0199]   Number of violations = 1115.
+    [WARNING FLW-0965] No access point on a pin of u_ingest.position\[5\]$_SDFFE_PP0P_: its nets are routed again.
+
+As in the stopped run, the router stopped once on a pin without an access
+point on an untouched register, and the stage started it again with that
+register's nets removed. The reroute had not finished when this record was
+written, so the run has no GDS and no sign-off run yet.
+
+The routed clock arrivals (extracted, before the repair) are these, in ps
+at SS, with the lane flops' figures taken as pin arrival plus the lane's
+register insertion.
+
+==========================  ============  ============  ============
+Sinks                       Minimum       10th to 90th  Maximum
+==========================  ============  ============  ============
+Top registers               623.2         628 to 671    801.1
+Lane clock pins             371.9         -             382.5
+Lane flops                  660.6         -             750.9
+==========================  ============  ============  ============
+
+Most registers lie within about 45 ps (10th to 90th percentile of each
+unit). The maximum belongs to a few ungated registers behind the tree
+builder's own delay chain, at about 800 ps, and a gated leaf of the tracker
+with 131 ps of slew at FF; with them the flat spread at SS is about 178 ps,
+and without them about 127 ps, against 80 ps.

@@ -25,9 +25,15 @@ and its sign-off run passes 25 checks: it misses setup by 76.9 ps on 15 input
 paths and slew on two pins of the same path, and its record check holds the
 previous lane's figures. The top has a new clock structure, with the lanes on
 a placed branch of their own and its clock gates balanced on global-route
-parasitics, and gets the same post-route repair; its rows in the table below
-are still those of the previous full run until its new run is signed off.
-`signoff/pending` lists every miss with its figure.
+parasitics, and gets the same post-route repair. The rebuilt top was routed
+(-155.8 ps of setup and -82.3 ps of hold on extracted parasitics), and its
+repair brought the flow's figures to +7.1 ps and +10.0 ps, but the reroute
+of the repaired nets had not finished at this commit, so it has no
+sign-off run yet (`runs/top_route.rst`). Its rows in the table below are
+still those of the previous full run. The kit-update ECO's scripts were
+brought to the same rerouting method, but its lane run did not converge
+(`runs/eco_lane.rst`), so neither ECO design exists yet. `signoff/pending`
+lists every miss with its figure.
 
 ## Targets and results
 
