@@ -205,8 +205,10 @@ the flow runs' records.
        registers. The branch routes like the other clock nets (M4 to M7); no
        non-default rule was added to it.
      - Top tree step (``FLW-0973`` to ``FLW-0975`` in its log), flat timing.
-       The tree step inserted 7,455 hold buffers in the first run with the
-       branch. Most are on scan inputs (L-4), so hundreds were not reached.
+       The tree step inserted 7,455 and 8,101 hold buffers in the two runs
+       with the branch. Most are on scan inputs (L-4), so hundreds were not
+       reached. Routed, the rebuilt top's registers spread from 623 to 801 ps
+       at SS, so flat skew is still missed (flat-timing in the pending list).
    * - L-2
      - A gated subtree spread by about 100 ps once routed. The placement
        estimate did not see the clock wires' detours around the lanes: on
@@ -228,7 +230,9 @@ the flow runs' records.
        again) runs on the top too (``TOP_HOLD_ECO = 1``). Its extraction runs
        in a session of its own and the mode SDC is read again on the
        extracted parasitics.
-     - Top route record, top sign-off run.
+     - Top route record: setup -155.8 to +7.1 ps, hold -82.3 to +10.0 ps in
+       the flow, 345 slew violations repaired; the reroute and the sign-off
+       run of the rebuilt top are still to come.
    * - L-4
      - 2,164 shift endpoints and the broadcast registers' scan inputs missed
        hold.
@@ -239,19 +243,19 @@ the flow runs' records.
        now lie within about 25 ps of the top's registers. The post-route repair
        covers shift paths, since the flow SDC leaves scan_en free. This stays
        a listed weakness.
-     - Top sign-off run, shift mode.
+     - To be shown by the rebuilt top's sign-off run, shift mode.
    * - L-5
      - Lane drop 2.45% at the register file, fed by one M5 strap pair.
      - Each macro has a grid of its own with M5 straps across every supply
        bar, 1.08 um apart over the register file.
-     - Lane sign-off: 0.67%.
+     - Lane sign-off: 0.66%.
    * - L-6
      - Lane slew 337.5 ps on 24 scan-enable pins, and 82.1 ps of clock slew at
        TT after the full reroute.
      - The scan stage builds the scan enable's buffer tree (16 pins to a leaf
        buffer). The post-route repair keeps every clock wire.
-     - Lane sign-off: clock slew and slew within their limits on the first
-       routed run with these fixes (58.5 ps, 303.1 ps).
+     - Lane sign-off: clock slew 49.3 ps at TT; scan-enable pins within the
+       limit; two hold-buffer pins of an input remain at 342.9 ps.
    * - L-7
      - The top's gate-level runs failed on the lane's RTL assertion before
        any reset.
@@ -260,7 +264,7 @@ the flow runs' records.
        them. The lane now reads its own sources only, since edits of the
        top's files had changed its netlist (14,060 routed, 14,392 from its
        sources).
-     - Lane and top sign-off, gatesim.
+     - Lane sign-off, gatesim 22 of 22; the top's runs wait for its sign-off.
    * - L-8
      - The rtl check left 82 gain-unit registers unmatched and 115 tracker
        products undecided; equiv failed on the lanes' scan inputs.
@@ -269,8 +273,9 @@ the flow runs' records.
        before generic synthesis (``SYNTH_MAP_ARRAYS``). The RTL already drives
        each lane's scan input from a scan_in port; the stitch now starts top
        chain 3N+c with lane N's chain c, as the RTL has it.
-     - Top sign-off, rtl and equiv. The undecided tracker products fell to 53
-       ``prod_hl_s4`` bits, which rest on random runs.
+     - rtl 7 of 7 and equiv 6 of 6 on the placed top netlist; the undecided
+       tracker products fell to 53 ``prod_hl_s4`` bits, which rest on random
+       runs. The routed top's run is still to come.
    * - L-9
      - The outline check judged the placed lane with its hold buffers.
      - It judges the synthesized netlists of both levels and prints the placed
