@@ -228,8 +228,8 @@ the flow runs' records.
      - The post-route repair stage of the lane (slew, load, setup and hold on
        extracted parasitics, new cells legalized alone, touched nets routed
        again) runs on the top too (``TOP_HOLD_ECO = 1``). Its extraction runs
-       in a session of its own and the mode SDC is read again on the
-       extracted parasitics.
+       in an OpenROAD session of its own, so that the router's wires stay
+       whole.
      - Top route record: setup -155.8 to +7.1 ps, hold -82.3 to +10.0 ps in
        the flow, 345 slew violations repaired; the reroute and the sign-off
        run of the rebuilt top are still to come.
