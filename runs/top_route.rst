@@ -109,10 +109,18 @@ ps), then rerouted the 4,128 nets they touched, one of them a clock net::
     [INFO DRT-0199]   Number of violations = 1115.
     [WARNING FLW-0965] No access point on a pin of u_ingest.position\[5\]$_SDFFE_PP0P_: its nets are routed again.
 
-As in the stopped run, the router stopped once on a pin without an access
-point on an untouched register, and the stage started it again with that
-register's nets removed. The reroute had not finished when this record was
-written, so the run has no GDS and no sign-off run yet.
+    [INFO DRT-0199]   Number of violations = 12260.
+    [INFO DRT-0199]   Number of violations = 2233.
+    [WARNING FLW-0965] No access point on a pin of u_ingest.cap_wdata\[61\]$_DFFE_PP_: its nets are routed again.
+
+As in the stopped run, the router stopped on a pin without an access point
+on an untouched register, twice here and on a different register each
+time, and each restart began its passes again (about 20 minutes each at
+8 threads). The reroute had not finished when this record was written, so
+the run has no GDS and no sign-off run yet. Removing one register's nets
+after each stop does not serve at the top: the trial on a lane copy that
+also rerouted the nets of every cell beside a new or moved one met no such
+stop, and that is the next step for the top.
 
 The routed clock arrivals (extracted, before the repair) are these, in ps
 at SS, with the lane flops' figures taken as pin arrival plus the lane's
