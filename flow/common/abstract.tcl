@@ -32,6 +32,12 @@ if { $stage eq "6_final" } {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Extraction does not annotate the timer. Views written without reading
+  # the values back had no wire delay at all: the lane's registers read
+  # 289-368 ps of insertion at SS, against about 400 ps at sign-off.
+  set spef $::env(OBJECTS_DIR)/views_[lindex $::env(CORNERS) 0].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -17,10 +17,26 @@
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
   $::env(FLOW_COMMON)/extract_routed.tcl >@ stdout 2>@ stderr
 
+# The design is read without the stage's SDC. Its port budgets name the
+# register nearest the mean clock arrival as -reference_pin, and the copy
+# written at the tree named the register picked there, before the clock
+# gates were balanced and on estimated wires. The committed SDC is read
+# once the routed parasitics are in, so that the reference is picked on
+# the routed tree, as sign-off picks it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_drt.odb
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
 source_env_var_if_exists FASTROUTE_TCL
-set_propagated_clock [all_clocks]
+# Each stage of the flow sets the cells it may not use itself. Without
+# this, the repair took the kit's HB4xp67 delay cell for hold, put it at
+# the lane's obs_k ports and let it drive the ports' 26 um wires (14 fF,
+# 252 ps at SS): those input paths then missed setup by 119 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Hold is repaired with this much to spare at the fast corner, since flat
@@ -31,6 +47,20 @@ if { [info exists ::env(HOLD_ECO_MARGIN)] } {
   set margin $::env(HOLD_ECO_MARGIN)
 }
 
+# The nets that the repair makes or changes have no extracted values;
+# placement estimates are made first for them, and the SPEF then replaces
+# them on every routed net. (Whether the resizer reads those estimates
+# once the SPEF is in has not been shown: the after-ECO report below, on
+# extracted wires read back, is what counts.)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_drt.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+# A load that the SDC sets after the parasitics is timed only once they
+# are read again.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_drt.spef
 }
@@ -104,6 +134,7 @@ check_placement
 # extraction in this session spoilt the wires that the router kept: it then
 # stalled at about 278,000 violations.)
 set touched {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $start $name] } {
@@ -112,6 +143,7 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  lappend moved $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
@@ -126,6 +158,67 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# A new or moved cell can leave a neighbour's pins without an access point
+# that fits the neighbour's old wires, and the router then stopped with
+# DRT-1231 twenty minutes in (twice on the rebuilt top, each time on an
+# untouched register beside a new buffer). So the signal nets of every cell
+# in the same row within half a micron of a new, resized or moved cell are
+# routed again as well. Clock nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set ::eco_reach [expr { $dbu / 2 }]
+set ::eco_bin [expr { 4 * $dbu }]
+set ::eco_rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set b [expr { [$box xMin] / $::eco_bin }] } { $b <= [$box xMax] / $::eco_bin } { incr b } {
+    dict lappend ::eco_rows "[$box yMin],$b" $inst
+  }
+}
+proc neighbours { inst } {
+  set box [$inst getBBox]
+  set low [expr { [$box xMin] - $::eco_reach }]
+  set high [expr { [$box xMax] + $::eco_reach }]
+  set found {}
+  for { set b [expr { $low / $::eco_bin }] } { $b <= $high / $::eco_bin } { incr b } {
+    set key "[$box yMin],$b"
+    if { ![dict exists $::eco_rows $key] } {
+      continue
+    }
+    foreach other [dict get $::eco_rows $key] {
+      set other_box [$other getBBox]
+      if { $other ne $inst && [$other_box xMax] >= $low && [$other_box xMin] <= $high } {
+        dict set found [$other getName] $other
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc signal_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set beside 0
+foreach inst $moved {
+  foreach other [neighbours $inst] {
+    foreach net [signal_nets $other] {
+      if { ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] $net
+        incr beside
+      }
+    }
+  }
+}
+utl::info FLW 966 "[llength $moved] new, resized or moved instances; $beside signal nets of cells beside them are routed again too."
 
 set clocks 0
 dict for {name net} $touched {
@@ -145,12 +238,17 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt -verbose 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# A new cell beside an old one can leave the old cell's pins without an
+# A new cell beside an old one can leave an old cell's pins without an
 # access point that fits the old wires, and the router then stops with
-# DRT-1231 on a net that the repair never touched. The nets of that
-# instance then lose their wires too and the router starts again. The
-# router names the pin in its log only, which the flow writes to the
-# stage's log file.
+# DRT-1231 some twenty minutes in. On the rebuilt top it stopped so on the
+# D pin of an untouched ingest register three times, with and without the
+# neighbours' nets routed again, and on a second register once that was
+# mended. So the first such stop takes the wires of every signal net away
+# and routes them again from the global route's guides, which the kit's
+# notes found clean on a block within 7 ps of slack; clock nets keep their
+# wires. A later stop takes only the named instance's nets and its
+# neighbours'. The router names the pin in its log only, which the flow
+# writes to the stage's log file.
 proc inaccessible_instance { } {
   set name ""
   foreach log [glob -nocomplain $::env(LOG_DIR)/*hold_eco*.log] {
@@ -167,14 +265,32 @@ for { set attempt 1 } { 1 } { incr attempt } {
     break
   }
   set inst [$block findInst [inaccessible_instance]]
-  if { $attempt == 3 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
+  if { $attempt == 4 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
     error $message
   }
-  utl::warn FLW 965 "No access point on a pin of [$inst getName]: its nets are routed again."
+  if { $attempt == 1 } {
+    set count 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    utl::warn FLW 967 "No access point on a pin of [$inst getName]: all $count signal nets are routed again from their guides."
+    continue
+  }
+  utl::warn FLW 965 "No access point on a pin of [$inst getName]: its nets and its neighbours' are routed again."
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach other [neighbours $inst] {
+    foreach net [signal_nets $other] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
@@ -186,8 +302,14 @@ if { ![design_is_routed] } {
 # The database is written ahead of the extraction, which would drop the
 # router's patches (min-area and corner fixes) from the wires.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# Extraction does not annotate the timer: the values are written and read
+# back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_2_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route.spef
+}
 puts "Routed, after the ECO:"
 report_worst_slack -max
 report_worst_slack -min
