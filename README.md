@@ -21,9 +21,8 @@ section 2.
 The design is **not signed off**. Both levels are routed to GDS. The lane
 was implemented again with its own grid over the macros, a scan-enable tree,
 balanced clock gates and a post-route repair that keeps every clock wire,
-and its sign-off run passes 25 checks: it misses setup by 76.9 ps on 15 input
-paths and slew on two pins of the same path, and its record check holds the
-previous lane's figures. The top has a new clock structure, with the lanes on
+and its sign-off run gives **SIGNOFF PASS** (27 checks passed, 2026-12-26,
+`runs/lane_route.rst`). The top has a new clock structure, with the lanes on
 a placed branch of their own and its clock gates balanced on global-route
 parasitics, and gets the same post-route repair. The rebuilt top was routed
 (-155.8 ps of setup and -82.3 ps of hold on extracted parasitics), and its
@@ -42,7 +41,7 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, workload |
+| Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload |
 | Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -111.2 ps (158 endpoints), hold -71.6 ps (1,008 endpoints, function) | top sign-off run |
 | Core skew, flat across both levels | at most 80 ps | 173.5 ps (SS), 137.6 ps (FF) | `make check-flat-timing` |
 | Standard cells, top (sign-off size figure) | at most 66,000 | 42,298 (44,566 cells) | top sign-off run |
@@ -53,20 +52,20 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run |
 | Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
-| Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup -76.9 ps (15 of 3,304 endpoints, obs_k inputs), hold +5.2 ps | lane sign-off run, balanced lane |
-| Port-register skew, lane | at most 58.8 ps | 11.8 ps (SS) | lane sign-off run, balanced lane |
+| Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 |
+| Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` |
-| Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, balanced lane |
+| Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, 2026-12-26 |
 | SLVT share of cells | at most 35% | lane 0.27% routed, top 0.39% routed | `make check-slvt CHECK_STAGE=6_final` |
 | Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 376 | floorplan check of the placed levels |
 | Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final` |
 | Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` |
-| Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run |
-| Coverage, lane, lines and branches | 90% each | 100%, 97.8% | lane sign-off run, balanced lane |
-| Static IR drop, lane | at most 1.0% | 0.66% (VDD) | lane sign-off run, balanced lane |
-| DRC and LVS, lane | no class beyond a stock block's | pass, 0 router markers | lane sign-off run |
-| Clock slew, lane | at most 60 ps | 49.3 ps (TT) | lane sign-off run, balanced lane |
-| Signal slew, lane | at most 320 ps | 342.9 ps on 2 hold-buffer pins of one obs_k input (SS) | lane sign-off run, balanced lane |
+| Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run, 2026-12-26 |
+| Coverage, lane, lines and branches | 90% each | 100%, 97.8% | lane sign-off run, 2026-12-26 |
+| Static IR drop, lane | at most 1.0% | 0.66% (VDD) | lane sign-off run, 2026-12-26 |
+| DRC and LVS, lane | no class beyond a stock block's | pass, 0 router markers | lane sign-off run, 2026-12-26 |
+| Clock slew, lane | at most 60 ps | 49.1 ps (TT) | lane sign-off run, 2026-12-26 |
+| Signal slew, lane | at most 320 ps | pass | lane sign-off run, 2026-12-26 |
 
 The lane count follows the measured synthesis, as recorded in the trial
 synthesis run: both levels come out about twice the plan's estimates, and four
