@@ -298,3 +298,31 @@ the flow runs' records.
      - The frozen lane loses 8.7 ps of setup at SS with the raised rules
        (+49.7 to +41.0 ps). The top's figure waits for its closed database.
      - Lane ECO record.
+   * - L-13
+     - The lane's views and the post-route repair's closing report were
+       timed with no wire parasitics: OpenROAD's extraction does not
+       annotate the timer. The views put the lane's registers at 289 to
+       368 ps of insertion at SS, and the top aligned its registers to that.
+     - The view session and the repair write the extracted values and read
+       them back. The lane's registers read 365 to 403 ps at SS (mean 379 ps),
+       and the top's tree, built again on these views, found the lanes'
+       flops 141 ps after its registers before alignment.
+     - Lane flow record, section 2.5; the top's tree log (``FLW-0974``).
+   * - L-14
+     - The balanced lane missed setup by 76.9 ps on 15 ``obs_k`` input paths
+       and slew on two of their pins, where the flow read them as passing.
+     - The repair session never set the flow's don't-use list, so it put
+       ``HB4xp67`` delay cells at the ports, driving the ports' 14 fF wires
+       in 232 ps. It now sets the list, and reads the committed SDC on the
+       routed parasitics.
+     - Lane sign-off, 2026-12-26: setup +65.7 ps, hold +10.0 ps,
+       SIGNOFF PASS.
+   * - L-15
+     - The top's post-route reroute stopped on a pin without an access point
+       (DRT-1231), about twenty minutes in, on untouched ingest registers:
+       twice in one run and on ``u_ingest.s2_data[190]`` in the next, even
+       with the nets of every cell beside a new one routed again.
+     - At the first such stop the stage now routes every signal net again
+       from its guides and keeps the clock wires. The cause inside the
+       router was not found.
+     - Top flow record, section 4.

@@ -28,6 +28,8 @@ Lane, macro grids           GDS, repair         +49.7 ps   0        +9.5 ps    0
 Lane, balanced gates        GDS, repair         -76.9 ps   -0.46    +5.2 ps    0         0      2,147
 Top, lane branch            post-route repair   -101.7 ps  -1.06    -76.1 ps   0         -      -
 Top, balanced on GR         see top_route.rst   -96.8 ps   -2.91    -75.2 ps   0         -      -
+Lane, repaired again        GDS, repair         +65.7 ps   0        +10.0 ps   0         0      2,146
+Top, views read back        detailed route      -145.6 ps  -2.13    -60.1 ps   0         -      -
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were

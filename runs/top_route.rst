@@ -11,24 +11,27 @@ Top level, routed
 
 The top was placed on the balanced lane's views and taken through its
 clock tree, global and detailed route, post-route repair and GDS at 8
-threads (2026-12-25). Setup is at the slow corner and hold at the fast
-corner, with the top's flow SDC. Figures up to global route are the flow's
-estimates, and those after detailed route are from extraction. The first
-column is the previous session's run, the second a run whose register
+threads (2026-12-25 and 26). Setup is at the slow corner and hold at the
+fast corner, with the top's flow SDC. Figures up to global route are the
+flow's estimates, and those after detailed route are from extraction. The
+first column is the previous session's run, the second a run whose register
 groups were balanced on placement estimates (stopped in its post-route
-repair, section 4), and the third the run that stands.
+repair), the third a run balanced on global route against lane views that
+had no wire parasitics (stopped in its reroute), and the fourth the run
+that stands, built again from the same placement on the repaired lane's
+views with the extraction read back (section 2).
 
-===============================  ==============  ==============  ==============
-Stage                            Tree builder's  Balanced on     Balanced on
-                                 macro tree      placement       global route
-===============================  ==============  ==============  ==============
-Hold buffers at the tree         11,867          7,455           8,101
-Global route, setup              -125.5 ps       -54.8 ps        -96.8 ps
-Global route, hold               -72.8 ps        -83.6 ps        -75.2 ps
-Global route, TNS                -5.05 ns        -0.81 ns        -2.91 ns
-Global route, overflow           0               0               0
-Detailed route, setup / hold     -111.2 / -71.6  -101.7 / -76.1  see section 4
-===============================  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============
+Stage                            Tree builder's  Balanced on     Balanced on     Views read
+                                 macro tree      placement       global route    back
+===============================  ==============  ==============  ==============  ==============
+Hold buffers at the tree         11,867          7,455           8,101           8,019
+Global route, setup              -125.5 ps       -54.8 ps        -96.8 ps        -69.8 ps
+Global route, hold               -72.8 ps        -83.6 ps        -75.2 ps        -65.0 ps
+Global route, TNS                -5.05 ns        -0.81 ns        -2.91 ns        -1.04 ns
+Global route, overflow           0               0               0               0
+Detailed route, setup / hold     -111.2 / -71.6  -101.7 / -76.1  -155.8 / -82.3  -145.6 / -60.1
+===============================  ==============  ==============  ==============  ==============
 
 2 Clock tree
 ============
@@ -56,15 +59,28 @@ follow.
    of lanes.
 
 3. The lanes' flops (pin arrival plus the lane's register insertion from
-   its routed views, 302.4 ps at SS and 179.7 ps at FF) are lined up with
-   the registers by delay stages at the root of the early side::
+   its routed views) are lined up with the registers by delay stages at
+   the root of the early side. The third run read the views written
+   without wire parasitics (302.4 ps at SS, 179.7 ps at FF)::
 
        Before alignment: registers 636.7 / 356.2 ps, lane flops 700.5 / 418.6 ps (slow / fast), offset 63.8 / 62.4 ps.
        Round 0, 4 delay stages: registers 709.8 / 394.2 ps, lane flops 700.3 / 418.4 ps (slow / fast), offset -9.5 / 24.2 ps.
 
+   The run that stands read the views with the extraction read back
+   (379.2 ps at SS, 230.5 ps at FF), which put the lanes' flops 141 ps
+   after the registers::
+
+       Before alignment: registers 636.7 / 356.2 ps, lane flops 778.1 / 470.1 ps (slow / fast), offset 141.4 / 113.8 ps.
+       Round 0, 7 delay stages: registers 763.2 / 423.1 ps, lane flops 777.9 / 469.9 ps (slow / fast), offset 14.7 / 46.9 ps.
+       Round 1, 2 delay stages: registers 801.2 / 443.5 ps, lane flops 779.8 / 470.6 ps (slow / fast), offset -21.5 / 27.1 ps.
+
 The branch's long wires do not speed up at the fast corner as its cells do,
-so the lanes end 9.5 ps early at SS and 24.2 ps late at FF. Hold repair at
-the tree then inserted 8,101 buffers. Before repair, on the trial with the
+so the lanes end 21.5 ps early at SS and 27.1 ps late at FF, and the
+registers now sit about 800 ps after the clock pin at SS. Delay at the
+registers' root is the only lever this step has; a faster lane branch or a
+shorter insertion inside the lane would bring both sides earlier, and
+neither was tried. Hold repair at the tree then inserted 8,019 buffers
+(8,101 in the third run). Before repair, on the trial with the
 same structure, scan inputs made 4,425 of the 6,050 hold endpoints under
 the 10 ps margin, with a median slack of -0.4 ps, so most of the count is
 one buffer per scan input and not skew between branches.
@@ -116,11 +132,30 @@ ps), then rerouted the 4,128 nets they touched, one of them a clock net::
 As in the stopped run, the router stopped on a pin without an access point
 on an untouched register, twice here and on a different register each
 time, and each restart began its passes again (about 20 minutes each at
-8 threads). The reroute had not finished when this record was written, so
-the run has no GDS and no sign-off run yet. Removing one register's nets
-after each stop does not serve at the top: the trial on a lane copy that
-also rerouted the nets of every cell beside a new or moved one met no such
-stop, and that is the next step for the top.
+8 threads). That run was stopped there.
+
+The run that stands was routed in 61 minutes to 0 violations and read
+-145.6 ps of setup, -60.1 ps of hold and -2.13 ns of TNS on extracted
+parasitics, with the committed SDC read on them. Its repair, with the
+flow's don't-use list set, resized 175 cells and added 22 buffers for slew
+(341 violations), swapped 17 cells to a faster threshold for setup (27
+endpoints, to +1.5 ps) and inserted 504 hold buffers for 1,863 endpoints
+(to +10.0 ps). It rerouted the 11,946 nets that the 2,901 new, resized or
+moved cells touch or sit beside, none of them a clock net::
+
+    [INFO FLW-0966] 2901 new, resized or moved instances; 6496 signal nets of cells beside them are routed again too.
+    [INFO FLW-0962] 11946 nets touched by the repair, 0 of them clock nets; their wires are routed again.
+    [INFO DRT-0199]   Number of violations = 20277.
+    [INFO DRT-0199]   Number of violations = 2112.
+    [ERROR DRT-1231] Pin u_ingest.s2_data\[190\]$_DFFE_PP_/D does not have access point
+    [WARNING FLW-0967] No access point on a pin of u_ingest.s2_data\[190\]$_DFFE_PP_: all 43990 signal nets are routed again from their guides.
+    [INFO DRT-0199]   Number of violations = 20353.
+    [INFO DRT-0199]   Number of violations = 3992.
+
+Rerouting the neighbours' nets did not prevent the stop, which came again
+in the second pass on the D pin of an untouched ingest register. The stage
+then routed every signal net again from its guides, keeping the clock
+wires.
 
 The routed clock arrivals (extracted, before the repair) are these, in ps
 at SS, with the lane flops' figures taken as pin arrival plus the lane's

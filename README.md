@@ -24,12 +24,13 @@ balanced clock gates and a post-route repair that keeps every clock wire,
 and its sign-off run gives **SIGNOFF PASS** (27 checks passed, 2026-12-26,
 `runs/lane_route.rst`). The top has a new clock structure, with the lanes on
 a placed branch of their own and its clock gates balanced on global-route
-parasitics, and gets the same post-route repair. The rebuilt top was routed
-(-155.8 ps of setup and -82.3 ps of hold on extracted parasitics), and its
-repair brought the flow's figures to +7.1 ps and +10.0 ps, but the reroute
-of the repaired nets had not finished at this commit, so it has no
-sign-off run yet (`runs/top_route.rst`). Its rows in the table below are
-still those of the previous full run. The kit-update ECO's scripts were
+parasitics, and gets the same post-route repair. It was built again from
+its placement on the repaired lane's views, routed (-145.6 ps of setup and
+-60.1 ps of hold on extracted parasitics) and repaired (+1.5 ps and
++10.0 ps in the flow), but its reroute stopped on a pin without an access
+point and was still routing every signal net again at this commit, so it
+has no sign-off run yet (`runs/top_route.rst`). Its rows in the table below
+are still those of the previous full run. The kit-update ECO's scripts were
 brought to the same rerouting method, but its lane run did not converge
 (`runs/eco_lane.rst`), so neither ECO design exists yet. `signoff/pending`
 lists every miss with its figure.
