@@ -109,11 +109,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "Replaced $replaced banned instances."
 
-# A replacement that is wider than its gap goes to the nearest free sites.
-# Near the ports and the memories' inputs the rows are full of port and
-# hold buffers, so the reach grows only when the nearer one fails.
+# A replacement takes the gap beside it, or pushes at most two neighbours
+# within 3 um along its row, or within 1.1 um (four rows) up or down. The
+# bottom rows at the memories' inputs are full of port and hold buffers
+# and cannot hold the wider twins at all. What is left there goes to the
+# nearest free sites, and that reach grows only when the nearer one fails.
+set shift {3 1.1 2}
 set reaches {{5 2} {30 80} {60 160}}
-eco_legalize $start $reaches
+eco_legalize $start $shift $reaches
 
 # Nets that the repair adds or changes get placement estimates with the
 # raised RC, and every other net keeps its extraction.
@@ -134,7 +137,7 @@ repair_design_helper
 repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 2
-eco_legalize $start $reaches
+eco_legalize $start $shift $reaches
 
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {

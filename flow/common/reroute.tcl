@@ -30,38 +30,221 @@ proc eco_nets { } {
 }
 
 # ---------------------------------------------------------------- legalization
-# Only new and resized cells move. Every other placed cell is LOCKED while
-# the detailed placer runs and PLACED again after it. Each reach is tried
-# in turn until one legalizes.
-proc eco_legalize { start reaches } {
-  set locked {}
-  set changed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName] } {
-      incr changed
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  utl::info FLW 971 "Legalizing $changed new or resized instances."
-  set failed 1
-  foreach reach $reaches {
-    if { ![catch { detailed_placement -max_displacement $reach } message] } {
-      set failed 0
+# Room for one cell of the given width at x in a row, made by pushing its
+# neighbours along the row in order. The cost counts the unchanged cells
+# that move first, then the distance that they move, then the cell's own.
+proc eco_row_place { entries index x width low high want } {
+  set moved 0
+  set distance 0
+  set moves {}
+  set limit $x
+  for { set i [expr { $index - 1 }] } { $i >= 0 } { incr i -1 } {
+    lassign [lindex $entries $i] left size name changed movable
+    if { $left + $size <= $limit } {
       break
     }
-    utl::warn FLW 972 "Legalization within $reach um failed."
+    set to [expr { $limit - $size }]
+    if { !$movable || $to < $low || $left - $to > $::eco_push } {
+      return {}
+    }
+    lappend moves $i $to
+    incr moved [expr { !$changed }]
+    incr distance [expr { $left - $to }]
+    set limit $to
   }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set limit [expr { $x + $width }]
+  for { set i $index } { $i < [llength $entries] } { incr i } {
+    lassign [lindex $entries $i] left size name changed movable
+    if { $left >= $limit } {
+      break
+    }
+    if { !$movable || $limit + $size > $high || $limit - $left > $::eco_push } {
+      return {}
+    }
+    lappend moves $i $limit
+    incr moved [expr { !$changed }]
+    incr distance [expr { $limit - $left }]
+    set limit [expr { $limit + $size }]
   }
-  if { $failed } {
-    error $message
+  set cost [expr { $moved * 10**12 + $distance + abs($x - $want) }]
+  return [list $cost $moved $distance $moves]
+}
+
+# New and resized cells that overlap another cell are placed in the gap
+# beside them, or else the fewest neighbours are pushed along the row.
+# shift_reach holds the push in um, the rise in um to rows above or below,
+# and the most unchanged cells that one placement may push. A cell without
+# room goes to the detailed placer, with every other cell LOCKED, at each
+# reach in turn.
+proc eco_legalize { start shift_reach reaches } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set reach [expr { int([lindex $shift_reach 0] * $dbu / $site) * $site }]
+  set height [expr { round([lindex $shift_reach 1] * $dbu) }]
+  set most [lindex $shift_reach 2]
+  set ::eco_push $reach
+
+  # Rows and their cells
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set rows {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+      continue
+    }
+    set name [$inst getName]
+    set new [expr { ![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [$master getName] }]
+    if { $new } {
+      dict set changed $name $inst
+    }
+    lassign [$inst getLocation] x y
+    set movable [expr { [$inst getPlacementStatus] eq "PLACED" }]
+    dict lappend rows $y [list $x [$master getWidth] $name $new $movable]
+  }
+
+  # Cells to place: every added cell, and every resized one that overlaps
+  set pending {}
+  dict for {y entries} $rows {
+    set kept {}
+    set right -1
+    set last {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry left size name new
+      if { $new && (![dict exists $start $name] || ![dict exists $segments $y]) } {
+        dict set pending $name 1
+        continue
+      }
+      if { $left < $right } {
+        if { $new } {
+          dict set pending $name 1
+          continue
+        }
+        if { [lindex $last 3] } {
+          dict set pending [lindex $last 2] 1
+        }
+      }
+      lappend kept $entry
+      set last $entry
+      set right [expr { $left + $size }]
+    }
+    set clean {}
+    foreach entry $kept {
+      if { ![dict exists $pending [lindex $entry 2]] } {
+        lappend clean $entry
+      }
+    }
+    dict set rows $y $clean
+  }
+  utl::info FLW 971 "Legalizing [dict size $pending] of [dict size $changed] new or resized instances."
+
+  # Row placement
+  set in_place 0
+  set pushed 0
+  set shifted 0
+  set left_over {}
+  foreach name [lsort -dictionary [dict keys $pending]] {
+    set inst [dict get $changed $name]
+    set width [[$inst getMaster] getWidth]
+    if { [dict exists $start $name] } {
+      lassign [dict get $start $name] master x y
+    } else {
+      lassign [$inst getLocation] x y
+    }
+    set best {}
+    foreach row_y [dict keys $segments] {
+      set rise [expr { abs($row_y - $y) }]
+      if { $rise > $height } {
+        continue
+      }
+      set entries [dict get $rows $row_y]
+      set index 0
+      while { $index < [llength $entries] \
+        && 2 * [lindex $entries $index 0] + [lindex $entries $index 1] <= 2 * $x + $width } {
+        incr index
+      }
+      foreach segment [dict get $segments $row_y] {
+        lassign $segment low high orient
+        set from [expr { $low + max(0, ($x - $reach - $low + $site - 1) / $site) * $site }]
+        set to [expr { min($high - $width, $x + $reach) }]
+        for { set at $from } { $at <= $to } { incr at $site } {
+          set trial [eco_row_place $entries $index $at $width $low $high $x]
+          if { $trial eq {} || [lindex $trial 1] > $most } {
+            continue
+          }
+          set cost [expr { [lindex $trial 0] + $rise }]
+          if { $best eq {} || $cost < [lindex $best 0] } {
+            set best [list $cost {*}[lrange $trial 1 end] $at $row_y $index $orient]
+          }
+        }
+      }
+    }
+    if { $best eq {} } {
+      dict set left_over $name $inst
+      continue
+    }
+
+    lassign $best cost moved distance moves at row_y index orient
+    set entries [dict get $rows $row_y]
+    foreach {i to} $moves {
+      [$block findInst [lindex $entries $i 2]] setLocation $to $row_y
+      lset entries $i 0 $to
+    }
+    if { $row_y != $y || ![dict exists $start $name] } {
+      $inst setOrient $orient
+    }
+    $inst setLocation $at $row_y
+    dict set rows $row_y [linsert $entries $index [list $at $width $name 1 1]]
+    if { $moved > 0 } {
+      incr shifted
+    } elseif { $distance > 0 } {
+      incr pushed
+    } else {
+      incr in_place
+    }
+  }
+
+  # Detailed placer for the rest
+  if { [dict size $left_over] > 0 } {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $left_over [$inst getName]] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set failed 1
+    foreach distance $reaches {
+      if { ![catch { detailed_placement -max_displacement $distance } message] } {
+        set failed 0
+        break
+      }
+      utl::warn FLW 972 "Legalization within $distance um failed."
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if { $failed } {
+      error $message
+    }
   }
   check_placement
-  return $changed
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] \
+      && [lrange [dict get $start $name] 1 2] ne [$inst getLocation] } {
+      incr moved
+    }
+  }
+  utl::info FLW 974 "Placed $in_place in a gap beside them, $pushed by shifting other new cells, $shifted by shifting neighbours and [dict size $left_over] by the detailed placer. $moved other cells have moved."
+  return [dict size $changed]
 }
 
 # ---------------------------------------------------------------- touched nets
@@ -134,9 +317,10 @@ proc eco_destroy_wires { nets } {
 # ---------------------------------------------------------------- detailed route
 # A new cell beside an old one can leave the old cell's pins without an
 # access point that fits the old wires, and the router then stops with
-# DRT-1231 on a net that the repair never touched. That instance's nets
-# lose their wires too and the router starts again. The router names the
-# pin in the stage's log only.
+# DRT-1231 on a net that the repair never touched. Routing that instance's
+# nets again did not clear it on the top, so the first such stop takes the
+# wires of every signal net and routes them again from the guides. Clock
+# nets keep their wires. The router names the pin in the stage's log only.
 proc eco_inaccessible_instance { log_pattern } {
   set name ""
   foreach log [glob -nocomplain $log_pattern] {
@@ -156,18 +340,17 @@ proc eco_detailed_route { route_args log_pattern } {
       break
     }
     set inst [$block findInst [eco_inaccessible_instance $log_pattern]]
-    if { $attempt == 3 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
+    if { $attempt == 2 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
       error $message
     }
-    utl::warn FLW 973 "No access point on a pin of [$inst getName]: its nets are routed again."
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        lappend nets $net
+    set signals {}
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
+        lappend signals $net
       }
     }
-    eco_destroy_wires $nets
+    utl::warn FLW 973 "No access point on a pin of [$inst getName]: all [llength $signals] signal nets are routed again from their guides."
+    eco_destroy_wires $signals
   }
   if { ![design_is_routed] } {
     error "The ECO leaves unrouted nets."
