@@ -149,6 +149,11 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- rerouting
+# Routed among the frozen wires, the touched nets alone left the router at
+# 31,495 violations after its first pass, against 4,624 for the whole lane
+# routed from scratch. So every signal net loses its wires and is routed
+# again from the guides of the incremental global route. Clock nets keep
+# their wires unless the ECO touched them.
 set touched [eco_touched_nets $start $start_pins]
 set clocks 0
 dict for {name net} $touched {
@@ -156,9 +161,15 @@ dict for {name net} $touched {
     incr clocks
   }
 }
-utl::info FLW 955 "[dict size $touched] nets touched by the ECO, $clocks of them clock nets; their wires are routed again."
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
+    dict set touched [$net getName] $net
+  }
+}
+utl::info FLW 955 "[dict size $touched] nets routed again, $clocks of them clock nets that the ECO touched."
 eco_destroy_wires [dict values $touched]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]

@@ -316,11 +316,10 @@ proc eco_destroy_wires { nets } {
 
 # ---------------------------------------------------------------- detailed route
 # A new cell beside an old one can leave the old cell's pins without an
-# access point that fits the old wires, and the router then stops with
-# DRT-1231 on a net that the repair never touched. Routing that instance's
-# nets again did not clear it on the top, so the first such stop takes the
-# wires of every signal net and routes them again from the guides. Clock
-# nets keep their wires. The router names the pin in the stage's log only.
+# access point that fits the wires kept around them, and the router then
+# stops with DRT-1231. The named instance's nets lose their wires then,
+# clock nets included, and so does every signal net, and the router starts
+# again. The router names the pin in the stage's log only.
 proc eco_inaccessible_instance { log_pattern } {
   set name ""
   foreach log [glob -nocomplain $log_pattern] {
@@ -340,17 +339,23 @@ proc eco_detailed_route { route_args log_pattern } {
       break
     }
     set inst [$block findInst [eco_inaccessible_instance $log_pattern]]
-    if { $attempt == 2 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
+    if { $attempt == 3 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
       error $message
     }
-    set signals {}
+    set nets {}
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
-        lappend signals $net
+        lappend nets $net
       }
     }
-    utl::warn FLW 973 "No access point on a pin of [$inst getName]: all [llength $signals] signal nets are routed again from their guides."
-    eco_destroy_wires $signals
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets $net
+      }
+    }
+    utl::warn FLW 973 "No access point on a pin of [$inst getName]: its nets and every signal net are routed again."
+    eco_destroy_wires $nets
   }
   if { ![design_is_routed] } {
     error "The ECO leaves unrouted nets."
