@@ -110,11 +110,12 @@ foreach inst [$block getInsts] {
 utl::info FLW 953 "Replaced $replaced banned instances."
 
 # A replacement takes the gap beside it, or pushes at most two neighbours
-# within 3 um along its row, or within 1.1 um (four rows) up or down. The
-# bottom rows at the memories' inputs are full of port and hold buffers
-# and cannot hold the wider twins at all. What is left there goes to the
-# nearest free sites, and that reach grows only when the nearer one fails.
-set shift {3 1.1 2}
+# within 3 um along its row or a row within 1.1 um (four rows) up or down.
+# The bottom 20 um of the channel, at the memories' inputs, is full of port
+# and hold buffers and cannot hold the wider twins. There the cells whose
+# nets already reach furthest up leave for the nearest free sites, weighed
+# over a 15 um rise. That reach grows only when the nearer one fails.
+set shift {3 1.1 2 15}
 set reaches {{5 2} {30 80} {60 160}}
 eco_legalize $start $shift $reaches
 

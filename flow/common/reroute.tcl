@@ -70,12 +70,34 @@ proc eco_row_place { entries index x width low high want } {
   return [list $cost $moved $distance $moves]
 }
 
+# Wire that a cell adds when it leaves its row for one rise higher up: the
+# part of the rise that its nets do not already span.
+proc eco_rise_cost { inst rise } {
+  lassign [$inst getLocation] x y
+  set cost 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set top $y
+    foreach other [$net getITerms] {
+      set top [expr { max($top, [lindex [[$other getInst] getLocation] 1]) }]
+    }
+    foreach bterm [$net getBTerms] {
+      set top [expr { max($top, [[$bterm getBBox] yMax]) }]
+    }
+    incr cost [expr { max(0, min($rise, $y + $rise - $top)) }]
+  }
+  return $cost
+}
+
 # New and resized cells that overlap another cell are placed in the gap
 # beside them, or else the fewest neighbours are pushed along the row.
 # shift_reach holds the push in um, the rise in um to rows above or below,
-# and the most unchanged cells that one placement may push. A cell without
-# room goes to the detailed placer, with every other cell LOCKED, at each
-# reach in turn.
+# the most unchanged cells that one placement may push, and the rise in um
+# over which leaving a full row is weighed. A cell without room goes to the
+# detailed placer, with every other cell LOCKED, at each reach in turn.
 proc eco_legalize { start shift_reach reaches } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -83,6 +105,7 @@ proc eco_legalize { start shift_reach reaches } {
   set reach [expr { int([lindex $shift_reach 0] * $dbu / $site) * $site }]
   set height [expr { round([lindex $shift_reach 1] * $dbu) }]
   set most [lindex $shift_reach 2]
+  set evict_rise [expr { round([lindex $shift_reach 3] * $dbu) }]
   set ::eco_push $reach
 
   # Rows and their cells
@@ -143,12 +166,76 @@ proc eco_legalize { start shift_reach reaches } {
   }
   utl::info FLW 971 "Legalizing [dict size $pending] of [dict size $changed] new or resized instances."
 
+  # A row segment that cannot hold its cells at all gives up those whose
+  # nets already reach highest, to the detailed placer. An unchanged cell
+  # is charged a quarter of the rise more, since it counts against the
+  # ECO's budget of changed cells.
+  set left_over {}
+  set evicted 0
+  set crowd {}
+  foreach name [dict keys $pending] {
+    lassign [expr { [dict exists $start $name] ? [lrange [dict get $start $name] 1 2] : [[dict get $changed $name] getLocation] }] x y
+    dict lappend crowd $y [list $x $name]
+  }
+  dict for {y entries} $rows {
+    if { ![dict exists $segments $y] } {
+      continue
+    }
+    foreach segment [dict get $segments $y] {
+      lassign $segment low high
+      set free [expr { $high - $low }]
+      set candidates {}
+      foreach entry $entries {
+        lassign $entry left size name new movable
+        if { $left >= $low && $left < $high } {
+          incr free [expr { -$size }]
+          if { $movable } {
+            set inst [$block findInst $name]
+            lappend candidates [list $name [expr { [eco_rise_cost $inst $evict_rise] + $evict_rise / 4 }] $size]
+          }
+        }
+      }
+      if { [dict exists $crowd $y] } {
+        foreach cell [dict get $crowd $y] {
+          lassign $cell x name
+          if { $x >= $low && $x < $high } {
+            set inst [dict get $changed $name]
+            incr free [expr { -[[$inst getMaster] getWidth] }]
+            lappend candidates [list $name [eco_rise_cost $inst $evict_rise] [[$inst getMaster] getWidth]]
+          }
+        }
+      }
+      foreach candidate [lsort -integer -index 1 $candidates] {
+        if { $free >= 0 } {
+          break
+        }
+        lassign $candidate name cost size
+        dict set left_over $name [$block findInst $name]
+        incr free $size
+        if { ![dict exists $pending $name] } {
+          incr evicted
+        }
+      }
+    }
+  }
+  dict for {y entries} $rows {
+    set kept {}
+    foreach entry $entries {
+      if { ![dict exists $left_over [lindex $entry 2]] } {
+        lappend kept $entry
+      }
+    }
+    dict set rows $y $kept
+  }
+
   # Row placement
   set in_place 0
   set pushed 0
   set shifted 0
-  set left_over {}
   foreach name [lsort -dictionary [dict keys $pending]] {
+    if { [dict exists $left_over $name] } {
+      continue
+    }
     set inst [dict get $changed $name]
     set width [[$inst getMaster] getWidth]
     if { [dict exists $start $name] } {
@@ -243,7 +330,7 @@ proc eco_legalize { start shift_reach reaches } {
       incr moved
     }
   }
-  utl::info FLW 974 "Placed $in_place in a gap beside them, $pushed by shifting other new cells, $shifted by shifting neighbours and [dict size $left_over] by the detailed placer. $moved other cells have moved."
+  utl::info FLW 974 "Placed $in_place in a gap beside them, $pushed by shifting other new cells, $shifted by shifting neighbours and [expr { [dict size $left_over] - $evicted }] by the detailed placer, which also moved $evicted cells out of full rows. $moved other cells have moved."
   return [dict size $changed]
 }
 
