@@ -150,11 +150,9 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- rerouting
-# Routed among the frozen wires, the touched nets alone left the router at
-# 31,495 violations after its first pass, against 4,624 for the whole lane
-# routed from scratch. So every signal net loses its wires and is routed
-# again from the guides of the incremental global route. Clock nets keep
-# their wires unless the ECO touched them.
+# Only the touched nets are routed again. With every signal net routed
+# again, the router's first pass ended at 27,822 violations against 31,495
+# for the touched nets alone, so the frozen wires were not what held it up.
 set touched [eco_touched_nets $start $start_pins]
 set clocks 0
 dict for {name net} $touched {
@@ -162,18 +160,13 @@ dict for {name net} $touched {
     incr clocks
   }
 }
+utl::info FLW 955 "[dict size $touched] nets touched by the ECO, $clocks of them clock nets; their wires are routed again."
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
-    dict set touched [$net getName] $net
-  }
-}
-utl::info FLW 955 "[dict size $touched] nets routed again, $clocks of them clock nets that the ECO touched."
 eco_destroy_wires [dict values $touched]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+# Each pass writes its markers, so that a reroute that stalls shows where.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 eco_detailed_route $route_args $::env(LOG_DIR)/*eco*.log
