@@ -111,7 +111,7 @@ utl::info FLW 953 "Replaced $replaced banned instances."
 
 # A replacement takes the gap beside it, or pushes at most two neighbours
 # within 3 um along its row or a row within 1.1 um (four rows) up or down.
-# The bottom 20 um of the channel, at the memories' inputs, is full of port
+# The bottom 22 um of the channel, at the memories' inputs, is full of port
 # and hold buffers and cannot hold the wider twins. There the cells whose
 # nets already reach furthest up leave for the nearest free sites, weighed
 # over a 15 um rise. That reach grows only when the nearer one fails.
