@@ -103,9 +103,14 @@ takes the following steps.
    removed and the incremental global route is started.
 3. Every banned instance is swapped for its replacement in place. Macros,
    pins and the outline are not touched.
-4. New and resized cells are legalized while every other cell is LOCKED.
-   The placer first looks for a gap within 5 um sideways and 2 um up or
-   down, then within 30 and 80 um, then 60 and 160 um.
+4. New and resized cells that overlap another cell are legalized row by
+   row. A cell takes the gap beside it, or else pushes at most two unchanged
+   neighbours by up to 3 um along its own row or a row within 1.1 um. A row
+   segment that cannot hold its cells at all first gives up those whose
+   nets already reach furthest up the channel. These, and any cell still
+   without room, go to the detailed placer while every other cell is
+   LOCKED, within 5 um sideways and 2 um up or down, then within 30 and
+   80 um, then 60 and 160 um.
 5. Slew, capacitance, setup and hold are repaired with the flow's margins
    and the extended dont-use list, and legalized the same way. Nets that the
    repair changes are estimated from placement, and the others keep their
@@ -116,7 +121,9 @@ takes the following steps.
    those nets are routed in detail. A cell that kept its place and pin
    shapes (a Vt swap) keeps its wires, and so does every untouched net, the
    clock nets among them. Should the router stop with DRT-1231, the nets of
-   the instance that it names lose their wires too and it starts again.
+   the instance that it names lose their wires, clock nets included, and so
+   does every signal net, and it starts again. The router writes its
+   markers after every pass (``eco_route_drc.rpt-N.rpt``).
 7. Fillers are placed again and ``6_1_fill.odb`` is written. That database
    is then extracted with the raised rules and timed like the frozen one.
    ORFS's final report and GDS merge write ``6_final.*``, extracting with
