@@ -109,11 +109,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "Replaced $replaced banned instances."
 
-# A replacement that is wider than its gap goes to the nearest free sites.
-# Near the ports and the memories' inputs the rows are full of port and
-# hold buffers, so the reach grows only when the nearer one fails.
+# A replacement takes the gap beside it, or pushes at most two neighbours
+# within 3 um along its row or a row within 1.1 um (four rows) up or down.
+# The bottom 22 um of the channel, at the memories' inputs, is full of port
+# and hold buffers and cannot hold the wider twins. There the cells whose
+# nets already reach furthest up leave for the nearest free sites, weighed
+# over a 15 um rise. That reach grows only when the nearer one fails.
+set shift {3 1.1 2 15}
 set reaches {{5 2} {30 80} {60 160}}
-eco_legalize $start $reaches
+eco_legalize $start $shift $reaches
 
 # Nets that the repair adds or changes get placement estimates with the
 # raised RC, and every other net keeps its extraction.
@@ -134,7 +138,7 @@ repair_design_helper
 repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 2
-eco_legalize $start $reaches
+eco_legalize $start $shift $reaches
 
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
@@ -146,6 +150,9 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- rerouting
+# Only the touched nets are routed again. With every signal net routed
+# again, the router's first pass ended at 27,822 violations against 31,495
+# for the touched nets alone, so the frozen wires were not what held it up.
 set touched [eco_touched_nets $start $start_pins]
 set clocks 0
 dict for {name net} $touched {
@@ -158,7 +165,8 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 eco_destroy_wires [dict values $touched]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+# Each pass writes its markers, so that a reroute that stalls shows where.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 eco_detailed_route $route_args $::env(LOG_DIR)/*eco*.log
