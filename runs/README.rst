@@ -29,15 +29,17 @@ Lane, balanced gates        GDS, repair         -76.9 ps   -0.46    +5.2 ps    0
 Top, lane branch            post-route repair   -101.7 ps  -1.06    -76.1 ps   0         -      -
 Top, balanced on GR         see top_route.rst   -96.8 ps   -2.91    -75.2 ps   0         -      -
 Lane, repaired again        GDS, repair         +65.7 ps   0        +10.0 ps   0         0      2,146
-Top, views read back        detailed route      -145.6 ps  -2.13    -60.1 ps   0         -      -
+Top, views read back        GDS, repair         -13.1 ps   -0.02    -27.7 ps   0         1,689  7,997
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
-widened. The lane rows from "macros apart" on and the "routed lane" row
-give the sign-off runs' slack at GDS. The "lane branch" row is the top's
-slack after detailed route, before its post-route repair, which was
-stopped (top_route.rst, section 4). The last row is the top's global route
-until its sign-off run is recorded. The cell area is the sign-off's
+widened. The lane rows from "macros apart" on, the "routed lane" row and
+the last row give the sign-off runs' slack at GDS. The "lane branch" and
+"balanced on GR" rows are the top's slack after detailed route and at
+global route, from runs that were stopped (top_route.rst). The DRC column
+counts the router's own markers; the last row's 1,689 are left from a
+reroute that stalled (top_route.rst, section 4), and the sign-off's DRC
+and routing checks passed on that run. The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.

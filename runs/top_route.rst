@@ -155,7 +155,45 @@ moved cells touch or sit beside, none of them a clock net::
 Rerouting the neighbours' nets did not prevent the stop, which came again
 in the second pass on the D pin of an untouched ingest register. The stage
 then routed every signal net again from its guides, keeping the clock
-wires.
+wires. That route reached 1,689 violations in its fifth pass and stayed
+there for 29 more, so the stage wrote the database with them (the stage
+checks for open nets only). Most lie on M2 between y = 0 and 50 um and
+x = 100 and 175 um (metal spacing, end-of-line keep-out and shorts, a
+third of them against the supply rails). The repair's closing extraction
+read -13.1 ps of setup and +1.6 ps of hold. A further ``detailed_route``
+on the written database took the count to 307 in its first pass; that run
+was still going when this record was written.
+
+The top's sign-off run (``signoff run signoff/bwca.toml``, 2026-12-26,
+about 30 minutes at 6 threads) ended::
+
+    SIGNOFF FAIL bwca (not signed off): 21 passed; failed: gatesim, equiv, rtl, macros, levels, record; open: slack, clocks, electrical
+
+Gate-level runs (22 of 22), rtl, equiv and levels pass and failed only
+because their pending rows were still listed. Routing reports 0 open nets
+and 0 violations, and the DRC deck passes, although the router's own report
+holds the 1,689 markers above; that difference was not examined. The
+misses are these.
+
+==============================  ==============================  ==============
+Check                           Worst                           Count
+==============================  ==============================  ==============
+Setup, function, SS             -13.1 ps                        2 endpoints
+Hold, shift, SS to FF           -27.7 ps (stream inputs)        1,153 endpoints
+Hold, function, FF              passes                          -
+Clock slew, TT (limit 60 ps)    119.9 ps (one tracker leaf)     30 pins
+Slew, SS (limit 320 ps)         398.3 ps                        201 pins
+Port skew, clk_core, SS         30.7 ps (passes, limit 58.8)    -
+Static IR drop                  1.53% (passes, limit 2%)        -
+Power, TT                       156.1 mW                        -
+==============================  ==============================  ==============
+
+The macros check finds 12 differences, all in threshold-voltage
+obstructions, between the lane's abstract in the top's database (the
+balanced lane's, read when the top was placed) and the repaired lane's. A
+database keeps the masters it was read with, so the repair stage's newer
+views did not replace it.
+
 
 The routed clock arrivals (extracted, before the repair) are these, in ps
 at SS, with the lane flops' figures taken as pin arrival plus the lane's

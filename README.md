@@ -26,11 +26,14 @@ and its sign-off run gives **SIGNOFF PASS** (27 checks passed, 2026-12-26,
 a placed branch of their own and its clock gates balanced on global-route
 parasitics, and gets the same post-route repair. It was built again from
 its placement on the repaired lane's views, routed (-145.6 ps of setup and
--60.1 ps of hold on extracted parasitics) and repaired (+1.5 ps and
-+10.0 ps in the flow), but its reroute stopped on a pin without an access
-point and was still routing every signal net again at this commit, so it
-has no sign-off run yet (`runs/top_route.rst`). Its rows in the table below
-are still those of the previous full run. The kit-update ECO's scripts were
+-60.1 ps of hold on extracted parasitics) and repaired, and its reroute
+routed every signal net again after a stop on a pin without an access
+point. Its sign-off run (2026-12-26) passes 21 checks, gate-level runs,
+rtl, equiv, LVS, DRC and IR among them, and misses setup by 13.1 ps on 2
+endpoints, shift-mode hold by 27.7 ps on 1,153 stream inputs, clock slew
+on one tracker leaf (119.9 ps at TT) and signal slew on 201 pins; the
+lane's abstract in its database predates the lane's second repair
+(`runs/top_route.rst`). The kit-update ECO's scripts were
 brought to the same rerouting method, but its lane run did not converge
 (`runs/eco_lane.rst`), so neither ECO design exists yet. `signoff/pending`
 lists every miss with its figure.
@@ -43,15 +46,15 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -111.2 ps (158 endpoints), hold -71.6 ps (1,008 endpoints, function) | top sign-off run |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -13.1 ps (2 endpoints), hold -27.7 ps (1,153 endpoints, shift mode; function passes) | top sign-off run, 2026-12-26 |
 | Core skew, flat across both levels | at most 80 ps | 173.5 ps (SS), 137.6 ps (FF) | `make check-flat-timing` |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,298 (44,566 cells) | top sign-off run |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 58,109; 95,514 | top sign-off run |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run |
-| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run |
-| Gate-level runs, top | every run | 0 of 22 (lane RTL assertions before reset) | top sign-off run |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26 |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 57,110; 96,536 | top sign-off run, 2026-12-26 |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26 |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass (the router's own report holds 1,689 markers, see the flow record) | top sign-off run, 2026-12-26 |
+| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26 |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26 |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26 |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 |
