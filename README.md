@@ -47,7 +47,7 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 |---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload |
 | Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -13.1 ps (2 endpoints), hold -27.7 ps (1,153 endpoints, shift mode; function passes) | top sign-off run, 2026-12-26 |
-| Core skew, flat across both levels | at most 80 ps | 173.5 ps (SS), 137.6 ps (FF) | `make check-flat-timing` |
+| Core skew, flat across both levels | at most 80 ps | 172.0 ps (SS), 142.3 ps (TT), 125.2 ps (FF) | `make check-flat-timing`, 2026-12-26 |
 | Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26 |
 | Placed cells, top; logic cells of all levels (all_levels_cells) | - | 57,110; 96,536 | top sign-off run, 2026-12-26 |
 | Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26 |
