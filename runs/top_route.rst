@@ -161,8 +161,10 @@ checks for open nets only). Most lie on M2 between y = 0 and 50 um and
 x = 100 and 175 um (metal spacing, end-of-line keep-out and shorts, a
 third of them against the supply rails). The repair's closing extraction
 read -13.1 ps of setup and +1.6 ps of hold. A further ``detailed_route``
-on the written database took the count to 307 in its first pass; that run
-was still going when this record was written.
+on the written database, at 6 threads, took the count to 307 in its first
+pass, held it for two more and reached 0 in the fifth (42 minutes). That
+database is not yet the flow's stage: it was being filled and streamed
+when this record was written, and it has no sign-off run.
 
 The top's sign-off run (``signoff run signoff/bwca.toml``, 2026-12-26,
 about 30 minutes at 6 threads) ended::
