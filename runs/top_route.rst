@@ -163,8 +163,13 @@ third of them against the supply rails). The repair's closing extraction
 read -13.1 ps of setup and +1.6 ps of hold. A further ``detailed_route``
 on the written database, at 6 threads, took the count to 307 in its first
 pass, held it for two more and reached 0 in the fifth (42 minutes). That
-database is not yet the flow's stage: it was being filled and streamed
-when this record was written, and it has no sign-off run.
+database is not yet the flow's stage. Filled and streamed, it was timed by
+``signoff run signoff/bwca.toml --only slack,clocks,electrical,routing``
+(2026-12-26, partial): routing passes, and setup (-13.0 ps on 2
+endpoints), shift-mode hold (-27.1 to -28.1 ps on about 1,150 endpoints),
+clock slew (119.9 ps) and signal slew (201 pins) read as in the full run
+below, so the markers did not move those figures. It has no full sign-off
+run.
 
 The top's sign-off run (``signoff run signoff/bwca.toml``, 2026-12-26,
 about 30 minutes at 6 threads) ended::
