@@ -44,7 +44,8 @@ PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/
 CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
-HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl
+HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
+                   flow/common/refresh_masters.tcl flow/common/route_clean.tcl
 
 .PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-cts \
         lane-global-route lane-route lane-final lane-abstract \
@@ -182,12 +183,18 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-# The top's routed database gets the lane's post-route repair too.
-# TOP_HOLD_ECO = 0 passes the router's result on unchanged.
+# The top's routed database gets the lane's post-route repair too, in two
+# rounds: the second repairs what the first one's reroute changed, splits
+# clock leaves whose slew exceeds 55 ps at SS (sign-off's limit is 60 ps at
+# TT, where the routed top's worst leaf read 3 ps less than at SS), and
+# repairs setup with 15 ps and slew with 10% to spare against sign-off's
+# own extraction. TOP_HOLD_ECO = 0 passes the router's result on unchanged.
 TOP_HOLD_ECO ?= 1
+TOP_ECO2 := ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
-	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN),cp $< $(TOP_RESULTS)/5_2_route.odb)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
+	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) ECO_OUTPUT=5_2_eco1 RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN),cp $< $(TOP_RESULTS)/5_2_eco1.odb)
+	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) $(TOP_ECO2) ECO_INPUT=5_2_eco1 RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco2 $(RUN),cp $(TOP_RESULTS)/5_2_eco1.odb $(TOP_RESULTS)/5_2_route.odb)
 	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_eco.tcl : slew and hold repair on the detailed-routed database
+# hold_eco.tcl : slew, clock-slew, setup and hold repair on a routed database
 # ============================================================================
 #
 # Hold is repaired after the tree on placement estimates. On the routed
@@ -9,13 +9,51 @@
 # load, setup and hold on extracted parasitics, moves only the new and resized
 # cells and routes again only the nets that they touch, from the
 # incremental global route's guides. Every other wire, the clock tree's
-# among them, stays as the router left it. It reads 5_2_drt.odb (the
-# router's result) and writes 5_2_route.odb, which the fill stage reads.
+# among them, stays as the router left it.
+#
+# One run is one round. ECO_INPUT names the database that it reads
+# (5_2_drt, the router's result, by default) and ECO_OUTPUT the one that it
+# writes (5_2_route, which the fill stage reads). The top runs two rounds:
+# the second repairs what the first one's reroute changed.
+
+proc eco_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_input [eco_env ECO_INPUT 5_2_drt]
+set eco_output [eco_env ECO_OUTPUT 5_2_route]
+set eco_stem [eco_env RUN_LOG_NAME_STEM 5_2_hold_eco]
+set input_db $::env(RESULTS_DIR)/$eco_input.odb
+
+# A session of its own runs each OpenROAD step that would spoil this
+# session's database: they inherit the stage's environment.
+proc eco_session { script } {
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(FLOW_COMMON)/$script >@ stdout 2>@ stderr
+}
+
+# ---------------------------------------------------------------- masters
+# A database keeps the masters it was floorplanned with. When a hardened
+# block is repaired and its abstract rewritten, the level above would carry
+# the old abstract to sign-off; refresh_masters.tcl puts the current LEF's
+# masters in and writes a copy only when a master differs.
+set refreshed $::env(OBJECTS_DIR)/${eco_input}_refreshed.odb
+file delete -force $refreshed
+set ::env(ECO_DB) $input_db
+set ::env(ECO_DB_OUT) $refreshed
+eco_session refresh_masters.tcl
+if { [file exists $refreshed] } {
+  set input_db $refreshed
+}
 
 # ---------------------------------------------------------------- parasitics
 # extract_routed.tcl runs in a session of its own and writes only a SPEF.
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
-  $::env(FLOW_COMMON)/extract_routed.tcl >@ stdout 2>@ stderr
+set input_spef $::env(OBJECTS_DIR)/$eco_input.spef
+set ::env(ECO_SPEF) $input_spef
+set ::env(ECO_REPORT) 0
+eco_session extract_routed.tcl
 
 # The design is read without the stage's SDC. Its port budgets name the
 # register nearest the mean clock arrival as -reference_pin, and the copy
@@ -26,7 +64,7 @@ exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_drt.odb
+read_db $input_db
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -54,7 +92,7 @@ if { [info exists ::env(HOLD_ECO_MARGIN)] } {
 # extracted wires read back, is what counts.)
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_drt.spef
+  read_spef -corner $corner $input_spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -62,7 +100,7 @@ set_propagated_clock [all_clocks]
 # A load that the SDC sets after the parasitics is timed only once they
 # are read again.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_drt.spef
+  read_spef -corner $corner $input_spef
 }
 
 puts "Routed, before the ECO:"
@@ -96,8 +134,126 @@ global_route -start_incremental
 # long nets, which the estimates at global route had passed. Setup is
 # repaired by sizing and buffering only, since removed buffers and cloned
 # gates would leave routed wires on pins of other nets.
-repair_design_helper
-repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+#
+# The tree builder's clusters are judged on estimated wires. On the routed
+# top, four leaves of one gated tracker subtree spread their registers over
+# up to 84 um of M2 and M3, and reached 123 ps of clock slew at SS (sign-off's
+# limit is 60 ps at TT), while the repair below keeps every clock net as it
+# is. With ECO_CLOCK_SLEW set (ps at the slow corner), each clock net that
+# drives only registers and reaches that slew at one of them is split: its
+# registers are grouped along the row direction into spans of at most
+# ECO_CLOCK_SPAN um, and each group gets a buffer of the net's own driver
+# cell at its centre, so that every register of the leaf keeps the same
+# number of stages.
+proc eco_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set clock_slew [eco_env ECO_CLOCK_SLEW 0]
+set clock_span [eco_env ECO_CLOCK_SPAN 30]
+set split 0
+if { $clock_slew > 0 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set corner [lindex $::env(CORNERS) 0]
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        continue
+      }
+      if { [[$inst getMaster] isSequential] } {
+        lappend loads $iterm
+        continue
+      }
+      # The tree's dummy loads stay on the net.
+      set dummy 1
+      foreach other [$inst getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+          set dummy 0
+        }
+      }
+      if { !$dummy } {
+        set leaf 0
+        break
+      }
+    }
+    if { !$leaf || $driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    foreach iterm $loads {
+      set slew [get_property [eco_pin $iterm] slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { $worst > $clock_slew } {
+      lappend leaves [list $net $driver $loads $worst]
+    }
+  }
+  foreach entry $leaves {
+    lassign $entry net driver loads worst
+    set cell [[[$driver getInst] getMaster] getName]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {
+      list $iterm [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1]
+    }]]
+    set groups {}
+    set group {}
+    set first 0
+    foreach entry2 $sorted {
+      lassign $entry2 iterm x y
+      if { [llength $group] > 0 && $x - $first > $clock_span * $dbu } {
+        lappend groups $group
+        set group {}
+      }
+      if { [llength $group] == 0 } {
+        set first $x
+      }
+      lappend group $entry2
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach entry2 $group {
+        lassign $entry2 iterm x y
+        lappend pins [eco_pin $iterm]
+        incr sx $x
+        incr sy $y
+      }
+      set cx [expr { double($sx) / [llength $group] / $dbu }]
+      set cy [expr { double($sy) / [llength $group] / $dbu }]
+      set name "[$net getName]_split$index"
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
+        -buffer_name ${name}_buf -net_name $name
+      set new_net [$block findNet $name]
+      if { $new_net ne "NULL" } {
+        $new_net setSigType CLOCK
+      }
+      incr index
+      incr split
+    }
+    utl::info FLW 968 "Clock leaf [$net getName] ([llength $loads] registers, [format %.1f $worst] ps at the $corner corner): [llength $groups] buffers of $cell."
+  }
+}
+
+set slew_margin [eco_env ECO_SLEW_MARGIN 0]
+set setup_margin [eco_env ECO_SETUP_MARGIN 0]
+if { $slew_margin > 0 } {
+  log_cmd repair_design -verbose -slew_margin $slew_margin
+} else {
+  repair_design_helper
+}
+repair_timing_helper -setup {*}[expr { $setup_margin > 0 ? [list -setup_margin $setup_margin] : {} }] -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -max_buffer_percent 10
 
@@ -117,7 +273,7 @@ foreach inst [$block getInsts] {
 # An unchanged level is passed on as the router's own file.
 if { $changed == 0 } {
   utl::info FLW 964 "Hold needs no repair: the routed database is kept as it is."
-  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $input_db $::env(RESULTS_DIR)/$eco_output.odb
   exit
 }
 utl::info FLW 961 "Legalizing $changed new or resized instances."
@@ -227,14 +383,15 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 962 "[dict size $touched] nets touched by the repair, $clocks of them clock nets; their wires are routed again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_stem}_congestion.rpt
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt -verbose 1]
+set drc_report $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
@@ -251,7 +408,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # writes to the stage's log file.
 proc inaccessible_instance { } {
   set name ""
-  foreach log [glob -nocomplain $::env(LOG_DIR)/*hold_eco*.log] {
+  foreach log [glob -nocomplain $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log] {
     set stream [open $log]
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
       set name $pin
@@ -299,18 +456,41 @@ if { ![design_is_routed] } {
 }
 
 # ---------------------------------------------------------------- result
-# The database is written ahead of the extraction, which would drop the
+# The database is written ahead of any extraction, which would drop the
 # router's patches (min-area and corner fixes) from the wires.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-# Extraction does not annotate the timer: the values are written and read
-# back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_2_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route.spef
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
+
+# After the full reroute that a DRT-1231 stop takes, the rebuilt top's
+# route ended its 64 passes at 1,689 markers, unchanged over its last 20;
+# a new detailed_route on the written database, in a session of its own,
+# took them to 0 in five passes (42 min). route_clean.tcl does that here,
+# at most three times, while the router's own report holds markers.
+proc marker_count { report } {
+  if { ![file exists $report] } {
+    error "The router wrote no marker report ($report)."
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
 }
-puts "Routed, after the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set markers [marker_count $drc_report]
+for { set pass 1 } { $markers > 0 && $pass <= 3 } { incr pass } {
+  utl::info FLW 969 "$markers router markers left: detailed route again on the written database (pass $pass)."
+  set drc_report $::env(REPORTS_DIR)/${eco_stem}_clean$pass.rpt
+  set ::env(ECO_DB) $::env(RESULTS_DIR)/$eco_output.odb
+  set ::env(ECO_DRC) $drc_report
+  eco_session route_clean.tcl
+  set markers [marker_count $drc_report]
+}
+if { $markers > 0 } {
+  utl::warn FLW 970 "The ECO's route keeps $markers router markers ($drc_report)."
+}
+
+# Extraction does not annotate the timer: the closing report runs in a
+# session of its own, on the written database, with the extracted values
+# written and read back.
+set ::env(ECO_DB) $::env(RESULTS_DIR)/$eco_output.odb
+set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/$eco_output.spef
+set ::env(ECO_REPORT) 1
+eco_session extract_routed.tcl
