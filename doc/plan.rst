@@ -1175,3 +1175,90 @@ The following are not covered by these runs:
   gain unit issue spacing) before a reset has held for four core cycles,
   because in gate-level simulation every flop, the reset synchronizers'
   too, starts at a random value.
+
+10.3 Surviving mutants
+----------------------
+
+The mutant draws of the sign-off runs of 2026-12-26 (``signoff run
+signoff/bwca_lane.toml`` and ``signoff run signoff/bwca.toml``, default seed)
+leave nine survivors. None of them changes a value at the top's ports under any
+input, so no run of the testbench can catch one. The lane's mutants are run in
+all four lanes, and none of them changes a lane's pins under the inputs that the
+top gives its lanes.
+
+These survivors rest on three properties of the top. Every observation falls on
+the 64-cycle slot grid (section 4.1), every RB has 168 observations, and the
+lane clock runs while a context is active, because ``lane_busy`` holds the
+lane's clock enable. The first observation of an RB therefore always takes
+context 0 and its last always context 1, and an observation in context 0
+starts either 64 cycles after one in context 1 or after context 1 has finished.
+Also, ``obs_k`` holds ``k(n)`` from ``V + 8`` to at least ``V + 67`` at every
+lane.
+
+The lane draw leaves these survivors.
+
+======  ==============================  ==================================================
+Number  Mutant                          Reason
+======  ==============================  ==================================================
+10      ``error_hit`` of context 0      The extra error load at count 1 of context 0
+        also at count 1                 either meets count 65 of context 1, which loads
+                                        the same value, or is replaced at count 9 before
+                                        any update reads the error. Only an observation
+                                        that starts 65 to 71 cycles after one in context
+                                        1 would show it.
+15      ``ctx_last[0]`` stuck at 0 in   The last observation of an RB is always in
+        the issue tag                   context 1, so context 0's flag is always 0.
+105     gain input load of context 0    The gain input register takes ``obs_k`` in every
+        inverted                        active cycle of context 0 but count 7, so the
+                                        held gain takes it at count 10 instead. Counts
+                                        7 and 10 are ``V + 8`` and ``V + 11``, which both
+                                        see ``k(n)``. For context 1 the extra loads end
+                                        at its count 7, so its copy at count 11 is
+                                        unchanged.
+112     ``ctx_first[1]`` stuck at 0     The first observation of an RB is always in
+                                        context 0, so context 1's flag is always 0.
+101     ``weight_re`` reset to 1        Each product, and each update outside an RB's
+                                        first observation, reads its own weight in the
+                                        cycle before its operand load, so a further read
+                                        is never used. It costs power only.
+102     ``weight_re`` without           As for 101, with further reads in the cycles
+        ``issue_valid``                 without an issue.
+======  ==============================  ==================================================
+
+The top draw leaves these survivors.
+
+======  ==============================  ==================================================
+Number  Mutant                          Reason
+======  ==============================  ==================================================
+4       ``new_valid`` of ``u_lane3``    After a core reset that follows the final
+        reset to 1                      weights of an RB, lane 3 raises ``res_valid``
+                                        for one cycle with the weight of its last
+                                        update, and in the reset it writes that weight
+                                        to its weight macro. The tracker takes a result
+                                        pair only on ``res_valid`` of lane 0 or lane 2,
+                                        so the lone strobe is dropped, and the first
+                                        observation of the next RB writes every weight
+                                        before any read. The tracker's assertion that
+                                        both lanes of a pair deliver together fails on
+                                        it in the runs reset_core and reset_sweep, but
+                                        mutant runs leave assertions out.
+100     tracker ``stage_valid`` not     ``track_valid`` is cleared by the reset, so the
+        reset                           tracker pipeline drains within 7 cycles of a
+                                        core reset, which lasts at least 17. Its last
+                                        record words land in the record region of the
+                                        analyzed buffer, which no record read reaches
+                                        before the next analysis has written all 64
+                                        words again.
+106     gain sequence counter never     After an RB the counter wraps, and when the gain
+        stops                           clock starts again for the next RB it can reach
+                                        the ``u_out`` load before ``start``, so
+                                        ``u_out`` and ``k_out`` load early. The lanes
+                                        take ``obs_u`` only at ``obs_valid`` and
+                                        ``obs_k`` only at count 7, by which time
+                                        ``u(0)`` and ``k(0)`` have replaced both. A
+                                        first observation uses no state of the gain
+                                        unit but ``u``, ``lambda``, ``lambda^-1`` and
+                                        ``delta``. The gain unit's assertion on the
+                                        spacing of starts fails on it in every run with
+                                        traffic, but mutant runs leave assertions out.
+======  ==============================  ==================================================
