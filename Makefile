@@ -45,7 +45,8 @@ CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_p
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
 HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
-                   flow/common/refresh_masters.tcl flow/common/route_clean.tcl
+                   flow/common/refresh_masters.tcl flow/common/route_clean.tcl \
+                   flow/common/route_finish.tcl
 
 .PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-cts \
         lane-global-route lane-route lane-final lane-abstract \
@@ -103,6 +104,7 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS)
 	$(LANE) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
+	$(LANE) RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_hold_eco_finish $(RUN)
 	$(LANE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 lane-final: $(LANE_RESULTS)/6_final.gds
@@ -183,18 +185,33 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-# The top's routed database gets the lane's post-route repair too, in two
-# rounds: the second repairs what the first one's reroute changed, splits
-# clock leaves whose slew exceeds 55 ps at SS (sign-off's limit is 60 ps at
-# TT, where the routed top's worst leaf read 3 ps less than at SS), and
-# repairs setup with 15 ps and slew with 10% to spare against sign-off's
-# own extraction. TOP_HOLD_ECO = 0 passes the router's result on unchanged.
+# The top's routed database gets the lane's post-route repair too, in
+# three rounds. The second repairs what the first one's reroute changed,
+# splits clock leaves whose slew exceeds 55 ps at SS (sign-off's limit is
+# 60 ps at TT, where the routed top's worst leaf read 3 ps less than at
+# SS), and repairs setup with 15 ps and slew with 10% to spare against
+# sign-off's own extraction. The third repairs slew with 15% to spare and
+# never routes every net again, so that the wires that sign-off reads are
+# the ones it repaired. TOP_HOLD_ECO = 0 passes the router's result on
+# unchanged.
 TOP_HOLD_ECO ?= 1
 TOP_ECO2 := ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
+TOP_ECO3 := ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=15 ECO_REROUTE_ALL=0
+
+# One repair round: settings, input, output and log stem
+define top_round
+	$(TOP) $(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=$(4) $(RUN)
+	$(TOP) ECO_OUTPUT=$(3) RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=$(4)_finish $(RUN)
+endef
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
-	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) ECO_OUTPUT=5_2_eco1 RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN),cp $< $(TOP_RESULTS)/5_2_eco1.odb)
-	$(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP) $(TOP_ECO2) ECO_INPUT=5_2_eco1 RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco2 $(RUN),cp $(TOP_RESULTS)/5_2_eco1.odb $(TOP_RESULTS)/5_2_route.odb)
+ifeq ($(TOP_HOLD_ECO),1)
+	$(call top_round,,5_2_drt,5_2_eco1,5_2_hold_eco)
+	$(call top_round,$(TOP_ECO2),5_2_eco1,5_2_eco2,5_2_hold_eco2)
+	$(call top_round,$(TOP_ECO3),5_2_eco2,5_2_route,5_2_hold_eco3)
+else
+	cp $< $(TOP_RESULTS)/5_2_route.odb
+endif
 	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds

@@ -274,6 +274,7 @@ foreach inst [$block getInsts] {
 if { $changed == 0 } {
   utl::info FLW 964 "Hold needs no repair: the routed database is kept as it is."
   file copy -force $input_db $::env(RESULTS_DIR)/$eco_output.odb
+  close [open $::env(REPORTS_DIR)/${eco_stem}_drc.rpt w]
   exit
 }
 utl::info FLW 961 "Legalizing $changed new or resized instances."
@@ -403,9 +404,13 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # mended. So the first such stop takes the wires of every signal net away
 # and routes them again from the global route's guides, which the kit's
 # notes found clean on a block within 7 ps of slack; clock nets keep their
-# wires. A later stop takes only the named instance's nets and its
-# neighbours'. The router names the pin in its log only, which the flow
-# writes to the stage's log file.
+# wires. A later stop takes only the signal nets of the named instance and
+# of every cell within 2 um and one row of it. With ECO_REROUTE_ALL = 0
+# every stop is treated so: that full reroute moved the top's wires enough
+# to put 50 pins over the slew limit that the repair had just met. The
+# router names the pin in its log only, which the flow writes to the
+# stage's log file.
+set reroute_all [eco_env ECO_REROUTE_ALL 1]
 proc inaccessible_instance { } {
   set name ""
   foreach log [glob -nocomplain $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log] {
@@ -425,7 +430,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $attempt == 4 || ![string match *DRT-1231* $message] || $inst eq "NULL" } {
     error $message
   }
-  if { $attempt == 1 } {
+  if { $attempt == 1 && $reroute_all } {
     set count 0
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL" } {
@@ -436,20 +441,24 @@ for { set attempt 1 } { 1 } { incr attempt } {
     utl::warn FLW 967 "No access point on a pin of [$inst getName]: all $count signal nets are routed again from their guides."
     continue
   }
-  utl::warn FLW 965 "No access point on a pin of [$inst getName]: its nets and its neighbours' are routed again."
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  set box [$inst getBBox]
+  set reach [expr { 2 * $dbu }]
+  set row [expr { [$box yMax] - [$box yMin] }]
+  set count 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+      || [$other_box yMax] < [$box yMin] - $row || [$other_box yMin] > [$box yMax] + $row } {
+      continue
     }
-  }
-  foreach other [neighbours $inst] {
     foreach net [signal_nets $other] {
       if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
+        incr count
       }
     }
   }
+  utl::warn FLW 965 "No access point on a pin of [$inst getName]: $count signal nets around it are routed again."
 }
 if { ![design_is_routed] } {
   error "The hold ECO leaves unrouted nets."
@@ -460,37 +469,8 @@ if { ![design_is_routed] } {
 # router's patches (min-area and corner fixes) from the wires.
 orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
 
-# After the full reroute that a DRT-1231 stop takes, the rebuilt top's
-# route ended its 64 passes at 1,689 markers, unchanged over its last 20;
-# a new detailed_route on the written database, in a session of its own,
-# took them to 0 in five passes (42 min). route_clean.tcl does that here,
-# at most three times, while the router's own report holds markers.
-proc marker_count { report } {
-  if { ![file exists $report] } {
-    error "The router wrote no marker report ($report)."
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-set markers [marker_count $drc_report]
-for { set pass 1 } { $markers > 0 && $pass <= 3 } { incr pass } {
-  utl::info FLW 969 "$markers router markers left: detailed route again on the written database (pass $pass)."
-  set drc_report $::env(REPORTS_DIR)/${eco_stem}_clean$pass.rpt
-  set ::env(ECO_DB) $::env(RESULTS_DIR)/$eco_output.odb
-  set ::env(ECO_DRC) $drc_report
-  eco_session route_clean.tcl
-  set markers [marker_count $drc_report]
-}
-if { $markers > 0 } {
-  utl::warn FLW 970 "The ECO's route keeps $markers router markers ($drc_report)."
-}
-
-# Extraction does not annotate the timer: the closing report runs in a
-# session of its own, on the written database, with the extracted values
-# written and read back.
-set ::env(ECO_DB) $::env(RESULTS_DIR)/$eco_output.odb
-set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/$eco_output.spef
-set ::env(ECO_REPORT) 1
-eco_session extract_routed.tcl
+# The marker clean-up and the closing report run in sessions of their own
+# (route_finish.tcl), once this session, which holds the whole design, has
+# ended: with both in memory the top's clean-up route was killed for want
+# of memory.
+utl::info FLW 969 "[regexp -all -line {^\s*violation type:} [read [open $drc_report]]] router markers left ($drc_report)."
