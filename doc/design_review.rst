@@ -326,3 +326,34 @@ the flow runs' records.
        from its guides and keeps the clock wires. The cause inside the
        router was not found.
      - Top flow record, section 4.
+   * - L-16
+     - The top's routing database kept the lane abstract that it was
+       floorplanned with, so sign-off's macros check found 12 obstruction
+       differences once the lane had been repaired again.
+     - Each repair round compares every block master with its current LEF
+       and swaps the instances to the new master where they differ.
+     - Top flow record, section 5 (``FLW-0971``, 4 lanes).
+   * - L-17
+     - Four leaves of one gated tracker subtree spread their registers over
+       up to 84 um of M2 and M3 and reached 119.9 ps of clock slew at TT
+       (limit 60 ps). The repair keeps every clock net.
+     - With ``ECO_CLOCK_SLEW`` set, a round splits each register-only leaf
+       over the limit into groups of at most 30 um, each behind a buffer of
+       the leaf driver's cell.
+     - Top flow record, section 5 (``FLW-0968``, 5 leaves, 7 buffers).
+   * - L-18
+     - Shift mode gives the stream inputs a hold budget of 0 ps, function
+       800 ps, and the flow's one SDC held only the functional one, so
+       sign-off read -27.7 ps of shift hold at 1,153 ingest FIFO registers.
+     - The flow SDC takes the tighter budget of the two modes on those
+       inputs.
+     - Top flow record, section 5 (1,292 hold endpoints repaired).
+   * - L-19
+     - Routing every signal net again after a DRT-1231 stop moved the wires
+       that the repair round had just sized: 201 pins over the slew limit
+       after the first round, 58 after the second. A clean-up route run
+       from the repair session was killed for memory.
+     - The last round routes again only the nets of cells within 2 um and
+       one row of such a pin, and the clean-up runs after the repair
+       session has ended.
+     - Top flow record, section 5.

@@ -219,3 +219,72 @@ unit). The maximum belongs to a few ungated registers behind the tree
 builder's own delay chain, at about 800 ps, and a gated leaf of the tracker
 with 131 ps of slew at FF; with them the flat spread at SS is about 178 ps,
 and without them about 127 ps, against 80 ps.
+
+5 Further repair rounds
+=======================
+
+The misses of that sign-off run came from steps that the first repair
+round could not see: the full reroute after its DRT-1231 stop changed the
+wires it had repaired, its clock nets keep their wires whatever their
+slew, the flow SDC held only the functional budget of the stream inputs,
+and the lane's abstract in the database dates from the top's floorplan.
+The repair stage now runs in rounds on the routed database, and the top
+runs three. Each round swaps in the current LEF of a hardened block whose
+abstract differs (``refresh_masters.tcl``), splits register-only clock
+leaves whose slew exceeds ``ECO_CLOCK_SLEW`` at SS into groups of at most
+30 um along the row, each behind a buffer of the leaf driver's cell, and
+then repairs slew, setup and hold as before. The flow SDC now takes the
+shift budget (``-min 0``) on the stream inputs. Marker clean-up and the
+closing report run afterwards in sessions of their own
+(``route_finish.tcl``).
+
+The second round read the database that the further detailed route of
+section 4 had cleared (``5_2_eco1``), with 10% of slew margin and 15 ps of
+setup margin (2026-12-26, 8 threads). Its log shows the five causes being
+met::
+
+    [INFO FLW-0971] bwca_lane: 4 instances take the master of .../bwca_lane.lef, whose abstract differs from the database's.
+    worst slack max -12.97
+    worst slack min -28.01
+    [INFO FLW-0968] Clock leaf clknet_4_12_0__38674_ (7 registers, 122.8 ps at the slow corner): 2 buffers of BUFx24_ASAP7_75t_L.
+    [INFO RSZ-0034] Found 344 slew violations.
+    [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 104 hold buffers.
+    [INFO FLW-0962] 4872 nets touched by the repair, 12 of them clock nets; their wires are routed again.
+
+Five clock leaves got seven buffers. Slew repair resized 184 cells and
+added 22 buffers, setup reached +15.7 ps on the flow's extraction, and 104
+hold buffers took 1,292 endpoints, the shift-mode stream inputs among
+them, to +10.0 ps. The router went from 12,732 markers to 1,364 in two
+passes and then stopped on a pin without an access point
+(``u_ingest_fifo.mem[793]/SI``, a register beside the new stream-input
+buffers). The stage then routed all 52,103 signal nets again from their
+guides, which ended at 1,086 markers (20,601, 3,546, 2,720, 1,221 and so on
+down to 1,086, unchanged over the last 55 passes). The clean-up route that
+followed ran while the repair session still held the design: it stopped
+after 12 minutes on a pin without an access point of an untouched gain-unit
+register (``u_gain.p_word[1][6]/SE``), and the repair session was killed for
+want of memory (about 24 GB each). The database had been written. Its
+closing report, run by hand in a session of its own, read +16.2 ps of setup,
++6.1 ps of hold, and 58 pins over the 320 ps slew limit at SS (worst
+358.2 ps at ``_70139_/Y``, most of them again the broadcast buffers to the
+four lanes), so the full reroute had moved the wires that the round had
+just repaired, as in the first round.
+
+The flow was changed for this: the clean-up and report run only after the
+repair session has ended, a stop on a pin without an access point takes
+the signal nets of every cell within 2 um and one row of it, and the third
+round (15% of slew margin) never routes every net again.
+
+The third round read the second round's database (``5_2_eco2``), with 15%
+of slew margin and no full reroute. Every block master already matched its
+LEF. It split one more clock leaf (55.2 ps at SS), resized 104 cells and
+added 24 buffers for 287 slew violations, found no setup violation at its
+15 ps margin, and inserted 97 hold buffers for 105 endpoints below its
+10 ps margin. It rerouted the 1,279 nets of the 227 new or resized cells
+and their neighbours, two of them clock nets. The router took the count,
+the second round's 1,086 markers included, from 9,163 to 1,251, 846, 386 and
+on to 83 in twelve passes, without a stop on a pin access, but its later
+passes took about 20 minutes each, and the run had not ended when this
+record was written. The clean-up passes were to be left out of this run
+(``ECO_CLEAN_PASSES=0``) for time; the flow's default is three.

@@ -24,19 +24,22 @@ balanced clock gates and a post-route repair that keeps every clock wire,
 and its sign-off run gives **SIGNOFF PASS** (27 checks passed, 2026-12-26,
 `runs/lane_route.rst`). The top has a new clock structure, with the lanes on
 a placed branch of their own and its clock gates balanced on global-route
-parasitics, and gets the same post-route repair. It was built again from
-its placement on the repaired lane's views, routed (-145.6 ps of setup and
--60.1 ps of hold on extracted parasitics) and repaired, and its reroute
-routed every signal net again after a stop on a pin without an access
-point. Its sign-off run (2026-12-26) passes 21 checks, gate-level runs,
-rtl, equiv, LVS, DRC and IR among them, and misses setup by 13.1 ps on 2
-endpoints, shift-mode hold by 27.7 ps on 1,153 stream inputs, clock slew
-on one tracker leaf (119.9 ps at TT) and signal slew on 201 pins; the
-lane's abstract in its database predates the lane's second repair
-(`runs/top_route.rst`). The kit-update ECO's scripts were
-brought to the same rerouting method, but its lane run did not converge
-(`runs/eco_lane.rst`), so neither ECO design exists yet. `signoff/pending`
-lists every miss with its figure.
+parasitics. It was built again from its placement on the repaired lane's
+views, routed and repaired, and its last sign-off run (2026-12-26) passes 21
+checks, gate-level runs, rtl, equiv, LVS, DRC and IR among them. It misses
+setup by 13.1 ps on 2 endpoints, shift-mode hold by 27.7 ps on 1,153 stream
+inputs, clock slew on one tracker leaf (119.9 ps at TT) and signal slew on
+201 pins, and the lane's abstract in its database predates the lane's second
+repair. The post-route repair now runs in rounds that refresh block masters,
+split clock leaves over the slew limit and see the shift budget of the
+stream inputs. The second round met setup, hold and clock slew on the flow's
+extraction, but the full reroute after a stop on a pin without an access
+point again put 58 pins over the slew limit, and the third round, which
+never routes every net again, had not finished routing at this writing
+(`runs/top_route.rst`, section 5), so the top has no sign-off run since.
+The kit-update ECO's lane run did not converge (`runs/eco_lane.rst`), so
+neither ECO design exists yet. `signoff/pending` lists every miss with its
+figure.
 
 ## Targets and results
 
