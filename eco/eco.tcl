@@ -84,7 +84,6 @@ report_tns
 set start [eco_cells]
 set start_pins [eco_nets]
 remove_fillers
-global_route -start_incremental
 
 set replacement {}
 set table [open $kit/banned.tsv]
@@ -112,12 +111,15 @@ utl::info FLW 953 "Replaced $replaced banned instances."
 # A replacement takes the gap beside it, or pushes at most two neighbours
 # within 3 um along its row or a row within 1.1 um (four rows) up or down.
 # The bottom 22 um of the channel, at the memories' inputs, is full of port
-# and hold buffers and cannot hold the wider twins. There the cells whose
-# nets already reach furthest up leave for the nearest free sites, weighed
-# over a 15 um rise. That reach grows only when the nearer one fails.
-set shift {3 1.1 2 15}
+# and hold buffers and cannot hold the wider twins. Where four rows cannot
+# hold their cells with 5% of their length to spare, the cells whose nets
+# gain least leave for the free row nearest the point that their nets pull
+# them to, and an unchanged cell is charged 4 um of wire more. The detailed
+# placer's reach grows only when the nearer one fails.
+set shift {3 1.1 2 4 5}
 set reaches {{5 2} {30 80} {60 160}}
 eco_legalize $start $shift $reaches
+write_db $::env(RESULTS_DIR)/6_0_eco_legal.odb
 
 # Nets that the repair adds or changes get placement estimates with the
 # raised RC, and every other net keeps its extraction.
@@ -149,40 +151,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ---------------------------------------------------------------- rerouting
-# Only the touched nets are routed again. With every signal net routed
-# again, the router's first pass ended at 27,822 violations against 31,495
-# for the touched nets alone, so the frozen wires were not what held it up.
-set touched [eco_touched_nets $start $start_pins]
-set clocks 0
-dict for {name net} $touched {
-  if { [$net getSigType] eq "CLOCK" } {
-    incr clocks
-  }
-}
-utl::info FLW 955 "[dict size $touched] nets touched by the ECO, $clocks of them clock nets; their wires are routed again."
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-eco_destroy_wires [dict values $touched]
-
-# Each pass writes its markers, so that a reroute that stalls shows where.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-eco_detailed_route $route_args $::env(LOG_DIR)/*eco*.log
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# ---------------------------------------------------------------- fill and write
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# The constraints are the frozen level's. The final report and the views
-# read them under both names.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
-
-set eco_spef $::env(OBJECTS_DIR)/eco_routed.spef
-extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(RCX_RULES) $eco_spef
-margin $::env(RESULTS_DIR)/6_1_fill.odb $eco_spef "ECO, raised rules"
+# The stage's databases: the rerouting reads the repaired one in a session
+# of its own (eco/eco_route.tcl).
+write_db $::env(RESULTS_DIR)/6_0_eco_place.odb

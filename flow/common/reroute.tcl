@@ -3,9 +3,12 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- snapshot
-proc eco_cells { } {
+proc eco_cells { {block {}} } {
+  if { $block eq {} } {
+    set block [ord::get_db_block]
+  }
   set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $cells
@@ -19,9 +22,12 @@ proc eco_net_pins { net } {
   return [lsort $pins]
 }
 
-proc eco_nets { } {
+proc eco_nets { {block {}} } {
+  if { $block eq {} } {
+    set block [ord::get_db_block]
+  }
   set nets {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if { ![$net isSpecial] } {
       dict set nets [$net getName] [eco_net_pins $net]
     }
@@ -70,34 +76,80 @@ proc eco_row_place { entries index x width low high want } {
   return [list $cost $moved $distance $moves]
 }
 
-# Wire that a cell adds when it leaves its row for one rise higher up: the
-# part of the rise that its nets do not already span.
-proc eco_rise_cost { inst rise } {
-  lassign [$inst getLocation] x y
-  set cost 0
+# Half-perimeter wire of a cell's nets with the cell at x y, and the point
+# nearest the cell that makes it least (the median of the other pins' spans
+# and the cell). Nets of more than 40 pins hardly change with one pin and
+# are left out.
+proc eco_net_spans { inst } {
+  set spans {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
+    if { $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
       continue
     }
-    set top $y
+    set xs {}
+    set ys {}
     foreach other [$net getITerms] {
-      set top [expr { max($top, [lindex [[$other getInst] getLocation] 1]) }]
+      set cell [$other getInst]
+      if { $cell ne $inst } {
+        set box [expr { [[$cell getMaster] isBlock] ? [$other getBBox] : [$cell getBBox] }]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
     }
     foreach bterm [$net getBTerms] {
-      set top [expr { max($top, [[$bterm getBBox] yMax]) }]
+      set box [$bterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
     }
-    incr cost [expr { max(0, min($rise, $y + $rise - $top)) }]
+    if { [llength $xs] > 0 } {
+      lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    }
   }
-  return $cost
+  return $spans
+}
+
+proc eco_wire { spans x y } {
+  set length 0
+  foreach span $spans {
+    lassign $span x_low x_high y_low y_high
+    incr length [expr { max($x_high, $x) - min($x_low, $x) + max($y_high, $y) - min($y_low, $y) }]
+  }
+  return $length
+}
+
+proc eco_best_point { spans x y } {
+  set xs [list $x]
+  set ys [list $y]
+  foreach span $spans {
+    lassign $span x_low x_high y_low y_high
+    lappend xs $x_low $x_high
+    lappend ys $y_low $y_high
+  }
+  set middle [expr { [llength $xs] / 2 }]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# The row nearest y with room for a cell of the given width
+proc eco_free_row { room width y } {
+  set found {}
+  dict for {row_y space} $room {
+    if { $space >= $width && ($found eq {} || abs($row_y - $y) < abs($found - $y)) } {
+      set found $row_y
+    }
+  }
+  return $found
 }
 
 # New and resized cells that overlap another cell are placed in the gap
 # beside them, or else the fewest neighbours are pushed along the row.
 # shift_reach holds the push in um, the rise in um to rows above or below,
-# the most unchanged cells that one placement may push, and the rise in um
-# over which leaving a full row is weighed. A cell without room goes to the
-# detailed placer, with every other cell LOCKED, at each reach in turn.
+# the most unchanged cells that one placement may push, the wire in um that
+# moving an unchanged cell out of a full row is charged, and the share of
+# the row length in percent that the rows within the rise keep free. A cell
+# without room goes to the detailed placer, with every other cell LOCKED, at
+# each reach in turn.
 proc eco_legalize { start shift_reach reaches } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -105,7 +157,9 @@ proc eco_legalize { start shift_reach reaches } {
   set reach [expr { int([lindex $shift_reach 0] * $dbu / $site) * $site }]
   set height [expr { round([lindex $shift_reach 1] * $dbu) }]
   set most [lindex $shift_reach 2]
-  set evict_rise [expr { round([lindex $shift_reach 3] * $dbu) }]
+  set unchanged_cost [expr { round([lindex $shift_reach 3] * $dbu) }]
+  set spare [expr { [lindex $shift_reach 4] / 100.0 }]
+  set height_half [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / 2 }]
   set ::eco_push $reach
 
   # Rows and their cells
@@ -166,17 +220,45 @@ proc eco_legalize { start shift_reach reaches } {
   }
   utl::info FLW 971 "Legalizing [dict size $pending] of [dict size $changed] new or resized instances."
 
-  # A row segment that cannot hold its cells at all gives up those whose
-  # nets already reach highest, to the detailed placer. An unchanged cell
-  # is charged a quarter of the rise more, since it counts against the
-  # ECO's budget of changed cells.
-  set left_over {}
-  set evicted 0
+  # Room left in every row once the replacements have grown
+  set room {}
+  dict for {y row_segments} $segments {
+    set width 0
+    foreach segment $row_segments {
+      lassign $segment low high
+      incr width [expr { $high - $low }]
+    }
+    dict set room $y $width
+  }
+  dict for {y entries} $rows {
+    foreach entry $entries {
+      if { [dict exists $room $y] } {
+        dict incr room $y [expr { -[lindex $entry 1] }]
+      }
+    }
+  }
   set crowd {}
   foreach name [dict keys $pending] {
-    lassign [expr { [dict exists $start $name] ? [lrange [dict get $start $name] 1 2] : [[dict get $changed $name] getLocation] }] x y
+    set inst [dict get $changed $name]
+    lassign [expr { [dict exists $start $name] ? [lrange [dict get $start $name] 1 2] : [$inst getLocation] }] x y
     dict lappend crowd $y [list $x $name]
+    if { [dict exists $room $y] } {
+      dict incr room $y [expr { -[[$inst getMaster] getWidth] }]
+    }
   }
+
+  # Rows within the rise that cannot hold their cells with the spare share
+  # free give up those that lengthen their nets least when they move to the
+  # free row nearest the point that their nets pull them to. Cells taken
+  # straight up out of the full rows at the memories' inputs had dragged
+  # their port and hold-buffer nets 30 um up and down again, and the router
+  # could not fit those wires (run record "Element lane, kit update"). An
+  # unchanged cell is charged the given wire length more, since it counts
+  # against the ECO's budget.
+  set row_base [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
+  set group [expr { max(1, $height / (2 * $height_half)) * 2 * $height_half }]
+  set deficit {}
+  set crowded {}
   dict for {y entries} $rows {
     if { ![dict exists $segments $y] } {
       continue
@@ -184,14 +266,13 @@ proc eco_legalize { start shift_reach reaches } {
     foreach segment [dict get $segments $y] {
       lassign $segment low high
       set free [expr { $high - $low }]
-      set candidates {}
+      set cells {}
       foreach entry $entries {
         lassign $entry left size name new movable
         if { $left >= $low && $left < $high } {
           incr free [expr { -$size }]
           if { $movable } {
-            set inst [$block findInst $name]
-            lappend candidates [list $name [expr { [eco_rise_cost $inst $evict_rise] + $evict_rise / 4 }] $size]
+            lappend cells [list $name $new $size]
           }
         }
       }
@@ -199,23 +280,69 @@ proc eco_legalize { start shift_reach reaches } {
         foreach cell [dict get $crowd $y] {
           lassign $cell x name
           if { $x >= $low && $x < $high } {
-            set inst [dict get $changed $name]
-            incr free [expr { -[[$inst getMaster] getWidth] }]
-            lappend candidates [list $name [eco_rise_cost $inst $evict_rise] [[$inst getMaster] getWidth]]
+            set size [[[dict get $changed $name] getMaster] getWidth]
+            incr free [expr { -$size }]
+            lappend cells [list $name 1 $size]
           }
         }
       }
-      foreach candidate [lsort -integer -index 1 $candidates] {
-        if { $free >= 0 } {
-          break
-        }
-        lassign $candidate name cost size
-        dict set left_over $name [$block findInst $name]
-        incr free $size
-        if { ![dict exists $pending $name] } {
-          incr evicted
+      set key "[expr { ($y - $row_base) / $group }],$low"
+      dict incr deficit $key [expr { round(($high - $low) * $spare) - $free }]
+      dict lappend crowded $key {*}$cells
+    }
+  }
+  dict for {key amount} $deficit {
+    if { $amount > 0 } {
+      set first [expr { $row_base + [lindex [split $key ,] 0] * $group }]
+      dict for {row_y space} $room {
+        if { $row_y >= $first && $row_y < $first + $group } {
+          dict set room $row_y 0
         }
       }
+    }
+  }
+  set candidates {}
+  dict for {key cells} $crowded {
+    if { [dict get $deficit $key] > 0 } {
+      foreach cell $cells {
+        lassign $cell name new size
+        set inst [$block findInst $name]
+        set spans [eco_net_spans $inst]
+        lassign [$inst getLocation] x y_now
+        lassign [eco_best_point $spans [expr { $x + $size / 2 }] [expr { $y_now + $height_half }]] best_x best_y
+        set target_y [eco_free_row $room $size $best_y]
+        if { $target_y eq {} } {
+          continue
+        }
+        set cost [expr { [eco_wire $spans $best_x [expr { $target_y + $height_half }]] \
+          - [eco_wire $spans [expr { $x + $size / 2 }] [expr { $y_now + $height_half }]] }]
+        if { !$new } {
+          incr cost $unchanged_cost
+        }
+        lappend candidates [list $name $cost $size $key $new]
+      }
+    }
+  }
+  set left_over {}
+  set evicted 0
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate name cost size key new
+    if { [dict get $deficit $key] <= 0 } {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y_now
+    lassign [eco_best_point [eco_net_spans $inst] [expr { $x + $size / 2 }] [expr { $y_now + $height_half }]] best_x best_y
+    set target_y [eco_free_row $room $size $best_y]
+    if { $target_y eq {} } {
+      continue
+    }
+    dict incr deficit $key [expr { -$size }]
+    dict incr room $target_y [expr { -$size }]
+    $inst setLocation [expr { max(0, $best_x - $size / 2) / $site * $site }] $target_y
+    dict set left_over $name $inst
+    if { ![dict exists $changed $name] } {
+      incr evicted
     }
   }
   dict for {y entries} $rows {
@@ -330,7 +457,7 @@ proc eco_legalize { start shift_reach reaches } {
       incr moved
     }
   }
-  utl::info FLW 974 "Placed $in_place in a gap beside them, $pushed by shifting other new cells, $shifted by shifting neighbours and [expr { [dict size $left_over] - $evicted }] by the detailed placer, which also moved $evicted cells out of full rows. $moved other cells have moved."
+  utl::info FLW 974 "Placed $in_place in a gap beside them, $pushed by shifting other new cells, $shifted by shifting neighbours and [expr { [dict size $left_over] - $evicted }] by the detailed placer, which also moved $evicted unchanged cells out of full rows. $moved other cells have moved."
   return [dict size $changed]
 }
 
@@ -362,12 +489,9 @@ proc eco_same_pins { inst old_name } {
   return 1
 }
 
-# Signal and clock nets of every new, moved or reshaped cell, and every net
-# whose pins changed. Untouched nets, clock nets among them, keep their wires.
-proc eco_touched_nets { start start_pins } {
-  set block [ord::get_db_block]
-  set touched {}
-  foreach inst [$block getInsts] {
+proc eco_changed_cells { start } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [dict exists $start $name] } {
       lassign [dict get $start $name] master x y orient
@@ -376,6 +500,17 @@ proc eco_touched_nets { start start_pins } {
         continue
       }
     }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Signal and clock nets of every new, moved or reshaped cell, and every net
+# whose pins changed. Untouched nets, clock nets among them, keep their wires.
+proc eco_touched_nets { start start_pins } {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [eco_changed_cells $start] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] } {
@@ -391,6 +526,49 @@ proc eco_touched_nets { start start_pins } {
     }
   }
   return $touched
+}
+
+# Signal nets of every cell in the same row within reach (um) of a new,
+# moved or reshaped cell
+proc eco_neighbour_nets { start reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($reach * $dbu) }]
+  set bin [expr { 4 * $dbu }]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    for { set b [expr { [$box xMin] / $bin }] } { $b <= [$box xMax] / $bin } { incr b } {
+      dict lappend rows "[$box yMin],$b" $inst
+    }
+  }
+  set nets {}
+  foreach inst [eco_changed_cells $start] {
+    set box [$inst getBBox]
+    set low [expr { [$box xMin] - $reach }]
+    set high [expr { [$box xMax] + $reach }]
+    for { set b [expr { $low / $bin }] } { $b <= $high / $bin } { incr b } {
+      if { ![dict exists $rows "[$box yMin],$b"] } {
+        continue
+      }
+      foreach other [dict get $rows "[$box yMin],$b"] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] < $low || [$other_box xMin] > $high } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 proc eco_destroy_wires { nets } {
