@@ -28,18 +28,23 @@ $(KIT_UPDATE)/banned.tsv: eco/kit_update.py $(KIT)/setRC.tcl $(KIT)/rcx_patterns
 	python3 eco/kit_update.py --platform $(KIT) --out $(KIT_UPDATE)
 
 # ---------------------------------------------------------------- lane
-ECO_SCRIPTS      := eco/eco.tcl eco/eco_route.tcl eco/extract.tcl eco/margin.tcl flow/common/reroute.tcl
+ECO_SCRIPTS      := eco/eco.tcl eco/eco_route.tcl eco/eco_repair.tcl eco/sessions.tcl eco/extract.tcl \
+                    eco/margin.tcl flow/common/reroute.tcl
 
-# The ECO stage writes the replaced and repaired placement (6_0_eco_place),
-# and the reroute reads it in a session of its own.
+# The ECO stage writes the replaced and repaired placement (6_0_eco_place).
+# The reroute and the repair at the extracted parasitics each run in a
+# session of their own.
 LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
                     MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc'
 
 $(LANE_ECO_RESULTS)/6_0_eco_place.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_0_eco_place.odb
+$(LANE_ECO_RESULTS)/6_0_eco_route.odb: $(LANE_ECO_RESULTS)/6_0_eco_place.odb
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_0_eco_route.odb
+	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair $(RUN)
 
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ECO) do-6_report do-gds
@@ -73,8 +78,11 @@ TOP_ECO_STAGE     = $(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TO
 $(TOP_ECO_RESULTS)/6_0_eco_place.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS) $(LANE_ECO_VIEWS)/bwca_lane.lef
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_eco_place.odb
+$(TOP_ECO_RESULTS)/6_0_eco_route.odb: $(TOP_ECO_RESULTS)/6_0_eco_place.odb
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_eco_route.odb
+	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair $(RUN)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_final.gds
 	$(TOP_ECO) do-6_report do-gds

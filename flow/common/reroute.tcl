@@ -131,6 +131,20 @@ proc eco_best_point { spans x y } {
   return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
+# Clock buffers, gates and registers stay in their rows, so that no clock
+# wire is routed again for a cell given up. A trunk buffer given up by the
+# lane's repair moved 16 um, and the global router then dropped the tree's
+# spacing rule on two clock nets to clear its overflow.
+proc eco_on_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The row nearest y with room for a cell of the given width
 proc eco_free_row { room width y } {
   set found {}
@@ -307,6 +321,9 @@ proc eco_legalize { start shift_reach reaches } {
       foreach cell $cells {
         lassign $cell name new size
         set inst [$block findInst $name]
+        if { [eco_on_clock $inst] } {
+          continue
+        }
         set spans [eco_net_spans $inst]
         lassign [$inst getLocation] x y_now
         lassign [eco_best_point $spans [expr { $x + $size / 2 }] [expr { $y_now + $height_half }]] best_x best_y
@@ -577,6 +594,45 @@ proc eco_destroy_wires { nets } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# ---------------------------------------------------------------- rerouting
+# The touched nets lose their wires, and so do the signal nets of every
+# cell within 0.5 um of a changed one in its row. The detailed router's
+# first three passes keep every other wire as it is, so in full rows the
+# new wires only fit where the neighbours' nets are free to move as well.
+# The global router routes the nets without wires, and the kept wires take
+# their share of every routing cell. Returns the markers left.
+proc eco_reroute { start start_pins drc_report log_pattern } {
+  set touched [eco_touched_nets $start $start_pins]
+  set clocks 0
+  dict for {name net} $touched {
+    if { [$net getSigType] eq "CLOCK" } {
+      incr clocks
+    }
+  }
+  set beside 0
+  dict for {name net} [eco_neighbour_nets $start 0.5] {
+    if { ![dict exists $touched $name] } {
+      dict set touched $name $net
+      incr beside
+    }
+  }
+  utl::info FLW 955 "[dict size $touched] nets are routed again: $clocks clock nets and [expr { [dict size $touched] - $clocks - $beside }] signal nets touched by the ECO, and $beside signal nets of cells beside them."
+  eco_destroy_wires [dict values $touched]
+  global_route -allow_congestion -verbose \
+    -congestion_report_file [file rootname $drc_report]_congestion.rpt
+
+  # Each pass writes its markers, so that a reroute that stalls shows where.
+  set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  eco_detailed_route $route_args $log_pattern
+  set stream [open $drc_report]
+  set markers [regexp -all {violation type:} [read $stream]]
+  close $stream
+  utl::info FLW 956 "The ECO route ends with $markers markers."
+  return $markers
 }
 
 # ---------------------------------------------------------------- detailed route
