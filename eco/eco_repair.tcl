@@ -92,6 +92,58 @@ if { [llength [eco_changed_cells $start]] > 0 } {
 write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log
 
+# ---------------------------------------------------------------- slew on the new wires
+# A net rerouted as a neighbour can come out longer than before. The
+# scan-enable net of the resized res_weight[10] did, and seven SE pins
+# then read 320.6 to 322.1 ps at SS against the 320 ps limit. Every driver
+# whose loads read over 95% of the limit on the new extraction takes the
+# faster Vt of the same cell, whose pins are the same, so that every wire
+# stays as it is.
+set repaired_spef $::env(OBJECTS_DIR)/eco_repair.spef
+extract $::env(RESULTS_DIR)/6_0_eco_repair.odb $::env(RCX_RULES) $repaired_spef
+read_parasitics $repaired_spef
+set slew_limit 320
+set faster {_R _L _L _SL}
+set swapped 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  if { $driver eq "" || $worst < 0.95 * $slew_limit } {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  foreach {from to} $faster {
+    if { [string match *$from $master] } {
+      set twin [string range $master 0 end-[string length $from]]$to
+      if { [lsearch -exact $banned $twin] < 0 && [[ord::get_db] findMaster $twin] ne "NULL" } {
+        $driver swapMaster [[ord::get_db] findMaster $twin]
+        if { [eco_same_pins $driver $master] } {
+          utl::info FLW 957 "[$driver getName]: $master to $twin, [format %.1f $worst] ps at its loads."
+          incr swapped
+          break
+        }
+        $driver swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+}
+if { $swapped > 0 } {
+  read_parasitics $repaired_spef
+  write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+}
+report_check_types -max_slew -max_capacitance -violators
+
 # ---------------------------------------------------------------- fill and write
 filler_placement $::env(FILL_CELLS)
 check_placement
