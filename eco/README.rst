@@ -97,37 +97,68 @@ takes the following steps.
    own (``eco/extract.tcl``, ``eco/margin.tcl``) that writes only a SPEF or
    a report line. Extraction rewrites the wires that it reads and drops the
    router's patches, and a route in the same session then meets its own
-   spoilt wires, so the ECO session never extracts.
+   spoilt wires, so no routing session ever extracts.
 2. The ECO session reads the level's layer setup with the raised
    ``setRC.tcl`` and the raised SPEF for both corners. The fillers are
-   removed and the incremental global route is started.
+   removed.
 3. Every banned instance is swapped for its replacement in place. Macros,
    pins and the outline are not touched.
 4. New and resized cells that overlap another cell are legalized row by
-   row. A cell takes the gap beside it, or else pushes at most two unchanged
-   neighbours by up to 3 um along its own row or a row within 1.1 um. A row
-   segment that cannot hold its cells at all first gives up those whose
-   nets already reach furthest up the channel. These, and any cell still
-   without room, go to the detailed placer while every other cell is
-   LOCKED, within 5 um sideways and 2 um up or down, then within 30 and
-   80 um, then 60 and 160 um.
+   row. Where the rows within 1.1 um cannot hold their cells with 5% of
+   their length to spare, they first give up the cells whose nets grow
+   least when each moves to the free row nearest the point that its nets
+   pull it to (the median of its nets' spans). An unchanged cell is charged
+   4 um of wire more, since it counts against the budget, and registers
+   and clock cells are never given up. Every other cell takes the gap
+   beside it, or else pushes at most two unchanged neighbours by up to 3 um
+   along its own row or a row within 1.1 um. The cells given up, and any
+   cell still without room, go to the detailed placer from their new places
+   while every other cell is LOCKED, within 5 um sideways and 2 um up or
+   down, then within 30 and 80 um, then 60 and 160 um.
+   ``6_0_eco_legal.odb`` is written.
 5. Slew, capacitance, setup and hold are repaired with the flow's margins
    and the extended dont-use list, and legalized the same way. Nets that the
    repair changes are estimated from placement, and the others keep their
    extraction. No buffer is removed, and gates are neither cloned nor
    pin-swapped, so that no routed wire is left on a pin of another net.
-6. The incremental global route ends. The wires of every net whose pins
-   changed, or that meets a new, moved or reshaped cell, are removed, and
-   those nets are routed in detail. A cell that kept its place and pin
-   shapes (a Vt swap) keeps its wires, and so does every untouched net, the
-   clock nets among them. Should the router stop with DRT-1231, the nets of
-   the instance that it names lose their wires, clock nets included, and so
-   does every signal net, and it starts again. The router writes its
-   markers after every pass (``eco_route_drc.rpt-N.rpt``).
-7. Fillers are placed again and ``6_1_fill.odb`` is written. That database
-   is then extracted with the raised rules and timed like the frozen one.
-   ORFS's final report and GDS merge write ``6_final.*``, extracting with
-   the raised rules.
+   ``6_0_eco_place.odb`` is written.
+
+``eco/eco_route.tcl`` then reads ``6_0_eco_place.odb`` in a session of its
+own, with the frozen database for comparison.
+
+6. The wires of every net whose pins changed, or that meets a new, moved or
+   reshaped cell, are removed, and so are those of the signal nets of every
+   cell within 0.5 um of such a cell in its row. A cell that kept its place
+   and pin shapes (a Vt swap) keeps its wires, and so does every other net,
+   the untouched clock nets among them. The global router routes the nets
+   without wires, with the kept wires taking their share of every routing
+   cell, and the detailed router routes them. Its first three passes keep
+   every other wire as it is, and the later ones may move any wire near a
+   marker. Should the router stop with DRT-1231, the nets of the instance
+   that it names lose their wires, clock nets included, and so does every
+   signal net, and it starts again. The router writes its markers after
+   every pass (``eco_route_drc.rpt-N.rpt``), and ``6_0_eco_route.odb`` is
+   written.
+
+``eco/eco_repair.tcl`` then repairs the rerouted database at its own
+extraction, in a session of its own.
+
+7. ``6_0_eco_route.odb`` is extracted with the raised rules and timed like
+   the frozen one. The committed flow SDC is read after the parasitics, so
+   that its port budgets count from the routed tree.
+8. Slew and capacitance are repaired with 10% to spare, setup with 10 ps
+   and hold with 3 ps, by sizing and buffering only. The new cells are
+   legalized as in step 4 but without the spare share, setup is repaired
+   again on their places, and their nets are rerouted as in step 6
+   (``eco_repair_drc.rpt-N.rpt``).
+9. The rerouted database is extracted again. Every driver whose loads read
+   over 95% of the 320 ps slew limit takes the faster Vt of the same cell,
+   whose pins are the same, so that no wire changes. ``6_0_eco_repair.odb``
+   is written.
+10. Fillers are placed again and ``6_1_fill.odb`` is written. That
+    database is then extracted with the raised rules and timed like the
+    frozen one. ORFS's final report and GDS merge write ``6_final.*``,
+    extracting with the raised rules.
 
 The legalization, net selection and rerouting procedures are shared in
 ``flow/common/reroute.tcl``.
@@ -206,5 +237,11 @@ against 1,713 at the same point when the whole lane was routed from scratch,
 and it was stopped there. That session had extracted parasitics before it
 routed, which drops the router's patches from the wires in memory, so the
 router met its own spoilt wires. The stage now extracts in separate
-sessions, and its run on the frozen lane is recorded in the run record
-"Element lane, kit update". The top's ECO and its sign-off are untested.
+sessions.
+
+On the frozen lane the ECO is recorded in the run record "Element lane,
+kit update". There the legalization keeps the rows at the ports 95% full
+and the reroute of 8,422 nets ends with no marker after seven passes. The
+repair at the extracted parasitics and its reroute of 154 nets end clean as
+well, with 420 other cells changed (2.40%). The top's ECO and its sign-off
+are untested.

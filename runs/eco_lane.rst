@@ -9,31 +9,34 @@ Element lane, kit update
 1 Runs
 ======
 
-The kit update was taken by ECO on the lane's frozen routed database
-(``6_final.odb`` with its SDC and SPEF). Two lanes were used. The first run
-was made on 2026-12-25 with the stage's scripts of commit 22d2159, by
-``make eco-lane NUM_CORES=4``, on the lane as the flow had written it that
-day. The later runs were made on 2026-12-26 on a copy of the balanced lane
-(the balanced tree of the run record "Element lane, routed"), with the
-ECO stage run under ORFS as ``eco/eco.mk`` runs it, at 3 threads, from the
-commits named below. The kit update of section 2 was written again for
-them and came out the same.
+The kit update was taken by ECO on the lane's frozen routed database, the
+lane repaired again (run record "Element lane, routed"), which passes
+sign-off with +65.7 ps of setup and +10.0 ps of hold. The runs of
+2026-12-26 below were made on a copy of that lane in a work folder outside
+``build/``, with the kit update of section 2 written there, by the ORFS run
+commands of ``eco/eco.mk`` with ``WORK_HOME``, ``ECO_START`` and
+``KIT_UPDATE_DIR`` pointing at the copy, at 4 threads. Each stage wrote its
+database (``6_0_eco_legal``, ``6_0_eco_place``, ``6_0_eco_route``,
+``6_0_eco_repair`` and ``6_1_fill``).
 
-===========  ==============  ===================================================
-Commit       Lane            Change to the stage
-===========  ==============  ===================================================
-22d2159      first           detailed placer for every replacement, touched
-                             nets routed again
-c1ad39a      balanced        replacements placed in their rows
-abd1eb0      balanced        every signal net routed again
-b33e919      balanced        full rows give up the cells whose nets reach
-                             highest
-20da3a7      balanced        touched nets routed again, markers every pass
-===========  ==============  ===================================================
+=====  ========  ==========================================================
+Run    Commit    Stages and change
+=====  ========  ==========================================================
+A      741781c   ECO stage to the repaired placement, legalization of
+                 run 20da3a7 (cells sent straight up out of full rows)
+B      541f026   ECO stage with the new legalization (section 5), then
+                 the reroute of touched and neighbouring nets
+C      d6a0854   repair at the extracted parasitics on run B's routed
+                 database, with 10 ps of hold margin, 5% spare row
+                 length and clock cells free to be given up
+D      d6a0854   the repair with 3 ps of hold margin, then fill,
+                 extraction, final report, GDS and sign-off
+E      a414165   run D's repair with the faster Vt for drivers whose
+                 loads read over 95% of the slew limit after the reroute
+=====  ========  ==========================================================
 
-Every figure below names its run by the commit. The first run is kept for
-comparison, and the lanes differ in their hold buffers (2,304 against
-2,047), so its counts are not those of the balanced lane.
+The earlier runs on the balanced lane (commits 22d2159 to 20da3a7) are
+summarized in section 10.
 
 2 Kit update
 ============
@@ -75,50 +78,41 @@ Clock wire      0.14455       0.15900       -
 ===========================
 
 The frozen database was extracted once with the kit's rules and once with
-the raised ones, each in a session of its own, and its setup was timed at
-the slow corner in both sign-off modes. The balanced lane already misses
-setup in the functional mode with the kit's rules (obs_k to gain_in, as its
-sign-off run found), and the update costs it a further 25.1 ps there and
-10.6 ps in shift mode (run 20da3a7). The first lane lost 8.7 and 10.0 ps.
+the raised ones, and its setup was timed at the slow corner in both
+sign-off modes (run B).
 
 ======================  ==============  ==============  ===========
 Mode (SDC)              Kit rules       Raised rules    Loss
 ======================  ==============  ==============  ===========
-func, worst slack       -76.87 ps       -102.01 ps      25.14 ps
-func, TNS               -464.07 ps      -754.33 ps      290.26 ps
-shift, worst slack      +5634.83 ps     +5624.26 ps     10.57 ps
-shift, TNS              0               0               0
+func, worst slack       +65.72 ps       +50.32 ps       15.40 ps
+shift, worst slack      +5634.93 ps     +5624.34 ps     10.59 ps
 ======================  ==============  ==============  ===========
 
-With the flow SDC and the raised rules, the ECO session read -109.94 ps of
-setup at the slow corner (TNS -889.02 ps) and +9.04 ps of hold at the fast
-corner before any change.
+Neither mode has a failing endpoint before the change.
 
 4 Replacement
 =============
 
-The balanced lane holds 17,457 standard cells, 3,020 of them banned, as
+The frozen lane holds 17,496 standard cells, 3,210 of them banned, as
 listed below. No SLVT sequential cell and no HB1xp67 is placed in it.
 
 ========================  ==========================  =========
 Instances                 Banned cell                 Count
 ========================  ==========================  =========
-Hold buffers              BUFx2 (RVT)                 2,047
+Hold buffers              BUFx2 (RVT)                 2,238
 Placement buffers         BUFx2 (LVT)                 469
 Input buffers             BUFx2 (LVT)                 429
 Output buffers            BUFx2 (LVT)                 56
 Dummy clock loads         BUFx2 (RVT)                 9
 Dummy clock loads         CKINVDCx5p33 (4 SLVT,       9
                           3 LVT, 2 RVT)
-Slew buffer               BUFx2 (LVT)                 1
 ========================  ==========================  =========
 
 Every banned instance was swapped for its replacement in place. A BUFx3 is
 one site wider than a BUFx2 and a CKINVDCx6p67 two sites wider than a
-CKINVDCx5p33, and the swap keeps the cell's origin, so the replacement
-overlaps its right neighbour unless a free site lies there. After the swap
-1,550 replacements overlapped no other cell and kept their place. The
-other 1,470 had to be legalized.
+CKINVDCx5p33, and the swap keeps the cell's origin. After the swap 1,672
+replacements overlapped no other cell and kept their place, and 1,538 had
+to be legalized.
 
 5 Legalization
 ==============
@@ -126,197 +120,304 @@ other 1,470 had to be legalized.
 5.1 Cause
 ---------
 
-The earlier stage ran the detailed placer on every replacement with all
-other cells LOCKED, first within 5 um sideways and 2 um up or down. On the
-first lane it found no site for 628 replacements within that reach, and at
-the next reach it moved 1,255 replacements more than 5 um, up to 43.8 um.
+The lane's 487 signal ports all lie on the bottom edge of the channel
+between the memories, so the bottom 25 um of the channel holds the input,
+output and hold buffers of every port and of the memories' write inputs.
+Its rows were 91% to 98% full before the ECO, and 2,207 of the banned
+cells stand there, each needing a site more. The earlier legalization let
+a full row give up the cells whose nets already reached highest over a
+15 um rise and sent them to the nearest free site, which lies straight up
+above the full rows. On the frozen lane (run A) that moved hold and port
+buffers from the bottom rows to 30 to 37 um, for example::
 
-The rows of the channel's bottom 22 um, at the memories' inputs and the
-ports, are filled with hold, input and output buffers. The 46 row segments
-between y = 1.08 and 21.6 um have 6 to 30 free sites each, against 14 to
-61 extra sites that their replacements need, and 524 sites too few in all.
-The bottom row has 6 free sites for 59. No gap exists there for the wider
-twins within any reach, and the sites that the locked placer took next are
-those of the first rows above the band, up to about 20 um away. Around 90 cells
-must leave the band whatever the method, since its rows cannot hold the
-wider twins.
+    hold4234   y  1.62 um -> 33.75 um   (35.4 um)
+    output509  y  1.08 um -> 35.10 um   (35.4 um)
+    input478   y  1.35 um -> 35.10 um   (34.6 um)
+
+Their nets, which join the ports and the memories' pins at the bottom,
+then ran up through the full rows and back down, on M3 and M5. Half-
+perimeter wire grew by 3,801 um, 3,353 um of it vertical, and a global
+route of the placement from scratch (M2 to M6, 0.25 adjustment, 50
+iterations, clock wires kept) ended with 995 overflow, where the frozen
+placement ends with 113.
+
+The detailed router keeps every wire that it did not remove as it is in
+its first three passes (incremental mode), and only from the fourth on
+may it move wires near a marker. The balanced lane's reroute (run 20da3a7,
+section 10) had 6,749 of its 6,977 markers of the third pass below
+y = 30 um, most of them shorts and spacing on M3. The new wires had no room
+in the crowded rows, and the kept wires around them could not yield.
 
 5.2 Fix
 -------
 
-``eco_legalize`` in ``flow/common/reroute.tcl`` now places the replacements
-itself, row by row, with every cell kept in its order along the row:
+``eco_legalize`` in ``flow/common/reroute.tcl`` (commit 541f026) first
+makes room where rows cannot take the wider twins.
 
-* A replacement takes the gap beside it (its own row or a row within
-  1.1 um) if one is there, and moves as little as it can.
-* Otherwise it pushes its neighbours along the row by the fewest cells and
-  the fewest sites, at most two unchanged cells and at most 3 um each.
-  Other replacements may be pushed as well, and do not count.
-* A row segment whose free sites are fewer than its cells need first gives
-  up cells to the detailed placer, those whose nets already reach furthest
-  above them first, weighed over a 15 um rise. An unchanged cell is charged
-  a quarter of the rise more, because it counts against the budget
-  (run b33e919 on).
-* What is left goes to the detailed placer with every other cell LOCKED, at
-  the earlier reaches.
+* The rows within 1.1 um (four rows) that a replacement can reach are
+  taken together. Where they cannot hold their cells with 5% of their
+  length to spare, they give up cells until they can.
+* A cell given up moves to the free row nearest the point that its nets
+  pull it to, the median of its nets' spans, and the cells whose nets grow
+  least there go first. An unchanged cell is charged 4 um of wire more,
+  since it counts against the budget, and rows that give up cells take
+  none.
+* Every other replacement takes the gap beside it or pushes at most two
+  unchanged neighbours by up to 3 um along its row or a row within 1.1 um,
+  as before. Cells given up and cells still without room go to the
+  detailed placer from their new places, with every other cell LOCKED.
 
-The replacements were placed as follows. The repair's 53 new buffers were
-legalized the same way after it (14 in a gap, 4 by pushing other new
-cells, 35 by the detailed placer, up to 34.7 um from where the repair put
-them at the memories' inputs).
+The table compares the two legalizations of the replacements on the
+frozen lane. The rows from "Unchanged cells moved in all" down are after
+the ECO stage's repair and its own legalization, and wire is the
+half-perimeter sum over all nets.
 
-==================================  ===========  ===========  ===========
-Replacements (of 3,020)             22d2159      c1ad39a      b33e919
-==================================  ===========  ===========  ===========
-Kept their place                    528          1,550        1,550
-In the gap beside them              -            442          473
-By pushing other replacements       -            449          467
-By pushing unchanged neighbours     -            353          343
-By the detailed placer              2,749        226          187
-Unchanged cells moved out of        -            -            48
-full rows by the detailed placer
-Unchanged cells moved in all        0            462          469
-Largest move, um                    43.8         33.4         36.3
-==================================  ===========  ===========  ===========
+==================================  ===============  ===============
+Figure                              Run A            Run B
+==================================  ===============  ===============
+Kept their place                    1,672            1,672
+In the gap beside them              500              579
+By pushing other replacements       513              482
+By pushing unchanged neighbours     345              269
+By the detailed placer              180              353
+Unchanged cells given up            53               41
+Unchanged cells moved in all        464              367
+Wire, um (frozen 131,121)           134,922          132,591
+Wire growth, vertical, um           3,353            1,138
+Global route, um (frozen 192,043)   205,659          184,156
+Global route overflow (frozen 113)  995              0
+==================================  ===============  ===============
 
-The first column is from the first lane, whose 3,277 replacements the
-placer took all at once. In run b33e919 and 20da3a7, 469 unchanged cells
-moved, 53 were added and at most 17 resized, which is 539 cells or 3.09%
-of the frozen standard cells, against a budget of 698 (4%).
+The global route of run B was made on the same placement before the
+repair, which adds 30 buffers. The rows at 0 to 25 um are 95%
+full after run B, as full as before the ECO.
 
-5.3 Congestion
---------------
+6 Repair before routing
+=======================
 
-The cells that leave the band take their nets with them, and with
-c1ad39a these ran back down through the channel. A global route of each
-placement from scratch (M2 to M6, 0.25 adjustment, five congestion
-iterations, no repair) shows it.
+The ECO stage repaired the placement with the frozen level's written SDC,
+placement estimates on the changed nets and the raised extraction on the
+others (run B). It inserted 5 slew buffers and 25 hold buffers and found no
+setup violation.
 
-==========================  ============  ============  ============
-Global route                Frozen        c1ad39a       b33e919
-==========================  ============  ============  ============
-Wire length, um             188,681       203,333       197,931
-Growth                      -             +7.8%         +4.9%
-Overflow, M3                6             831           121
-Overflow, all layers        19            2,896         303
-==========================  ============  ============  ============
-
-With c1ad39a, 2,868 of the 2,896 overflow lay below y = 30 um (488 below
-10 um, 1,803 from 10 to 20 um and 577 from 20 to 30 um), and with b33e919
-288 of 303. Given the full 50 iterations, the frozen placement cleared its
-overflow by the 23rd, while that of c1ad39a still had some at the 37th,
-after 15 minutes, when it was stopped.
-
-6 Repair
-========
-
-The repair found 7 slew violations and inserted 4 buffers, swapped the
-Vt of 17 cells on the 17 failing setup endpoints, and inserted 49 hold
-buffers at 53 endpoints (the memories' write data). The slacks are these,
-with the flow SDC, setup at the slow corner and hold at the fast corner,
-on the raised extraction. After the swap, the nets that the ECO changed are
-estimated from placement with the raised ``setRC.tcl``. Every balanced
-run gave the same figures.
-
-===============================  ============  ============  ============
-Point                            Setup slack   Hold slack    Setup TNS
-===============================  ============  ============  ============
-Frozen, raised rules             -109.94 ps    +9.04 ps      -889.02 ps
-Replaced and legalized           -96.85 ps     +6.18 ps      -689.33 ps
-Repaired and legalized           +19.41 ps     +10.05 ps     0
-===============================  ============  ============  ============
+===============================  ============  ============
+Point                            Setup slack   Hold slack
+===============================  ============  ============
+Frozen, raised rules             +41.41 ps     +8.47 ps
+Replaced and legalized           +74.07 ps     +5.53 ps
+Repaired and legalized           +74.07 ps     +10.00 ps
+===============================  ============  ============
 
 7 Rerouting
 ===========
 
-The ECO session never extracts, so the router works on the frozen wires as
-the lane's router left them. The detailed router's counts at the end of
-each pass are these. The lane's own route from scratch is given for
-comparison (18,198 nets, 6 threads).
+``eco/eco_route.tcl`` removed the wires of 8,422 nets: 98 clock nets and
+5,151 signal nets touched by the ECO, and 3,173 signal nets of cells
+within 0.5 um of a changed cell in its row. The global router routed them
+with the kept wires taking their share, and ended with no overflow
+(139,269 um). The detailed router's markers at the end of each pass, at 4
+threads, are these (run B).
+
+======  ===========  ==========  ==============================
+Pass    Markers      Minutes     Mode
+======  ===========  ==========  ==============================
+0       9,250        10.2        incremental
+1       549          13.9        incremental
+2       351          8.7         incremental
+3       33           3.4         near markers
+4       3            0.6         guide tiles
+5       3            0.2         guide tiles
+6       0            3.6         stubborn tiles
+======  ===========  ==========  ==============================
+
+The route took 40.7 minutes and ended with 0 markers and no antenna
+violation. The pass-1 markers lay over the whole lane (282 of 549 below
+y = 30 um), where run 20da3a7 had 8,708. The three markers left after pass
+4 were spacing between a clock net and VSS on M2 at y = 19.40 um.
+
+8 Repair at the extracted parasitics
+====================================
+
+Extracted with the raised rules, run B's routed lane missed setup by
+3.57 ps in the functional mode, on the register ``res_weight[10]`` through
+the inverter ``_26143_`` to its output buffer. The legalization had given
+up that inverter from y = 3.78 um to 31.05 um, so the register's QN drove
+25.6 fF at 331 ps of slew. Slew exceeded 320 ps on 19 pins at SS (343 ps at
+most), and hold read -0.02 ps with the committed flow SDC.
+
+``eco/eco_repair.tcl`` extracts the routed database in a session of its
+own, reads the committed SDC after the parasitics, repairs, legalizes the
+new cells and reroutes their nets and their neighbours'. Read that way, the
+routed lane had -1.47 ps of setup and -0.02 ps of hold (one endpoint, the
+next at +1.67 ps). Run C kept 10 ps of hold to spare and the rows' 5% spare
+length. Its hold repair inserted 163 buffers, most of them at the
+memories' write inputs in the full rows. To keep the rows 5% free, the
+legalization gave up the clock trunk buffer ``delaybuf_5_clk_core`` (from
+y = 18.90 to 35.37 um) and a register, and sent the new buffer
+``hold4839`` to y = 30.51 um, between the port ``obs_k[42]`` at the bottom
+edge and its load at y = 1.08 um. Its global route left 361 overflow and
+dropped the spacing rule of two clock nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__13518_
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_4_clk_core
+
+The reroute of its 1,480 nets ended clean (9,273, 778, 520, 107, 44, 6, 3
+and 0 markers in 42.6 minutes), but the functional setup fell to -8.84 ps
+on ``obs_k[42]``, whose port now drove 31 fF and the new buffer 19 fF.
+
+Run D keeps 3 ps of hold to spare, lets rows give up cells in the repair
+only where they cannot hold them at all, never gives up registers or
+clock cells, and repairs setup again once the new cells are placed.
+
+In run D the repair found 12 slew violations, inserted 12 buffers and
+resized one cell, found no setup violation after that, and inserted 5 hold
+buffers. Ten new cells took the gap beside them, two pushed neighbours and
+six went to the detailed placer, and 4 unchanged cells moved. The reroute
+took the wires of 154 nets (2 clock nets, 48 touched signal nets and 104 of
+neighbours), with no global-route overflow, and ended clean.
+
+======  ===========  ==========  ==============================
+Pass    Markers      Minutes     Mode
+======  ===========  ==========  ==============================
+0       1,528        7.1         incremental
+1       182          7.1         incremental
+2       143          3.0         incremental
+3       1            2.3         near markers
+4       1            0.0         guide tiles
+5       0            1.0         stubborn tiles
+======  ===========  ==========  ==============================
+
+The slacks below are with the committed flow SDC in the repair session and
+at the slow corner in the functional mode from ``eco/margin.tcl``, both on
+the raised extraction.
+
+==================================  ============  ============  ============
+Point                               Setup, flow   Hold, flow    Setup, func
+                                                                at SS
+==================================  ============  ============  ============
+Frozen                              -             -             +50.32 ps
+Rerouted (run B)                    -1.47 ps      -0.02 ps      -3.57 ps
+Repaired, before routing (run D)    +72.17 ps     +3.26 ps      -
+Rerouted and filled (run D)         -             -             +84.10 ps
+==================================  ============  ============  ============
+
+The shift mode reads +5671.60 ps after run D. ``eco/eco_check.py`` passed
+on run D's ``6_final.odb`` against the frozen lane::
+
+    Banned instances replaced               3210  3210 required
+    Banned instances remaining                 0  0 allowed
+    Other cells added                         47
+    Other cells resized                        1
+    Other cells moved                        372
+    Other cells changed                      419  under 700 (4%)
+    Other cells changed, % of frozen        2.39  under 4%
+    Macros moved or changed                    0  0 allowed
+    Pins moved or changed                      0  0 allowed
+
+Of the 3,210 replacements, 2,223 moved, so that 2,595 cells moved in all.
+
+Run E repeated run D's repair on the same routed database and came to the
+same cells, the same 154 nets and the same markers pass by pass (21.3
+minutes of routing, beside a sign-off run). After the reroute it extracted
+again and swapped the one driver whose loads read over 304 ps::
+
+    [INFO FLW-0957] place2386: BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL, 322.1 ps at its loads.
+
+No pin was then over the limit in the stage's own report, and the
+functional setup read +84.10 ps at SS as before. ``eco/eco_check.py``
+passed with 420 other cells changed (2.40%): 47 added, 2 resized and 372
+moved.
+
+9 Sign-off
+==========
+
+Run D's ECO database was signed off with a copy of
+``signoff/bwca_lane_eco.toml`` whose ``[files]``, frozen start and
+extraction rules named the work folder's files (``signoff run
+bwca_lane_eco.toml``, 2026-12-26, 9.5 minutes). It failed two checks::
+
+    FAIL  electrical   11 of 13 items passed, 213 s
+            fail slew/func/SS: 7 pins over; worst layer_u[90]$_DFFE_PP_/SE 0.3221 ns (at most 0.32), ...
+            fail slew/shift/SS: 7 pins over; ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bwca_lane_eco: run once with --record, and commit it
+    SIGNOFF FAIL bwca_lane_eco (not signed off): 27 passed; failed: electrical, record; ...
+
+The seven SE pins share the scan-enable net ``net2385`` (50 loads, 73 fF),
+which the repair's reroute took again as a neighbour of the resized
+``res_weight[10]``, and which came out long enough to take its driver
+``place2386`` (BUFx5) 2.1 ps over the limit. Its figures were setup
++84.1 ps and hold +1.3 ps, and sign-off counted 47 cells added, none
+removed, 3,211 resized and 2,595 moved, the same as ``eco/eco_check.py``'s
+counts of every cell. Every other check passed, among them frozen, equiv,
+lvs, drc, routing, slack, gatesim and mutants. Run E adds the Vt step of
+section 8 for such drivers.
+
+Run E's ECO database was signed off the same way with ``--record``
+(``signoff run bwca_lane_eco.toml --record``, 2026-12-26, 9.2 minutes),
+which wrote the row ``bwca_lane_eco`` of ``runs/signoff.csv`` and ended::
+
+    PASS  electrical   13 of 13 items passed, 126 s
+    PASS  slack        36 of 36 items passed, 127 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bwca_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The table compares the sign-off figures of the frozen lane and of the
+ECO.
+
+===========================  ============  ============
+Figure                       Frozen        ECO (run E)
+===========================  ============  ============
+Setup slack, SS              +65.7 ps      +84.1 ps
+Hold slack, FF               +10.0 ps      +1.3 ps
+Cell area, um2               2,145.7       2,198.8
+Wire length, um              157,869       158,019
+Power, mW                    32.829        32.980
+===========================  ============  ============
+
+The frozen lane's figures are with the kit's rules, and the ECO's with the
+raised ones. Given the sign-off's ``report.json``, ``eco/eco_check.py``
+printed the same counts of every cell as sign-off (47 added, 0 removed,
+3,212 resized, 2,595 moved).
+
+10 Earlier runs
+===============
+
+The ECO was first run on 2026-12-25 and 26 on the lane as it stood then,
+and on the balanced lane, whose hold buffers differ (2,047 against 2,238).
+The detailed placer placed every replacement with all other cells LOCKED
+(22d2159), then the replacements were placed in their rows (c1ad39a),
+every signal net was routed again (abd1eb0), full rows gave up the cells
+whose nets reached highest (b33e919), and the touched nets were routed
+again with markers every pass (20da3a7). None of them converged.
 
 ==================  =========  ==========  ==========  ==========  ==========
 Run                 Nets       Pass 0      Pass 1      Pass 2      Threads
                     routed
 ==================  =========  ==========  ==========  ==========  ==========
-Lane from scratch   18,198     4,664       760         473         6
 22d2159             4,860      62,243      39,671      35,178      4
 c1ad39a             5,217      31,495      -           -           3
 abd1eb0             18,254     27,822      -           -           3
 20da3a7             5,195      23,297      8,708       6,977       3
+B (541f026)         8,422      9,250       549         351         4
 ==================  =========  ==========  ==========  ==========  ==========
 
-A pass of the ECO router took 14 to 21 minutes at 3 or 4 threads, against
-5 to 8 minutes for the lane's own route at 6. With c1ad39a, the first pass
-ended with these markers. Most are shorts on M3, the channel's vertical
-layer, where the displaced cells' nets run.
+Run 20da3a7 stood at 6,523 markers 90% into its fourth pass, after 68
+minutes, and was stopped. Its global route had 303 overflow where the
+frozen placement had 19, and routing every signal net again (abd1eb0, on
+the placement of c1ad39a with 2,896 overflow) did no better in its first
+pass, so the placement and not the kept wires was the cause.
 
-::
+11 Open items
+=============
 
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-    CutSpcTbl            0      0      0      0   1329      0    643      0     57      0
-    Short                0   2514    391   9495     75    920     53   1031     10     45
-    eolKeepOut           0   2214      0   3466      0   2700      0    873      0     39
-
-Routing every signal net again from the guides (abd1eb0), with the clock
-wires kept, gave 27,822, so the frozen wires are not the cause, and the
-stage went back to routing only the touched nets. The runs of c1ad39a and
-abd1eb0 were stopped after their first pass, and that of b33e919 a few
-minutes in, to run 20da3a7 with the same placement and markers written
-every pass.
-
-With the placement of b33e919, run 20da3a7 routed the 5,195 touched nets
-again, 102 of them clock nets (the dummy clock loads and registers pushed
-aside). Its first pass ended a quarter below that of c1ad39a, and its
-second removed 63% of the rest. The markers of the second pass sit where
-the global route was congested: 8,320 of the 8,708 lie below y = 30 um
-(1,260 below 10 um, 3,579 from 10 to 20 um and 3,481 from 20 to 30 um),
-and 4,433 are on M3.
-
-::
-
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-    CutSpcTbl            0      0      0      0    353      0    224      0      8      0
-    Short                0    499     94   2137     20    202     15    302      0      2
-    eolKeepOut           0    630      0   1122      0    738      0    444      0      0
-
-The third pass removed a fifth of the rest (6,977, in 14 minutes), and
-6,749 of its markers lie below y = 30 um.
-
-The fourth pass stood at 6,523 after 17 minutes, 90% of the way through,
-and the run was stopped there at the end of the time given to it. The
-reroute falls pass by pass, but by a fifth or less from the third pass on,
-so it was not let run on.
-
-8 Sign-off
-==========
-
-The ECO database, its GDS and its views were not written, so neither
-``eco/eco_check.py`` nor ``signoff run signoff/bwca_lane_eco.toml`` was run
-on an ECO result. The cell counts of section 5 are the stage's own. The
-check script was run earlier with the first lane as its own ECO
-(``make test-eco-check``), which it rejects as it must::
-
-    Banned instances remaining              3277  0 allowed
-    FAIL: banned instances remain, for example clkload10, clkload14, clkload15, clkload17, clkload27
-    ECO check failed on build/bwca_lane/results/asap7/bwca_lane/base/6_final.odb
-
-9 Open items
-============
-
-The reroute of the balanced lane has not converged in the time given to
-it, so the ECO database, its fill, extraction and timing, GDS and views,
-``eco/eco_check.py`` on an ECO result and the ECO sign-off are still to
-run. These are the items that remain.
-
-* The bottom 22 um of the channel has 524 sites too few for the wider
-  twins, so about 90 cells must leave it, and their wires are what the
-  router has to fit. The legalization can weigh that wire more, moving more
-  unchanged cells out of the band, with 159 cells of the budget left.
-* A pass of the ECO router takes 17 to 20 minutes at 3 threads while the
-  markers are many. The router should be let run its passes, at more
-  threads where they are free.
-* The frozen balanced lane misses setup by 76.87 ps in the functional mode
-  with the kit's rules. With the flow SDC, the ECO's repair brought setup
-  from -96.85 to +19.41 ps on placement estimates by 17 Vt swaps. Whether
-  that holds on the extracted ECO is not known.
-* The top's ECO was not run.
+* Runs B, D and E were made by the stages of three commits in turn, and the
+  whole chain at the last commit has not been run from the frozen lane in
+  one go. Since d6a0854 the ECO stage also keeps registers and clock cells
+  in their rows, which run B's placement did not: there five clock cells
+  moved more than 1 um, among them the trunk buffer ``delaybuf_4_clk_core``
+  (y = 9.99 to 28.89 um) and two registers given up by about 23 um.
+* Hold at sign-off is +1.3 ps against +10.0 ps on the frozen lane, since the
+  repair keeps only 3 ps to spare. Flat timing reads a block's inner hold a
+  few picoseconds worse, so the top's ECO must time it.
+* The top's ECO (``make eco-top``) and its sign-off were not run.

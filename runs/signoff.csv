@@ -34,3 +34,20 @@ bwca_lane,setup_slack_ns,0.065725
 bwca_lane,synth_cells,14392
 bwca_lane,timed_endpoints,6720
 bwca_lane,wire_length_um,157869
+bwca_lane_eco,bench_idle_from_ns,243
+bwca_lane_eco,bench_idle_to_ns,4243
+bwca_lane_eco,bench_rb_cycles,10752
+bwca_lane_eco,bench_workload_from_ns,17197
+bwca_lane_eco,bench_workload_to_ns,55161
+bwca_lane_eco,cell_area_um2,2198.8
+bwca_lane_eco,core_area_um2,9737.34
+bwca_lane_eco,die_area_um2,10230.4
+bwca_lane_eco,excepted_endpoints,0
+bwca_lane_eco,exceptions,4
+bwca_lane_eco,hold_slack_ns,0.001316
+bwca_lane_eco,period_ns,1.176
+bwca_lane_eco,power_mw,32.9796
+bwca_lane_eco,setup_slack_ns,0.084099
+bwca_lane_eco,synth_cells,14392
+bwca_lane_eco,timed_endpoints,6720
+bwca_lane_eco,wire_length_um,158019
