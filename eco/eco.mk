@@ -50,12 +50,16 @@ $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ECO) do-6_report do-gds
 
 # The frozen flow's view script, one corner a session, extracting the ECO
-# layout with the raised rules.
+# layout with the raised rules. The abstract is written as .lef.new, and the
+# ECO keeps the frozen scan chains.
 $(LANE_ECO_VIEWS)/bwca_lane.lef: $(LANE_ECO_RESULTS)/6_final.gds flow/common/abstract.tcl
 	mkdir -p $(LANE_ECO_VIEWS)
 	$(LANE_ECO) CORNERS=slow VIEW_DIR=$(LANE_ECO_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
 	$(LANE_ECO) CORNERS=fast VIEW_DIR=$(LANE_ECO_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
 	$(LANE_ECO) CORNERS=typical VIEW_DIR=$(LANE_ECO_VIEWS) RUN_SCRIPT=flow/common/abstract.tcl $(RUN)
+	cmp -s $(LANE_ECO_VIEWS)/bwca_lane.lef.new $(LANE_ECO_VIEWS)/bwca_lane.lef \
+	  || cp $(LANE_ECO_VIEWS)/bwca_lane.lef.new $(LANE_ECO_VIEWS)/bwca_lane.lef
+	cp $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_VIEWS)/bwca_lane_scan.txt
 
 eco-lane: $(LANE_ECO_VIEWS)/bwca_lane.lef eco/eco_check.py
 	openroad -python -no_init eco/eco_check.py $(LANE_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.odb \
