@@ -346,8 +346,8 @@ bwca_lane_eco.toml``, 2026-12-26, 9.5 minutes). It failed two checks::
 The seven SE pins share the scan-enable net ``net2385`` (50 loads, 73 fF),
 which the repair's reroute took again as a neighbour of the resized
 ``res_weight[10]``, and which came out long enough to take its driver
-``place2386`` (BUFx5) 2.1 ps over the limit. Its figures were setup
-+84.1 ps and hold +1.3 ps, and sign-off counted 47 cells added, none
+``place2386`` (BUFx5) 2.1 ps over the limit. Run D read setup +84.1 ps
+and hold +1.3 ps, and sign-off counted 47 cells added, none
 removed, 3,211 resized and 2,595 moved, the same as ``eco/eco_check.py``'s
 counts of every cell. Every other check passed, among them frozen, equiv,
 lvs, drc, routing, slack, gatesim and mutants. Run E adds the Vt step of
@@ -361,6 +361,13 @@ which wrote the row ``bwca_lane_eco`` of ``runs/signoff.csv`` and ended::
     PASS  slack        36 of 36 items passed, 127 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bwca_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+With that row committed, a plain run on the same database (``signoff run
+bwca_lane_eco.toml``, 2026-12-26, 9.5 minutes) compared the figures and
+ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bwca_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The table compares the sign-off figures of the frozen lane and of the
 ECO.
@@ -406,7 +413,10 @@ Run 20da3a7 stood at 6,523 markers 90% into its fourth pass, after 68
 minutes, and was stopped. Its global route had 303 overflow where the
 frozen placement had 19, and routing every signal net again (abd1eb0, on
 the placement of c1ad39a with 2,896 overflow) did no better in its first
-pass, so the placement and not the kept wires was the cause.
+pass. Run B changed both: the placement of section 5 and the neighbours'
+nets routed again. Which of the two the clean route owes more to was not
+separated, but the same placement's global route had no overflow where
+run A's had 995.
 
 11 Open items
 =============
@@ -416,8 +426,15 @@ pass, so the placement and not the kept wires was the cause.
   one go. Since d6a0854 the ECO stage also keeps registers and clock cells
   in their rows, which run B's placement did not: there five clock cells
   moved more than 1 um, among them the trunk buffer ``delaybuf_4_clk_core``
-  (y = 9.99 to 28.89 um) and two registers given up by about 23 um.
+  (y = 9.99 to 28.89 um) and two registers given up by about 23 um. The
+  ECO stage of d6a0854 alone, run on the frozen lane on 2026-12-26, gave
+  up 39 unchanged cells and moved 364 in all, moved no register or clock
+  buffer more than 1 um (only two dummy clock loads, both replacements),
+  and left 132,614 um of wire (run B: 132,591 um).
+  Its reroute, repair and sign-off were not run.
 * Hold at sign-off is +1.3 ps against +10.0 ps on the frozen lane, since the
   repair keeps only 3 ps to spare. Flat timing reads a block's inner hold a
   few picoseconds worse, so the top's ECO must time it.
-* The top's ECO (``make eco-top``) and its sign-off were not run.
+* The lane's ECO views were written from run E by the view script, one
+  corner a session, but the top's ECO (``make eco-top``) and its sign-off
+  were not run.
