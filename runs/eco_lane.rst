@@ -363,7 +363,7 @@ which wrote the row ``bwca_lane_eco`` of ``runs/signoff.csv`` and ended::
     SIGNOFF PASS bwca_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 With that row committed, a plain run on the same database (``signoff run
-bwca_lane_eco.toml``, 2026-12-26, 9.5 minutes) compared the figures and
+bwca_lane_eco.toml``, 2026-12-26, 9.1 minutes) compared the figures and
 ended::
 
     PASS  record       19 of 19 items passed, 0 s
