@@ -34,11 +34,10 @@ foreach cell [split [string trim [exec cat $kit/dont_use.txt]] "\n"] {
 set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 
 # The committed SDC is read once the routed parasitics are in. Its port
-# budgets count from the register nearest the tree's mean arrival, and the
-# frozen level's written copy names the one picked before the tree was
-# balanced. Read that way, the ECO stage saw +10.0 ps of hold and the
-# rerouted lane had -3.8 ps at the obs_k inputs. A load that the SDC sets
-# is timed only once the parasitics are read again.
+# budgets count from the register nearest the tree's mean arrival, as
+# sign-off picks it, while the frozen level's written copy names the one
+# picked before the tree was balanced. A load that the SDC sets is timed
+# only once the parasitics are read again.
 proc read_parasitics { spef } {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
