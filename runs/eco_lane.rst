@@ -430,8 +430,10 @@ run A's had 995.
   ECO stage of d6a0854 alone, run on the frozen lane on 2026-12-26, gave
   up 39 unchanged cells and moved 364 in all, moved no register or clock
   buffer more than 1 um (only two dummy clock loads, both replacements),
-  and left 132,614 um of wire (run B: 132,591 um).
-  Its reroute, repair and sign-off were not run.
+  and left 132,614 um of wire (run B: 132,591 um). Its reroute
+  (``eco/eco_route.tcl`` of the same commit, 2026-12-26) took 8,422 nets
+  again, 96 of them clock nets, and ended clean after 9,069, 590, 289,
+  23, 2, 1, 1 and 0 markers. Its repair, fill and sign-off were not run.
 * Hold at sign-off is +1.3 ps against +10.0 ps on the frozen lane, since the
   repair keeps only 3 ps to spare. Flat timing reads a block's inner hold a
   few picoseconds worse, so the top's ECO must time it.
