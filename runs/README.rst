@@ -30,7 +30,7 @@ Top, lane branch            post-route repair   -101.7 ps  -1.06    -76.1 ps   0
 Top, balanced on GR         see top_route.rst   -96.8 ps   -2.91    -75.2 ps   0         -      -
 Lane, repaired again        GDS, repair         +65.7 ps   0        +10.0 ps   0         0      2,146
 Top, views read back        GDS, repair         -13.1 ps   -0.02    -27.7 ps   0         1,689  7,997
-Top, second repair round    post-route repair   +16.2 ps   0        +6.1 ps    0         1,086  -
+Top, second repair round    GDS, two rounds     +16.2 ps   0        +6.1 ps    0         1,086  8,080
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -41,9 +41,9 @@ global route, from runs that were stopped (top_route.rst). The DRC column
 counts the router's own markers; the last row's 1,689 are left from a
 reroute that stalled (top_route.rst, section 4), and the sign-off's DRC
 and routing checks passed on that run. The "second repair round" row is
-the flow's closing extraction of that round, with 58 pins over the slew
-limit after its full reroute (top_route.rst, section 5), and has no
-sign-off run. The cell area is the sign-off's
+the top's second sign-off run, on the database of that round (SIGNOFF
+OPEN, 43 pins over the slew limit at SS after its full reroute,
+top_route.rst, section 5). The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.

@@ -288,3 +288,32 @@ on to 83 in twelve passes, without a stop on a pin access, but its later
 passes took about 20 minutes each, and the run had not ended when this
 record was written. The clean-up passes were to be left out of this run
 (``ECO_CLEAN_PASSES=0``) for time; the flow's default is three.
+
+The second round's database was filled and streamed as it stood (1,086
+router markers) and signed off (``signoff run signoff/bwca.toml -j 6``,
+2026-12-26, 31 minutes)::
+
+    SIGNOFF OPEN bwca (not signed off): 28 passed; open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup, hold, clocks and macros now pass, and routing and DRC pass as
+before. The electrical check still finds slew over the limit, on the wires
+that the full reroute changed. The record check compares against the first
+top's figures, which are written only from a run that closes.
+
+==============================  ==============================  ==============
+Check                           First run                       Second run
+==============================  ==============================  ==============
+Setup, function, SS             -13.1 ps (2 endpoints)          +16.2 ps
+Hold, shift, SS to FF           -27.7 ps (1,153 endpoints)      passes
+Hold, all modes and corners     -                               +6.1 ps
+Clock slew, TT (limit 60 ps)    119.9 ps (30 pins)              52.1 ps
+Slew, SS (limit 320 ps)         398.3 ps (201 pins)             358.2 ps (43 pins)
+Slew, TT and FF                 pass                            6 and 21 pins
+Port skew, clk_core, SS         30.7 ps                         30.9 ps
+Macros (lane abstract)          12 differences                  passes
+Static IR drop                  1.53%                           1.53%
+Power, TT                       156.1 mW                        156.2 mW
+Standard-cell area              7,997 um2                       8,080 um2
+==============================  ==============================  ==============
+
+The flat timing script was not run on the second database.

@@ -25,21 +25,22 @@ and its sign-off run gives **SIGNOFF PASS** (27 checks passed, 2026-12-26,
 `runs/lane_route.rst`). The top has a new clock structure, with the lanes on
 a placed branch of their own and its clock gates balanced on global-route
 parasitics. It was built again from its placement on the repaired lane's
-views, routed and repaired, and its last sign-off run (2026-12-26) passes 21
-checks, gate-level runs, rtl, equiv, LVS, DRC and IR among them. It misses
-setup by 13.1 ps on 2 endpoints, shift-mode hold by 27.7 ps on 1,153 stream
-inputs, clock slew on one tracker leaf (119.9 ps at TT) and signal slew on
-201 pins, and the lane's abstract in its database predates the lane's second
-repair. The post-route repair now runs in rounds that refresh block masters,
+views and repaired after routing in rounds that refresh block masters,
 split clock leaves over the slew limit and see the shift budget of the
-stream inputs. The second round met setup, hold and clock slew on the flow's
-extraction, but the full reroute after a stop on a pin without an access
-point again put 58 pins over the slew limit, and the third round, which
-never routes every net again, had not finished routing at this writing
-(`runs/top_route.rst`, section 5), so the top has no sign-off run since.
-The kit-update ECO's lane run did not converge (`runs/eco_lane.rst`), so
-neither ECO design exists yet. `signoff/pending` lists every miss with its
-figure.
+stream inputs. Its second sign-off run (2026-12-26, on the second round's
+database) gives **SIGNOFF OPEN**: 28 checks pass, setup (+16.2 ps), hold
+(+6.1 ps) in both modes, clocks (clock slew 52.1 ps at TT), macros, gate-level
+runs, rtl, equiv, LVS, DRC and IR among them. Signal slew misses on 43 pins
+at SS (worst 358.2 ps against 320 ps), because the full reroute after a
+stop on a pin without an access point moved the wires that the round had
+repaired, and the top's figures are not yet recorded. The third round,
+which never routes every net again, had not finished routing at this
+writing (`runs/top_route.rst`, section 5). The flat core clock skew read
+172.0 ps at SS against 80 ps on the first top sign-off run's outputs, and
+was not measured again. The lane's kit-update ECO now routes
+clean and its database gives **SIGNOFF PASS** in a run of its own
+(`runs/eco_lane.rst`); the top's ECO has not been run. `signoff/pending`
+lists every miss with its figure.
 
 ## Targets and results
 
@@ -49,15 +50,17 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup -13.1 ps (2 endpoints), hold -27.7 ps (1,153 endpoints, shift mode; function passes) | top sign-off run, 2026-12-26 |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +16.2 ps, hold +6.1 ps | top sign-off run, 2026-12-26, second |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 52.1 ps (TT); 30.9 ps (SS) | top sign-off run, 2026-12-26, second |
+| Signal slew, top | at most 320 ps | 358.2 ps (SS, 43 pins over) | top sign-off run, 2026-12-26, second |
 | Core skew, flat across both levels | at most 80 ps | 172.0 ps (SS), 142.3 ps (TT), 125.2 ps (FF) | `make check-flat-timing`, 2026-12-26 |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26 |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 57,110; 96,536 | top sign-off run, 2026-12-26 |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26 |
-| DRC, LVS and routing, top | no class beyond a stock block's | pass (the router's own report holds 1,689 markers, see the flow record) | top sign-off run, 2026-12-26 |
-| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26 |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26 |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26 |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, second |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 58,145; 96,536 | top sign-off run, 2026-12-26, second |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, second |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass (the router's own report holds 1,086 markers, see the flow record) | top sign-off run, 2026-12-26, second |
+| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, second |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, second |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, second |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 |
