@@ -298,7 +298,8 @@ router markers) and signed off (``signoff run signoff/bwca.toml -j 6``,
 Setup, hold, clocks and macros now pass, and routing and DRC pass as
 before. The electrical check still finds slew over the limit, on the wires
 that the full reroute changed. The record check compares against the first
-top's figures, which are written only from a run that closes.
+top's figures, which are written only from a run that closes. The two
+runs compare as follows.
 
 ==============================  ==============================  ==============
 Check                           First run                       Second run
