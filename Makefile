@@ -335,3 +335,18 @@ ci:
 
 clean:
 	rm -rf build/bwca_lane build/bwca
+
+# ---------------------------------------------------------------- slew ECO
+# Drivers that the top's last sign-off run finds over the slew limit take
+# the faster threshold of the same cell on the routed database, which moves
+# no cell and no wire; the final stages then run again. Run it after
+# make signoff-top, and sign off again.
+TOP_SIGNOFF := build/signoff/bwca
+
+top-slew-eco:
+	grep -h VIOLATED $(TOP_SIGNOFF)/timing/*/*/max_slew.rpt | awk '{print $$1}' | sort -u > build/bwca/slew_pins.txt
+	test -s build/bwca/slew_pins.txt
+	$(TOP) SLEW_PINS=$(abspath build/bwca/slew_pins.txt) RUN_SCRIPT=flow/common/slew_swap.tcl RUN_LOG_NAME_STEM=5_4_slew_swap $(RUN)
+	$(TOP) do-finish do-gds
+
+.PHONY: top-slew-eco

@@ -31,6 +31,7 @@ Top, balanced on GR         see top_route.rst   -96.8 ps   -2.91    -75.2 ps   0
 Lane, repaired again        GDS, repair         +65.7 ps   0        +10.0 ps   0         0      2,146
 Top, views read back        GDS, repair         -13.1 ps   -0.02    -27.7 ps   0         1,689  7,997
 Top, second repair round    GDS, two rounds     +16.2 ps   0        +6.1 ps    0         1,086  8,080
+Top, slew ECO               GDS, Vt swap        +16.2 ps   0        +6.1 ps    0         1,086  8,080
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -43,7 +44,9 @@ reroute that stalled (top_route.rst, section 4), and the sign-off's DRC
 and routing checks passed on that run. The "second repair round" row is
 the top's second sign-off run, on the database of that round (SIGNOFF
 OPEN, 43 pins over the slew limit at SS after its full reroute,
-top_route.rst, section 5). The cell area is the sign-off's
+top_route.rst, section 5), and the "slew ECO" row the third, after 38
+drivers took the SLVT version of their cell (SIGNOFF FAIL on 19 pins of
+slew at FF, section 6). The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.

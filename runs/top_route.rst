@@ -318,3 +318,31 @@ Standard-cell area              7,997 um2                       8,080 um2
 ==============================  ==============================  ==============
 
 The flat timing script was not run on the second database.
+
+6 Slew ECO
+==========
+
+The second sign-off run's 43 slew pins at SS (and 6 at TT, 21 at FF) are
+driven by 38 cells, most of them the placement buffers and inverters that
+drive the broadcast nets to the four lanes. ``make top-slew-eco`` reads the
+pins from that run's ``max_slew`` reports and gives each driver the SLVT
+version of its cell (``slew_swap.tcl``), which keeps its footprint, so no
+cell moves and no wire is routed again; the final stages then run again::
+
+    SWAP place5507 BUFx4_ASAP7_75t_R -> BUFx4_ASAP7_75t_SL
+    SWAP _70139_ INVx3_ASAP7_75t_R -> INVx3_ASAP7_75t_SL
+    swapped 38 of 38
+
+The third sign-off run (``signoff run signoff/bwca.toml --record``,
+2026-12-26, 23 minutes at 10 threads) ended::
+
+    SIGNOFF FAIL bwca (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It passes slew at SS and TT, and setup (+16.2 ps), hold (+6.1 ps), clocks,
+macros, routing, DRC and the rest pass as in the second run. The run wrote
+its figures to ``runs/signoff.csv``, and they were taken back, since the
+record is kept for a run that closes. At FF,
+19 input pins on one net (``_53348_/A`` and its neighbours, driven by
+``_39055_``, an INVx1) stay 10 to 15 ps over the limit: a faster threshold
+alone does not give that driver the strength its load needs, and a stronger
+cell or a buffer moves cells and wires.

@@ -27,20 +27,20 @@ a placed branch of their own and its clock gates balanced on global-route
 parasitics. It was built again from its placement on the repaired lane's
 views and repaired after routing in rounds that refresh block masters,
 split clock leaves over the slew limit and see the shift budget of the
-stream inputs. Its second sign-off run (2026-12-26, on the second round's
-database) gives **SIGNOFF OPEN**: 28 checks pass, setup (+16.2 ps), hold
-(+6.1 ps) in both modes, clocks (clock slew 52.1 ps at TT), macros, gate-level
-runs, rtl, equiv, LVS, DRC and IR among them. Signal slew misses on 43 pins
-at SS (worst 358.2 ps against 320 ps), because the full reroute after a
-stop on a pin without an access point moved the wires that the round had
-repaired, and the top's figures are not yet recorded. The third round,
-which never routes every net again, had not finished routing at this
-writing (`runs/top_route.rst`, section 5). The flat core clock skew read
+stream inputs, and a slew ECO then gave 38 drivers the faster threshold of
+their own cell. Its third sign-off run (2026-12-26) passes every check but
+one: setup (+16.2 ps) and hold (+6.1 ps) in both modes, clocks (clock slew
+52.1 ps at TT), macros, gate-level runs, rtl, equiv, LVS, DRC and IR among
+them. Signal slew still misses on 19 pins at FF (worst 335.2 ps against
+320 ps, the loads of one weak inverter), so the top is not signed off and
+its figures are not recorded. The third repair round, which would buffer
+such nets without routing every net again, had not finished routing
+(`runs/top_route.rst`, sections 5 and 6). The flat core clock skew read
 172.0 ps at SS against 80 ps on the first top sign-off run's outputs, and
-was not measured again. The lane's kit-update ECO now routes
-clean and its database gives **SIGNOFF PASS** in a run of its own
-(`runs/eco_lane.rst`); the top's ECO has not been run. `signoff/pending`
-lists every miss with its figure.
+was not measured again. The lane's kit-update ECO now routes clean and its
+database gives **SIGNOFF PASS** in a run of its own (`runs/eco_lane.rst`);
+the top's ECO has not been run. `signoff/pending` lists every miss with its
+figure.
 
 ## Targets and results
 
@@ -50,17 +50,17 @@ and the sign-off runs' figures in `runs/signoff.csv`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +16.2 ps, hold +6.1 ps | top sign-off run, 2026-12-26, second |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 52.1 ps (TT); 30.9 ps (SS) | top sign-off run, 2026-12-26, second |
-| Signal slew, top | at most 320 ps | 358.2 ps (SS, 43 pins over) | top sign-off run, 2026-12-26, second |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +16.2 ps, hold +6.1 ps | top sign-off run, 2026-12-26, third |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 52.1 ps (TT); 30.9 ps (SS) | top sign-off run, 2026-12-26, third |
+| Signal slew, top | at most 320 ps | 335.2 ps (FF, 19 pins over; SS and TT pass) | top sign-off run, 2026-12-26, third |
 | Core skew, flat across both levels | at most 80 ps | 172.0 ps (SS), 142.3 ps (TT), 125.2 ps (FF) | `make check-flat-timing`, 2026-12-26 |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, second |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 58,145; 96,536 | top sign-off run, 2026-12-26, second |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, second |
-| DRC, LVS and routing, top | no class beyond a stock block's | pass (the router's own report holds 1,086 markers, see the flow record) | top sign-off run, 2026-12-26, second |
-| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, second |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, second |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, second |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, third |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 58,145; 96,536 | top sign-off run, 2026-12-26, third |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, third |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass (the router's own report holds 1,086 markers, see the flow record) | top sign-off run, 2026-12-26, third |
+| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, third |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, third |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, third |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 |
