@@ -93,9 +93,11 @@ endef
 
 # Kit and macro Liberty of one corner, for reading the views on their own.
 # The 250407 release of one kit file is left out, since it repeats cells of
-# the 211120 one.
+# the 211120 one. The files to leave out are listed by wildcard, because a
+# filter pattern takes only its first % as a wildcard.
 VIEWS_KIT_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-views_libs        = $(filter-out %_SRAM_% %250407%,$(wildcard $(VIEWS_KIT_LIB)/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*)) \
+VIEWS_KIT_SKIP   := $(wildcard $(VIEWS_KIT_LIB)/*_SRAM_* $(VIEWS_KIT_LIB)/*250407*)
+views_libs        = $(filter-out $(VIEWS_KIT_SKIP),$(wildcard $(VIEWS_KIT_LIB)/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*)) \
                     $(VIEWS_KIT_LIB)/fakeram_256x128.lib $(VIEWS_KIT_LIB)/fakeram_256x64.lib \
                     $(VIEWS_KIT_LIB)/fakeregfile_32x46.lib
 
