@@ -62,6 +62,7 @@ top_route.rst        the top's clock tree against the lanes, global route
 signoff.rst          the sign-off runs of both levels and the own checks
 idle_power.rst       idle power by level and clock tree, against sign-off
 eco_lane.rst         the lane's kit-update ECO: bans, legalization, reroute
+views.rst            the lane's hand-off views, frozen and kit-update ECO
 ===================  ==========================================================
 
 The sign-off runs write their figures to ``signoff.csv`` (``signoff run
