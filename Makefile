@@ -350,3 +350,27 @@ top-slew-eco:
 	$(TOP) do-finish do-gds
 
 .PHONY: top-slew-eco
+
+# ---------------------------------------------------------------- closing round
+# One more repair round on the final routed database (5_route.odb, filled):
+# clock_plan.tcl brings the registers of both levels into a 68 ps window at
+# SS by stage changes in the top's tree (the flat skew limit is 80 ps); the
+# nets of the pins that the last sign-off run finds over the slew limit are
+# split behind buffers; repair_design now sees the design's transition
+# limit on the lanes' inputs; setup and hold are repaired with 10 ps to
+# spare, and only the touched nets and their neighbours' are routed again.
+# The router stops after ten passes, and no clean-up route follows: on the
+# top its markers fell from 17,990 to 909 by then and only to 777 in the
+# next two, at 9 to 11 minutes a pass. Run it after make signoff-top, and
+# sign off again.
+TOP_CLOSING := ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=10
+
+top-closing-round:
+	grep -h VIOLATED $(TOP_SIGNOFF)/timing/*/*/max_slew.rpt | awk '{print $$1}' | sort -u > build/bwca/split_pins.txt || true
+	$(TOP) $(TOP_CLOSING) ECO_SPLIT_PINS=$(abspath build/bwca/split_pins.txt) ECO_INPUT=5_route ECO_OUTPUT=5_2_route \
+	  RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing $(RUN)
+	$(TOP) ECO_CLEAN_PASSES=0 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_4_closing_finish $(RUN)
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) do-finish do-gds
+
+.PHONY: top-closing-round

@@ -55,6 +55,19 @@ set ::env(ECO_SPEF) $input_spef
 set ::env(ECO_REPORT) 0
 eco_session extract_routed.tcl
 
+# With ECO_SKEW_WINDOW set (ps), clock_plan.tcl reads the registers'
+# arrivals of both levels at the slow corner on the extracted wires, in a
+# session of its own, and plans the stage changes that bring them into a
+# window of that width; they are made below, ahead of the repair.
+set clock_plan ""
+if { [eco_env ECO_SKEW_WINDOW ""] ne "" } {
+  set clock_plan $::env(OBJECTS_DIR)/${eco_stem}_clock_plan.txt
+  file delete -force $clock_plan
+  set ::env(ECO_DB) $input_db
+  set ::env(ECO_CLOCK_PLAN) $clock_plan
+  eco_session clock_plan.tcl
+}
+
 # The design is read without the stage's SDC. Its port budgets name the
 # register nearest the mean clock arrival as -reference_pin, and the copy
 # written at the tree named the register picked there, before the clock
@@ -76,6 +89,9 @@ source_env_var_if_exists FASTROUTE_TCL
 # 252 ps at SS): those input paths then missed setup by 119 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+# A filled database (the final stages' input) gives its gaps back, so that
+# new cells find room; the fill stage runs again after the round.
+remove_fillers
 
 # Hold is repaired with this much to spare at the fast corner, since flat
 # timing reads a block's inner hold a few picoseconds worse than the block
@@ -129,6 +145,86 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
+
+# ---------------------------------------------------------------- clock plan
+# Root stages go in series in front of the register root chain's first
+# cell, added leaf stages in front of the leaf buffer, both at the cell
+# they precede (the legalizer gives them room); a removed stage's load
+# takes the stage's input net, and the stage and its output net go.
+proc plan_insert { cell load pin name } {
+  set inst [$::block findInst $load]
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set before [[$inst findITerm $pin] getNet]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $load/$pin] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name ${name}_buf -net_name $name
+  # The tool may number the names it is given: the new net is the one
+  # that the load's pin is now on.
+  set net [[$inst findITerm $pin] getNet]
+  if { $net eq "NULL" || $net eq $before } {
+    error "insert_buffer put no buffer in front of $load/$pin."
+  }
+  $net setSigType CLOCK
+}
+if { $clock_plan ne "" } {
+  if { ![file exists $clock_plan] } {
+    error "clock_plan.tcl wrote no plan."
+  }
+  set stream [open $clock_plan]
+  set plan_added 0
+  set plan_removed 0
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    switch -- [lindex $line 0] {
+      root {
+        lassign $line - count first cell
+        for { set i 1 } { $i <= $count } { incr i } {
+          plan_insert $cell $first A eco_clock_root_$i
+          incr plan_added
+        }
+      }
+      add {
+        lassign $line - leaf count cell pin
+        for { set i 1 } { $i <= $count } { incr i } {
+          plan_insert $cell $leaf $pin eco_clock_${leaf}_$i
+          incr plan_added
+        }
+      }
+      remove {
+        set leaf [lindex $line 1]
+        foreach stage [lrange $line 2 end] {
+          set input [[$block findInst $leaf] findITerm A]
+          set stage_inst [$block findInst $stage]
+          set output_net [$input getNet]
+          if { $stage_inst eq "NULL" || [[$stage_inst findITerm Y] getNet] ne $output_net } {
+            error "Stage $stage does not drive $leaf."
+          }
+          set input_net [[$stage_inst findITerm A] getNet]
+          $input disconnect
+          $input connect $input_net
+          foreach iterm [$stage_inst getITerms] {
+            $iterm disconnect
+          }
+          odb::dbInst_destroy $stage_inst
+          odb::dbNet_destroy $output_net
+          incr plan_removed
+        }
+      }
+      default {
+        error "Unknown clock plan line: $line"
+      }
+    }
+  }
+  close $stream
+  utl::info FLW 981 "Clock plan made: $plan_added stages added, $plan_removed removed."
+  puts "After the clock plan, before the repair:"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Slew on the extracted wires exceeded the kit's 320 ps limit on a few
 # long nets, which the estimates at global route had passed. Setup is
@@ -246,16 +342,99 @@ if { $clock_slew > 0 } {
   }
 }
 
+# With ECO_SPLIT_PINS set (a file of pin names, one a line, as sign-off's
+# max_slew reports give them), the net of each listed pin has its loads
+# split into groups of at most ECO_SPLIT_LOADS pins, each group behind a
+# buffer of ECO_SPLIT_CELL at its centre. The groups are made by halving
+# the loads' bounding box along its longer side until each is small
+# enough. A driver that already has the kit's fastest threshold cannot be
+# helped by a swap: the top's third sign-off run read 335 ps at FF on the
+# far loads of one 73-load net, whose SLVT BUFx10 driver itself gave
+# 20 ps; 111 ps of wire delay over 27 fF of wire made the slew.
+proc split_groups { items limit } {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $dx >= $dy ? 1 : 2 }] $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+set split_pins [eco_env ECO_SPLIT_PINS ""]
+if { $split_pins ne "" } {
+  set split_limit [eco_env ECO_SPLIT_LOADS 24]
+  set split_cell [eco_env ECO_SPLIT_CELL BUFx4f_ASAP7_75t_SL]
+  set dbu [$block getDbUnitsPerMicron]
+  set split_nets {}
+  set stream [open $split_pins]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    set inst [$block findInst [file dirname $name]]
+    if { $inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL" } {
+      error "The pin $name is not in the database."
+    }
+    set net [[$inst findITerm [file tail $name]] getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      error "The pin $name is on no signal net."
+    }
+    dict set split_nets [$net getName] $net
+  }
+  close $stream
+  dict for {name net} $split_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    if { [llength [$net getBTerms]] > 0 || [llength $loads] <= $split_limit } {
+      utl::warn FLW 979 "Net $name ([llength $loads] loads) is not split."
+      continue
+    }
+    set index 0
+    foreach group [split_groups $loads $split_limit] {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        lappend pins [eco_pin $iterm]
+        incr sx $x
+        incr sy $y
+      }
+      set cx [expr { double($sx) / [llength $group] / $dbu }]
+      set cy [expr { double($sy) / [llength $group] / $dbu }]
+      insert_buffer -buffer_cell $split_cell -load_pins $pins -location [list $cx $cy] \
+        -buffer_name ${name}_split${index}_buf -net_name ${name}_split$index
+      incr index
+    }
+    utl::info FLW 978 "Net $name: [llength $loads] loads split over $index buffers of $split_cell."
+  }
+}
+
+# ECO_REPAIR = 0 leaves out the repairs below, so that a round makes only
+# the splits above.
+set repair [eco_env ECO_REPAIR 1]
 set slew_margin [eco_env ECO_SLEW_MARGIN 0]
 set setup_margin [eco_env ECO_SETUP_MARGIN 0]
-if { $slew_margin > 0 } {
-  log_cmd repair_design -verbose -slew_margin $slew_margin
+if { !$repair } {
+  utl::info FLW 977 "ECO_REPAIR = 0: no repair of slew, load, setup or hold in this round."
 } else {
-  repair_design_helper
+  if { $slew_margin > 0 } {
+    log_cmd repair_design -verbose -slew_margin $slew_margin
+  } else {
+    repair_design_helper
+  }
+  repair_timing_helper -setup {*}[expr { $setup_margin > 0 ? [list -setup_margin $setup_margin] : {} }] -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing_helper -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -max_buffer_percent 10
 }
-repair_timing_helper -setup {*}[expr { $setup_margin > 0 ? [list -setup_margin $setup_margin] : {} }] -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing_helper -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -max_buffer_percent 10
 
 # Only new and resized cells move: the others are LOCKED while the
 # detailed placer runs and PLACED again after it.

@@ -39,6 +39,12 @@ set_case_analysis 0 [get_ports test_mode]
 # ---------------------------------------------------------------- electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The lane's timing views carry no transition limit on their pins, so the
+# kit's limit of 320 ps is set on the whole design. Without it neither the
+# repair nor sign-off judged the lanes' inputs: on the top's routed
+# database of 2026-12-26 (third sign-off run) 1,436 of them, on 414
+# broadcast nets, read up to 1,742.6 ps at SS.
+set_max_transition 320 [current_design]
 
 # ---------------------------------------------------------------- s_axis
 set stream_edge [at_mean_arrival clk_stream]
