@@ -33,6 +33,8 @@ D      d6a0854   the repair with 3 ps of hold margin, then fill,
                  extraction, final report, GDS and sign-off
 E      a414165   run D's repair with the faster Vt for drivers whose
                  loads read over 95% of the slew limit after the reroute
+F      98cd50a   the whole chain in one pass by ``make eco-lane`` at 6
+                 threads, then sign-off (section 12)
 =====  ========  ==========================================================
 
 The earlier runs on the balanced lane (commits 22d2159 to 20da3a7) are
@@ -421,9 +423,9 @@ run A's had 995.
 11 Open items
 =============
 
-* Runs B, D and E were made by the stages of three commits in turn, and the
-  whole chain at the last commit has not been run from the frozen lane in
-  one go. Since d6a0854 the ECO stage also keeps registers and clock cells
+* Runs B, D and E were made by the stages of three commits in turn. The
+  whole chain at one commit was run from the frozen lane in one go as run F
+  (section 12), and it did not reach sign-off. Since d6a0854 the ECO stage also keeps registers and clock cells
   in their rows, which run B's placement did not: there five clock cells
   moved more than 1 um, among them the trunk buffer ``delaybuf_4_clk_core``
   (y = 9.99 to 28.89 um) and two registers given up by about 23 um. The
@@ -440,3 +442,137 @@ run A's had 995.
 * The lane's ECO views were written from run E by the view script, one
   corner a session, but the top's ECO (``make eco-top``) and its sign-off
   were not run.
+
+12 One-pass rebuild
+===================
+
+Run F rebuilt the lane's ECO database at commit 98cd50a in one pass with
+``make eco-lane NUM_CORES=6`` on 2026-12-26. It started from copies of the
+frozen lane's results and views, dated in stage order so that make ran
+only the kit update, the three ECO stages, the final report and GDS, the
+views and ``eco/eco_check.py``. Make ended with status 0 after 80.3
+minutes. The stages took the following times.
+
+===========================  ==========  ====================================
+Stage                        Minutes     Result
+===========================  ==========  ====================================
+Kit update and ECO stage     2.5         3,210 replaced, 5 slew and 25 hold
+                                         buffers
+Reroute                      31.5        8,422 nets, 0 markers
+Repair and its reroute       44.3        7 slew buffers, 1 resize, 2 hold
+                                         buffers, 169 markers left
+Final report and GDS         1.1         ``6_final.*``
+Views, three corners         1.0         ``views/``
+===========================  ==========  ====================================
+
+The ECO stage and the reroute gave the figures of the d6a0854 stage in
+section 11. The legalization placed 582 replacements in the gap beside
+them, 478 by pushing other replacements, 268 by pushing neighbours and 359
+by the detailed placer, gave up 39 unchanged cells and moved 364 in all.
+The repair before routing read +74.07 ps of setup and +10.00 ps of hold,
+as in section 6. The reroute took 8,422 nets (96 clock nets, 5,152 touched
+signal nets and 3,174 of neighbours) and ended clean after 9,069, 590,
+289, 23, 2, 1, 1 and 0 markers, in 29.2 minutes of detailed routing at 6
+threads (run B took 40.7 minutes at 4).
+
+Since clock cells and registers now keep their rows, the rerouted lane
+read +52.27 ps of setup with the flow SDC and +52.21 ps in the functional
+mode at SS, where run B read -1.47 ps and -3.57 ps. Hold read -0.74 ps at
+the scan input of ``u_cmul.w_re_q[1]``, and 18 pins were over the slew
+limit (359.4 ps at most). The repair inserted 7 slew buffers, resized
+``sample_addr[0]`` from SDFHx1 (LVT) to SDFHx2 (RVT), found no setup
+violation and inserted 2 hold buffers. Its reroute took 82 nets (1 clock
+net, 24 touched and 57 of neighbours) and stopped in its third pass::
+
+    [ERROR DRT-1231] Pin cap_write_data\[64\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0973] No access point on a pin of cap_write_data\[64\]$_DFFE_PP_: its nets and every signal net are routed again.
+
+The second attempt routed every signal net again, with the clock wires
+kept, and its markers fell to 5,465, 686, 529, 201, 175 and 172 in the
+first six passes. From pass 14 to pass 64, the last, they stood at 169,
+so the route stalled (28.6 minutes). Of the 169 markers, 127 lie
+below y = 30 um, 123 name VDD or VSS, and 75 name a net of the clock tree.
+Of these, 67 are spacing on M1 and M2 between a clock wire and a rail,
+most of them between x = 32 and 36 um. The repair session's database
+has different wires on 64 of the 250 clock nets, among them 36 of the 38
+clock nets named in markers, so the later passes moved the kept clock
+wires and could not clear them.
+``eco/eco_repair.tcl`` does not stop on markers left by its reroute, and
+the stage went on. Its slew step swapped one driver::
+
+    [INFO FLW-0957] _15939_: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, 312.2 ps at its loads.
+
+After fill the functional setup read +31.37 ps at SS (run E: +84.10 ps)
+and the shift mode +5678.35 ps. ``eco/eco_check.py`` passed::
+
+    Banned instances replaced               3210  3210 required
+    Banned instances remaining                 0  0 allowed
+    Other cells added                         39
+    Other cells resized                        2
+    Other cells moved                        366
+    Other cells changed                      406  under 700 (4%)
+    Other cells changed, % of frozen        2.32  under 4%
+    Macros moved or changed                    0  0 allowed
+    Pins moved or changed                      0  0 allowed
+
+Run E's check counted 420 other cells changed (2.40%), 47 added, 2 resized
+and 372 moved.
+
+Run F was signed off with ``signoff run signoff/bwca_lane_eco.toml -j 6``
+(2026-12-26, 6.2 minutes), which compared its figures with the committed
+row ``bwca_lane_eco`` of ``runs/signoff.csv`` and ended::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.031367, recorded as 0.084099 (within 0.0235)
+    SIGNOFF FAIL bwca_lane_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every other check passed, among them frozen, equiv, lvs, drc, routing,
+slack, electrical, clocks, ir, gatesim and mutants. The worst setup path is
+now the output ``res_weight[10]``, from its register (+31.4 ps), which run
+E had resized to SDFHx2 (RVT) and run F keeps at the frozen SDFHx1 (LVT).
+The routing check counted 0 violations, shorts and opens, and notes that
+nets with a non-default rule were held to the LEF's spacing. The DRC deck
+ran on 36 of the die's 126 windows. The router's 169 markers therefore do
+not appear in the sign-off figures. The table compares the sign-off
+figures of run E, the signed-off ECO, with those of run F.
+
+=============================  ==============  ==============
+Figure                         Run E           Run F
+=============================  ==============  ==============
+Verdict                        PASS            FAIL (record)
+Setup slack, func, SS          +84.1 ps        +31.4 ps
+Setup slack, func, TT          +202.0 ps       +169.3 ps
+Setup slack, func, FF          +268.0 ps       +247.7 ps
+Hold slack, SS                 +24.9 ps        +26.0 ps
+Hold slack, TT                 +14.0 ps        +15.5 ps
+Hold slack, FF                 +1.3 ps         +4.4 ps
+Worst slew, SS                 305.0 ps        299.4 ps
+Clock slew, TT                 56.0 ps         54.0 ps
+IR drop, VDD                   0.669%          0.665%
+Cells added                    47              39
+Cells removed                  0               0
+Cells resized                  3,212           3,212
+Cells moved                    2,595           2,590
+Nets rerouted                  7,821           14,232
+Wire length, um                158,019         157,031
+Vias                           183,211         174,421
+Cell area, um2                 2,198.8         2,197.6
+Power, mW                      32.980          32.964
+=============================  ==============  ==============
+
+The two databases share 17,188 standard cells of the same master and
+place. A further 345 cells lie elsewhere and 6 have another master. Of the
+added cells, 13 are in run E only and 5 in run F only. Run E remains the
+signed-off ECO database, and ``runs/signoff.csv`` was not changed.
+
+The following failed or was not checked in run F.
+
+* The reroute of the repair met DRT-1231 and, routing every signal net
+  again, stalled at 169 markers. Whether they break the kit's rules was not
+  settled, since sign-off counts none of them.
+* A reroute that ends with markers does not stop ``eco/eco_repair.tcl``,
+  so make wrote the database, its GDS and views with 169 markers and exited
+  with status 0.
+* Sign-off failed on the record, by 52.7 ps of setup against run E's row.
+* Run F's views were written but not compared with run E's, and the top's
+  ECO was not run on them.
