@@ -357,3 +357,41 @@ the flow runs' records.
        one row of such a pin, and the clean-up runs after the repair
        session has ended.
      - Top flow record, section 5.
+   * - L-20
+     - The lane's timing views carry no transition limit on their pins, so
+       neither the top's repair nor sign-off judged the lanes' inputs. On
+       the third top sign-off run's database, 1,436 lane input pins on 414
+       broadcast nets read up to 1,742.6 ps at SS, and flat timing missed
+       setup by 46.8 ps at ``u_lane3/layer_u[61]`` behind one of them.
+     - Both mode SDCs of the top set the kit's 320 ps limit on the whole
+       design. The closing round's repair buffered the 414 nets with 727
+       buffers.
+     - Top flow record, section 7: 54 pins over at SS in the fourth top
+       sign-off run (19 lane inputs), worst 576.1 ps, at the crowded entry
+       to lane 0; flat setup +15.6 ps.
+   * - L-21
+     - Slew at FF stayed 15 ps over on the far loads of one 73-load net
+       whose SLVT driver gave 20 ps itself: the wire made the slew.
+     - A round can split a listed net's loads into groups behind buffers
+       (``ECO_SPLIT_PINS``).
+     - Top flow record, section 7 (4 buffers).
+   * - L-22
+     - The flat core clock skew was 170.1 ps at SS: the top's registers sat
+       at 655 to 826 ps, the lanes' at 729 to 770 ps.
+     - ``clock_plan.tcl`` reads the routed arrivals of both levels at SS
+       and plans stage changes in the top's tree that bring every register
+       into a 68 ps window. Stages go in front of whole subtrees where all
+       their leaves allow it, so that paths inside a subtree keep their
+       skew, and a late leaf loses its own balance stages.
+     - Top flow record, section 7 (6 stages added, 3 removed): flat skew
+       69.0 ps at SS, 74.4 ps at TT, 75.6 ps at FF.
+   * - L-23
+     - The closing round's route stopped at 883 markers after ten passes,
+       all where the broadcast nets and their 727 new repeaters enter
+       lane 0's west pins (x 100 to 160 um, y 40 to 60 um). Sign-off reads
+       36 shorts there, and the repeaters' slews exceed the limit on the
+       detoured wires.
+     - Open. The repeaters should be spread along the nets before
+       legalization, the window's nets routed again in a clean-up route,
+       and slew and hold repaired on the routed extraction.
+     - Fourth top sign-off run, 2026-12-26 (``signoff/pending``).

@@ -61,6 +61,11 @@ The reset pins have a maximum delay of one core period to the registers and
 no hold check. ``scan_en`` and ``test_mode`` are static
 within a mode and must be held low in function mode.
 
+The kit's transition limit of 320 ps holds at every pin, the lane's pins
+included. The lane's Liberty views carry no limit of their own, so a design
+that places the lane must set one, as the top's mode SDCs do with
+``set_max_transition 320`` on the whole design.
+
 3 Clocks
 ========
 

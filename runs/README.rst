@@ -32,6 +32,7 @@ Lane, repaired again        GDS, repair         +65.7 ps   0        +10.0 ps   0
 Top, views read back        GDS, repair         -13.1 ps   -0.02    -27.7 ps   0         1,689  7,997
 Top, second repair round    GDS, two rounds     +16.2 ps   0        +6.1 ps    0         1,086  8,080
 Top, slew ECO               GDS, Vt swap        +16.2 ps   0        +6.1 ps    0         1,086  8,080
+Top, closing round          GDS, clock plan     +15.6 ps   0        -1.7 ps    0         840    8,353
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -46,7 +47,10 @@ the top's second sign-off run, on the database of that round (SIGNOFF
 OPEN, 43 pins over the slew limit at SS after its full reroute,
 top_route.rst, section 5), and the "slew ECO" row the third, after 38
 drivers took the SLVT version of their cell (SIGNOFF FAIL on 19 pins of
-slew at FF, section 6). The cell area is the sign-off's
+slew at FF, section 6). The "closing round" row is the fourth, after the
+clock plan and the buffering of the lanes' inputs (SIGNOFF FAIL on routing,
+DRC, LVS and hold at the entry to lane 0, flat skew 69.0 ps at SS,
+section 7). The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.

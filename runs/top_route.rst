@@ -342,7 +342,119 @@ It passes slew at SS and TT, and setup (+16.2 ps), hold (+6.1 ps), clocks,
 macros, routing, DRC and the rest pass as in the second run. The run wrote
 its figures to ``runs/signoff.csv``, and they were taken back, since the
 record is kept for a run that closes. At FF,
-19 input pins on one net (``_53348_/A`` and its neighbours, driven by
-``_39055_``, an INVx1) stay 10 to 15 ps over the limit: a faster threshold
-alone does not give that driver the strength its load needs, and a stronger
-cell or a buffer moves cells and wires.
+19 input pins on one net (``_53348_/A`` and its neighbours) stay 10 to
+15 ps over the limit. The net (``net4810``) has 73 loads over a 25 x 12 um
+area and is driven by ``place4811``, a BUFx10 that the swap had already made
+SLVT. The driver's own output slew is 20 ps; 111 ps of wire delay on its
+27 fF of wire gives the far loads 335 ps, so only splitting the load helps
+(section 7).
+
+7 Closing round
+===============
+
+Two findings from the third sign-off run's database shaped one more repair
+round. First, the lane's Liberty views carry no transition limit on their
+pins, so neither the flow's repair nor sign-off judged the lanes' inputs.
+With the kit's 320 ps set on the whole design (``set_max_transition 320
+[current_design]``, now in both mode SDCs), ``signoff run --only
+sdc,electrical`` on that database read 1,436 lane input pins over the limit
+on 414 broadcast nets, up to 1,742.6 ps at SS (``u_lane3/cap_wdata[46]``).
+Flat timing missed setup by 46.8 ps at ``u_lane3/layer_u[61]`` behind one
+of them, where the top's INVx5 drives 67 fF of wire to all four lanes and
+the far lane's pin reads 1,568.6 ps. Second, the flat core clock skew
+(``make check-flat-timing`` on the same outputs) was 170.1 ps at SS, with
+the top's registers at 655 to 826 ps and the lanes' at 729 to 770 ps.
+
+``make top-closing-round`` runs ``hold_eco.tcl`` once more on the filled
+database (``5_route.odb``, fillers removed first) with three additions:
+
+* ``clock_plan.tcl`` reads, in a session of its own at SS on the round's
+  extraction, the arrival of every register of the top and of the lanes'
+  registers (the lane's pin arrival plus its slow view's insertion, less
+  13.5 ps by which the view's late arrivals exceed the flat means), and
+  chooses stage changes that bring all of them into a window of 68 ps.
+  Stages of the balance cell (BUFx4, 27.0 ps) go in front of the highest
+  node whose every leaf allows them, so that paths inside the subtree keep
+  their skew; nodes above a memory's clock buffer, a lane or a port are
+  left alone; a late leaf loses its own balance stages.
+* ``ECO_SPLIT_PINS`` names the pins of the third run's ``max_slew``
+  reports; each net among them with more than 24 loads is split into
+  groups behind BUFx4f buffers by halving the loads' bounding box.
+* The repair reads the committed SDC, so ``repair_design`` sees the
+  lanes' inputs.
+
+The plan and the repair, from the round's log (``5_4_eco4``)::
+
+    Clock plan: 619 leaves, 664 tree nodes, registers 655.5 to 825.5 ps, lanes' registers 728.7 to 770.3 ps at the slow corner
+    Clock plan: +1 in front of clkbuf_0_clk_core (BUFx24_ASAP7_75t_L), 7128 registers below
+    Clock plan: +1 in front of delaybuf_5_clk_core (BUFx24_ASAP7_75t_L), 808 registers below
+    Clock plan: +1 in front of clock_leaf_delay_272_buf (BUFx4_ASAP7_75t_L), 144 registers below
+    Clock plan: +1 in front of delaybuf_4_clk_core (BUFx24_ASAP7_75t_L), 864 registers below
+    Clock plan: +1 in front of clkbuf_1_0__f__38689_ (BUFx24_ASAP7_75t_L), 198 registers below
+    Clock plan: +1 in front of clkbuf_1_1_0_clk_core_regs (BUFx24_ASAP7_75t_L), 186 registers below
+    Clock plan: -3 above clkbuf_leaf_19_clk_core_regs (7 registers, 822.3 to 825.5 ps)
+    [INFO FLW-0978] Net net4810: 73 loads split over 4 buffers of BUFx4f_ASAP7_75t_SL.
+    [INFO RSZ-0038] Inserted 727 buffers in 414 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 506 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 228 hold buffers.
+    [INFO FLW-0962] 5023 nets touched by the repair, 13 of them clock nets; their wires are routed again.
+
+The plan moved most of the top's registers 27 ps later against the lanes,
+which took hold at the fast corner to -25.3 ps before the hold repair (the
+lanes' outputs into the top had 9 ps of hold to spare at FF). Of the
+window's width, 12 ps are left against the 80 ps limit for the reroute.
+
+The round's first run allowed 30 router passes. The markers fell from
+17,990 after the first pass to 3,206, 2,277 and 1,367, then by 20 to 100 a
+pass to 909 after the tenth and 777 after the twelfth, while a pass grew to
+9 to 11 minutes. It was stopped there, since 18 more passes would not have
+ended before the session's sign-off run, and run again with ten passes
+(``DETAILED_ROUTE_END_ITERATION=10``), which the Makefile target now sets.
+At 8 threads the second run repeated the first one's plan, repair and
+legalization exactly.
+
+The ten passes ended at 883 markers, every one of them in x = 100 to
+160 um, y = 40 to 60 um, where the broadcast nets and their new repeaters
+enter lane 0's west pins (368 shorts, 266 end-of-line keep-outs and 133
+spacing markers in the router's report). The closing report of the round
+read +15.6 ps of setup, -1.7 ps of hold at the fast corner and 54 pins over
+the slew limit, worst 576.1 ps at ``wire18815/A``. No clean-up route was
+run.
+
+The fourth sign-off run (``signoff run signoff/bwca.toml -j 12``,
+2026-12-26, 20 minutes) ended::
+
+    SIGNOFF FAIL bwca (not signed off): 24 passed; failed: routing, drc, lvs, slack; open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The table compares it with the third run. Flat timing is ``make
+check-flat-timing`` on each run's outputs.
+
+=================================  ======================  ======================
+Figure                             Third run               Fourth run
+=================================  ======================  ======================
+Setup, SS                          +16.2 ps                +15.6 ps
+Hold, FF                           +6.1 ps                 -1.7 ps (10 endpoints)
+Lane input pins over 320 ps, SS    1,436 (not judged)      19 (54 pins in all)
+Worst slew, SS                     1,742.6 ps (lane pin)   576.1 ps
+Clock slew, TT; port skew          52.1 ps; 30.9 ps        55.5 ps; 30.6 ps
+Flat core clock skew, SS/TT/FF     170.1 / 140.8 / 123.9   69.0 / 74.4 / 75.6 ps
+Flat setup, SS                     -46.8 ps                +15.6 ps
+Routing, DRC, LVS                  pass                    fail (lane 0's entry)
+Placed cells; cell area            58,145; 8,079.9 um2     59,419; 8,353.1 um2
+Router markers                     1,086                   840
+IR drop; power                     1.53%; 156.2 mW         1.53%; 156.3 mW
+=================================  ======================  ======================
+
+The third run's slew row is read from ``signoff run --only
+sdc,electrical`` with the design's limit; the run itself passed slew with
+the SDC of its day. The clock plan met its aim: the flat skew is within
+the limit at every corner, and the flat setup miss behind the broadcast
+nets is gone. The new misses all come from the crowded entry to lane 0: the
+router could not clear it in ten passes, and the repair sized the
+repeaters there on placement estimates, which the detours then exceeded.
+The next round should spread those repeaters along the nets before they
+are legalized, route the window's nets again in a clean-up route (which
+took 307 markers to 0 in four passes on an earlier top), and repair slew
+and hold on the routed extraction. ``build/bwca`` holds the fourth run's
+database.
