@@ -367,8 +367,7 @@ the flow runs' records.
        design. The closing round's repair buffered the 414 nets with 727
        buffers.
      - Top flow record, section 7: 54 pins over at SS in the fourth top
-       sign-off run (19 lane inputs), worst 576.1 ps, at the crowded entry
-       to lane 0; flat setup +15.6 ps.
+       sign-off run (19 lane inputs), worst 576.1 ps; flat setup +15.6 ps.
    * - L-21
      - Slew at FF stayed 15 ps over on the far loads of one 73-load net
        whose SLVT driver gave 20 ps itself: the wire made the slew.
@@ -389,8 +388,8 @@ the flow runs' records.
      - The closing round's route stopped at 883 markers after ten passes,
        all where the broadcast nets and their 727 new repeaters enter
        lane 0's west pins (x 100 to 160 um, y 40 to 60 um). Sign-off reads
-       36 shorts there, and the repeaters' slews exceed the limit on the
-       detoured wires.
+       36 shorts there. Slew exceeds the limit on 54 pins (lane inputs,
+       new repeaters, scan-enable pins), sized on placement estimates.
      - Open. The repeaters should be spread along the nets before
        legalization, the window's nets routed again in a clean-up route,
        and slew and hold repaired on the routed extraction.

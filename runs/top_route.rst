@@ -450,11 +450,16 @@ The third run's slew row is read from ``signoff run --only
 sdc,electrical`` with the design's limit; the run itself passed slew with
 the SDC of its day. The clock plan met its aim: the flat skew is within
 the limit at every corner, and the flat setup miss behind the broadcast
-nets is gone. The new misses all come from the crowded entry to lane 0: the
-router could not clear it in ten passes, and the repair sized the
-repeaters there on placement estimates, which the detours then exceeded.
-The next round should spread those repeaters along the nets before they
-are legalized, route the window's nets again in a clean-up route (which
-took 307 markers to 0 in four passes on an earlier top), and repair slew
-and hold on the routed extraction. ``build/bwca`` holds the fourth run's
+nets is gone. The routing, DRC and LVS misses all lie at the crowded entry to
+lane 0, which the router could not clear in ten passes. The 54 slew pins at
+SS are 19 lane inputs (6 of lane 0, 11 of lane 1, 2 of lane 3), 17 inputs of
+the new repeaters and 17 scan-enable pins of top registers, plus one D pin:
+the repair sized the repeaters on placement estimates, and the routed wires
+came out longer (the scan-enable pins were not examined). The hold misses
+are 10 endpoints, the worst on ring registers of the gain unit (``u_gain.u_ring``),
+which the round had repaired to +10 ps on estimates. The next round should
+spread the repeaters along the nets before they are legalized, route the
+window's nets again in a clean-up route (which took 307 markers to 0 in
+four passes on an earlier top), and repair slew and hold on the routed
+extraction. ``build/bwca`` holds the fourth run's
 database.
