@@ -457,9 +457,12 @@ the new repeaters and 17 scan-enable pins of top registers, plus one D pin:
 the repair sized the repeaters on placement estimates, and the routed wires
 came out longer (the scan-enable pins were not examined). The hold misses
 are 10 endpoints, the worst on ring registers of the gain unit (``u_gain.u_ring``),
-which the round had repaired to +10 ps on estimates. The next round should
-spread the repeaters along the nets before they are legalized, route the
-window's nets again in a clean-up route (which took 307 markers to 0 in
-four passes on an earlier top), and repair slew and hold on the routed
-extraction. ``build/bwca`` holds the fourth run's
+which the round had repaired to +10 ps on estimates. A clean-up route
+(``route_clean.tcl``, 12 threads, on a copy of the database, 2026-12-26)
+read 1,102 markers on loading and still 1,102 after each of three passes
+(9, 9 and 2 minutes), so it was stopped: rerouting alone does not clear the
+window, unlike the 307 markers of an earlier top, which went to 0 in four
+passes. The next round should spread the repeaters along the nets before
+they are legalized, so that the entry to lane 0 is less crowded, and repair
+slew and hold on the routed extraction. ``build/bwca`` holds the fourth run's
 database.
