@@ -409,7 +409,7 @@ The round's first run allowed 30 router passes. The markers fell from
 17,990 after the first pass to 3,206, 2,277 and 1,367, then by 20 to 100 a
 pass to 909 after the tenth and 777 after the twelfth, while a pass grew to
 9 to 11 minutes. It was stopped there, since 18 more passes would not have
-ended before the session's sign-off run, and run again with ten passes
+ended in time for a sign-off run that day, and run again with ten passes
 (``DETAILED_ROUTE_END_ITERATION=10``), which the Makefile target now sets.
 At 8 threads the second run repeated the first one's plan, repair and
 legalization exactly.
