@@ -359,10 +359,10 @@ top-slew-eco:
 # split behind buffers; repair_design now sees the design's transition
 # limit on the lanes' inputs; setup and hold are repaired with 10 ps to
 # spare, and only the touched nets and their neighbours' are routed again.
-# The router stops after ten passes, and no clean-up route follows: on the
-# top its markers fell from 17,990 to 909 by then and only to 777 in the
-# next two, at 9 to 11 minutes a pass. Run it after make signoff-top, and
-# sign off again.
+# The router stops after iteration 10, and no clean-up route follows: on
+# the top its markers fell from 17,990 to 883 by then and only to 777 in
+# the next pass, at 9 to 11 minutes a pass. Run it after make signoff-top,
+# and sign off again.
 TOP_CLOSING := ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=10
 
 top-closing-round:

@@ -385,7 +385,7 @@ the flow runs' records.
      - Top flow record, section 7 (6 stages added, 3 removed): flat skew
        69.0 ps at SS, 74.4 ps at TT, 75.6 ps at FF.
    * - L-23
-     - The closing round's route stopped at 883 markers after ten passes,
+     - The closing round's route stopped at 883 markers after eleven passes,
        all where the broadcast nets and their 727 new repeaters enter
        lane 0's west pins (x 100 to 160 um, y 40 to 60 um). Sign-off reads
        36 shorts there. Slew exceeds the limit on 54 pins (lane inputs,

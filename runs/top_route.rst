@@ -409,13 +409,13 @@ The round's first run allowed 30 router passes. The markers fell from
 17,990 after the first pass to 3,206, 2,277 and 1,367, then by 20 to 100 a
 pass to 909 after the tenth and 777 after the twelfth, while a pass grew to
 9 to 11 minutes. It was stopped there, since 18 more passes would not have
-ended in time for a sign-off run that day, and run again with ten passes
-(``DETAILED_ROUTE_END_ITERATION=10``), which the Makefile target now sets.
-At 8 threads the second run repeated the first one's plan, repair and
-legalization exactly.
+ended in time for a sign-off run that day, and run again with the passes
+bounded (``DETAILED_ROUTE_END_ITERATION=10``), which the Makefile target
+now sets. At 8 threads the second run repeated the first one's plan,
+repair, legalization and marker counts exactly.
 
-The ten passes ended at 883 markers, every one of them in x = 100 to
-160 um, y = 40 to 60 um, where the broadcast nets and their new repeaters
+The eleven passes (iterations 0 to 10) ended at 883 markers, every one of
+them in x = 100 to 160 um, y = 40 to 60 um, where the broadcast nets and their new repeaters
 enter lane 0's west pins (368 shorts, 266 end-of-line keep-outs and 133
 spacing markers in the router's report). The closing report of the round
 read +15.6 ps of setup, -1.7 ps of hold at the fast corner and 54 pins over
@@ -451,7 +451,7 @@ sdc,electrical`` with the design's limit; the run itself passed slew with
 the SDC of its day. The clock plan met its aim: the flat skew is within
 the limit at every corner, and the flat setup miss behind the broadcast
 nets is gone. The routing, DRC and LVS misses all lie at the crowded entry to
-lane 0, which the router could not clear in ten passes. The 54 slew pins at
+lane 0, which the router could not clear in eleven passes. The 54 slew pins at
 SS are 19 lane inputs (6 of lane 0, 11 of lane 1, 2 of lane 3), 17 inputs of
 the new repeaters and 17 scan-enable pins of top registers, plus one D pin:
 the repair sized the repeaters on placement estimates, and the routed wires

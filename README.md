@@ -34,7 +34,7 @@ that bring the registers of both levels into one window and buffered the
 (limit 80 ps, `make check-flat-timing`), and flat setup passes. The fourth
 top sign-off run (2026-12-26) fails on routing, DRC and LVS (36 shorts), all
 at the crowded entry of those nets to lane 0, where the round's route
-stopped at 883 markers after ten passes. Hold misses by 1.7 ps at FF on 10
+stopped at 883 markers after eleven passes. Hold misses by 1.7 ps at FF on 10
 endpoints (the worst on the gain unit's ring registers), and slew is over the limit on
 54 pins: 19 lane inputs, 17 inputs of the new repeaters and 17 scan-enable
 pins of top registers (`runs/top_route.rst`, section 7). The lane's kit-update ECO gives
