@@ -359,11 +359,18 @@ top-slew-eco:
 # split behind buffers; repair_design now sees the design's transition
 # limit on the lanes' inputs; setup and hold are repaired with 10 ps to
 # spare, and only the touched nets and their neighbours' are routed again.
-# The router stops after iteration 10, and no clean-up route follows: on
-# the top its markers fell from 17,990 to 883 by then and only to 777 in
-# the next pass, at 9 to 11 minutes a pass. Run it after make signoff-top,
-# and sign off again.
-TOP_CLOSING := ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=10
+# The round's first run left all of its 883 router markers (after 10
+# passes) in the 8 um below lane 0's pin field, where its repair had put
+# 224 BUFx16f repeaters and 88 hold buffers; the new and resized cells now
+# keep out of a band 8 um deep at each lane's pin edge, over the pins' span
+# and 22 um beyond (ECO_PIN_KEEPOUT), with a site of room on each side.
+# Slew is repaired with 15% to spare and hold with 14 ps, since the routed
+# wires took back 10 ps of hold and 256 ps of slew after that run. The
+# round runs at 12 threads, and the router stops after iteration 14.
+# Run it after make signoff-top, and sign off again.
+TOP_CLOSING := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=14 \
+               ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
+               ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
 
 top-closing-round:
 	grep -h VIOLATED $(TOP_SIGNOFF)/timing/*/*/max_slew.rpt | awk '{print $$1}' | sort -u > build/bwca/split_pins.txt || true

@@ -457,7 +457,89 @@ if { $changed == 0 } {
   exit
 }
 utl::info FLW 961 "Legalizing $changed new or resized instances."
+# With ECO_PIN_KEEPOUT set (um), the new and resized cells keep out of a
+# band of that depth on both sides of each edge of a hardened block that
+# carries its pins, over the pins' span and ECO_PIN_KEEPOUT_MARGIN um
+# beyond it (the block itself takes no cells). The top's closing round put
+# 224 BUFx16f repeaters and 88 hold buffers in the 8 um below lane 0's pin
+# field and round its lower-left corner, where the lanes' 487 pins each
+# already meet the buses to the lanes beyond; all 883 of the router's
+# remaining markers lay there. Cells already placed there stay, and the
+# band is taken away again once the cells are legal. ECO_NEW_PADDING gives
+# the new and resized cells that many sites of room on each side.
+# ECO_PIN_KEEPOUT_MASTERS (a pattern) limits the bands to some blocks.
+set keepout [eco_env ECO_PIN_KEEPOUT 0]
+set keepout_margin [eco_env ECO_PIN_KEEPOUT_MARGIN 20]
+set keepout_masters [eco_env ECO_PIN_KEEPOUT_MASTERS *]
+set bands {}
+if { $keepout > 0 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [expr { round($keepout * $dbu) }]
+  set reach [expr { round($keepout_margin * $dbu) }]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || ![string match $keepout_masters [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach {edge near} [list \
+        S [expr { [$pin yMin] - [$box yMin] }] N [expr { [$box yMax] - [$pin yMax] }] \
+        W [expr { [$pin xMin] - [$box xMin] }] E [expr { [$box xMax] - [$pin xMax] }]] {
+        if { $near < $dbu } {
+          dict lappend edges $edge $pin
+        }
+      }
+    }
+    dict for {edge pins} $edges {
+      set low [tcl::mathfunc::min {*}[lmap pin $pins { expr { $edge in {S N} ? [$pin xMin] : [$pin yMin] } }]]
+      set high [tcl::mathfunc::max {*}[lmap pin $pins { expr { $edge in {S N} ? [$pin xMax] : [$pin yMax] } }]]
+      set low [expr { $low - $reach }]
+      set high [expr { $high + $reach }]
+      switch $edge {
+        S { set at [$box yMin] }
+        N { set at [$box yMax] }
+        W { set at [$box xMin] }
+        E { set at [$box xMax] }
+      }
+      if { $edge in {S N} } {
+        set rect [list $low [expr { $at - $depth }] $high [expr { $at + $depth }]]
+      } else {
+        set rect [list [expr { $at - $depth }] $low [expr { $at + $depth }] $high]
+      }
+      lassign $rect x0 y0 x1 y1
+      set x0 [expr { max($x0, [$core xMin]) }]
+      set y0 [expr { max($y0, [$core yMin]) }]
+      set x1 [expr { min($x1, [$core xMax]) }]
+      set y1 [expr { min($y1, [$core yMax]) }]
+      lappend bands [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      utl::info FLW 982 "Pin keep-out of [$inst getName] ($edge edge, [llength $pins] pins):\
+ [format "%.2f %.2f %.2f %.2f" [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }] [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }]] um."
+    }
+  }
+}
+set padding [eco_env ECO_NEW_PADDING 0]
+if { $padding > 0 } {
+  set padded {}
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] && [$inst getPlacementStatus] ne "LOCKED" && ![[$inst getMaster] isBlock] } {
+      lappend padded [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
+}
 detailed_placement -max_displacement {40 100}
+foreach band $bands {
+  odb::dbBlockage_destroy $band
+}
+if { $padding > 0 } {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
