@@ -381,3 +381,19 @@ top-closing-round:
 	$(TOP) do-finish do-gds
 
 .PHONY: top-closing-round
+
+# The last violations after the closing round's route are repaired by one
+# more pass of the same stage on its routed database, with the same
+# margins and keep-out bands, but with no clock plan and no split.
+TOP_CLOSING_FIX := NUM_CORES=12 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=14 \
+                   ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
+                   ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
+
+top-closing-fix:
+	$(TOP) $(TOP_CLOSING_FIX) ECO_INPUT=5_route ECO_OUTPUT=5_2_route \
+	  RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing_fix $(RUN)
+	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_4_closing_fix_finish $(RUN)
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) do-finish do-gds
+
+.PHONY: top-closing-fix

@@ -150,7 +150,9 @@ extraction, in a session of its own.
    and hold with 3 ps, by sizing and buffering only. The new cells are
    legalized as in step 4 but without the spare share, setup is repaired
    again on their places, and their nets are rerouted as in step 6
-   (``eco_repair_drc.rpt-N.rpt``).
+   (``eco_repair_drc.rpt-N.rpt``). ``6_0_eco_repair.odb`` is written, and
+   the stage stops with an error if the router leaves any marker. This
+   stop has not yet been met in a run.
 9. The rerouted database is extracted again. Every driver whose loads read
    over 95% of the 320 ps slew limit takes the faster Vt of the same cell,
    whose pins are the same, so that no wire changes. ``6_0_eco_repair.odb``

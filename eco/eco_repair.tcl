@@ -85,10 +85,18 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- rerouting
+set markers 0
 if { [llength [eco_changed_cells $start]] > 0 } {
-  eco_reroute $start $start_pins $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(LOG_DIR)/*eco*.log
+  set markers [eco_reroute $start $start_pins $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(LOG_DIR)/*eco*.log]
 }
 write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+
+# A reroute that stalls ends the stage once its database is written. The
+# lane's one-pass rebuild had gone on to write its fill, GDS and views
+# with 169 markers.
+if { $markers > 0 } {
+  utl::error FLW 983 "The repair's reroute leaves $markers router markers (eco_repair_drc.rpt)."
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log
 
 # ---------------------------------------------------------------- slew on the new wires
