@@ -364,11 +364,13 @@ top-slew-eco:
 # 224 BUFx16f repeaters and 88 hold buffers; the new and resized cells now
 # keep out of a band 8 um deep at each lane's pin edge, over the pins' span
 # and 22 um beyond (ECO_PIN_KEEPOUT), with a site of room on each side.
-# Slew is repaired with 15% to spare and hold with 14 ps, since the routed
-# wires took back 10 ps of hold and 256 ps of slew after that run. The
-# round runs at 12 threads, and the router stops after iteration 14.
+# Slew is repaired with 15% to spare, since the routed wires read up to
+# 256 ps over the limit after that run. Hold keeps 10 ps: 14 ps asked for
+# 2,260 hold buffers at 2,720 endpoints (228 at 10 ps), and the few that
+# the routed wires take back are left to top-closing-fix. The round runs
+# at 12 threads, and the router stops after iteration 14.
 # Run it after make signoff-top, and sign off again.
-TOP_CLOSING := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=14 \
+TOP_CLOSING := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=10 \
                ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
                ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
 
@@ -384,8 +386,10 @@ top-closing-round:
 
 # The last violations after the closing round's route are repaired by one
 # more pass of the same stage on its routed database, with the same
-# margins and keep-out bands, but with no clock plan and no split.
-TOP_CLOSING_FIX := NUM_CORES=12 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=14 \
+# keep-out bands but no clock plan and no split. Hold keeps only 3 ps, so
+# that the pass buffers the endpoints that miss and leaves the hundreds
+# within 10 ps alone.
+TOP_CLOSING_FIX := NUM_CORES=12 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=3 \
                    ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
                    ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
 
