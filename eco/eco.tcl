@@ -7,13 +7,22 @@ set kit $::env(KIT_UPDATE_DIR)
 set start_spef $::env(OBJECTS_DIR)/eco_start.spef
 source $eco_dir/sessions.tcl
 
+# ---------------------------------------------------------------- masters
+# The top's frozen database holds the frozen lane's abstract, and sign-off
+# compares the ECO top's lane master with the ECO lane's LEF. Every block
+# master is refreshed from the LEFs that the level reads before anything
+# else, and the copy is written only when a master differs, so a level
+# whose macros are unchanged starts from its frozen database itself.
+set start_db [refresh $::env(ECO_START) $::env(OBJECTS_DIR)/eco_start_refreshed.odb]
+
+# ---------------------------------------------------------------- frozen figures
 # The kit's rules give the frozen figures, and the raised ones the loss
 # that the update brings before any change.
 set frozen_spef $::env(OBJECTS_DIR)/eco_start_kit.spef
-extract $::env(ECO_START) $::env(PLATFORM_DIR)/rcx_patterns.rules $frozen_spef
-extract $::env(ECO_START) $::env(RCX_RULES) $start_spef
-margin $::env(ECO_START) $frozen_spef "frozen, kit rules"
-margin $::env(ECO_START) $start_spef "frozen, raised rules"
+extract $start_db $::env(PLATFORM_DIR)/rcx_patterns.rules $frozen_spef
+extract $start_db $::env(RCX_RULES) $start_spef
+margin $start_db $frozen_spef "frozen, kit rules"
+margin $start_db $start_spef "frozen, raised rules"
 
 # ---------------------------------------------------------------- design
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -21,7 +30,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_COMMON)/reroute.tcl
 
-read_db $::env(ECO_START)
+read_db $start_db
 read_sdc $::env(ECO_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]

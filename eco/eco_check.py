@@ -61,6 +61,10 @@ removed = others - eco.keys()
 resized = {name for name in others & eco.keys() if frozen[name][0] != eco[name][0]}
 moved = {name for name in others & eco.keys() if frozen[name][1:] != eco[name][1:]}
 changed = added | removed | resized | moved
+# A macro is compared by master name, place and orientation. The top's ECO
+# takes the ECO lane's abstract under the same master name, which is a
+# change that the ECO must make, and sign-off's macros check compares that
+# abstract with the ECO lane's LEF.
 macros_moved = sorted(name for name in frozen_macros if eco_macros.get(name) != frozen_macros[name])
 pins_moved = sorted(name for name in frozen_pins.keys() | eco_pins.keys() if frozen_pins.get(name) != eco_pins.get(name))
 limit = CHANGE_LIMIT * len(frozen)

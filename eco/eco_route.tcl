@@ -7,7 +7,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_COMMON)/reroute.tcl
 
-# The frozen cells and nets, read from the frozen database
+# The frozen cells and nets, read from the frozen database. A master
+# refresh keeps every name and place, so this serves the refreshed copy too.
 set frozen [odb::dbDatabase_create]
 odb::read_db $frozen $::env(ECO_START)
 set start [eco_cells [[$frozen getChip] getBlock]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# sessions.tcl : extraction and setup timing in sessions of their own
+# sessions.tcl : master refresh, extraction and timing in own sessions
 # ============================================================================
 
 # Extraction rewrites the wires that it reads and drops the router's
@@ -9,6 +9,20 @@
 set margin_sdcs $::env(ECO_SDC)
 if { [info exists ::env(MARGIN_SDCS)] } {
   set margin_sdcs $::env(MARGIN_SDCS)
+}
+
+# The database with the current LEF's block masters, or the one given when
+# every master matches its LEF
+proc refresh { database copy } {
+  file delete -force $copy
+  set ::env(ECO_DB) $database
+  set ::env(ECO_DB_OUT) $copy
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(FLOW_COMMON)/refresh_masters.tcl >@ stdout 2>@ stderr
+  if { [file exists $copy] } {
+    return $copy
+  }
+  return $database
 }
 
 proc extract { database rules spef } {
