@@ -53,14 +53,20 @@ foreach cell [split [string trim [exec cat $kit/dont_use.txt]] "\n"] {
 }
 set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 
+proc eco_figures { title } {
+  puts "$title:"
+  foreach corner $::env(CORNERS) {
+    puts [format "  %-8s setup %8.2f ps, TNS %9.2f ps   hold %8.2f ps, TNS %9.2f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $start_spef
 }
-puts "Frozen, raised rules:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_figures "Frozen, raised rules"
 
 # ---------------------------------------------------------------- replacement
 set start [eco_cells]
@@ -105,14 +111,8 @@ write_db $::env(RESULTS_DIR)/6_0_eco_legal.odb
 
 # Nets that the repair adds or changes get placement estimates with the
 # raised RC, and every other net keeps its extraction.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $start_spef
-}
-puts "Replaced, raised rules:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_read_parasitics $start_spef $start_pins
+eco_figures "Replaced, raised rules"
 
 # ---------------------------------------------------------------- repair
 # Sizing and buffering only, because removed buffers, swapped pins and
@@ -124,14 +124,8 @@ repair_timing_helper -hold -skip_pin_swap -skip_gate_cloning -skip_buffer_remova
   -max_buffer_percent 2
 eco_legalize $start $shift $reaches
 
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $start_spef
-}
-puts "Repaired, before routing:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_read_parasitics $start_spef $start_pins
+eco_figures "Repaired, before routing"
 
 # The stage's databases: the rerouting reads the repaired one in a session
 # of its own (eco/eco_route.tcl).

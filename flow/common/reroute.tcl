@@ -35,6 +35,37 @@ proc eco_nets { {block {}} } {
   return $nets
 }
 
+# ---------------------------------------------------------------- parasitics
+# Placement estimates for every net, then the SPEF over them. A net whose
+# pins changed since the snapshot keeps the SPEF's network of its old pins,
+# in which a new load has no wire, so such nets take their estimate again.
+proc eco_read_parasitics { spef {start_pins {}} } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  if { $start_pins eq {} } {
+    return 0
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] \
+      || ([dict exists $start_pins $name] && [dict get $start_pins $name] eq [eco_net_pins $net]) } {
+      continue
+    }
+    set timing_net [get_nets -quiet $name]
+    if { [llength $timing_net] != 1 } {
+      error "Net $name has no timing net to estimate."
+    }
+    est::estimate_parasitic_net $timing_net
+    incr count
+  }
+  sta::delays_invalid
+  utl::info FLW 984 "$count nets whose pins changed are timed on placement estimates, the others on [file tail $spef]."
+  return $count
+}
+
 # ---------------------------------------------------------------- legalization
 # Room for one cell of the given width at x in a row, made by pushing its
 # neighbours along the row in order. The cost counts the unchanged cells
