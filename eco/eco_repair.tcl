@@ -38,17 +38,11 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 # sign-off picks it, while the frozen level's written copy names the one
 # picked before the tree was balanced. A load that the SDC sets is timed
 # only once the parasitics are read again.
-proc read_parasitics { spef } {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-read_parasitics $routed_spef
+eco_read_parasitics $routed_spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_parasitics $routed_spef
+eco_read_parasitics $routed_spef
 puts "Rerouted, raised rules:"
 report_worst_slack -max
 report_worst_slack -min
@@ -74,11 +68,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_
 repair_timing -hold -hold_margin 3 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -max_buffer_percent 2 -verbose
 eco_legalize $start $shift $reaches
-read_parasitics $routed_spef
+eco_read_parasitics $routed_spef $start_pins
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 eco_legalize $start $shift $reaches
-read_parasitics $routed_spef
+eco_read_parasitics $routed_spef $start_pins
 puts "Repaired, before routing:"
 report_worst_slack -max
 report_worst_slack -min
@@ -108,7 +102,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log
 # stays as it is.
 set repaired_spef $::env(OBJECTS_DIR)/eco_repair.spef
 extract $::env(RESULTS_DIR)/6_0_eco_repair.odb $::env(RCX_RULES) $repaired_spef
-read_parasitics $repaired_spef
+eco_read_parasitics $repaired_spef
 set slew_limit 320
 set faster {_R _L _L _SL}
 set swapped 0
@@ -146,7 +140,7 @@ foreach net [$block getNets] {
   }
 }
 if { $swapped > 0 } {
-  read_parasitics $repaired_spef
+  eco_read_parasitics $repaired_spef
   write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
 }
 report_check_types -max_slew -max_capacitance -violators
