@@ -76,8 +76,12 @@ test-eco-check: $(KIT_UPDATE)/banned.tsv
 	fi
 
 # ---------------------------------------------------------------- top
+# The cells that the top's ECO adds or moves keep out of the 8 um bands at
+# the lanes' pin edges, as in the closing round, where the lanes' pins meet
+# the buses to the lanes beyond and the routed round left its markers.
 TOP_ECO_STAGE     = $(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
-                    MARGIN_SDCS='flow/sdc/bwca_func.sdc flow/sdc/bwca_shift.sdc'
+                    MARGIN_SDCS='flow/sdc/bwca_func.sdc flow/sdc/bwca_shift.sdc' \
+                    ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane
 
 $(TOP_ECO_RESULTS)/6_0_eco_place.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS) $(LANE_ECO_VIEWS)/bwca_lane.lef
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)

@@ -187,6 +187,85 @@ proc eco_free_row { room width y } {
   return $found
 }
 
+proc eco_setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+# With ECO_PIN_KEEPOUT set (um), bands of that depth on both sides of each
+# edge of a hardened block that carries its pins, over the pins' span and
+# ECO_PIN_KEEPOUT_MARGIN um beyond it, clipped to the core. They are the
+# bands of the routed repair (hold_eco.tcl), for blocks whose master
+# matches ECO_PIN_KEEPOUT_MASTERS.
+proc eco_pin_bands { } {
+  set keepout [eco_setting ECO_PIN_KEEPOUT 0]
+  if { $keepout <= 0 } {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [expr { round($keepout * $dbu) }]
+  set reach [expr { round([eco_setting ECO_PIN_KEEPOUT_MARGIN 20] * $dbu) }]
+  set masters [eco_setting ECO_PIN_KEEPOUT_MASTERS *]
+  set core [$block getCoreArea]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || ![string match $masters [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach {edge near} [list \
+        S [expr { [$pin yMin] - [$box yMin] }] N [expr { [$box yMax] - [$pin yMax] }] \
+        W [expr { [$pin xMin] - [$box xMin] }] E [expr { [$box xMax] - [$pin xMax] }]] {
+        if { $near < $dbu } {
+          dict lappend edges $edge $pin
+        }
+      }
+    }
+    dict for {edge pins} $edges {
+      set low [expr { [tcl::mathfunc::min {*}[lmap pin $pins { expr { $edge in {S N} ? [$pin xMin] : [$pin yMin] } }]] - $reach }]
+      set high [expr { [tcl::mathfunc::max {*}[lmap pin $pins { expr { $edge in {S N} ? [$pin xMax] : [$pin yMax] } }]] + $reach }]
+      switch $edge {
+        S { set at [$box yMin] }
+        N { set at [$box yMax] }
+        W { set at [$box xMin] }
+        E { set at [$box xMax] }
+      }
+      if { $edge in {S N} } {
+        lassign [list $low [expr { $at - $depth }] $high [expr { $at + $depth }]] x0 y0 x1 y1
+      } else {
+        lassign [list [expr { $at - $depth }] $low [expr { $at + $depth }] $high] x0 y0 x1 y1
+      }
+      set x0 [expr { max($x0, [$core xMin]) }]
+      set y0 [expr { max($y0, [$core yMin]) }]
+      set x1 [expr { min($x1, [$core xMax]) }]
+      set y1 [expr { min($y1, [$core yMax]) }]
+      lappend bands [list $x0 $y0 $x1 $y1]
+      utl::info FLW 985 "Pin keep-out of [$inst getName] ($edge edge, [llength $pins] pins):\
+ [format "%.2f %.2f %.2f %.2f" [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }] [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }]] um."
+    }
+  }
+  return $bands
+}
+
+# Whether x to x + width of a row meets one of its keep-out spans
+proc eco_in_band { spans x width } {
+  foreach span $spans {
+    if { $x < [lindex $span 1] && $x + $width > [lindex $span 0] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # New and resized cells that overlap another cell are placed in the gap
 # beside them, or else the fewest neighbours are pushed along the row.
 # shift_reach holds the push in um, the rise in um to rows above or below,
@@ -194,7 +273,9 @@ proc eco_free_row { room width y } {
 # moving an unchanged cell out of a full row is charged, and the share of
 # the row length in percent that the rows within the rise keep free. A cell
 # without room goes to the detailed placer, with every other cell LOCKED, at
-# each reach in turn.
+# each reach in turn. Neither the cells that are placed nor the neighbours
+# that they push land in a pin keep-out band (eco_pin_bands), while a
+# replacement that fits where it stands stays there.
 proc eco_legalize { start shift_reach reaches } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -212,6 +293,18 @@ proc eco_legalize { start shift_reach reaches } {
   foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+
+  # Keep-out spans of every row
+  set bands [eco_pin_bands]
+  set keepout {}
+  foreach row_y [dict keys $segments] {
+    foreach band $bands {
+      lassign $band x0 y0 x1 y1
+      if { $row_y < $y1 && $row_y + 2 * $height_half > $y0 } {
+        dict lappend keepout $row_y [list $x0 $x1]
+      }
+    }
   }
   set rows {}
   set changed {}
@@ -264,6 +357,17 @@ proc eco_legalize { start shift_reach reaches } {
     dict set rows $y $clean
   }
   utl::info FLW 971 "Legalizing [dict size $pending] of [dict size $changed] new or resized instances."
+  if { [llength $bands] > 0 } {
+    set inside 0
+    foreach name [dict keys $pending] {
+      set inst [dict get $changed $name]
+      lassign [expr { [dict exists $start $name] ? [lrange [dict get $start $name] 1 2] : [$inst getLocation] }] x y
+      if { [dict exists $keepout $y] && [eco_in_band [dict get $keepout $y] $x [[$inst getMaster] getWidth]] } {
+        incr inside
+      }
+    }
+    utl::info FLW 986 "$inside of them stand in the [llength $bands] pin keep-out bands and leave them."
+  }
 
   # Room left in every row once the replacements have grown
   set room {}
@@ -425,6 +529,7 @@ proc eco_legalize { start shift_reach reaches } {
         continue
       }
       set entries [dict get $rows $row_y]
+      set spans [expr { [dict exists $keepout $row_y] ? [dict get $keepout $row_y] : {} }]
       set index 0
       while { $index < [llength $entries] \
         && 2 * [lindex $entries $index 0] + [lindex $entries $index 1] <= 2 * $x + $width } {
@@ -435,9 +540,24 @@ proc eco_legalize { start shift_reach reaches } {
         set from [expr { $low + max(0, ($x - $reach - $low + $site - 1) / $site) * $site }]
         set to [expr { min($high - $width, $x + $reach) }]
         for { set at $from } { $at <= $to } { incr at $site } {
+          if { $spans ne {} && [eco_in_band $spans $at $width] } {
+            continue
+          }
           set trial [eco_row_place $entries $index $at $width $low $high $x]
           if { $trial eq {} || [lindex $trial 1] > $most } {
             continue
+          }
+          if { $spans ne {} } {
+            set pushed_in 0
+            foreach {i to} [lindex $trial 3] {
+              if { [eco_in_band $spans $to [lindex $entries $i 1]] } {
+                set pushed_in 1
+                break
+              }
+            }
+            if { $pushed_in } {
+              continue
+            }
           }
           set cost [expr { [lindex $trial 0] + $rise }]
           if { $best eq {} || $cost < [lindex $best 0] } {
@@ -471,7 +591,8 @@ proc eco_legalize { start shift_reach reaches } {
     }
   }
 
-  # Detailed placer for the rest
+  # Detailed placer for the rest, with the keep-out bands as placement
+  # blockages while it runs
   if { [dict size $left_over] > 0 } {
     set locked {}
     foreach inst [$block getInsts] {
@@ -480,6 +601,10 @@ proc eco_legalize { start shift_reach reaches } {
         lappend locked $inst
       }
     }
+    set blockages {}
+    foreach band $bands {
+      lappend blockages [odb::dbBlockage_create $block {*}$band]
+    }
     set failed 1
     foreach distance $reaches {
       if { ![catch { detailed_placement -max_displacement $distance } message] } {
@@ -487,6 +612,9 @@ proc eco_legalize { start shift_reach reaches } {
         break
       }
       utl::warn FLW 972 "Legalization within $distance um failed."
+    }
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
     }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
