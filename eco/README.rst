@@ -91,19 +91,29 @@ Target            Result
 configuration. It reads the frozen ``6_final.odb`` and ``6_final.sdc`` and
 takes the following steps.
 
-1. The frozen database is extracted with the kit's rules and with the raised
+1. Every block master of the frozen database is compared with the master
+   of the same name in the LEFs that the level reads (``ADDITIONAL_LEFS``)
+   by size, obstructions and pin shapes, in a session of its own
+   (``flow/common/refresh_masters.tcl``). Where they differ, the instances
+   take the LEF's master and ``eco_start_refreshed.odb`` is written, which
+   every later step of the stage reads in place of the frozen database.
+   The top's lanes thus carry the ECO lane's abstract, which sign-off's
+   macros check compares with the ECO lane's LEF. The lane's SRAM masters
+   match their LEFs, so no copy is written and the lane starts from its
+   frozen database.
+2. The database is extracted with the kit's rules and with the raised
    ones, and its setup is timed at the slow corner in each mode named by
    ``MARGIN_SDCS``. Each extraction and each timing runs in a session of its
    own (``eco/extract.tcl``, ``eco/margin.tcl``) that writes only a SPEF or
    a report line. Extraction rewrites the wires that it reads and drops the
    router's patches, and a route in the same session then meets its own
    spoilt wires, so no routing session ever extracts.
-2. The ECO session reads the level's layer setup with the raised
+3. The ECO session reads the level's layer setup with the raised
    ``setRC.tcl`` and the raised SPEF for both corners. The fillers are
    removed.
-3. Every banned instance is swapped for its replacement in place. Macros,
+4. Every banned instance is swapped for its replacement in place. Macros,
    pins and the outline are not touched.
-4. New and resized cells that overlap another cell are legalized row by
+5. New and resized cells that overlap another cell are legalized row by
    row. Where the rows within 1.1 um cannot hold their cells with 5% of
    their length to spare, they first give up the cells whose nets grow
    least when each moves to the free row nearest the point that its nets
@@ -116,17 +126,35 @@ takes the following steps.
    while every other cell is LOCKED, within 5 um sideways and 2 um up or
    down, then within 30 and 80 um, then 60 and 160 um.
    ``6_0_eco_legal.odb`` is written.
-5. Slew, capacitance, setup and hold are repaired with the flow's margins
-   and the extended dont-use list, and legalized the same way. Nets that the
-   repair changes are estimated from placement, and the others keep their
-   extraction. No buffer is removed, and gates are neither cloned nor
-   pin-swapped, so that no routed wire is left on a pin of another net.
+6. Slew, capacitance, setup and hold are repaired with the flow's margins
+   and the extended dont-use list, and legalized the same way. No buffer
+   is removed, and gates are neither cloned nor pin-swapped, so that no
+   routed wire is left on a pin of another net. The raised SPEF is then
+   read over placement estimates, and every net whose pins have changed
+   takes its estimate again, because the SPEF gives such a net no wire to
+   a new load. The figures printed for each corner thus time the changed
+   nets on estimates and every other net on its extraction.
    ``6_0_eco_place.odb`` is written.
 
-``eco/eco_route.tcl`` then reads ``6_0_eco_place.odb`` in a session of its
-own, with the frozen database for comparison.
+The legalization can keep its cells out of the pin fields of hardened
+blocks. With ``ECO_PIN_KEEPOUT`` set (um), a band of that depth lies on both
+sides of each edge of a block that carries its pins, over the pins' span and
+``ECO_PIN_KEEPOUT_MARGIN`` um beyond it, for the blocks whose master matches
+``ECO_PIN_KEEPOUT_MASTERS``. These are the bands of the routed repair
+(``flow/common/hold_eco.tcl``). No cell that is placed or pushed along its
+row lands in a band, and the bands are placement blockages while the
+detailed placer runs. A replacement that fits where it stands stays there,
+in a band or not. The top's ECO sets the bands to 8 um and 22 um at every
+lane, the values of its closing round, because the lanes' pins meet the
+buses to the lanes beyond there and the closing round's route left all of
+its markers there. The lane's ECO sets no band.
 
-6. The wires of every net whose pins changed, or that meets a new, moved or
+``eco/eco_route.tcl`` then reads ``6_0_eco_place.odb`` in a session of its
+own, with the frozen database for comparison. A master refresh keeps every
+instance's name and place, so the frozen database serves as well as the
+refreshed copy.
+
+7. The wires of every net whose pins changed, or that meets a new, moved or
    reshaped cell, are removed, and so are those of the signal nets of every
    cell within 0.5 um of such a cell in its row. A cell that kept its place
    and pin shapes (a Vt swap) keeps its wires, and so does every other net,
@@ -143,21 +171,22 @@ own, with the frozen database for comparison.
 ``eco/eco_repair.tcl`` then repairs the rerouted database at its own
 extraction, in a session of its own.
 
-7. ``6_0_eco_route.odb`` is extracted with the raised rules and timed like
+8. ``6_0_eco_route.odb`` is extracted with the raised rules and timed like
    the frozen one. The committed flow SDC is read after the parasitics, so
    that its port budgets count from the routed tree.
-8. Slew and capacitance are repaired with 10% to spare, setup with 10 ps
+9. Slew and capacitance are repaired with 10% to spare, setup with 10 ps
    and hold with 3 ps, by sizing and buffering only. The new cells are
-   legalized as in step 4 but without the spare share, setup is repaired
-   again on their places, and their nets are rerouted as in step 6
+   legalized as in step 5 but without the spare share, and parasitics are
+   read again as in step 6. Setup is repaired again on their places, and
+   their nets are rerouted as in step 7
    (``eco_repair_drc.rpt-N.rpt``). ``6_0_eco_repair.odb`` is written, and
    the stage stops with an error if the router leaves any marker. This
    stop has not yet been met in a run.
-9. The rerouted database is extracted again. Every driver whose loads read
-   over 95% of the 320 ps slew limit takes the faster Vt of the same cell,
-   whose pins are the same, so that no wire changes. ``6_0_eco_repair.odb``
-   is written.
-10. Fillers are placed again and ``6_1_fill.odb`` is written. That
+10. The rerouted database is extracted again. Every driver whose loads
+    read over 95% of the 320 ps slew limit takes the faster Vt of the same
+    cell, whose pins are the same, so that no wire changes.
+    ``6_0_eco_repair.odb`` is written.
+11. Fillers are placed again and ``6_1_fill.odb`` is written. That
     database is then extracted with the raised rules and timed like the
     frozen one. ORFS's final report and GDS merge write ``6_final.*``,
     extracting with the raised rules.
@@ -178,6 +207,11 @@ Other cells changed                under 4% of the frozen standard cells
 Macros moved or changed            none
 Pins moved or changed              none
 =================================  ==========================================
+
+A macro is compared by master name, place and orientation. The top's lanes
+take the ECO lane's abstract under the same master name, which the ECO must
+do, so the frozen database is the reference for placement and identity and
+sign-off's macros check covers the abstract.
 
 Given the ECO sign-off's ``report.json`` as a fifth argument, the check also
 prints sign-off's ``cells_added``, ``cells_removed``, ``cells_resized`` and
@@ -245,5 +279,43 @@ On the frozen lane the ECO is recorded in the run record "Element lane,
 kit update". There the legalization keeps the rows at the ports 95% full
 and the reroute of 8,422 nets ends with no marker after seven passes. The
 repair at the extracted parasitics and its reroute of 154 nets end clean as
-well, with 420 other cells changed (2.40%). The top's ECO and its sign-off
-are untested.
+well, with 420 other cells changed (2.40%).
+
+The top's ECO stage (``6_0_eco_place.odb`` of ``eco-top``) was run on
+2026-12-26 on the closing round's routed top of that date, with the ECO
+lane's views, once at 937f3df and once at a321bd3, which adds the master
+refresh, the estimates of changed nets and the lanes' keep-out bands. At
+a321bd3 the four lane instances took the ECO lane's master, whose implant
+obstructions begin 0.025 um from the lane's edge against 0.031 um in the
+frozen abstract. The table gives both runs. The band counts are of cells
+whose origin lies in one of the four bands, and the other counts are those
+of ``eco/eco_check.py`` on ``6_0_eco_place.odb``.
+
+=======================================  =============  =============
+Figure                                   937f3df        a321bd3
+=======================================  =============  =============
+Banned instances replaced                13,814         13,814
+Replacements to legalize                 5,044          5,044
+Detailed placer, replacement / repair    1 / 31         521 / 93
+Cells added in the bands                 81             0
+Unchanged cells moved in the bands       89             0
+Replacements in the bands                1,364          782
+Other cells added                        696            692
+Other cells moved                        293            423
+Other cells changed                      993 (1.67%)    1,119 (1.88%)
+Nets to route again (step 7)             33,956         34,040
+Setup slack at SS / FF, ps               1.63 / 190     1.63 / 190
+Hold slack at SS / FF, ps                10.34 / 5.18   10.34 / 5.18
+Hold slack at FF as printed, ps          -7.34          5.18
+=======================================  =============  =============
+
+The slacks are those before routing, on the raised extraction with the
+changed nets estimated from placement. The stage at a321bd3 prints them so,
+and the database of the run at 937f3df was timed the same way in a session
+of its own. That stage had printed -7.34 ps of hold at FF because the SPEF,
+read last, left the new hold buffers' input nets without wire. At a321bd3,
+616 of the replacements to legalize stood in a band and left it, most of
+them through the detailed placer. Of the 1,042 replacements and 70 added
+cells that the run at 937f3df put in the band at lane 0's pin edge, 577
+replacements stay in place there at a321bd3, and no cell is added or moved
+there. The top's reroute, repair and sign-off are untested.
