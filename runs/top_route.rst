@@ -466,3 +466,34 @@ passes. The next round should spread the repeaters along the nets before
 they are legalized, so that the entry to lane 0 is less crowded, and repair
 slew and hold on the routed extraction. ``build/bwca`` holds the fourth run's
 database.
+
+8 Lane pin fields
+=================
+
+Each lane brings its 487 signal pins out on its south edge, on every second
+M3 track (249 pins, 0.072 um apart) and every second M5 track (238 pins,
+0.096 um apart), over 24 um. The third run's database held 1,550 cells in
+the first 4 um under lane 0's pins and 612 more in the next 4 um, 958 of
+them hold buffers of the tree stage and 384 the scan flops that face the
+lane. The router escapes every pin there on M2 to M4, and all of the
+closing round's 883 markers lay in that band.
+
+The closing round was first run again with its new cells kept out of an
+8 um band at each lane's pin edge (``ECO_PIN_KEEPOUT``, 22 um beyond the
+pins' span), slew repaired with 15% to spare, at 12 threads (2026-12-26,
+``5_4_eco5``). With hold kept at 14 ps the repair found 2,720 endpoints and
+inserted 2,260 hold buffers, so the run was stopped and started again at
+10 ps::
+
+    [INFO RSZ-0038] Inserted 863 buffers in 447 nets.
+    [INFO RSZ-0032] Inserted 228 hold buffers.
+    [INFO FLW-0961] Legalizing 1481 new or resized instances.
+    [INFO FLW-0982] Pin keep-out of u_lane0 (S edge, 487 pins): 104.79 39.76 172.35 55.76 um.
+    [INFO FLW-0962] 5470 nets touched by the repair, 13 of them clock nets; their wires are routed again.
+
+No new cell was placed in the bands, but the router did worse than in the
+first closing round at every pass (20,996, 3,590, 2,713, 1,571 and 1,461
+markers after passes 0 to 4, against 17,990, 3,206, 2,277, 1,367 and
+1,124), so the run was stopped after the fifth pass. The cells that crowd
+the pins were already there, and the reroute of their nets could not
+escape the pins around their kept wires.

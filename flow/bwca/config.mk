@@ -49,6 +49,9 @@ export DIE_AREA        = 0 0 349.488 219.24
 export CORE_AREA       = 1.08 1.08 348.408 218.16
 export PLACE_DENSITY   = 0.55
 
+# The rows under the lanes' pin fields take no cells.
+export POST_TAPCELL_TCL = $(FLOW_LEVEL)/pin_fields.tcl
+
 # ---------------------------------------------------------------- pins and routing
 export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5

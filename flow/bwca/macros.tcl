@@ -84,36 +84,3 @@ foreach name [concat $layer_mems $weight_mems] {
 if { $y < $core_bottom } {
   utl::error FLW 943 "The memory column does not fit the core height."
 }
-
-# ---------------------------------------------------------------- pin fields
-# Each lane brings its 487 signal pins out on every second M3 and M5 track
-# of 24 um of its south edge. With the lane-facing registers and their hold
-# buffers placed right below (1,550 cells in the first 4 um under lane 0),
-# the router could not escape the pins again once a repair round touched
-# their nets, and every marker it left lay there. The rows within 8 um of
-# the edge, over the pins' span and 20 um beyond, therefore take no cells.
-set field_depth 8.0
-set field_margin 20.0
-foreach name $lanes {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set edges {}
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set pin [$iterm getBBox]
-    if { [$pin yMin] - [$box yMin] < $dbu } {
-      lappend edges [$pin xMin] [$pin xMax]
-    }
-  }
-  if { [llength $edges] == 0 } {
-    utl::error FLW 946 "$name has no pins on its south edge."
-  }
-  set x0 [expr { max([$core xMin], [tcl::mathfunc::min {*}$edges] - round($field_margin * $dbu)) }]
-  set x1 [expr { min([$core xMax], [tcl::mathfunc::max {*}$edges] + round($field_margin * $dbu)) }]
-  set y0 [expr { [$box yMin] - round($field_depth * $dbu) }]
-  odb::dbBlockage_create $block $x0 $y0 $x1 [$box yMin]
-  utl::info FLW 947 [format "Pin field of %s: no cells in (%.2f, %.2f) to (%.2f, %.2f)." $name \
-    [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] [expr { $x1 / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
-}
