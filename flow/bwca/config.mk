@@ -49,8 +49,10 @@ export DIE_AREA        = 0 0 349.488 219.24
 export CORE_AREA       = 1.08 1.08 348.408 218.16
 export PLACE_DENSITY   = 0.55
 
-# The rows under the lanes' pin fields take no cells.
+# The rows within LANE_PIN_FIELD um under the lanes' pin fields take no
+# cells, and the lanes' clock branch runs below them.
 export POST_TAPCELL_TCL = $(FLOW_LEVEL)/pin_fields.tcl
+export LANE_PIN_FIELD   = 8.0
 
 # ---------------------------------------------------------------- pins and routing
 export IO_PLACER_H     = M4 M6

@@ -66,7 +66,7 @@ lassign [$root_load getLocation] root_x root_y
 set root_x [expr { $root_x / double($dbu) }]
 set root_y [expr { $root_y / double($dbu) }]
 set pin_y [lindex $lane_pins 0 1]
-set branch_y [expr { $pin_y - 3.0 }]
+set branch_y [expr { $pin_y - $::env(LANE_PIN_FIELD) - 3.0 }]
 set center_x [expr { ([lindex $lane_pins 0 0] + [lindex $lane_pins 3 0]) / 2.0 }]
 
 set points {}

@@ -15,7 +15,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set field_depth 8.0
+set field_depth $::env(LANE_PIN_FIELD)
 set field_margin 20.0
 
 set fixed {}
