@@ -185,30 +185,25 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-# The top's routed database gets the lane's post-route repair too, in
-# three rounds. The second repairs what the first one's reroute changed,
-# splits clock leaves whose slew exceeds 55 ps at SS (sign-off's limit is
-# 60 ps at TT, where the routed top's worst leaf read 3 ps less than at
-# SS), and repairs setup with 15 ps and slew with 10% to spare against
-# sign-off's own extraction. The third repairs slew with 15% to spare and
-# never routes every net again, so that the wires that sign-off reads are
-# the ones it repaired. TOP_HOLD_ECO = 0 passes the router's result on
-# unchanged.
+# The top's routed database gets one post-route repair round. It splits
+# clock leaves whose slew exceeds 55 ps at SS (sign-off's limit is 60 ps at
+# TT), plans the clock stages that bring the registers of both levels into
+# a 68 ps window at SS (clock_plan.tcl; the flat skew limit is 80 ps),
+# repairs slew with 15% and setup with 15 ps to spare on the routed
+# extraction, and hold with 10 ps. New and resized cells keep out of an
+# 8 um band at each lane's pin edge, and only the touched nets and their
+# neighbours' are routed again, in at most 15 passes. TOP_HOLD_ECO = 0
+# passes the router's result on unchanged.
 TOP_HOLD_ECO ?= 1
-TOP_ECO2 := ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
-TOP_ECO3 := ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=15 ECO_REROUTE_ALL=0
-
-# One repair round: settings, input, output and log stem
-define top_round
-	$(TOP) $(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=$(4) $(RUN)
-	$(TOP) ECO_OUTPUT=$(3) RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=$(4)_finish $(RUN)
-endef
+TOP_ROUND := NUM_CORES=12 ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SKEW_WINDOW=68 \
+             ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=10 \
+             ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
+             ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
 ifeq ($(TOP_HOLD_ECO),1)
-	$(call top_round,,5_2_drt,5_2_eco1,5_2_hold_eco)
-	$(call top_round,$(TOP_ECO2),5_2_eco1,5_2_eco2,5_2_hold_eco2)
-	$(call top_round,$(TOP_ECO3),5_2_eco2,5_2_route,5_2_hold_eco3)
+	$(TOP) $(TOP_ROUND) ECO_INPUT=5_2_drt ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_round $(RUN)
+	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_round_finish $(RUN)
 else
 	cp $< $(TOP_RESULTS)/5_2_route.odb
 endif
