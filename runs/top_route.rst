@@ -497,3 +497,46 @@ markers after passes 0 to 4, against 17,990, 3,206, 2,277, 1,367 and
 1,124), so the run was stopped after the fifth pass. The cells that crowd
 the pins were already there, and the reroute of their nets could not
 escape the pins around their kept wires.
+
+The cause is in the placement, so the top was built again from its
+synthesis (2026-12-26, 12 threads) with the rows within 8 um of each
+lane's pin edge, over the pins' span and 20 um beyond, free of cells
+(``pin_fields.tcl``, the tap stage's hook). The blockage is cut around the
+tap cells in those rows, since the legalizer's check counted the 160 taps
+under a whole band as out of their rows, and the lanes' clock branch runs
+3 um below the band (``LANE_PIN_FIELD``), since its fixed buffers had stood
+in it. The design's transition limit is in force from placement on.
+
+=====================================  ==================  ==================
+Figure                                 Third run's build   Rebuilt top
+=====================================  ==================  ==================
+Cells in the band, placed              1,559               0
+Cells in the 4 um below lane 0's band  671                 826
+Placement slew repair                  not judged          520 buffers, 282 nets
+Hold buffers at the tree               8,019               11,272
+Global route overflow                  0                   0
+Detailed route                         61 min, 0 markers   37.5 min, 0 markers
+=====================================  ==================  ==================
+
+The detailed route went from 17,487 markers after the first pass to 2,457,
+1,515, 80, 5, 5 and 0. The repair round of the chain (``5_2_round``: clock
+leaf splits, clock plan, slew, setup and hold repair with the keep-out
+bands) then read::
+
+    Clock plan: 624 leaves, 611 tree nodes, registers 643.9 to 732.8 ps, lanes' registers 717.8 to 761.8 ps at the slow corner
+    Clock plan: +1 in front of wire8710 (BUFx12f_ASAP7_75t_SL), 7422 registers below
+    Clock plan: +1 in front of u_gain_cg.u_icg (ICGx2_ASAP7_75t_L), 2265 registers below
+    Clock plan: +1 in front of delaybuf_19_clk_core (BUFx24_ASAP7_75t_L), 626 registers below
+    [INFO RSZ-0038] Inserted 60 buffers in 68 nets.
+    [INFO RSZ-0032] Inserted 562 hold buffers.
+    [INFO FLW-0962] 10069 nets touched by the repair, 28 of them clock nets; their wires are routed again.
+
+Six clock leaves were split with 11 buffers. Setup went from -35.9 ps on
+the routed extraction to +21.6 ps on the repair's estimates, and 562 hold
+buffers took 1,564 endpoints below the 10 ps margin. The router stopped
+once on a pin without an access point (``u_gain.p_word[15][2]/SE``), took
+the 49 signal nets around it, and then went from 15,473 markers to 1,521,
+1,213, 34, 1, 1 and 0 in 32 minutes. The closing report on the extracted
+wires read +3.6 ps of setup and -2.9 ps of hold. Note that ``wire8710``,
+the root of the register tree, is a buffer that the placement's slew
+repair had put on the clock net before the tree was built.
