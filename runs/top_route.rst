@@ -538,5 +538,6 @@ once on a pin without an access point (``u_gain.p_word[15][2]/SE``), took
 the 49 signal nets around it, and then went from 15,473 markers to 1,521,
 1,213, 34, 1, 1 and 0 in 32 minutes. The closing report on the extracted
 wires read +3.6 ps of setup and -2.9 ps of hold. Note that ``wire8710``,
-the root of the register tree, is a buffer that the placement's slew
-repair had put on the clock net before the tree was built.
+at the head of the register tree, is a wire repeater that the tree stage
+put behind the last of the alignment stages
+(``lane_clock_delay_registers_5``).
