@@ -200,10 +200,22 @@ TOP_ROUND := NUM_CORES=12 ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30 ECO_SKEW_WINDOW=68
              ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
              ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
 
+# The last violations after the round's route are repaired by one more
+# pass of the same stage on its routed, filled database, with the same
+# keep-out bands but no clock plan and no leaf split. Hold keeps only 3 ps,
+# so that the pass buffers the endpoints that miss and leaves the hundreds
+# within 10 ps alone.
+TOP_CLOSING_FIX := NUM_CORES=12 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=3 \
+                   ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
+                   ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
 ifeq ($(TOP_HOLD_ECO),1)
 	$(TOP) $(TOP_ROUND) ECO_INPUT=5_2_drt ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_round $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_round_finish $(RUN)
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) $(TOP_CLOSING_FIX) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing_fix $(RUN)
+	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_4_closing_fix_finish $(RUN)
 else
 	cp $< $(TOP_RESULTS)/5_2_route.odb
 endif
@@ -362,7 +374,7 @@ top-slew-eco:
 # Slew is repaired with 15% to spare, since the routed wires read up to
 # 256 ps over the limit after that run. Hold keeps 10 ps: 14 ps asked for
 # 2,260 hold buffers at 2,720 endpoints (228 at 10 ps), and the few that
-# the routed wires take back are left to top-closing-fix. The round runs
+# the routed wires take back are left to a fix-up pass (TOP_CLOSING_FIX). The round runs
 # at 12 threads, and the router stops after iteration 14.
 # Run it after make signoff-top, and sign off again.
 TOP_CLOSING := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=10 \
@@ -379,20 +391,3 @@ top-closing-round:
 
 .PHONY: top-closing-round
 
-# The last violations after the closing round's route are repaired by one
-# more pass of the same stage on its routed database, with the same
-# keep-out bands but no clock plan and no split. Hold keeps only 3 ps, so
-# that the pass buffers the endpoints that miss and leaves the hundreds
-# within 10 ps alone.
-TOP_CLOSING_FIX := NUM_CORES=12 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=3 \
-                   ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
-                   ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
-
-top-closing-fix:
-	$(TOP) $(TOP_CLOSING_FIX) ECO_INPUT=5_route ECO_OUTPUT=5_2_route \
-	  RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing_fix $(RUN)
-	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_4_closing_fix_finish $(RUN)
-	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP) do-finish do-gds
-
-.PHONY: top-closing-fix

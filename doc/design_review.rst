@@ -386,11 +386,36 @@ the flow runs' records.
        69.0 ps at SS, 74.4 ps at TT, 75.6 ps at FF.
    * - L-23
      - The closing round's route stopped at 883 markers after eleven passes,
-       all where the broadcast nets and their 727 new repeaters enter
-       lane 0's west pins (x 100 to 160 um, y 40 to 60 um). Sign-off reads
-       36 shorts there. Slew exceeds the limit on 54 pins (lane inputs,
-       new repeaters, scan-enable pins), sized on placement estimates.
-     - Open. The repeaters should be spread along the nets before
-       legalization, the window's nets routed again in a clean-up route,
-       and slew and hold repaired on the routed extraction.
-     - Fourth top sign-off run, 2026-12-26 (``signoff/pending``).
+       all in the 8 um under lane 0's pin field on its south edge and round
+       its lower-left corner (x 100 to 160 um, y 40 to 48 um). Sign-off
+       reads 36 shorts there. Slew exceeds the limit on 54 pins (lane
+       inputs, new repeaters, scan-enable pins), sized on placement
+       estimates.
+     - The cause is the placement (L-24). Keeping only the round's new
+       cells out of the band did not help: that run's route did worse
+       than the first at every pass and was stopped.
+     - Top flow record, section 8.
+   * - L-24
+     - Each lane brings its 487 pins out on every second M3 and M5 track
+       of 24 um of its south edge, and the top had placed 1,550 cells (958
+       hold buffers, 384 lane-facing scan flops) in the first 4 um under
+       lane 0. The router escapes every pin through them.
+     - The rows within 8 um of each lane's pin edge, over the pins' span
+       and 20 um beyond, take no cells (``pin_fields.tcl``), and the
+       lanes' clock branch runs below them. The top was built again from
+       its synthesis.
+     - Top flow record, section 8: detailed route 0 markers, repair round
+       and fix-up pass 0 markers; fifth top sign-off run, 2026-12-26,
+       SIGNOFF PASS.
+   * - L-25
+     - The repair round plans its clock stages on the database as read,
+       then splits clock leaves. One split put a BUFx24 behind
+       ``lane_clock_east``, in front of lanes 2 and 3 only, and five more
+       added a stage in front of top registers. The flat core clock skew
+       is 104.3 ps at SS (lane 2's registers at 762.5 to 797.7 ps, the
+       top's from 693.4 ps).
+     - Open. The leaf split must skip the lanes' clock pins, and the plan
+       must read the tree after the splits (or the splits go to a round of
+       their own before the plan).
+     - Fifth top sign-off run and ``make check-flat-timing``, 2026-12-26
+       (``signoff/pending``).

@@ -33,6 +33,7 @@ Top, views read back        GDS, repair         -13.1 ps   -0.02    -27.7 ps   0
 Top, second repair round    GDS, two rounds     +16.2 ps   0        +6.1 ps    0         1,086  8,080
 Top, slew ECO               GDS, Vt swap        +16.2 ps   0        +6.1 ps    0         1,086  8,080
 Top, closing round          GDS, clock plan     +15.6 ps   0        -1.7 ps    0         840    8,353
+Top, pin fields free        GDS, round and fix  +11.3 ps   0        +3.7 ps    0         0      8,276
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -50,7 +51,10 @@ drivers took the SLVT version of their cell (SIGNOFF FAIL on 19 pins of
 slew at FF, section 6). The "closing round" row is the fourth, after the
 clock plan and the buffering of the lanes' inputs (SIGNOFF FAIL on routing,
 DRC, LVS and hold at the entry to lane 0, flat skew 69.0 ps at SS,
-section 7). The cell area is the sign-off's
+section 7). The "pin fields free" row is the top built again from its
+synthesis with no cells under the lanes' pin fields, one repair round and
+a fix-up pass, and its fifth sign-off run (SIGNOFF PASS, flat skew 104.3 ps
+at SS, section 8). The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.

@@ -541,3 +541,54 @@ wires read +3.6 ps of setup and -2.9 ps of hold. Note that ``wire8710``,
 at the head of the register tree, is a wire repeater that the tree stage
 put behind the last of the alignment stages
 (``lane_clock_delay_registers_5``).
+
+The last misses were repaired by one more pass of the same stage on the
+routed, filled database (``TOP_CLOSING_FIX`` in the Makefile's route
+chain: hold margin 3 ps, no clock plan, 12 threads)::
+
+    [INFO RSZ-0038] Inserted 3 buffers in 5 nets.
+    [INFO RSZ-0051] Resized 2 instances: 1 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0962] 32 nets touched by the repair, 0 of them clock nets; their wires are routed again.
+
+The router went from 526 markers to 338, 342, 1 and 0 in 21 minutes, and
+the closing report read +11.3 ps of setup and +3.7 ps of hold.
+
+The fifth sign-off run (``signoff run signoff/bwca.toml --record -j 12``,
+2026-12-26, 19 minutes at 12 threads) ended::
+
+    SIGNOFF PASS bwca: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``. A run on the round's database
+before the fix-up pass had read one hold miss of -2.9 ps at FF (a scan
+input of ``track_weight[126]``) and passed electrical, LVS and routing; it
+was stopped during DRC. The table compares the fifth run with the fourth.
+Flat timing is ``make check-flat-timing`` on each run's outputs.
+
+=================================  ======================  ======================
+Figure                             Fourth run              Fifth run
+=================================  ======================  ======================
+Setup, SS                          +15.6 ps                +11.3 ps
+Hold, FF                           -1.7 ps (10 endpoints)  +3.7 ps
+Slew over 320 ps                   54 pins at SS           none
+Clock slew, TT; port skew          55.5 ps; 30.6 ps        47.1 ps; 35.8 ps
+Routing, DRC, LVS                  fail (lane 0's entry)   pass
+Router markers                     840                     0
+Flat core clock skew, SS/TT/FF     69.0 / 74.4 / 75.6 ps   104.3 / 99.2 / 95.4 ps
+Flat setup; hold                   +15.6 ps; -1.7 ps       +11.3 ps; +3.7 ps
+Placed cells; cell area            59,419; 8,353.1 um2     60,700; 8,276.4 um2
+IR drop; power                     1.53%; 156.3 mW         1.53%; 156.5 mW
+=================================  ======================  ======================
+
+The flat skew is the one miss. At SS the lanes' registers read 725.2 to
+760.4 ps (lane 0), 727.7 to 762.9 ps (lane 1), 762.5 to 797.7 ps (lane 2)
+and 745.9 to 781.1 ps (lane 3), and the top's 693.4 to 776.1 ps, while the
+round's clock plan had aimed at 693.8 to 761.8 ps. The plan is read from
+the database as the round finds it, and the round then splits the clock
+leaves whose slew exceeds 55 ps. One of them is ``lane_clock_east`` (the
+clock pins of lanes 2 and 3, 55.3 ps at SS), which took a BUFx24 in front
+of each pin, so lanes 2 and 3 moved later by one stage while lanes 0 and 1
+did not. Five leaves of top registers got a stage of their own in the same
+way. Which top registers set the late end was not read out. The leaf split
+must leave the lanes' clock pins alone, and the plan must read the tree
+after the splits.

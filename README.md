@@ -14,34 +14,35 @@ times, and the top `bwca`, with 23 SRAM macros in all.
 
 The picture shows the standard-cell density of the routed top, with the four
 lanes (green outlines) drawn from the lane's own database and the memories in
-grey (`make pictures` on the closing round's `6_final`, 2026-12-26). The clock
-arrival and congestion pictures beside it are described in the flow runs'
-section 2.
+grey (`make pictures` on the rebuilt top's `6_final`, 2026-12-26). The empty
+band under the lanes is their pin fields. The clock arrival and congestion
+pictures beside it are described in the flow runs' section 2.
 
-The design is **not signed off**. Both levels are routed to GDS. The lane
-was implemented again with its own grid over the macros, a scan-enable tree,
-balanced clock gates and a post-route repair that keeps every clock wire,
-and its sign-off run gives **SIGNOFF PASS** (27 checks passed, 2026-12-26,
+Both levels are routed to GDS and **each gives SIGNOFF PASS** in its own
+sign-off run, but the design is **not signed off as a whole**: the core
+clock skew across both levels is 104.3 ps at SS against the limit of 80 ps
+(`make check-flat-timing`). The lane was implemented with its own grid over
+the macros, a scan-enable tree, balanced clock gates and a post-route
+repair that keeps every clock wire (27 checks passed, 2026-12-26,
 `runs/lane_route.rst`). The top has its lanes on a placed clock branch of
-their own and its clock gates balanced on global-route parasitics, and was
-repaired after routing in rounds. Its third sign-off run passed every check
-but slew at FF on 19 pins; the lane's views, however, carry no transition
-limit, so that run judged none of the lanes' inputs, and 1,436 of them read
-up to 1,742.6 ps at SS. Both top SDCs now set the kit's 320 ps on the whole
-design. A closing round (`make top-closing-round`) then planned clock stages
-that bring the registers of both levels into one window and buffered the
-414 broadcast nets. The flat core clock skew is now **69.0 ps at SS**
-(limit 80 ps, `make check-flat-timing`), and flat setup passes. The fourth
-top sign-off run (2026-12-26) fails on routing, DRC and LVS (36 shorts), all
-at the crowded entry of those nets to lane 0, where the round's route
-stopped at 883 markers after eleven passes. Hold misses by 1.7 ps at FF on 10
-endpoints (the worst on the gain unit's ring registers), and slew is over the limit on
-54 pins: 19 lane inputs, 17 inputs of the new repeaters and 17 scan-enable
-pins of top registers (`runs/top_route.rst`, section 7). The lane's kit-update ECO gives
-**SIGNOFF PASS** in a run of its own; rebuilt in one pass at a later
-commit, its repair's reroute stalled and the rebuild fails the record
-(`runs/eco_lane.rst`). The top's ECO has not been run. `signoff/pending`
-lists every miss with its figure.
+their own and its clock gates balanced on global-route parasitics. Each
+lane brings its 487 pins out over 24 um of its south edge, and the rows
+within 8 um of that edge take no cells: with the lane-facing registers and
+hold buffers placed there, every repair round's reroute had stalled at
+that edge. The top, built again from its synthesis with these free pin
+fields and the kit's 320 ps transition limit on the whole design, routed
+with no marker; one repair round (clock leaf splits, a clock plan for both
+levels' registers, slew, setup and hold) and a fix-up pass routed clean
+again. Its fifth sign-off run (`signoff run signoff/bwca.toml --record`,
+2026-12-26) gives **SIGNOFF PASS**, 29 checks passed, with setup +11.3 ps
+at SS and hold +3.7 ps at FF (`runs/top_route.rst`, section 8). The flat
+skew misses because the round planned its clock stages before it split
+clock leaves, and one split put a buffer in front of lanes 2 and 3 only.
+The lane's kit-update ECO gives **SIGNOFF PASS** in a run of its own;
+rebuilt in one pass at a later commit, its repair's reroute stalled and the
+rebuild fails the record (`runs/eco_lane.rst`). The top's ECO has been run
+through its placement stage only. `signoff/pending` lists every miss with
+its figure.
 
 ## Targets and results
 
@@ -49,28 +50,28 @@ Each figure names the run that made it. The runs are recorded in `runs/`,
 and the sign-off runs' figures in `runs/signoff.csv`. The ECO design column
 gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 2026-12-26 (`signoff run signoff/bwca_lane_eco.toml --record`, SIGNOFF PASS,
-`runs/eco_lane.rst`); the top's ECO has not been run.
+`runs/eco_lane.rst`); the top's ECO has been run through its placement stage only.
 
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload | 10,752 (lane) |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +15.6 ps, hold -1.7 ps (FF, 10 endpoints) | top sign-off run, 2026-12-26, fourth | not run |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 55.5 ps (TT); 30.6 ps (SS) | top sign-off run, 2026-12-26, fourth | not run |
-| Signal slew, top | at most 320 ps | 576.1 ps (SS, 54 pins over, 19 of them lane inputs; 16 at TT and FF) | top sign-off run, 2026-12-26, fourth | not run |
-| Core skew, flat across both levels | at most 80 ps | 69.0 ps (SS), 74.4 ps (TT), 75.6 ps (FF) | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, fourth | not run |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, fourth | not run |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 59,419; 96,536 | top sign-off run, 2026-12-26, fourth | not run |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, fourth | not run |
-| DRC, LVS and routing, top | no class beyond a stock block's | fail: 36 shorts, 105 DRC and 334 routing markers at lane 0's entry (840 router markers) | top sign-off run, 2026-12-26, fourth | not run |
-| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, fourth | not run |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, fourth | not run |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, fourth | not run |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +11.3 ps, hold +3.7 ps | top sign-off run, 2026-12-26, fifth | not run |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.1 ps (TT); 35.8 ps (SS) | top sign-off run, 2026-12-26, fifth | not run |
+| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, fifth | not run |
+| Core skew, flat across both levels | at most 80 ps | **104.3 ps (SS), 99.2 ps (TT), 95.4 ps (FF), missed**; flat setup +11.3 ps, hold +3.7 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, fifth (69.0 ps at SS on the fourth) | not run |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, fifth | not run |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,700; 96,536 | top sign-off run, 2026-12-26, fifth | not run |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, fifth | not run |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, fifth | not run |
+| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, fifth | not run |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, fifth | not run |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, fifth | not run |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` | - |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 | setup +84.1 ps, hold +1.3 ps |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 | 17.7 ps (SS) |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` | outline kept, `eco/eco_check.py` |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, 2026-12-26 | 13,633 (14,392 cells) |
-| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.39% routed | `make check-slvt CHECK_STAGE=6_final` | - |
+| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (fifth run's database) | `make check-slvt CHECK_STAGE=6_final` | - |
 | Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 376 | floorplan check of the placed levels | - |
 | Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final` | - |
 | Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` | - |
@@ -126,9 +127,10 @@ project's own checks: the four-state reset simulation, the SLVT share, the
 outline, the scan shift through every chain, flat timing across both levels
 and idle power, each with its test on a bad input. It takes hours and runs
 outside CI. `make signoff-eco` runs the kit-update ECO of both levels and
-its sign-off. `make top-slew-eco` and `make top-closing-round` repair the
-top's routed database after a sign-off run, from that run's slew reports,
-and the top is then signed off again.
+its sign-off. The top's route chain ends with one repair round and a
+fix-up pass on the routed database. `make top-slew-eco` and
+`make top-closing-round` repair an earlier top's routed database from a
+sign-off run's slew reports; they are kept for that database's records.
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
 measure idle power, SLVT share or the outline, so the project's own scripts
