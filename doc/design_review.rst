@@ -414,8 +414,11 @@ the flow runs' records.
        added a stage in front of top registers. The flat core clock skew
        is 104.3 ps at SS (lane 2's registers at 762.5 to 797.7 ps, the
        top's from 693.4 ps).
-     - Open. The leaf split must skip the lanes' clock pins, and the plan
-       must read the tree after the splits (or the splits go to a round of
-       their own before the plan).
+     - Open. A clock plan on the signed-off database found no plan within
+       68 ps, because the lanes alone span 724.6 to 800.4 ps and nodes
+       above a lane are not the plan's to change. The split in front of
+       lanes 2 and 3 must go first, and the leaf split must skip the
+       lanes' clock pins; the plan must then read the tree after the
+       splits (or the splits go to a round of their own before the plan).
      - Fifth top sign-off run and ``make check-flat-timing``, 2026-12-26
        (``signoff/pending``).

@@ -589,6 +589,17 @@ leaves whose slew exceeds 55 ps. One of them is ``lane_clock_east`` (the
 clock pins of lanes 2 and 3, 55.3 ps at SS), which took a BUFx24 in front
 of each pin, so lanes 2 and 3 moved later by one stage while lanes 0 and 1
 did not. Five leaves of top registers got a stage of their own in the same
-way. Which top registers set the late end was not read out. The leaf split
-must leave the lanes' clock pins alone, and the plan must read the tree
-after the splits.
+way. Which top registers set the late end was not read out; sign-off's
+own figure for the top's clock skew is 82.7 ps.
+
+A skew pass, the same stage with only the clock plan and repairs, was run
+on the signed-off database (``5_6_skew``, 2026-12-26). Its plan read the
+arrivals as flat timing did and stopped::
+
+    Clock plan: 628 leaves, 619 tree nodes, registers 693.4 to 776.1 ps, lanes' registers 724.6 to 800.4 ps at the slow corner
+    Error: clock_plan.tcl, 378 No clock plan fits a window of 68 ps.
+
+The lanes alone span 75.8 ps, and the plan does not change nodes above a
+lane. The split in front of lanes 2 and 3 must be taken out first, the
+leaf split must leave the lanes' clock pins alone, and the plan must read
+the tree after the splits. None of this was run.

@@ -72,8 +72,8 @@ gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` | outline kept, `eco/eco_check.py` |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, 2026-12-26 | 13,633 (14,392 cells) |
 | SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (fifth run's database) | `make check-slvt CHECK_STAGE=6_final` | - |
-| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 376 | floorplan check of the placed levels | - |
-| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final` | - |
+| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists (top: the fifth run's database) | - |
+| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed (fifth run's database) | `make check-scan-shift CHECK_STAGE=6_final`, 2026-12-26 | - |
 | Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` | - |
 | Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run, 2026-12-26 | 28 of 30, 16 of 20 |
 | Coverage, lane, lines and branches | 90% each | 100%, 97.8% | lane sign-off run, 2026-12-26 | 100%, 97.8% |
