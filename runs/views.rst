@@ -1,5 +1,5 @@
 .. ============================================================================
-.. views.rst : hand-off views of the element lane
+.. views.rst : hand-off views of both levels
 .. ============================================================================
 
 ============================
@@ -34,7 +34,20 @@ ECO's own work folder.
      VIEWS_LANE_INPUT=ECO/results/asap7/bwca_lane/base VIEWS_DIR=WORK/views_eco
 
 Both ``views-lane`` runs ended without error, the frozen one in 3 min 17 s
-and the ECO in 2 min 52 s. The top's views were not built (section 7).
+and the ECO in 2 min 52 s.
+
+The frozen views of both levels were then written by ``make views
+NUM_CORES=6`` at commit 63634fe (2026-12-26, 6 minutes), from the signed-off
+lane and the top of its fifth sign-off run, into ``build/views``, and
+``make test-views-sdc NUM_CORES=3`` passed, rejecting its bad inputs. The
+top's folder holds the same kinds of file as the lane's. Its slow view
+gives these insertion figures (``bwca_insertion_slow.txt``)::
+
+    group       count      min     mean      max
+    registers    8927    156.8    630.1    779.1
+    memories        3    569.2    577.7    582.5
+
+The registers' minimum is that of the ``clk_stream`` registers.
 
 2 Files
 =======
@@ -188,8 +201,9 @@ Latency, min / max                     179.7 / 258.4   179.7 / 258.4
 7 Not built or not checked
 ==========================
 
-The top's views (``make views-top``) of either variant were not built.
-They read the lanes' views and wait for the top's closing run. The views of
+The top's ECO views were not built, since the top's ECO has not been run.
+The top's frozen views were not compared with earlier ones or timed against
+the sign-off run's reports. The views of
 the lane were compared with each other and with the earlier views of each
 database only. They were not timed against the sign-off runs' reports, and
 the GDS and netlist were copied from the databases without a check of their
