@@ -2,9 +2,9 @@
 .. views.rst : hand-off views of both levels
 .. ============================================================================
 
-============================
-Element lane, hand-off views
-============================
+==============
+Hand-off views
+==============
 
 1 Runs
 ======
