@@ -66,7 +66,7 @@ gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 | Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, fifth | not run |
 | Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, fifth | not run |
 | Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, fifth | not run |
-| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.1% (3.73 of 36.81 mW) | `make check-idle-power` | - |
+| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.2% (3.83 of 37.40 mW) | `make check-idle-power` on the signed-off lane and the fifth top run's database, 2026-12-26 | - |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 | setup +84.1 ps, hold +1.3 ps |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 | 17.7 ps (SS) |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` | outline kept, `eco/eco_check.py` |
