@@ -209,13 +209,38 @@ TOP_CLOSING_FIX := NUM_CORES=12 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_
                    ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
                    ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS))
+# The round reads its clock plan before it splits clock leaves, and a split
+# adds a stage in front of its leaf's registers. The fifth run's round split
+# the net to lanes 2 and 3 (the split now skips a block's pins), and put
+# those lanes 20 and 37 ps after the other two. The join pass takes such
+# split buffers out and routes the changed clock nets again (it passes an
+# unsplit database on unchanged); the skew pass then plans again on the tree
+# as the earlier passes left it, and repairs hold with 6 ps to spare.
+TOP_JOIN_PASS := NUM_CORES=12 ECO_JOIN_BLOCK_CLOCKS=1 ECO_REPAIR=0 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14
+# The kit-update ECO keeps this clock tree, so the skew pass plans for the
+# ECO's case too: the database extracted with the update's raised rules and
+# the ECO lane's views (eco/eco.mk builds both), in a second 68 ps window.
+TOP_PLAN_RULES2 := build/kit_update/rcx_patterns.rules
+TOP_PLAN_VIEWS2 := build/bwca_lane_eco/views
+TOP_SKEW_PASS := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=15 HOLD_ECO_MARGIN=6 \
+                 ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane ECO_NEW_PADDING=1 \
+                 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14 \
+                 ECO_PLAN_RULES2=$(abspath $(TOP_PLAN_RULES2)) ECO_PLAN_VIEWS2=$(abspath $(TOP_PLAN_VIEWS2))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef \
+  $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS) $(TOP_PLAN_VIEWS2)/bwca_lane.lef)
 ifeq ($(TOP_HOLD_ECO),1)
 	$(TOP) $(TOP_ROUND) ECO_INPUT=5_2_drt ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_round $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_round_finish $(RUN)
 	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP) $(TOP_CLOSING_FIX) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing_fix $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_4_closing_fix_finish $(RUN)
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) $(TOP_JOIN_PASS) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_join $(RUN)
+	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_5_join_finish $(RUN)
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP) $(TOP_SKEW_PASS) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_skew $(RUN)
+	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_6_skew_finish $(RUN)
 else
 	cp $< $(TOP_RESULTS)/5_2_route.odb
 endif

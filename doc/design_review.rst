@@ -414,11 +414,35 @@ the flow runs' records.
        added a stage in front of top registers. The flat core clock skew
        is 104.3 ps at SS (lane 2's registers at 762.5 to 797.7 ps, the
        top's from 693.4 ps).
-     - Open. A clock plan on the signed-off database found no plan within
-       68 ps, because the lanes alone span 724.6 to 800.4 ps and nodes
-       above a lane are not the plan's to change. The split in front of
-       lanes 2 and 3 must go first, and the leaf split must skip the
-       lanes' clock pins; the plan must then read the tree after the
-       splits (or the splits go to a round of their own before the plan).
-     - Fifth top sign-off run and ``make check-flat-timing``, 2026-12-26
-       (``signoff/pending``).
+     - A join pass takes out every split buffer that drives only a
+       block's clock pins (``ECO_JOIN_BLOCK_CLOCKS``), the leaf split now
+       skips any net with a block's pin, and a skew pass plans the clock
+       stages again on the tree that the earlier passes left. (A first
+       plan on the signed-off database, before the join, found no plan
+       within 68 ps, since the lanes alone spanned 724.6 to 800.4 ps.)
+     - Top flow record, section 9: sixth top sign-off run, 2026-12-26,
+       SIGNOFF PASS; ``make check-flat-timing`` 66.5 ps at SS, 62.8 ps at
+       TT, 67.1 ps at FF.
+   * - L-26
+     - The kit-update ECO keeps the top's clock tree, but the raised
+       extraction rules slow it, and the ECO lane's registers sit 9 to
+       24 ps later behind its clock pin than the frozen lane's. A clock
+       plan for the frozen design alone would have left the ECO's flat
+       spread at about 83 ps at SS (top 720 to 795 ps, lanes 742.6 to
+       803.1 ps).
+     - ``clock_plan.tcl`` takes a second case, the database extracted
+       with the raised rules and the ECO lane's views, and each leaf's
+       stage count must fit a 68 ps window in both (24 stages at 19
+       nodes, against 15 for the frozen case alone).
+     - Top flow record, section 9. The ECO's own flat reading is the
+       judge once the top's ECO is signed off.
+   * - L-27
+     - The top's kit-update ECO stopped in its placement stage on the
+       frozen sixth-run database: two hold buffers that stood flush with
+       the edge of lane 0's pin field grew into it as BUFx3, stayed where
+       they stood, and failed the placer's check (cells not in rows).
+     - The ECO's row legalization cuts the rows at the database's own
+       placement blockages, and a resized cell that leaves its row
+       segment is placed again (``flow/common/reroute.tcl``).
+     - Top ECO placement stage, 2026-12-27: 5,421 of 16,036 replacements
+       legalized, placement check passes.

@@ -34,6 +34,7 @@ Top, second repair round    GDS, two rounds     +16.2 ps   0        +6.1 ps    0
 Top, slew ECO               GDS, Vt swap        +16.2 ps   0        +6.1 ps    0         1,086  8,080
 Top, closing round          GDS, clock plan     +15.6 ps   0        -1.7 ps    0         840    8,353
 Top, pin fields free        GDS, round and fix  +11.3 ps   0        +3.7 ps    0         0      8,276
+Top, lanes joined, skew     GDS, two passes     +10.6 ps   0        +3.5 ps    0         0      8,298
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -54,7 +55,11 @@ DRC, LVS and hold at the entry to lane 0, flat skew 69.0 ps at SS,
 section 7). The "pin fields free" row is the top built again from its
 synthesis with no cells under the lanes' pin fields, one repair round and
 a fix-up pass, and its fifth sign-off run (SIGNOFF PASS, flat skew 104.3 ps
-at SS, section 8). The cell area is the sign-off's
+at SS, section 8). The "lanes joined, skew" row is that database after a
+join pass (the split buffers in front of lanes 2 and 3 taken out) and a
+skew pass (a clock plan for the frozen and the kit-update ECO's case, hold
+repair), and its sixth sign-off run (SIGNOFF PASS, flat skew 66.5 ps at SS,
+section 9). The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.

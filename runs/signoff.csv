@@ -4,19 +4,19 @@ bwca,bench_idle_to_ns,4243
 bwca,bench_rb_cycles,10752
 bwca,bench_workload_from_ns,17197
 bwca,bench_workload_to_ns,55161
-bwca,cell_area_um2,8276.37
+bwca,cell_area_um2,8298.06
 bwca,core_area_um2,75398
 bwca,die_area_um2,76621.7
 bwca,excepted_endpoints,3464
 bwca,exceptions,16
-bwca,hold_slack_ns,0.003683
+bwca,hold_slack_ns,0.003474
 bwca,max_delays_ns,1.176
 bwca,period_ns,1.176
-bwca,power_mw,156.487
-bwca,setup_slack_ns,0.011259
+bwca,power_mw,156.509
+bwca,setup_slack_ns,0.010622
 bwca,synth_cells,44239
 bwca,timed_endpoints,40170
-bwca,wire_length_um,538596
+bwca,wire_length_um,539389
 bwca_lane,bench_idle_from_ns,243
 bwca_lane,bench_idle_to_ns,4243
 bwca_lane,bench_rb_cycles,10752

@@ -603,3 +603,92 @@ The lanes alone span 75.8 ps, and the plan does not change nodes above a
 lane. The split in front of lanes 2 and 3 must be taken out first, the
 leaf split must leave the lanes' clock pins alone, and the plan must read
 the tree after the splits. None of this was run.
+
+9 Lanes joined and a skew pass
+==============================
+
+The fifth run's database was taken on by two more passes of the same
+stage (``hold_eco.tcl``), each on the routed, filled database of the pass
+before, and both now stand in the Makefile's route chain after the fix-up
+pass (``TOP_JOIN_PASS``, ``TOP_SKEW_PASS``; 12 threads, 2026-12-26).
+
+The arrivals were first read out leaf by leaf on the fifth run's
+extraction at SS. The late end of the top's registers (776.1 ps) is one
+register alone behind ``clknet_1_0__leaf__38678__split0``, a buffer of the
+round's leaf split that drives that register only, at the end of a long
+wire from its leaf buffer (723 ps); its sibling group reads 757.6 ps. The
+early end (693.4 to 700 ps) is a few gated subtrees and the leaves under
+``clkbuf_1_1_0_clk_core_regs``. The lanes' clock pins read 371.6, 373.4,
+411.1 and 394.6 ps.
+
+The join pass (``ECO_JOIN_BLOCK_CLOCKS = 1``, no repair) takes out every
+leaf-split buffer that drives only hardened blocks' clock pins and puts
+the pins back on the buffer's input net::
+
+    [INFO FLW-0987] Clock pin u_lane2/clk_core joins lane_clock_east again; split buffer lane_clock_east_split0_buf20004 removed.
+    [INFO FLW-0987] Clock pin u_lane3/clk_core joins lane_clock_east again; split buffer lane_clock_east_split1_buf20005 removed.
+    [INFO FLW-0962] 1 nets touched by the repair, 1 of them clock nets; their wires are routed again.
+
+The router stopped once on a pin without an access point
+(``u_ingest.cap_wdata[97]``), took the 81 signal nets around it, and went
+from 450 markers to 234, 239 and 0 (30 minutes with the closing report).
+The closing report read +11.3 ps of setup and -2.8 ps of hold at FF (the
+lanes 2 and 3 now earlier). The leaf split now skips any net with a
+block's pin on it, so a database built again has no such buffer, and the
+join pass then passes it on unchanged.
+
+The kit-update ECO keeps the top's clock tree, but with the update's
+raised extraction rules the tree is slower, and the ECO lane's registers
+sit later behind its clock pin (375.7 to 426.3 ps at SS in its slow view,
+against 366.5 to 402.8 ps for the frozen lane). On the joined database
+extracted with the raised rules, the top's registers read 704.8 to
+794.9 ps and the ECO lanes' 742.6 to 803.1 ps. A plan for the frozen case
+alone (window 708.7 to 776.7 ps, 15 stages) would have left the ECO's
+spread at about 83 ps, so ``clock_plan.tcl`` now takes a second case: the
+same database extracted with the raised rules and the ECO lane's views
+(``ECO_PLAN_RULES2``, ``ECO_PLAN_VIEWS2``), and each leaf's stage count
+must fit a 68 ps window in both. The skew pass read::
+
+    Clock plan, second case: registers 704.8 to 794.9 ps, lanes' registers 742.6 to 803.1 ps at the slow corner, window 68 ps
+    Clock plan: 628 leaves, 619 tree nodes, registers 693.4 to 776.4 ps, lanes' registers 717.4 to 762.7 ps at the slow corner
+    Clock plan, second case: window 735.1 to 803.1 ps
+    Clock plan: +1 in front of clkbuf_leaf_9_clk_core (BUFx24_ASAP7_75t_L), 2686 registers below
+    Clock plan: +1 in front of delaybuf_37_clk_core (BUFx24_ASAP7_75t_L), 2876 registers below
+    ...
+    [INFO FLW-0980] Clock plan: 0 root stages, 24 stages added at 19 nodes, 0 removed, window 717.2 to 785.2 ps
+
+The plan moved most of the top's registers one stage later against the
+lanes. Hold at FF went from -2.8 ps to -16.9 ps (274 endpoints) and setup
+to -4.6 ps at SS; the repair swapped one cell to SLVT for setup and added
+276 hold buffers (6 ps margin), and with the 24 stages 300 cells were new.
+The 1,605 touched nets (34 of them clock nets) went from 4,703 markers to
+558, 400, 49, 5, 3, 3 and 0 (39 minutes for the pass with its extractions,
+plan and closing report), and the closing report read
++10.6 ps of setup and +3.5 ps of hold.
+
+The sixth sign-off run (``signoff run signoff/bwca.toml --record -j 10``,
+2026-12-26, 19 minutes) ended::
+
+    SIGNOFF PASS bwca: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing is ``make check-flat-timing`` on each run's outputs.
+
+=================================  ======================  ======================
+Figure                             Fifth run               Sixth run
+=================================  ======================  ======================
+Setup, SS                          +11.3 ps                +10.6 ps
+Hold, FF                           +3.7 ps                 +3.5 ps
+Clock slew, TT; port skew          47.1 ps; 35.8 ps        47.0 ps; 35.9 ps
+Top's own clock skew (sign-off)    82.7 ps                 67.1 ps
+Flat core clock skew, SS/TT/FF     104.3 / 99.2 / 95.4 ps  66.5 / 62.8 / 67.1 ps
+Flat setup; hold                   +11.3 ps; +3.7 ps       +10.6 ps; +0.2 ps
+Routing, DRC, LVS; markers         pass; 0                 pass; 0
+Placed cells; cell area            60,700; 8,276.4 um2     60,998; 8,298.1 um2
+IR drop; power                     1.53%; 156.5 mW         1.53%; 156.5 mW
+=================================  ======================  ======================
+
+At SS the lanes' registers read 724.8 to 759.9 ps (lane 0), 727.3 to
+762.4, 721.6 to 756.8 and 717.8 to 753.0 ps (lanes 1 to 3), and the top's
+721.0 to 784.3 ps. The flat hold of +0.2 ps at FF (``track_weight[61]``,
+a top register) is thinner than sign-off's +3.5 ps for the top alone; it
+passes, with no margin left for the flat reading.

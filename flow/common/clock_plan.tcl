@@ -22,6 +22,9 @@
 #   root  <count> <first cell of the root chain>
 #   add   <leaf buffer> <count>
 #   remove <leaf buffer> <stage> ...
+# With ECO_PLAN_SPEF2 and ECO_PLAN_VIEWS2 set (see "second case" below),
+# each leaf's stage count must also fit a second window of ECO_SKEW_WINDOW2
+# ps on the kit-update ECO's parasitics and lane views.
 # It fails if no plan fits.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -67,24 +70,28 @@ proc driver_of { net } {
 }
 
 # ---------------------------------------------------------------- leaves
-set leaves [dict create]
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  set master [get_property [$pin instance] ref_name]
-  if { [string match ICG* $master] || ![string match *_ASAP7_75t_* $master] } {
-    continue
+proc leaf_arrivals { } {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if { [string match ICG* $master] || ![string match *_ASAP7_75t_* $master] } {
+      continue
+    }
+    set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if { $driver eq "" } {
+      error "The clock pin [get_full_name $pin] has no driver."
+    }
+    set leaf [[$driver getInst] getName]
+    set arrival [mean_arrival $pin]
+    if { ![dict exists $leaves $leaf] } {
+      dict set leaves $leaf [list $arrival $arrival 0]
+    }
+    lassign [dict get $leaves $leaf] low high count
+    dict set leaves $leaf [list [expr { min($low, $arrival) }] [expr { max($high, $arrival) }] [incr count]]
   }
-  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  if { $driver eq "" } {
-    error "The clock pin [get_full_name $pin] has no driver."
-  }
-  set leaf [[$driver getInst] getName]
-  set arrival [mean_arrival $pin]
-  if { ![dict exists $leaves $leaf] } {
-    dict set leaves $leaf [list $arrival $arrival 0]
-  }
-  lassign [dict get $leaves $leaf] low high count
-  dict set leaves $leaf [list [expr { min($low, $arrival) }] [expr { max($high, $arrival) }] [incr count]]
+  return $leaves
 }
+set leaves [leaf_arrivals]
 
 # A leaf's own balance stages, nearest first, and the delay of one stage.
 proc own_stages { leaf } {
@@ -151,25 +158,57 @@ set root_step [expr { $root_sum / $root_count }]
 set root_cell [[[$block findInst $root] getMaster] getName]
 
 # ---------------------------------------------------------------- lanes
-set insertion [open $::env(LANE_VIEWS)/bwca_lane_insertion_slow.txt]
-set view_low ""
-foreach line [split [read $insertion] "\n"] {
-  if { [lindex $line 0] eq "registers" } {
-    lassign $line - - view_low - view_high
+proc lane_range { views bias } {
+  set insertion [open $views/bwca_lane_insertion_slow.txt]
+  set view_low ""
+  foreach line [split [read $insertion] "\n"] {
+    if { [lindex $line 0] eq "registers" } {
+      lassign $line - - view_low - view_high
+    }
   }
-}
-close $insertion
-if { $view_low eq "" } {
-  error "No register insertion in the lane's slow view."
-}
-set lane_low 1e9
-set lane_high -1e9
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]] } {
-    set pin [mean_arrival [get_pins [$inst getName]/clk_core]]
-    set lane_low [expr { min($lane_low, $pin + $view_low - $lane_bias) }]
-    set lane_high [expr { max($lane_high, $pin + $view_high - $lane_bias) }]
+  close $insertion
+  if { $view_low eq "" } {
+    error "No register insertion in the lane's slow view in $views."
   }
+  set lane_low 1e9
+  set lane_high -1e9
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]] } {
+      set pin [mean_arrival [get_pins [$inst getName]/clk_core]]
+      set lane_low [expr { min($lane_low, $pin + $view_low - $bias) }]
+      set lane_high [expr { max($lane_high, $pin + $view_high - $bias) }]
+    }
+  }
+  return [list $lane_low $lane_high]
+}
+lassign [lane_range $::env(LANE_VIEWS) $lane_bias] lane_low lane_high
+
+# ---------------------------------------------------------------- second case
+# The kit-update ECO keeps the top's clock tree, but its wires are slower
+# with the raised extraction rules, and the ECO lane's registers sit later
+# behind its clock pin (375.7 to 426.3 ps at SS against 366.5 to 402.8 ps).
+# A plan made for the frozen design alone put the ECO's flat spread at
+# about 83 ps. With ECO_PLAN_SPEF2 (the same database extracted with the
+# raised rules) and ECO_PLAN_VIEWS2 (the ECO lane's views) set, each leaf's
+# stage count must also bring the registers of this second case into a
+# window of ECO_SKEW_WINDOW2 ps (ECO_SKEW_WINDOW by default).
+set second [expr { [plan_env ECO_PLAN_SPEF2 ""] ne "" }]
+if { $second } {
+  set window2 [plan_env ECO_SKEW_WINDOW2 $window]
+  read_spef $::env(ECO_PLAN_SPEF2)
+  set leaves2 [leaf_arrivals]
+  lassign [lane_range $::env(ECO_PLAN_VIEWS2) $lane_bias] lane_low2 lane_high2
+  set all_low2 1e9
+  set all_high2 -1e9
+  dict for {leaf entry} $leaves2 {
+    set all_low2 [expr { min($all_low2, [lindex $entry 0]) }]
+    set all_high2 [expr { max($all_high2, [lindex $entry 1]) }]
+  }
+  puts [format "Clock plan, second case: registers %.1f to %.1f ps, lanes' registers %.1f to %.1f ps at the slow corner, window %s ps" \
+    $all_low2 $all_high2 $lane_low2 $lane_high2 $window2]
+  # The stage delays and the tree below are read on the first case's
+  # parasitics again.
+  read_spef $::env(ECO_SPEF)
 }
 
 # ---------------------------------------------------------------- tree
@@ -324,11 +363,22 @@ proc place_stages { node carried } {
   }
 }
 
+# Without a second case, its window is one that every leaf fits.
+if { !$second } {
+  set leaves2 $leaves
+  set lane_low2 -1e9
+  set lane_high2 1e9
+  set window2 1e12
+}
 set best ""
 for { set k 0 } { $k <= $root_max } { incr k } {
   set shift [expr { $k * $root_step }]
   for { set low [expr { $lane_high - $window }] } { $low <= $lane_low } { set low [expr { $low + 0.5 }] } {
+  set first2 [expr { $second ? $lane_high2 - $window2 : 0 }]
+  set last2 [expr { $second ? $lane_low2 : 0 }]
+  for { set low2 $first2 } { $low2 <= $last2 } { set low2 [expr { $low2 + 0.5 }] } {
     set high [expr { $low + $window }]
+    set high2 [expr { $low2 + $window2 }]
     set needs [dict create]
     set removes [dict create]
     set fits 1
@@ -336,6 +386,11 @@ for { set k 0 } { $k <= $root_max } { incr k } {
       lassign $entry a b
       set lo [expr { int(ceil(($low - $a - $shift) / $step)) }]
       set hi [expr { int(floor(($high - $b - $shift) / $step)) }]
+      if { $second } {
+        lassign [dict get $leaves2 $leaf] a2 b2
+        set lo [expr { max($lo, int(ceil(($low2 - $a2 - $shift) / $step))) }]
+        set hi [expr { min($hi, int(floor(($high2 - $b2 - $shift) / $step))) }]
+      }
       if { $lo > $hi } {
         set fits 0
         break
@@ -369,14 +424,18 @@ for { set k 0 } { $k <= $root_max } { incr k } {
       incr cost $count
     }
     if { $best eq "" || $cost < [lindex $best 0] } {
-      set best [list $cost $k $low $high $adds $removes]
+      set best [list $cost $k $low $high $adds $removes $low2 $high2]
     }
+  }
   }
 }
 if { $best eq "" } {
   error "No clock plan fits a window of $window ps."
 }
-lassign $best cost k low high adds removes
+lassign $best cost k low high adds removes low2 high2
+if { $second } {
+  puts [format "Clock plan, second case: window %.1f to %.1f ps" $low2 $high2]
+}
 set out [open $::env(ECO_CLOCK_PLAN) w]
 puts $out "# Clock plan: window [format %.1f $low] to [format %.1f $high] ps at the slow corner,\
   root stage [format %.1f $root_step] ps, leaf stage [format %.1f $step] ps"

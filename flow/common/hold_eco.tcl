@@ -65,6 +65,18 @@ if { [eco_env ECO_SKEW_WINDOW ""] ne "" } {
   file delete -force $clock_plan
   set ::env(ECO_DB) $input_db
   set ::env(ECO_CLOCK_PLAN) $clock_plan
+  # With ECO_PLAN_RULES2 (the kit update's raised extraction rules) and
+  # ECO_PLAN_VIEWS2 (the ECO lane's views) set, the plan also fits the
+  # kit-update ECO's case: the database is extracted with those rules too.
+  if { [eco_env ECO_PLAN_RULES2 ""] ne "" } {
+    set rules $::env(RCX_RULES)
+    set ::env(RCX_RULES) $::env(ECO_PLAN_RULES2)
+    set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/${eco_input}_raised.spef
+    eco_session extract_routed.tcl
+    set ::env(ECO_PLAN_SPEF2) $::env(ECO_SPEF)
+    set ::env(RCX_RULES) $rules
+    set ::env(ECO_SPEF) $input_spef
+  }
   eco_session clock_plan.tcl
 }
 
@@ -145,6 +157,58 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
+
+# ---------------------------------------------------------------- block clocks
+# A clock leaf split (below) once took a net that drove two lanes' clock
+# pins and put a buffer of its own in front of each: those two lanes were
+# then clocked 20 and 37 ps after the other two, and no clock plan of the
+# top's registers could bring both levels into one window. With
+# ECO_JOIN_BLOCK_CLOCKS = 1, each split buffer (named *_split<n>_buf*)
+# that drives only hardened blocks' pins is taken out, and its loads join
+# its input net again; the changed nets are routed again below. The split
+# now skips any net with a block's pin on it, so a rebuilt database has no
+# such buffer and this step finds none.
+if { [eco_env ECO_JOIN_BLOCK_CLOCKS 0] } {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {_split[0-9]+_buf} [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if { $output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL" } {
+      continue
+    }
+    set out_net [$output getNet]
+    set in_net [$input getNet]
+    set loads {}
+    set blocks_only 1
+    foreach iterm [$out_net getITerms] {
+      if { $iterm eq $output } {
+        continue
+      }
+      if { ![[[$iterm getInst] getMaster] isBlock] } {
+        set blocks_only 0
+      }
+      lappend loads $iterm
+    }
+    if { !$blocks_only || [llength $loads] == 0 || [llength [$out_net getBTerms]] > 0 } {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+      utl::info FLW 987 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$in_net getName] again; split buffer [$inst getName] removed."
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr joined
+  }
+  utl::info FLW 988 "$joined split buffers in front of hardened blocks' clock pins removed."
+}
 
 # ---------------------------------------------------------------- clock plan
 # Root stages go in series in front of the register root chain's first
@@ -264,6 +328,13 @@ if { $clock_slew > 0 } {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
         continue
+      }
+      # A hardened block's clock pin is timed by the clock plan, and a
+      # split in front of two lanes' pins made those lanes a stage later
+      # than the other two.
+      if { [[$inst getMaster] isBlock] } {
+        set leaf 0
+        break
       }
       if { [[$inst getMaster] isSequential] } {
         lappend loads $iterm
@@ -449,14 +520,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Instances that the round took out (a joined split buffer, a removed
+# clock stage) leave nets whose pins changed, which are routed again.
+set gone 0
+dict for {name entry} $start {
+  if { [$block findInst $name] eq "NULL" } {
+    incr gone
+  }
+}
 # An unchanged level is passed on as the router's own file.
-if { $changed == 0 } {
+if { $changed == 0 && $gone == 0 } {
   utl::info FLW 964 "Hold needs no repair: the routed database is kept as it is."
   file copy -force $input_db $::env(RESULTS_DIR)/$eco_output.odb
   close [open $::env(REPORTS_DIR)/${eco_stem}_drc.rpt w]
   exit
 }
-utl::info FLW 961 "Legalizing $changed new or resized instances."
+utl::info FLW 961 "Legalizing $changed new or resized instances; $gone removed."
 # With ECO_PIN_KEEPOUT set (um), the new and resized cells keep out of a
 # band of that depth on both sides of each edge of a hardened block that
 # carries its pins, over the pins' span and ECO_PIN_KEEPOUT_MARGIN um
@@ -524,6 +603,9 @@ if { $keepout > 0 } {
   }
 }
 set padding [eco_env ECO_NEW_PADDING 0]
+if { $changed == 0 } {
+  set padding 0
+}
 if { $padding > 0 } {
   set padded {}
   foreach inst [$block getInsts] {

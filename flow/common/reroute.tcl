@@ -294,6 +294,37 @@ proc eco_legalize { start shift_reach reaches } {
     set box [$row getBBox]
     dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
+  # The database's own hard placement blockages (the top's lane pin fields)
+  # cut the rows. On the top's ECO, two hold buffers that stood flush with
+  # the edge of lane 0's pin field grew into it as their wider twins, stayed
+  # where they stood, and failed the placement check.
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      continue
+    }
+    set box [$blockage getBBox]
+    dict for {row_y row_segments} $segments {
+      if { $row_y >= [$box yMax] || $row_y + 2 * $height_half <= [$box yMin] } {
+        continue
+      }
+      set cut {}
+      foreach segment $row_segments {
+        lassign $segment low high orient
+        if { [$box xMax] <= $low || [$box xMin] >= $high } {
+          lappend cut $segment
+          continue
+        }
+        if { [$box xMin] - $low >= $site } {
+          lappend cut [list $low [expr { ([$box xMin] - $low) / $site * $site + $low }] $orient]
+        }
+        set right [expr { $low + ([$box xMax] - $low + $site - 1) / $site * $site }]
+        if { $high - $right >= $site } {
+          lappend cut [list $right $high $orient]
+        }
+      }
+      dict set segments $row_y $cut
+    }
+  }
 
   # Keep-out spans of every row
   set bands [eco_pin_bands]
@@ -334,6 +365,19 @@ proc eco_legalize { start shift_reach reaches } {
       if { $new && (![dict exists $start $name] || ![dict exists $segments $y]) } {
         dict set pending $name 1
         continue
+      }
+      # A resized cell that no longer lies within one row segment moves.
+      if { $new } {
+        set inside 0
+        foreach segment [dict get $segments $y] {
+          if { $left >= [lindex $segment 0] && $left + $size <= [lindex $segment 1] } {
+            set inside 1
+          }
+        }
+        if { !$inside } {
+          dict set pending $name 1
+          continue
+        }
       }
       if { $left < $right } {
         if { $new } {
@@ -623,7 +667,7 @@ proc eco_legalize { start shift_reach reaches } {
       error $message
     }
   }
-  check_placement
+  check_placement -verbose
 
   set moved 0
   foreach inst [$block getInsts] {

@@ -18,31 +18,31 @@ grey (`make pictures` on the rebuilt top's `6_final`, 2026-12-26). The empty
 band under the lanes is their pin fields. The clock arrival and congestion
 pictures beside it are described in the flow runs' section 2.
 
-Both levels are routed to GDS and **each gives SIGNOFF PASS** in its own
-sign-off run, but the design is **not signed off as a whole**: the core
-clock skew across both levels is 104.3 ps at SS against the limit of 80 ps
-(`make check-flat-timing`). The lane was implemented with its own grid over
-the macros, a scan-enable tree, balanced clock gates and a post-route
-repair that keeps every clock wire (27 checks passed, 2026-12-26,
-`runs/lane_route.rst`). The top has its lanes on a placed clock branch of
-their own and its clock gates balanced on global-route parasitics. Each
-lane brings its 487 pins out over 24 um of its south edge, and the rows
-within 8 um of that edge take no cells: with the lane-facing registers and
-hold buffers placed there, every repair round's reroute had stalled at
-that edge. The top, built again from its synthesis with these free pin
-fields and the kit's 320 ps transition limit on the whole design, routed
-with no marker; one repair round (clock leaf splits, a clock plan for both
-levels' registers, slew, setup and hold) and a fix-up pass routed clean
-again. Its fifth sign-off run (`signoff run signoff/bwca.toml --record`,
-2026-12-26) gives **SIGNOFF PASS**, 29 checks passed, with setup +11.3 ps
-at SS and hold +3.7 ps at FF (`runs/top_route.rst`, section 8). The flat
-skew misses because the round planned its clock stages before it split
-clock leaves, and one split put a buffer in front of lanes 2 and 3 only.
-The lane's kit-update ECO gives **SIGNOFF PASS** in a run of its own;
-rebuilt in one pass at a later commit, its repair's reroute stalled and the
-rebuild fails the record (`runs/eco_lane.rst`). The top's ECO has been run
-through its placement stage only. `signoff/pending` lists every miss with
-its figure.
+Both levels are routed to GDS, and **each gives SIGNOFF PASS** in its own
+sign-off run, with the core clock skew across both levels within its limit
+(66.5 ps at SS, 62.8 ps at TT and 67.1 ps at FF against 80 ps, `make
+check-flat-timing` on the sixth top run's outputs, 2026-12-26). The lane was
+implemented with its own grid over the macros, a scan-enable tree, balanced
+clock gates and a post-route repair that keeps every clock wire (27 checks
+passed, 2026-12-26, `runs/lane_route.rst`). The top has its lanes on a
+placed clock branch of their own and its clock gates balanced on
+global-route parasitics. Each lane brings its 487 pins out over 24 um of
+its south edge, and the rows within 8 um of that edge take no cells: with
+the lane-facing registers and hold buffers placed there, every repair
+round's reroute had stalled at that edge. The top, built again from its
+synthesis with these free pin fields and the kit's 320 ps transition limit
+on the whole design, routed with no marker; a repair round, a fix-up pass,
+a pass that took the round's split buffers out of the lanes' clock pins,
+and a skew pass that planned the top's clock stages for both the frozen
+and the kit-update ECO's parasitics each routed clean again. The top's
+sixth sign-off run (`signoff run signoff/bwca.toml --record`, 2026-12-26)
+gives **SIGNOFF PASS**, 29 checks passed, with setup +10.6 ps at SS and hold
++3.5 ps at FF (`runs/top_route.rst`, section 9). The lane's kit-update ECO
+gives **SIGNOFF PASS** in a run of its own; rebuilt in one pass at a later
+commit, its repair's reroute stalled and the rebuild fails the record
+(`runs/eco_lane.rst`). The top's ECO is in progress and not signed off,
+and release 1.0 has not been made. `signoff/pending` is empty: every
+sign-off check and the flat timing check pass on the frozen design.
 
 ## Targets and results
 
@@ -55,24 +55,24 @@ gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload | 10,752 (lane) |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +11.3 ps, hold +3.7 ps | top sign-off run, 2026-12-26, fifth | not run |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.1 ps (TT); 35.8 ps (SS) | top sign-off run, 2026-12-26, fifth | not run |
-| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, fifth | not run |
-| Core skew, flat across both levels | at most 80 ps | **104.3 ps (SS), 99.2 ps (TT), 95.4 ps (FF), missed**; flat setup +11.3 ps, hold +3.7 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, fifth (69.0 ps at SS on the fourth) | not run |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, fifth | not run |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,700; 96,536 | top sign-off run, 2026-12-26, fifth | not run |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, fifth | not run |
-| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, fifth | not run |
-| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, fifth | not run |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, fifth | not run |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, fifth | not run |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +10.6 ps, hold +3.5 ps | top sign-off run, 2026-12-26, sixth | not run |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.0 ps (TT); 35.9 ps (SS) | top sign-off run, 2026-12-26, sixth | not run |
+| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, sixth | not run |
+| Core skew, flat across both levels | at most 80 ps | 66.5 ps (SS), 62.8 ps (TT), 67.1 ps (FF); flat setup +10.6 ps, hold +0.2 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, sixth (104.3 ps at SS on the fifth) | not run |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, sixth | not run |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,998; 96,536 | top sign-off run, 2026-12-26, sixth | not run |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, sixth | not run |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, sixth | not run |
+| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, sixth | not run |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, sixth | not run |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, sixth | not run |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.2% (3.83 of 37.40 mW) | `make check-idle-power` on the signed-off lane and the fifth top run's database, 2026-12-26 | - |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 | setup +84.1 ps, hold +1.3 ps |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 | 17.7 ps (SS) |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` | outline kept, `eco/eco_check.py` |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, 2026-12-26 | 13,633 (14,392 cells) |
-| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (fifth run's database) | `make check-slvt CHECK_STAGE=6_final` | - |
-| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists (top: the fifth run's database) | - |
+| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (sixth run's database, 249 of 60,998 cells) | `make check-slvt CHECK_STAGE=6_final` | - |
+| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists (top: the sixth run's database) | - |
 | Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed (fifth run's database) | `make check-scan-shift CHECK_STAGE=6_final`, 2026-12-26 | - |
 | Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` | - |
 | Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run, 2026-12-26 | 28 of 30, 16 of 20 |
