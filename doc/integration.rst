@@ -84,40 +84,44 @@ clk_stream  2.000 ns  10 ns    60 / 8 ps             capture-memory
 
 Shift uses 60 ps of setup and 8 ps of hold uncertainty on both clocks. The
 insertion delay of each clock from the block's pin to its sinks is given
-below from the hand-off views (``make views`` of 2026-12-25, its clock
-reports, with the mode ``func`` SDC and the extracted SPEF). The spread is
-the largest minus the smallest latency over all sinks, the macros' clock
-pins included. The mean is the sign-off runs'
-mean arrival at the registers, which is the reference of the port budgets.
+below from the frozen hand-off views (``make views``: the lane's of
+2026-12-26, the top's of 2026-12-27 from its sixth sign-off run; their
+clock reports, with the mode ``func`` SDC and the extracted SPEF). Min and
+max are the early and late latencies over all sinks, the macros' clock pins
+included, and the spread is their difference. The mean is the sign-off
+runs' mean arrival at the registers, which is the reference of the port
+budgets.
 
 ============  ==========  ======  ======  ======  ======  =========
 Level         Clock       Corner  Min     Max     Spread  Mean
 ============  ==========  ======  ======  ======  ======  =========
-bwca_lane     clk_core    SS      304.4   413.6   109.3   349
-                          TT      227.4   314.7   87.3    261
-                          FF      183.7   259.4   75.8    213
-bwca          clk_core    SS      465.8   814.1   348.2   656
-                          TT      361.4   639.3   277.9   513
-                          FF      303.6   550.6   247.0   433
-bwca          clk_stream  SS      188.0   240.5   52.5    212
-                          TT      138.9   183.3   44.4    160
-                          FF      111.8   151.4   39.6    131
+bwca_lane     clk_core    SS      285.4   422.3   136.9   371
+                          TT      217.4   317.0   99.6    276
+                          FF      179.7   258.4   78.7    223
+bwca          clk_core    SS      544.6   837.1   292.5   744
+                          TT      414.0   643.9   229.9   562
+                          FF      342.3   542.4   200.1   461
+bwca          clk_stream  SS      158.5   239.6   81.1    209
+                          TT      118.6   183.3   64.7    157
+                          FF      96.9    152.3   55.4    129
 ============  ==========  ======  ======  ======  ======  =========
 
 All figures are rising-edge latencies in picoseconds. The top's
-``clk_core`` minimum is that of the lanes' registers, the latency to the
-lane's clock pin plus the lane view's minimum clock-tree path, and its
-maximum is at registers of the sequencer and of the broadcast pipeline.
-Measured flat across both levels, the core clock skew between related
-registers is 173.5 ps at SS (``make check-flat-timing``), against the
-specification's 80 ps, which is open.
+``clk_core`` minimum is that of a memory's clock pin
+(``u_layer_mem1``) and its maximum that of a broadcast register
+(``obs_k[12]``). The top's slow view gives its registers' insertion as
+156.8 / 653.3 / 788.9 ps (min / mean / max, ``clk_stream`` registers
+included) and its memories' as 569.2 to 582.6 ps
+(``bwca_insertion_slow.txt``). Measured flat across both levels, the core
+clock skew (the spread of the registers' mean arrivals) is 66.5 ps at SS,
+62.8 ps at TT and 67.1 ps at FF, against the specification's 80 ps
+(``make check-flat-timing`` on the sixth top sign-off run's outputs,
+2026-12-26).
 
 The registers that face the ports are held within 5% of the period of the
 mean (58.8 ps for ``clk_core``, 100 ps for ``clk_stream``). In the top's
-sign-off run, 7 of the 56 ``clk_core`` port registers stand up to 60.4 ps
-from the mean at SS, which is open. The ``clk_stream`` port registers stand
-within 10.7 ps. The top's tree is not yet balanced against the lanes'
-insertion delay, so the top's figures will change with its next routed run.
+sixth sign-off run they stand within 35.9 ps at SS, and the lane's within
+12.1 ps in its own run.
 
 4 Resets
 ========

@@ -124,7 +124,11 @@ takes the following steps.
    along its own row or a row within 1.1 um. The cells given up, and any
    cell still without room, go to the detailed placer from their new places
    while every other cell is LOCKED, within 5 um sideways and 2 um up or
-   down, then within 30 and 80 um, then 60 and 160 um.
+   down, then within 30 and 80 um, then 60 and 160 um. The rows are cut
+   at the database's own hard placement blockages (the top's lane pin
+   fields), and a replacement that no longer lies within its row segment
+   is placed again: two hold buffers that stood flush with lane 0's pin
+   field had grown into it and failed the placement check.
    ``6_0_eco_legal.odb`` is written.
 6. Slew, capacitance, setup and hold are repaired with the flow's margins
    and the extended dont-use list, and legalized the same way. No buffer

@@ -103,3 +103,27 @@ The idle power check counts standard cells only, at 36.81 mW for the
 workload, while the top's sign-off gives 156.0 mW. The two are reconciled
 in ``idle_power.rst``. The difference is mainly the 61.5 mW of macro power
 that the specification assumes and sign-off adds.
+
+4 Sixth top run
+===============
+
+The top's sixth sign-off run (``signoff run signoff/bwca.toml --record -j
+10``, 2026-12-26, 19 minutes, the skew pass's database of the top flow
+record, section 9) gives SIGNOFF PASS with 29 checks passed. The own
+checks were run on it and on the signed-off lane (2026-12-27). The scan
+shift and SLVT checks ran their scripts directly on the databases, with
+the arguments of their make targets, since make would first have rebuilt
+the route chain whose scripts had changed.
+
+=====================================  =================================  =======
+Check                                  Result                             Verdict
+=====================================  =================================  =======
+Flat timing, both netlists, 3 corners  setup +10.6 ps, hold +0.2 ps (FF), PASS
+and 2 modes                            core skew 66.5 / 62.8 / 67.1 ps
+                                       (SS / TT / FF)
+Scan shift through every chain         top 32 of 32                       PASS
+SLVT share                             top 0.41% (249 of 60,998)          PASS
+Idle power, routed netlists            3.85 of 37.42 mW, 10.3%            PASS
+Tests of the own checks                every check rejects its bad input  PASS
+(``make test-checks2``)
+=====================================  =================================  =======

@@ -49,6 +49,16 @@ gives these insertion figures (``bwca_insertion_slow.txt``)::
 
 The registers' minimum is that of the ``clk_stream`` registers.
 
+The top's views were written again from the sixth sign-off run's database
+(the skew pass, top flow record section 9) by ``make views NUM_CORES=3``
+with ``VIEWS_TOP_INPUT`` set to that database's results (2026-12-27,
+7 min 29 s; the lane's views were current and were not written again), and
+``make test-views-sdc`` passed again. The slow view now gives::
+
+    group       count      min     mean      max
+    registers    8927    156.8    653.3    788.9
+    memories        3    569.2    577.8    582.6
+
 2 Files
 =======
 
