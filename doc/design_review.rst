@@ -446,3 +446,15 @@ the flow runs' records.
        segment is placed again (``flow/common/reroute.tcl``).
      - Top ECO placement stage, 2026-12-27: 5,421 of 16,036 replacements
        legalized, placement check passes.
+   * - L-28
+     - The top ECO's reroute of 37,750 nets stopped in its third pass on a
+       pin without an access point of an untouched register, routed every
+       signal net again as written, and ended with 2,488 markers, the same
+       count for its last 60 passes. The markers are net-to-net spacing,
+       end-of-line and shorts (a fifth of them against the supply rails),
+       most of them at x 70 to 130 um, y 10 to 40 um, where the standard
+       cells fill 54.7% of the area (53.2% frozen).
+     - Open. On the frozen top, a fresh ``detailed_route`` in a session
+       of its own cleared a reroute left so (1,689 markers to 0, top flow
+       record section 4); that clean-up has not yet been run on the ECO.
+     - Top ECO record (runs), 2026-12-27.

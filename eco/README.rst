@@ -322,4 +322,5 @@ read last, left the new hold buffers' input nets without wire. At a321bd3,
 them through the detailed placer. Of the 1,042 replacements and 70 added
 cells that the run at 937f3df put in the band at lane 0's pin edge, 577
 replacements stay in place there at a321bd3, and no cell is added or moved
-there. The top's reroute, repair and sign-off are untested.
+there. The reroute, repair and sign-off of the top's ECO on its signed-off
+database are recorded in the run record "Top, kit update".

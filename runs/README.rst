@@ -75,6 +75,7 @@ top_route.rst        the top's clock tree against the lanes, global route
 signoff.rst          the sign-off runs of both levels and the own checks
 idle_power.rst       idle power by level and clock tree, against sign-off
 eco_lane.rst         the lane's kit-update ECO: bans, legalization, reroute
+eco_top.rst          the top's kit-update ECO on the sixth run's database
 views.rst            the lane's hand-off views, frozen and kit-update ECO
 ===================  ==========================================================
 

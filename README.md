@@ -40,8 +40,10 @@ gives **SIGNOFF PASS**, 29 checks passed, with setup +10.6 ps at SS and hold
 +3.5 ps at FF (`runs/top_route.rst`, section 9). The lane's kit-update ECO
 gives **SIGNOFF PASS** in a run of its own; rebuilt in one pass at a later
 commit, its repair's reroute stalled and the rebuild fails the record
-(`runs/eco_lane.rst`). The top's ECO is in progress and not signed off,
-and release 1.0 has not been made. `signoff/pending` is empty: every
+(`runs/eco_lane.rst`). The top's ECO on the sixth run's database replaced
+all 16,036 banned instances with 2.26% of other cells changed, but its
+reroute ended with 2,488 router markers, so it is **not signed off**
+(`runs/eco_top.rst`), and release 1.0 has not been made. `signoff/pending` is empty: every
 sign-off check and the flat timing check pass on the frozen design.
 
 ## Targets and results
@@ -50,7 +52,7 @@ Each figure names the run that made it. The runs are recorded in `runs/`,
 and the sign-off runs' figures in `runs/signoff.csv`. The ECO design column
 gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 2026-12-26 (`signoff run signoff/bwca_lane_eco.toml --record`, SIGNOFF PASS,
-`runs/eco_lane.rst`); the top's ECO has been run through its placement stage only.
+`runs/eco_lane.rst`); the top's ECO is routed with markers left and has no sign-off run (`runs/eco_top.rst`).
 
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
