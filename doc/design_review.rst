@@ -444,8 +444,8 @@ the flow runs' records.
      - The ECO's row legalization cuts the rows at the database's own
        placement blockages, and a resized cell that leaves its row
        segment is placed again (``flow/common/reroute.tcl``).
-     - Top ECO placement stage, 2026-12-27: 5,421 of 16,036 replacements
-       legalized, placement check passes.
+     - Run record "Top, kit update", 2026-12-27: 5,421 of 16,036
+       replacements legalized, placement check passes.
    * - L-28
      - The top ECO's reroute of 37,750 nets stopped in its third pass on a
        pin without an access point of an untouched register, routed every
@@ -454,7 +454,22 @@ the flow runs' records.
        end-of-line and shorts (a fifth of them against the supply rails),
        most of them at x 70 to 130 um, y 10 to 40 um, where the standard
        cells fill 54.7% of the area (53.2% frozen).
-     - Open. On the frozen top, a fresh ``detailed_route`` in a session
-       of its own cleared a reroute left so (1,689 markers to 0, top flow
-       record section 4); that clean-up has not yet been run on the ECO.
-     - Top ECO record (runs), 2026-12-27.
+     - The repair stage that follows routes its changed nets in a session
+       of its own; it met the same stop, routed every signal net again,
+       and reached 0 markers in eight passes. Why the first session
+       stayed at 2,488 was not found; the stage that writes the routed
+       database does not stop on markers, and the repair stage does.
+     - Run record "Top, kit update", 2026-12-27: 0 markers after the
+       repair's reroute.
+   * - L-29
+     - The top ECO's flat core clock skew is 109.0 ps at SS (limit 80 ps).
+       The lanes sit where the skew pass planned, but the top's latest
+       registers moved 20 to 43 ps beyond the plan's reading of the same
+       database with the raised rules: one register alone behind a
+       leaf-split buffer at the end of a long wire (838.0 ps), and two
+       leaf groups at 800 to 811 ps. The ECO rerouted 331 clock nets.
+     - Open. The ECO's repair does not read the clock arrivals; it needs
+       the clock plan's check (or its stage changes) after its reroute,
+       and the single-load split buffer needs to stand near its leaf
+       driver, not at its register.
+     - Run record "Top, kit update", section 6; ``signoff/pending``.

@@ -74,5 +74,77 @@ buffers for 35 slew violations, changed 13 cells' threshold for setup and
 buffered 12 hold endpoints, to +10.2 ps of setup and +1.8 ps of hold on
 estimates. The reroute of its 272 nets stopped on a pin without an access
 point of an untouched register (``u_gain.accumulator[3][3]/SE``), and the
-stage again routed every signal net from the guides (17,571 markers after
-the first pass, 1,922 after the second).
+stage again routed every signal net from the guides. This route went from
+17,571 markers to 1,922, 1,301, 49, 13, 7, 7 and 0 (about 55 minutes at 12
+threads), so the stage did not stop. The rerouted database read +6.0 ps of
+setup at SS with the raised rules in function mode and +231.6 ps in shift
+mode; no driver was over 95% of the slew limit, so no threshold was
+swapped. The fill, the final report and the GDS merge followed
+(``6_final``, 2026-12-27 02:53).
+
+5 Check and sign-off
+====================
+
+``eco/eco_check.py`` on the ECO's ``6_final.odb`` against the frozen one::
+
+    Banned instances replaced              16036  16036 required
+    Banned instances remaining                 0  0 allowed
+    Other cells added                        589
+    Other cells resized                       22
+    Other cells moved                        836
+    Other cells changed                     1445  under 2440 (4%)
+    Other cells changed, % of frozen        2.37  under 4%
+    Macros moved or changed                    0  0 allowed
+    Pins moved or changed                      0  0 allowed
+    ECO check passed
+
+The first sign-off run of ``signoff/bwca_eco.toml`` failed its crossings
+check on a shift-mode entry that still named the reset synchronizers'
+outputs, which match nothing in that mode; ``signoff/bwca.toml`` had lost
+that name after the top's first sign-off run (run record "Sign-off, first pass",
+section 2), and the ECO's configuration had not. Every other check that
+had ended by then passed (slack, electrical, clocks, frozen, LVS, IR,
+gate-level runs and the rest). The run was stopped, the entry made the
+same as the frozen configuration's, and the run started again. That run
+(``signoff run signoff/bwca_eco.toml --record -j 12``, 2026-12-27, 20
+minutes) passed 29 checks and failed levels: "no run of its own has judged
+this GDS". The lane ECO's sign-off run had been made with a configuration
+that named the work folder's files, not ``build/bwca_lane_eco``. It also
+read the standard cells' power only (25.5 mW), since a lane without a
+passing run of its own adds none. Its figures were taken back out of
+``runs/signoff.csv``. The lane ECO was then signed off again with the
+committed configuration (``signoff run signoff/bwca_lane_eco.toml
+--record -j 12``, 2026-12-27, 4 minutes): SIGNOFF PASS, 29 passed, with the
+figures already recorded for it.
+
+The top ECO's run was then made again (``signoff run signoff/bwca_eco.toml
+--record -j 12``, 2026-12-27, 22 minutes)::
+
+    SIGNOFF PASS bwca_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +6.0 ps at SS and hold +2.1 ps at FF with the raised rules, clock
+slew 50.9 ps at TT, port skew 36.6 ps, the top's own clock skew 109.0 ps
+(sign-off does not judge it against the flat limit), IR drop 1.54%, power
+157.4 mW, 61,587 placed cells, 0 router markers, DRC, LVS and the frozen
+check pass, gate-level runs 22 of 22, mutants 29 of 30 and 18 of 20.
+Sign-off's change counts (589 added, 0 removed, 16,058 resized, 8,851 moved)
+equal those of ``eco/eco_check.py``. The figures are in ``runs/signoff.csv``.
+
+6 Flat timing
+=============
+
+``make check-flat-timing`` on the ECO's sign-off outputs of both levels
+(``CHECK2_TOP_OUT=build/signoff/bwca_eco``,
+``CHECK2_LANE_OUT=build/signoff/bwca_lane_eco``, 2026-12-27) passes setup
+(+6.0 ps at SS) and hold (+1.3 ps at FF) and misses the core clock skew:
+109.0 ps at SS, 100.7 ps at TT and 97.4 ps at FF, against 80 ps. At SS the
+lanes' registers read 746.0 to 793.5 ps, as the skew pass had planned for
+(742.6 to 803.1 ps), but the top's read 729.0 to 838.0 ps against a planned
+window of 735.1 to 803.1 ps. The latest is the one register behind
+``clknet_1_0__leaf__38678__split0`` (838.0 ps, 794.9 ps in the plan's
+second case), a leaf-split buffer with a single load at the end of a long
+wire; the next are five registers under ``clkbuf_leaf_21_clk_core_regs``
+(810 ps) and the leaves under ``clkbuf_1_1__f__38706_`` (800 ps). The
+ECO rerouted 331 clock nets, and its route moved these leaves later than
+the same database extracted with the raised rules had read. Which wires
+changed was not read out. The miss stands in ``signoff/pending``.

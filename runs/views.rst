@@ -59,6 +59,17 @@ with ``VIEWS_TOP_INPUT`` set to that database's results (2026-12-27,
     registers    8927    156.8    653.3    788.9
     memories        3    569.2    577.8    582.6
 
+The ECO views of both levels were written by ``make views VIEWS_VARIANT=eco
+NUM_CORES=3`` with ``VIEWS_LANE_INPUT`` at the ECO lane of run E (run record
+"Element lane, kit update") and ``VIEWS_TOP_INPUT`` at the top's ECO (run
+record "Top, kit update"), into ``build/views_eco`` (2026-12-27, 10 min 44 s),
+and ``make test-views-sdc VIEWS_VARIANT=eco`` passed. The top's ECO slow view
+gives::
+
+    group       count      min     mean      max
+    registers    8927    158.1    663.4    840.6
+    memories        3    578.1    586.8    592.7
+
 2 Files
 =======
 

@@ -73,7 +73,7 @@ lib  = { slow = "build/bwca_lane_eco/views/bwca_lane_slow.lib", typical = "build
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_core_n", "rst_stream_n", "u_reset.u_core_rst_sync.sync_out", "u_reset.u_stream_rst_sync.sync_out"]
+from   = ["rst_core_n", "rst_stream_n"]
 reason = "test mode bypasses the reset synchronizers, and the reset pins are held static during shift"
 
 [[crossing]]

@@ -41,10 +41,14 @@ gives **SIGNOFF PASS**, 29 checks passed, with setup +10.6 ps at SS and hold
 gives **SIGNOFF PASS** in a run of its own; rebuilt in one pass at a later
 commit, its repair's reroute stalled and the rebuild fails the record
 (`runs/eco_lane.rst`). The top's ECO on the sixth run's database replaced
-all 16,036 banned instances with 2.26% of other cells changed, but its
-reroute ended with 2,488 router markers, so it is **not signed off**
-(`runs/eco_top.rst`), and release 1.0 has not been made. `signoff/pending` is empty: every
-sign-off check and the flat timing check pass on the frozen design.
+all 16,036 banned instances with 2.37% of other cells changed, routed with
+no marker, and gives **SIGNOFF PASS** in its own run (`signoff run
+signoff/bwca_eco.toml --record`, 2026-12-27, 30 checks passed), but its
+flat core clock skew across both ECO levels is **109.0 ps at SS, missed**
+(`runs/eco_top.rst`), so the ECO design is not signed off as a whole, and
+release 1.0 has not been made. Every sign-off check and the flat
+timing check pass on the frozen design; `signoff/pending` lists the ECO's
+flat skew miss.
 
 ## Targets and results
 
@@ -52,22 +56,24 @@ Each figure names the run that made it. The runs are recorded in `runs/`,
 and the sign-off runs' figures in `runs/signoff.csv`. The ECO design column
 gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 2026-12-26 (`signoff run signoff/bwca_lane_eco.toml --record`, SIGNOFF PASS,
-`runs/eco_lane.rst`); the top's ECO is routed with markers left and has no sign-off run (`runs/eco_top.rst`).
+`runs/eco_lane.rst`), and for the top from the top ECO's sign-off run of 2026-12-27 (`signoff run
+signoff/bwca_eco.toml --record`, SIGNOFF PASS, `runs/eco_top.rst`) and `make check-flat-timing` on
+both ECO levels' sign-off outputs.
 
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload | 10,752 (lane) |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +10.6 ps, hold +3.5 ps | top sign-off run, 2026-12-26, sixth | not run |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.0 ps (TT); 35.9 ps (SS) | top sign-off run, 2026-12-26, sixth | not run |
-| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, sixth | not run |
-| Core skew, flat across both levels | at most 80 ps | 66.5 ps (SS), 62.8 ps (TT), 67.1 ps (FF); flat setup +10.6 ps, hold +0.2 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, sixth (104.3 ps at SS on the fifth) | not run |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, sixth | not run |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,998; 96,536 | top sign-off run, 2026-12-26, sixth | not run |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, sixth | not run |
-| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, sixth | not run |
-| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, sixth | not run |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, sixth | not run |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, sixth | not run |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +10.6 ps, hold +3.5 ps | top sign-off run, 2026-12-26, sixth | setup +6.0 ps, hold +2.1 ps |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.0 ps (TT); 35.9 ps (SS) | top sign-off run, 2026-12-26, sixth | 50.9 ps (TT); 36.6 ps (SS) |
+| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, sixth | pass |
+| Core skew, flat across both levels | at most 80 ps | 66.5 ps (SS), 62.8 ps (TT), 67.1 ps (FF); flat setup +10.6 ps, hold +0.2 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, sixth (104.3 ps at SS on the fifth) | **109.0 ps (SS), 100.7 ps (TT), 97.4 ps (FF), missed**; flat setup +6.0 ps, hold +1.3 ps |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, sixth | 42,004 (44,239 cells) |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,998; 96,536 | top sign-off run, 2026-12-26, sixth | 61,587; 96,536 |
+| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, sixth | 1.54% |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, sixth | pass, 0 router markers |
+| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, sixth | 22 of 22 |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, sixth | 29 of 30, 18 of 20 |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, sixth | 100%, 98.6% |
 | Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.3% (3.85 of 37.42 mW) | `make check-idle-power` on the signed-off lane and the sixth top run's database, 2026-12-27 | - |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 | setup +84.1 ps, hold +1.3 ps |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 | 17.7 ps (SS) |
