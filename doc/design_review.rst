@@ -467,7 +467,8 @@ the flow runs' records.
        registers moved 20 to 43 ps beyond the plan's reading of the same
        database with the raised rules: one register alone behind a
        leaf-split buffer at the end of a long wire (838.0 ps), and two
-       leaf groups at 800 to 811 ps. The ECO rerouted 331 clock nets.
+       leaf groups at 800 to 811 ps. The ECO rerouted 331 clock nets;
+       the net to that split buffer grew from 128.3 to 176.2 um.
      - Open. The ECO's repair does not read the clock arrivals; it needs
        the clock plan's check (or its stage changes) after its reroute,
        and the single-load split buffer needs to stand near its leaf

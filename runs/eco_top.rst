@@ -146,5 +146,10 @@ second case), a leaf-split buffer with a single load at the end of a long
 wire; the next are five registers under ``clkbuf_leaf_21_clk_core_regs``
 (810 ps) and the leaves under ``clkbuf_1_1__f__38706_`` (800 ps). The
 ECO rerouted 331 clock nets, and its route moved these leaves later than
-the same database extracted with the raised rules had read. Which wires
-changed was not read out. The miss stands in ``signoff/pending``.
+the same database extracted with the raised rules had read. Of the wires
+read out, the net from the leaf driver to the split buffers
+(``clknet_1_0__leaf__38678_``, four loads) grew from 128.3 um in the frozen
+database to 176.2 um in the ECO's, which accounts for the single register;
+the nets of the two later leaf groups kept their length (24.6 and 73.0 to
+73.3 um), and their drift was not traced further. The miss stands in
+``signoff/pending``.
