@@ -111,20 +111,21 @@ bwca_congestion.png  usage over capacity of every gcell after global routing,
                      and purple above, macros and lanes in grey
 ===================  ==========================================================
 
-The pictures kept here show the routed top of the last full run with its
-routed lanes, made on 2026-12-25. The table below gives the figures that
-``make pictures`` printed for them.
+The pictures kept here show the routed top of the sixth sign-off run (top
+flow record, section 9) with its routed lanes, made on 2026-12-27. The table
+below gives the figures that ``make pictures`` printed for them.
 
 ======================================  ==========================
 Figure                                  Value
 ======================================  ==========================
-Placeable bins above 90% density        4.5%
-``clk_core`` arrival, top registers     633 to 814 ps
-``clk_core`` arrival, lane clock pins   305 to 385 ps
-``clk_core`` arrival, memory clock      604 to 616 ps
-pins
-``clk_stream`` arrival, registers       215 to 240 ps
-Open gcells above 90%, above 100%       0.7%, none
+Placeable bins above 90% density        5.3%
+``clk_core`` late arrival, top          767 to 837 ps
+registers
+``clk_core`` late arrival, clock pins   387 to 631 ps
+of the lanes and memories (7)
+``clk_stream`` arrival, registers       187 to 240 ps
+Open gcells above 80%, above 90%,       2.4%, 0.6%, none
+above 100%
 ======================================  ==========================
 
 The lanes' clock pins are reached about 300 ps before the top's registers,
