@@ -228,7 +228,7 @@ TOP_SKEW_PASS := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MA
                  ECO_PLAN_RULES2=$(abspath $(TOP_PLAN_RULES2)) ECO_PLAN_VIEWS2=$(abspath $(TOP_PLAN_VIEWS2))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef \
-  $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS) $(TOP_PLAN_VIEWS2)/bwca_lane.lef)
+  $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS) flow/common/clock_plan.tcl $(TOP_PLAN_VIEWS2)/bwca_lane.lef)
 ifeq ($(TOP_HOLD_ECO),1)
 	$(TOP) $(TOP_ROUND) ECO_INPUT=5_2_drt ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_round $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_round_finish $(RUN)
@@ -289,7 +289,9 @@ signoff-quick:
 	signoff run signoff/bwca.toml --only lock,design,bench,coverage,mutants -j 4
 
 # The top's levels check reads the lane's own run, so the lane goes first.
-signoff: signoff-lane signoff-top signoff-checks
+# The kit-update ECO of both levels follows, with its own sign-off runs and
+# flat timing (eco/eco.mk).
+signoff: signoff-lane signoff-top signoff-checks signoff-eco
 
 signoff-lane: $(LANE_VIEWS)/views.stamp
 	signoff run signoff/bwca_lane.toml

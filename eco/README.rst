@@ -81,7 +81,9 @@ Target            Result
 ``eco-top``       ``build/bwca_eco/``: the same for the top, built on the
                   lane's ECO views and GDS
 ``signoff-eco``   sign-off of ``signoff/bwca_lane_eco.toml``, then of
-                  ``signoff/bwca_eco.toml``
+                  ``signoff/bwca_eco.toml``, then flat timing on both
+                  ECO levels' sign-off outputs (``build/checks2_eco``);
+                  ``make signoff`` runs it after the frozen design's
 ================  ==========================================================
 
 4 ECO stage
@@ -183,17 +185,48 @@ extraction, in a session of its own.
    legalized as in step 5 but without the spare share, and parasitics are
    read again as in step 6. Setup is repaired again on their places, and
    their nets are rerouted as in step 7
-   (``eco_repair_drc.rpt-N.rpt``). ``6_0_eco_repair.odb`` is written, and
-   the stage stops with an error if the router leaves any marker. This
-   stop has not yet been met in a run.
-10. The rerouted database is extracted again. Every driver whose loads
+   (``eco_repair_drc.rpt-N.rpt``). ``6_0_eco_repair.odb`` is written.
+   Where the router leaves markers, the frozen flow's clean-up routes
+   follow (``flow/common/route_finish.tcl``: up to three new
+   ``detailed_route`` sessions on the written database,
+   ``eco_repair_cleanN.rpt``), and ``eco/eco_finish.tcl`` stops the stage
+   with an error if the last report still holds any marker. The lane's
+   one-pass rebuild had stopped with 169 markers at this point (run record
+   "Element lane, kit update", section 12), and again in the same way from
+   a clean checkout on 2026-12-27.
+10. ``eco/eco_finish.tcl`` reads the written database in a session of its
+    own and extracts it again. Every driver whose loads
     read over 95% of the 320 ps slew limit takes the faster Vt of the same
     cell, whose pins are the same, so that no wire changes.
     ``6_0_eco_repair.odb`` is written.
 11. Fillers are placed again and ``6_1_fill.odb`` is written. That
     database is then extracted with the raised rules and timed like the
-    frozen one. ORFS's final report and GDS merge write ``6_final.*``,
-    extracting with the raised rules.
+    frozen one. On the lane, ORFS's final report and GDS merge then write
+    ``6_final.*``, extracting with the raised rules.
+
+The top then takes a clock round (``6_0_eco_clock``). The ECO replaces the
+tree's banned clock gates and buffers and routes their clock nets again,
+and the first top ECO's flat core clock skew came out at 109.0 ps at SS
+against 80 ps, with the top's registers 20 to 43 ps beyond the frozen skew
+pass's plan for the ECO's case (run record "Top, kit update", section 6).
+
+12. ``flow/common/hold_eco.tcl``, the frozen flow's repair round, reads the
+    filled ``6_1_fill.odb`` with the ECO's settings: extraction with the
+    raised rules, the raised layer RC for new wires (``ECO_RC_DIR``), the
+    ECO lane's views, and the banned cells barred (``ECO_BANNED``).
+    ``flow/common/clock_plan.tcl`` plans the top's clock stages on these
+    routed wires so that the registers of both levels fit a 74 ps window at
+    SS, and a leaf-split buffer whose registers lie later than any window
+    that holds the lanes' registers moves to the middle of the path from
+    its driver to its registers (taking it out had left its register at
+    96.8 ps of clock slew at TT). The round makes the plan, repairs slew and setup with
+    10% and 10 ps to spare and hold with 5 ps, keeps new cells out of the
+    lanes' pin bands, and routes again only the touched nets and their
+    neighbours, keeping every other wire, clock wires included.
+    ``flow/common/route_finish.tcl`` runs its clean-up routes on the
+    result, and ``eco/eco_fill.tcl`` places the fillers, writes
+    ``6_1_fill.odb`` and times it like the frozen database. ORFS's final
+    report and GDS merge then write ``6_final.*``.
 
 The legalization, net selection and rerouting procedures are shared in
 ``flow/common/reroute.tcl``.

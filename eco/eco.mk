@@ -28,12 +28,22 @@ $(KIT_UPDATE)/banned.tsv: eco/kit_update.py $(KIT)/setRC.tcl $(KIT)/rcx_patterns
 	python3 eco/kit_update.py --platform $(KIT) --out $(KIT_UPDATE)
 
 # ---------------------------------------------------------------- lane
-ECO_SCRIPTS      := eco/eco.tcl eco/eco_route.tcl eco/eco_repair.tcl eco/sessions.tcl eco/extract.tcl \
-                    eco/margin.tcl flow/common/reroute.tcl flow/common/refresh_masters.tcl
+ECO_SCRIPTS      := eco/eco.tcl eco/eco_route.tcl eco/eco_repair.tcl eco/eco_finish.tcl eco/sessions.tcl \
+                    eco/extract.tcl eco/margin.tcl flow/common/reroute.tcl flow/common/refresh_masters.tcl \
+                    flow/common/route_finish.tcl flow/common/route_clean.tcl flow/common/extract_routed.tcl
 
 # The ECO stage writes the replaced and repaired placement (6_0_eco_place).
 # The reroute and the repair at the extracted parasitics each run in a
-# session of their own.
+# session of their own. The repair's route is cleaned up by the frozen
+# flow's clean-up routes (route_finish.tcl, each a session of its own)
+# where it leaves markers, and eco_finish.tcl then stops on any marker
+# left, swaps slow drivers' Vt, fills and writes 6_1_fill. The lane's
+# one-pass rebuild had stopped with 169 markers after the repair's route,
+# at two commits (run record "Element lane, kit update", section 12).
+ECO_REPAIR_STEPS  = $(1) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair $(RUN) && \
+                    $(1) ECO_OUTPUT=6_0_eco_repair RUN_SCRIPT=flow/common/route_finish.tcl \
+                      RUN_LOG_NAME_STEM=eco_repair_finish $(RUN) && \
+                    $(1) RUN_SCRIPT=eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish $(RUN)
 LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
                     MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc'
 
@@ -44,7 +54,7 @@ $(LANE_ECO_RESULTS)/6_0_eco_route.odb: $(LANE_ECO_RESULTS)/6_0_eco_place.odb
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_0_eco_route.odb
-	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair $(RUN)
+	$(call ECO_REPAIR_STEPS,$(LANE_ECO_STAGE))
 
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ECO) do-6_report do-gds
@@ -89,10 +99,41 @@ $(TOP_ECO_RESULTS)/6_0_eco_place.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/b
 $(TOP_ECO_RESULTS)/6_0_eco_route.odb: $(TOP_ECO_RESULTS)/6_0_eco_place.odb
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_eco_route.odb
-	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair $(RUN)
+# The repair writes its routed database (6_0_eco_repair) and a filled copy
+# (6_1_fill), which the clock round reads.
+$(TOP_ECO_RESULTS)/6_0_eco_repair.odb: $(TOP_ECO_RESULTS)/6_0_eco_route.odb
+	$(call ECO_REPAIR_STEPS,$(TOP_ECO_STAGE))
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_final.gds
+# Clock round. The ECO replaces the tree's banned clock gates and buffers
+# and reroutes their clock nets, and on the first top ECO that moved the
+# top's registers from the skew pass's planned 735.1-803.1 ps to
+# 729.0-838.0 ps at SS (flat skew 109.0 ps against 80 ps): one register
+# behind a leaf-split buffer whose input net the reroute had lengthened
+# from 128.3 to 176.2 um, and leaves at 800 to 811 ps. The round plans
+# the top's clock stages again on the ECO's own routed wires (the raised
+# rules' extraction) and the ECO lane's views (clock_plan.tcl, which moves
+# a split buffer that no window can hold midway along its wire), makes the plan, repairs
+# setup, slew and hold with the banned cells barred, and routes again
+# only the touched nets; then the fill stage writes 6_1_fill. The window
+# is 74 ps. The latest top leaf that has no stage to give up
+# (clkbuf_leaf_21_clk_core_regs, 810.9 ps on the first top ECO) lies 17 ps
+# after the lanes' latest register, and the window must hold the lanes'
+# registers from 739.7 ps (as their views give them), so no 68 ps plan
+# fits; 72 ps needed a stage in front of 2,876 registers, 74 ps needs four
+# stages in front of 388 and the one split buffer moved.
+TOP_ECO_CLOCK := NUM_CORES=12 ECO_SKEW_WINDOW=74 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 HOLD_ECO_MARGIN=10 \
+                 ECO_NEW_PADDING=1 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14 \
+                 ECO_BANNED=$(abspath $(KIT_UPDATE))/dont_use.txt ECO_RC_DIR=$(abspath $(KIT_UPDATE))
+
+$(TOP_ECO_RESULTS)/6_0_eco_clock.odb: $(TOP_ECO_RESULTS)/6_0_eco_repair.odb $(HOLD_ECO_INPUTS) \
+  flow/common/clock_plan.tcl eco/eco_fill.tcl
+	$(TOP_ECO_STAGE) $(TOP_ECO_CLOCK) ECO_INPUT=6_1_fill ECO_OUTPUT=6_0_eco_clock \
+	  RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock $(RUN)
+	$(TOP_ECO_STAGE) NUM_CORES=12 ECO_OUTPUT=6_0_eco_clock RUN_SCRIPT=flow/common/route_finish.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_clock_finish $(RUN)
+	$(TOP_ECO_STAGE) ECO_OUTPUT=6_0_eco_clock RUN_SCRIPT=eco/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill $(RUN)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_0_eco_clock.odb $(LANE_ECO_RESULTS)/6_final.gds
 	$(TOP_ECO) do-6_report do-gds
 
 eco-top: eco-lane $(TOP_ECO_RESULTS)/6_final.gds
@@ -101,6 +142,10 @@ eco-top: eco-lane $(TOP_ECO_RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------- sign-off
 # The top's levels check reads the lane's ECO run, so the lane goes first.
+# Flat timing then reads both ECO levels' sign-off outputs, with the
+# raised rules' parasitics that sign-off extracted.
 signoff-eco: eco-top
 	signoff run signoff/bwca_lane_eco.toml
 	signoff run signoff/bwca_eco.toml
+	$(MAKE) check-flat-timing CHECK2_BUILD=build/checks2_eco CHECK2_TOP_OUT=build/signoff/bwca_eco \
+	  CHECK2_LANE_OUT=build/signoff/bwca_lane_eco

@@ -79,83 +79,26 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- rerouting
+# Clean-up reports of an earlier run of this stage would be read as this
+# run's by eco_finish.tcl.
+foreach stale [glob -nocomplain $::env(REPORTS_DIR)/eco_repair_clean*.rpt*] {
+  file delete -force $stale
+}
 set markers 0
 if { [llength [eco_changed_cells $start]] > 0 } {
   set markers [eco_reroute $start $start_pins $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(LOG_DIR)/*eco*.log]
+} else {
+  close [open $::env(REPORTS_DIR)/eco_repair_drc.rpt w]
 }
 write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
 
-# A reroute that stalls ends the stage once its database is written. The
-# lane's one-pass rebuild had gone on to write its fill, GDS and views
-# with 169 markers.
+# A reroute that leaves markers is cleaned up by route_finish.tcl in
+# sessions of its own, and eco_finish.tcl then stops the stage if any
+# marker is left. The lane's one-pass rebuild had stopped here with 169
+# markers (run record "Element lane, kit update", section 12); the top's
+# clock round's route had held 265 markers for eleven passes, and one
+# clean-up route took them to 0.
 if { $markers > 0 } {
-  utl::error FLW 983 "The repair's reroute leaves $markers router markers (eco_repair_drc.rpt)."
+  utl::warn FLW 991 "The repair's reroute leaves $markers router markers (eco_repair_drc.rpt); the clean-up routes follow."
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log
-
-# ---------------------------------------------------------------- slew on the new wires
-# A net rerouted as a neighbour can come out longer than before. The
-# scan-enable net of the resized res_weight[10] did, and seven SE pins
-# then read 320.6 to 322.1 ps at SS against the 320 ps limit. Every driver
-# whose loads read over 95% of the limit on the new extraction takes the
-# faster Vt of the same cell, whose pins are the same, so that every wire
-# stays as it is.
-set repaired_spef $::env(OBJECTS_DIR)/eco_repair.spef
-extract $::env(RESULTS_DIR)/6_0_eco_repair.odb $::env(RCX_RULES) $repaired_spef
-eco_read_parasitics $repaired_spef
-set slew_limit 320
-set faster {_R _L _L _SL}
-set swapped 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
-    continue
-  }
-  set driver ""
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } elseif { [$iterm isInputSignal] } {
-      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-      set worst [expr { max($worst, $slew) }]
-    }
-  }
-  if { $driver eq "" || $worst < 0.95 * $slew_limit } {
-    continue
-  }
-  set master [[$driver getMaster] getName]
-  foreach {from to} $faster {
-    if { [string match *$from $master] } {
-      set twin [string range $master 0 end-[string length $from]]$to
-      if { [lsearch -exact $banned $twin] < 0 && [[ord::get_db] findMaster $twin] ne "NULL" } {
-        $driver swapMaster [[ord::get_db] findMaster $twin]
-        if { [eco_same_pins $driver $master] } {
-          utl::info FLW 957 "[$driver getName]: $master to $twin, [format %.1f $worst] ps at its loads."
-          incr swapped
-          break
-        }
-        $driver swapMaster [[ord::get_db] findMaster $master]
-      }
-    }
-  }
-}
-if { $swapped > 0 } {
-  eco_read_parasitics $repaired_spef
-  write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
-}
-report_check_types -max_slew -max_capacitance -violators
-
-# ---------------------------------------------------------------- fill and write
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# The constraints are the frozen level's. The final report and the views
-# read them under both names.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
-
-set eco_spef $::env(OBJECTS_DIR)/eco_routed.spef
-extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(RCX_RULES) $eco_spef
-margin $::env(RESULTS_DIR)/6_1_fill.odb $eco_spef "ECO, raised rules"

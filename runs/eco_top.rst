@@ -153,3 +153,59 @@ database to 176.2 um in the ECO's, which accounts for the single register;
 the nets of the two later leaf groups kept their length (24.6 and 73.0 to
 73.3 um), and their drift was not traced further. The miss stands in
 ``signoff/pending``.
+
+7 Clock round
+=============
+
+The ECO's repair reads no clock arrival, and its reroute of the replaced
+clock gates' and buffers' nets moved the top's registers out of the skew
+pass's plan (section 6). The top's ECO chain now ends with a clock round
+(stage ``6_0_eco_clock`` of ``eco/eco.mk``, eco README section 4, step 12):
+``flow/common/hold_eco.tcl`` on the ECO's filled database with the raised
+rules, the raised layer RC for new wires, the ECO lane's views and the
+banned cells barred; ``flow/common/clock_plan.tcl`` plans on the ECO's own
+routed wires.
+
+Plans on the first ECO's database (``clock_plan.tcl`` alone, 2026-12-27)
+read the top's registers at 729.0 to 838.0 ps at SS and the lanes'
+registers, from their views, at 739.7 to 793.8 ps::
+
+    window 68 ps   no plan fits
+    window 72 ps   6 stages (one in front of 2,876 registers), window 739.3-811.3 ps
+    window 74 ps   4 stages (388 registers), window 737.3-811.3 ps
+    window 75 ps   3 stages (385 registers), window 736.3-811.3 ps
+
+The leaf ``clkbuf_leaf_21_clk_core_regs`` (five registers, 810.9 ps) has no
+stage to give up, and every window must hold the lanes' registers from
+739.7 ps, so no 68 ps window fits. The round takes 74 ps. The register
+behind the split buffer (838.0 ps) fits no window at all: the split buffer
+has no balance stage above it. It stands at the register, 99.7 um west and
+19.5 um north of its leaf driver ``clkbuf_1_0__f__38678_``, west of lane
+0, while the leaf's other loads lie east of it, at x 182 to 211 um.
+
+First round (2026-12-27, 12 threads, 124 minutes with its clean-up): the
+plan took the split buffer out and hung the register on its input net,
+taken at that net's far end (786.8 ps). The round then added the four
+stages, 2 slew buffers and 33 hold buffers (hold margin 5 ps) and routed
+819 touched nets and 523 beside them again. The router stopped once on a
+pin without an access point (``u_ingest.cap_wdata[67]``, 93 nets around it
+routed again), then held 265 markers for eleven passes (234 of them M1 spacing
+to the rails, 204 in x 0 to 100 um); the clean-up route took them to 0 in
+four passes. Setup +7.75 ps and hold +2.09 ps (the flow's own reading with
+the raised rules); ``eco/eco_check.py`` passes with 2.61% other cells
+changed (1,592). Its sign-off run (``signoff run signoff/bwca_eco.toml
+--record -j 12``) failed the clocks check on that register: 96.8 ps of
+clock slew at TT (limit 60 ps), at the end of the 176 um wire that the
+split buffer had driven from the far end; the run was stopped after 15
+minutes with every other check that had ended passed (its figures were
+not recorded). Flat timing on its outputs read a core skew of 65.2 ps at
+SS, 60.6 ps at TT and 63.6 ps at FF, setup +7.7 ps, and hold -0.6 ps at FF
+on a path from lane 2's ``res_layer[1]`` to the top's ``track_layer[5]``,
+whose clock gate took one of the plan's stages: the top alone had read it
+at its 5 ps margin, and flat timing reads a lane's outputs about 5.6 ps
+earlier at FF than the lane's view does.
+
+So the plan now moves such a split buffer midway along its path from its
+driver instead of taking it out, so that each half of the wire has a
+driver, and the round repairs hold with 10 ps to spare, as the frozen
+top's repair round does.

@@ -22,6 +22,7 @@
 #   root  <count> <first cell of the root chain>
 #   add   <leaf buffer> <count>
 #   remove <leaf buffer> <stage> ...
+#   midway <leaf-split buffer>
 # With ECO_PLAN_SPEF2 and ECO_PLAN_VIEWS2 set (see "second case" below),
 # each leaf's stage count must also fit a second window of ECO_SKEW_WINDOW2
 # ps on the kit-update ECO's parasitics and lane views.
@@ -363,6 +364,43 @@ proc place_stages { node carried } {
   }
 }
 
+# ---------------------------------------------------------------- midway
+# A leaf split (hold_eco.tcl, ECO_CLOCK_SLEW) puts a buffer of the net's
+# own driver cell at the centre of a group of registers. Such a split leaf
+# has no balance stage of its own, so when its registers lie later than
+# any window that holds the lanes' registers (later than the lanes'
+# earliest plus the window), no stage change can bring them in. On the
+# first top ECO one register (u_seq.obs_first[1]) sat alone behind such a
+# buffer, about 100 um from its leaf driver, and the ECO's reroute had
+# lengthened the wire to the buffer from 128.3 to 176.2 um: 838.0 ps at SS
+# against the other registers' 811 ps at most. Taking the buffer out put
+# the register at the end of that wire, at 96.8 ps of clock slew at TT
+# (limit 60 ps). Such a split buffer is planned "midway": hold_eco.tcl
+# moves it to the middle of the path from its input net's driver to its
+# registers, so that each half of the wire is driven by a buffer. Its
+# registers are taken at the arrival of the buffer's input pin as it
+# stands (the wire's far end), which the two half wires and the buffer's
+# own delay are taken to match; the flat timing check judges the result.
+# In the second case they keep the first case's difference between that
+# pin and their own arrival.
+set midways {}
+dict for {leaf entry} $leaves {
+  lassign $entry a b n
+  if { ![regexp {_split[0-9]+_buf} $leaf] || [llength [dict get $removable $leaf]] > 0 \
+    || $b <= $lane_low + $window } {
+    continue
+  }
+  set input [mean_arrival [get_pins $leaf/A]]
+  lappend midways $leaf
+  dict set leaves $leaf [list $input $input $n]
+  if { $second } {
+    lassign [dict get $leaves2 $leaf] a2 b2
+    dict set leaves2 $leaf [list [expr { $a2 - ($a - $input) }] [expr { $b2 - ($b - $input) }] $n]
+  }
+  dict set eligible $leaf 0
+  puts [format "Clock plan: midway %s (%d registers, %.1f to %.1f ps; its input pin %.1f ps)" $leaf $n $a $b $input]
+}
+
 # Without a second case, its window is one that every leaf fits.
 if { !$second } {
   set leaves2 $leaves
@@ -468,5 +506,10 @@ dict for {leaf count} $removes {
   incr removed $count
   puts [format "Clock plan: -%d above %s (%d registers, %.1f to %.1f ps)" $count $leaf $n $a $b]
 }
+# Moves come last: hold_eco.tcl makes them by database edits, after which
+# the timer's parasitics no longer allow insert_buffer.
+foreach leaf $midways {
+  puts $out "midway $leaf"
+}
 close $out
-utl::info FLW 980 "Clock plan: $k root stages, $added stages added at [dict size $adds] nodes, $removed removed, window [format %.1f $low] to [format %.1f $high] ps ($::env(ECO_CLOCK_PLAN))."
+utl::info FLW 980 "Clock plan: $k root stages, $added stages added at [dict size $adds] nodes, $removed removed, [llength $midways] split buffers moved midway, window [format %.1f $low] to [format %.1f $high] ps ($::env(ECO_CLOCK_PLAN))."

@@ -93,13 +93,37 @@ read_db $input_db
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(LAYER_PARASITICS_FILE)
+# ECO_RC_DIR names a folder with a setRC.tcl of its own (the kit update's
+# raised layer RC), which then gives the estimates of new wires.
+if { [eco_env ECO_RC_DIR ""] ne "" } {
+  set platform_dir $::env(PLATFORM_DIR)
+  set ::env(PLATFORM_DIR) $::env(ECO_RC_DIR)
+  source $::env(LAYER_PARASITICS_FILE)
+  set ::env(PLATFORM_DIR) $platform_dir
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 source_env_var_if_exists FASTROUTE_TCL
 # Each stage of the flow sets the cells it may not use itself. Without
 # this, the repair took the kit's HB4xp67 delay cell for hold, put it at
 # the lane's obs_k ports and let it drive the ports' 26 um wires (14 fF,
 # 252 ps at SS): those input paths then missed setup by 119 ps.
 set_dont_use $::env(DONT_USE_CELLS)
+# ECO_BANNED names a file of further cells, one a line, that the round may
+# not use (the kit update's banned cells).
+if { [eco_env ECO_BANNED ""] ne "" } {
+  set banned {}
+  foreach cell [split [string trim [exec cat $::env(ECO_BANNED)]] "\n"] {
+    if { [[ord::get_db] findMaster $cell] ne "NULL" } {
+      lappend banned $cell
+    }
+  }
+  if { [llength $banned] == 0 } {
+    error "No cell of $::env(ECO_BANNED) is in the libraries."
+  }
+  set_dont_use $banned
+  utl::info FLW 989 "[llength $banned] banned cells of $::env(ECO_BANNED) are not used."
+}
 set block [ord::get_db_block]
 # A filled database (the final stages' input) gives its gaps back, so that
 # new cells find room; the fill stage runs again after the round.
@@ -168,6 +192,30 @@ global_route -start_incremental
 # its input net again; the changed nets are routed again below. The split
 # now skips any net with a block's pin on it, so a rebuilt database has no
 # such buffer and this step finds none.
+# A split buffer is taken out by join_split: its loads go back on its
+# input net, and the buffer and its output net go.
+proc join_split { inst } {
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  set out_net [$output getNet]
+  set in_net [$input getNet]
+  if { [llength [$out_net getBTerms]] > 0 } {
+    error "Split buffer [$inst getName] drives a port."
+  }
+  foreach iterm [$out_net getITerms] {
+    if { $iterm eq $output } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $in_net
+    utl::info FLW 987 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$in_net getName] again; split buffer [$inst getName] removed."
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
 if { [eco_env ECO_JOIN_BLOCK_CLOCKS 0] } {
   set joined 0
   foreach inst [$block getInsts] {
@@ -180,8 +228,7 @@ if { [eco_env ECO_JOIN_BLOCK_CLOCKS 0] } {
       continue
     }
     set out_net [$output getNet]
-    set in_net [$input getNet]
-    set loads {}
+    set loads 0
     set blocks_only 1
     foreach iterm [$out_net getITerms] {
       if { $iterm eq $output } {
@@ -190,21 +237,12 @@ if { [eco_env ECO_JOIN_BLOCK_CLOCKS 0] } {
       if { ![[[$iterm getInst] getMaster] isBlock] } {
         set blocks_only 0
       }
-      lappend loads $iterm
+      incr loads
     }
-    if { !$blocks_only || [llength $loads] == 0 || [llength [$out_net getBTerms]] > 0 } {
+    if { !$blocks_only || $loads == 0 || [llength [$out_net getBTerms]] > 0 } {
       continue
     }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $in_net
-      utl::info FLW 987 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$in_net getName] again; split buffer [$inst getName] removed."
-    }
-    foreach iterm [$inst getITerms] {
-      $iterm disconnect
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
+    join_split $inst
     incr joined
   }
   utl::info FLW 988 "$joined split buffers in front of hardened blocks' clock pins removed."
@@ -231,6 +269,87 @@ proc plan_insert { cell load pin name } {
   }
   $net setSigType CLOCK
 }
+# A split buffer planned "midway" moves to the middle of an L-shaped path
+# from its input net's driver to the centre of its loads: along the row
+# first, or up first where the row-first point lies on a block or a
+# placement blockage. The legalizer then gives it a site.
+proc box_centre { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc blocked_at { x y } {
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        return 1
+      }
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+proc plan_midway { inst } {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set driver ""
+  foreach iterm [$in_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" } {
+    error "The input net of [$inst getName] has no driver."
+  }
+  lassign [box_centre [$driver getBBox]] dx dy
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lassign [box_centre [[$iterm getInst] getBBox]] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      incr count
+    }
+  }
+  set cx [expr { $sx / $count }]
+  set cy [expr { $sy / $count }]
+  set half [expr { (abs($cx - $dx) + abs($cy - $dy)) / 2 }]
+  set stepx [expr { $cx >= $dx ? 1 : -1 }]
+  set stepy [expr { $cy >= $dy ? 1 : -1 }]
+  # along the row first
+  if { $half <= abs($cx - $dx) } {
+    set row_first [list [expr { $dx + $stepx * $half }] $dy]
+  } else {
+    set row_first [list $cx [expr { $dy + $stepy * ($half - abs($cx - $dx)) }]]
+  }
+  # up first
+  if { $half <= abs($cy - $dy) } {
+    set up_first [list $dx [expr { $dy + $stepy * $half }]]
+  } else {
+    set up_first [list [expr { $dx + $stepx * ($half - abs($cy - $dy)) }] $cy]
+  }
+  set point $row_first
+  if { [blocked_at {*}$row_first] && ![blocked_at {*}$up_first] } {
+    set point $up_first
+  }
+  lassign $point x y
+  set box [$inst getBBox]
+  set w [expr { [$box xMax] - [$box xMin] }]
+  set h [expr { [$box yMax] - [$box yMin] }]
+  lassign [$inst getLocation] ox oy
+  $inst setLocation [expr { round($x - $w / 2) }] [expr { round($y - $h / 2) }]
+  $inst setPlacementStatus PLACED
+  set dbu [$::block getDbUnitsPerMicron]
+  utl::info FLW 990 [format "Split buffer %s moves from %.2f %.2f to %.2f %.2f um, midway between its driver %s and its %d loads." \
+    [$inst getName] [expr { double($ox) / $dbu }] [expr { double($oy) / $dbu }] \
+    [expr { double($x - $w / 2) / $dbu }] [expr { double($y - $h / 2) / $dbu }] [$driver getName] $count]
+}
 if { $clock_plan ne "" } {
   if { ![file exists $clock_plan] } {
     error "clock_plan.tcl wrote no plan."
@@ -238,6 +357,7 @@ if { $clock_plan ne "" } {
   set stream [open $clock_plan]
   set plan_added 0
   set plan_removed 0
+  set plan_moved 0
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
     if { $line eq "" || [string index $line 0] eq "#" } {
@@ -278,13 +398,21 @@ if { $clock_plan ne "" } {
           incr plan_removed
         }
       }
+      midway {
+        set inst [$block findInst [lindex $line 1]]
+        if { $inst eq "NULL" || ![regexp {_split[0-9]+_buf} [$inst getName]] } {
+          error "No split buffer [lindex $line 1] to move."
+        }
+        plan_midway $inst
+        incr plan_moved
+      }
       default {
         error "Unknown clock plan line: $line"
       }
     }
   }
   close $stream
-  utl::info FLW 981 "Clock plan made: $plan_added stages added, $plan_removed removed."
+  utl::info FLW 981 "Clock plan made: $plan_added stages added, $plan_removed removed, $plan_moved split buffers moved midway."
   puts "After the clock plan, before the repair:"
   report_worst_slack -max
   report_worst_slack -min
@@ -507,13 +635,15 @@ if { !$repair } {
     -skip_buffer_removal -max_buffer_percent 10
 }
 
-# Only new and resized cells move: the others are LOCKED while the
-# detailed placer runs and PLACED again after it.
+# Only new, resized and moved cells (a split buffer planned midway) move:
+# the others are LOCKED while the detailed placer runs and PLACED again
+# after it.
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName] } {
+  if { ![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName] \
+    || [lrange [dict get $start $name] 1 2] ne [$inst getLocation] } {
     incr changed
   } elseif { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED

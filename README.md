@@ -14,7 +14,7 @@ times, and the top `bwca`, with 23 SRAM macros in all.
 
 The picture shows the standard-cell density of the routed top, with the four
 lanes (green outlines) drawn from the lane's own database and the memories in
-grey (`make pictures` on the rebuilt top's `6_final` of its fifth sign-off run, 2026-12-26; the sixth run added 300 cells to it). The empty
+grey (`make pictures` on the top's `6_final` of its sixth sign-off run, 2026-12-27). The empty
 band under the lanes is their pin fields. The clock arrival and congestion
 pictures beside it are described in the flow runs' section 2.
 
@@ -133,10 +133,12 @@ lane's abstract, the constraint, macro and supply checks of the placed top,
 with its hold ECO, and runs the sign-off command on both levels and the
 project's own checks: the four-state reset simulation, the SLVT share, the
 outline, the scan shift through every chain, flat timing across both levels
-and idle power, each with its test on a bad input. It takes hours and runs
-outside CI. `make signoff-eco` runs the kit-update ECO of both levels and
-its sign-off. The top's route chain ends with one repair round and a
-fix-up pass on the routed database. `make top-slew-eco` and
+and idle power, each with its test on a bad input. It then runs the
+kit-update ECO of both levels (`make signoff-eco`), their sign-off runs and
+flat timing across the two ECO levels. It takes eight hours or more and
+runs outside CI (`runs/release.rst`). The top's route chain ends with a
+repair round, a fix-up pass, a join pass and a skew pass on the routed
+database, and the top's ECO with a clock round. `make top-slew-eco` and
 `make top-closing-round` repair an earlier top's routed database from a
 sign-off run's slew reports; they are kept for that database's records.
 
