@@ -469,8 +469,43 @@ the flow runs' records.
        leaf-split buffer at the end of a long wire (838.0 ps), and two
        leaf groups at 800 to 811 ps. The ECO rerouted 331 clock nets;
        the net to that split buffer grew from 128.3 to 176.2 um.
-     - Open. The ECO's repair does not read the clock arrivals; it needs
-       the clock plan's check (or its stage changes) after its reroute,
-       and the single-load split buffer needs to stand near its leaf
-       driver, not at its register.
-     - Run record "Top, kit update", section 6; ``signoff/pending``.
+     - The top's ECO ends with a clock round (``6_0_eco_clock``): the
+       frozen flow's repair round with the ECO's extraction, raised RC,
+       ECO lane views and banned cells barred, which plans the top's clock
+       stages on the ECO's own routed wires in a 74 ps window (no 68 ps
+       plan fits: one late leaf has no stage to give up) and moves a late
+       single-leaf split buffer midway along its wire (L-30).
+     - Run record "Top, kit update", section 7: second round, top ECO sign-off SIGNOFF PASS (30 passed), flat core skew 65.0 / 60.5 / 63.5 ps at SS / TT / FF on both ECO levels.
+   * - L-30
+     - The clock round's first run took the late split buffer out and hung
+       its register on the buffer's input net: that register then read
+       96.8 ps of clock slew at TT (limit 60 ps) at the end of the 176 um
+       wire, and its sign-off run failed the clocks check (the flat skew
+       was 65.2 ps at SS). The buffer had stood at the register, 102 um
+       from its leaf driver, so the whole wire hung on the driver's end.
+     - The plan moves such a buffer to the middle of the path from its
+       driver to its registers, so that each half of the wire has a
+       driver (``clock_plan.tcl``, ``hold_eco.tcl``).
+     - Run record "Top, kit update", section 7: the second round's sign-off passes the clocks check (50.7 ps at TT at most).
+   * - L-31
+     - After the clock round's first run, flat timing read -0.6 ps of hold
+       at FF from lane 2's ``res_layer[1]`` to the top's
+       ``track_layer[5]``, whose clock gate took a planned stage; the
+       round had kept 5 ps, and flat timing reads a lane's outputs about
+       5.6 ps earlier at FF than the lane's view does.
+     - The round keeps 10 ps of hold, as the frozen top's repair round.
+     - Run record "Top, kit update", section 7: flat hold +1.3 ps at FF inside the lanes as before, and +9.8 ps at the top's worst endpoint at FF.
+   * - L-32
+     - The lane ECO rebuilt by make stops after its repair's route with 169
+       markers (run F, and again from a clean clone on 2026-12-27): a
+       DRT-1231 stop made the route take every signal net again, and it
+       stalled. The signed-off lane ECO (run E) was built stage by stage
+       with earlier scripts, so no committed script rebuilt it.
+     - The repair's route gets the frozen flow's clean-up routes, each a
+       new ``detailed_route`` session, before ``eco/eco_finish.tcl`` may
+       stop on markers. Rebuilt, the lane ECO still fails the record
+       check against run E's row (setup +32.0 ps against +84.1 ps), so
+       the release run must record the rebuilt lane's figures.
+     - Run record "Release 1.0", section 2: the first clean-up route took
+       the 169 markers to 0, ``eco/eco_check.py`` passes (2.32%), and the
+       lane ECO's sign-off passes every check but the record.

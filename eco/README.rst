@@ -220,7 +220,7 @@ pass's plan for the ECO's case (run record "Top, kit update", section 6).
     that holds the lanes' registers moves to the middle of the path from
     its driver to its registers (taking it out had left its register at
     96.8 ps of clock slew at TT). The round makes the plan, repairs slew and setup with
-    10% and 10 ps to spare and hold with 5 ps, keeps new cells out of the
+    10% and 10 ps to spare and hold with 10 ps, keeps new cells out of the
     lanes' pin bands, and routes again only the touched nets and their
     neighbours, keeping every other wire, clock wires included.
     ``flow/common/route_finish.tcl`` runs its clean-up routes on the

@@ -76,7 +76,11 @@ signoff.rst          the sign-off runs of both levels and the own checks
 idle_power.rst       idle power by level and clock tree, against sign-off
 eco_lane.rst         the lane's kit-update ECO: bans, legalization, reroute
 eco_top.rst          the top's kit-update ECO on the sixth run's database
-views.rst            the lane's hand-off views, frozen and kit-update ECO
+                     and its clock round
+views.rst            the hand-off views of both levels, frozen and
+                     kit-update ECO
+release.rst          release 1.0: its status and a partial rehearsal from a
+                     clean clone
 ===================  ==========================================================
 
 The sign-off runs write their figures to ``signoff.csv`` (``signoff run

@@ -151,8 +151,8 @@ read out, the net from the leaf driver to the split buffers
 (``clknet_1_0__leaf__38678_``, four loads) grew from 128.3 um in the frozen
 database to 176.2 um in the ECO's, which accounts for the single register;
 the nets of the two later leaf groups kept their length (24.6 and 73.0 to
-73.3 um), and their drift was not traced further. The miss stands in
-``signoff/pending``.
+73.3 um), and their drift was not traced further. The miss stood in
+``signoff/pending`` until the clock round of section 7 closed it.
 
 7 Clock round
 =============
@@ -209,3 +209,76 @@ So the plan now moves such a split buffer midway along its path from its
 driver instead of taking it out, so that each half of the wire has a
 driver, and the round repairs hold with 10 ps to spare, as the frozen
 top's repair round does.
+
+Second round (2026-12-27, 12 threads, 141 minutes with its clean-up), on
+the first ECO's database again, with the committed stage. The plan was the
+same (window 737.3 to 811.3 ps, four stages), and the split buffer moved
+from 99.74, 58.32 um to 131.04, 39.42 um, between its driver and its
+register::
+
+    [INFO FLW-0990] Split buffer clknet_1_0__leaf__38678__split0_buf19996 moves from 99.74 58.32 to 131.04 39.42 um, midway between its driver clkbuf_1_0__f__38678_ and its 1 loads.
+    [INFO FLW-0981] Clock plan made: 4 stages added, 0 removed, 1 split buffers moved midway.
+
+The repair inserted 2 slew buffers, swapped 2 cells' Vt for setup, and
+inserted 127 hold buffers at 468 endpoints (10 ps margin); 456 new,
+resized or moved cells were legalized, and 2,553 touched nets (10 clock
+nets) and 1,652 beside them routed again. The router stopped twice on a
+pin without an access point (``u_tracker.weight_s3[12]``, 79 nets around
+it routed again; ``gain_delta[0]``, 39 nets), and its markers went from
+5,241 to 1,299, 1,158, 811 and then 810 for eleven passes; the clean-up
+route took them to 187, 187, 187 and 0. The flow's own reading with the
+raised rules: setup +6.37 ps at SS, hold +4.35 ps at FF. ORFS's final
+report and GDS followed. ``eco/eco_check.py``::
+
+    Banned instances replaced              16036  16036 required
+    Banned instances remaining                 0  0 allowed
+    Other cells added                       1042
+    Other cells removed                        0
+    Other cells resized                       24
+    Other cells moved                        838
+    Other cells changed                     1901  under 2440 (4%)
+    Other cells changed, % of frozen        3.12  under 4%
+    Macros moved or changed                    0  0 allowed
+    Pins moved or changed                      0  0 allowed
+    ECO check passed
+
+Its sign-off run (``signoff run signoff/bwca_eco.toml --record -j 12``,
+2026-12-27, 24 minutes)::
+
+    SIGNOFF PASS bwca_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +6.4 ps at SS and hold +4.3 ps at FF with the raised rules, clock
+slew 50.7 ps at TT (``obs_k[27]``; the moved split buffer's register is
+within the limit), port skew 36.7 ps at SS (``clk_stream``; ``clk_core``
+20.7 ps), the top's own clock skew 65.0 ps, IR drop 1.54%, power 157.4 mW,
+62,040 placed cells, 0 router markers, and DRC, LVS, routing, frozen,
+macros and goals pass (no cell removed); gate-level runs 22 of 22, mutants
+29 of 30 and 18 of 20, coverage 100% and 98.6%. Sign-off's change counts
+(1,042 added, 0 removed, 16,060 resized, 8,853 moved) equal those of
+``eco/eco_check.py``. ``runs/signoff.csv`` has its figures in place of the
+first ECO's.
+
+``make check-flat-timing`` on both ECO levels' sign-off outputs
+(``CHECK2_TOP_OUT=build/signoff/bwca_eco``,
+``CHECK2_LANE_OUT=build/signoff/bwca_lane_eco``, 2026-12-27, run beside the
+sign-off once its parasitics check had ended) passes every session::
+
+    func_SS: core clock skew 65.0 ps over both levels (limit 80 ps)
+    func_TT: core clock skew 60.5 ps over both levels (limit 80 ps)
+    func_FF: core clock skew 63.5 ps over both levels (limit 80 ps)
+    func_SS: worst setup slack +6.4 ps at u_ingest.u_layer.lc_wdata[98]$_DFFE_PP_/D
+    func_FF: worst hold slack +1.3 ps at u_lane0/res_valid$_SDFF_PP0_/SI
+    check_flat_timing: PASS: 6 sessions
+
+At SS the top's registers read 738.1 to 803.0 ps (the plan's window:
+737.3 to 811.3 ps) and the lanes' 746.0 to 793.5 ps. The worst flat hold
+is inside lane 0 (each lane's ``res_valid``), the same paths and figure as
+on the first ECO; the worst endpoint of the top reads +9.8 ps at FF
+(``u_ingest_fifo.mem[209]``, the report's first top endpoint), where the
+first round had read -0.6 ps. The ECO's flat skew
+miss (design review L-29) is closed, and ``signoff/pending`` is empty.
+
+The following was not done on this database: the scan shift, SLVT and
+idle power checks, which were run on the frozen levels only, and a
+rebuild of the top ECO by make from a clean checkout (runs record
+"Release 1.0").

@@ -127,3 +127,26 @@ Idle power, routed netlists            3.85 of 37.42 mW, 10.3%            PASS
 Tests of the own checks                every check rejects its bad input  PASS
 (``make test-checks2``)
 =====================================  =================================  =======
+
+5 Top ECO after its clock round
+===============================
+
+The top's kit-update ECO after its clock round (run record "Top, kit
+update", section 7) was signed off with ``signoff run signoff/bwca_eco.toml
+--record -j 12`` (2026-12-27, 24 minutes): SIGNOFF PASS, 30 checks passed,
+setup +6.4 ps at SS, hold +4.3 ps at FF, clock slew 50.7 ps at TT, port
+skew 36.7 ps, IR drop 1.54%, power 157.4 mW, 62,040 placed cells. The lane
+ECO's run (run E, SIGNOFF PASS) was not made again. The own checks were run
+on the two ECO levels as follows.
+
+=====================================  =================================  =======
+Check                                  Result                             Verdict
+=====================================  =================================  =======
+Flat timing, both ECO netlists with    setup +6.4 ps, hold +1.3 ps (FF),  PASS
+the raised rules' SPEF, 3 corners and  core skew 65.0 / 60.5 / 63.5 ps
+2 modes                                (SS / TT / FF)
+ECO check (``eco/eco_check.py``)       3.12% other cells changed, no      PASS
+                                       banned cell, macro or pin moved;
+                                       counts equal sign-off's
+Scan shift, SLVT share, idle power     not run on the ECO levels          -
+=====================================  =================================  =======

@@ -38,17 +38,27 @@ and the kit-update ECO's parasitics each routed clean again. The top's
 sixth sign-off run (`signoff run signoff/bwca.toml --record`, 2026-12-26)
 gives **SIGNOFF PASS**, 29 checks passed, with setup +10.6 ps at SS and hold
 +3.5 ps at FF (`runs/top_route.rst`, section 9). The lane's kit-update ECO
-gives **SIGNOFF PASS** in a run of its own; rebuilt in one pass at a later
-commit, its repair's reroute stalled and the rebuild fails the record
-(`runs/eco_lane.rst`). The top's ECO on the sixth run's database replaced
-all 16,036 banned instances with 2.37% of other cells changed, routed with
-no marker, and gives **SIGNOFF PASS** in its own run (`signoff run
-signoff/bwca_eco.toml --record`, 2026-12-27, 30 checks passed), but its
-flat core clock skew across both ECO levels is **109.0 ps at SS, missed**
-(`runs/eco_top.rst`), so the ECO design is not signed off as a whole, and
-release 1.0 has not been made. Every sign-off check and the flat
-timing check pass on the frozen design; `signoff/pending` lists the ECO's
-flat skew miss.
+(run E) gives **SIGNOFF PASS** in a run of its own (`runs/eco_lane.rst`).
+The top's ECO on the sixth run's database replaced all 16,036 banned
+instances and then took a clock round, which planned the top's clock
+stages again on the ECO's own routed wires; with 3.12% of other cells
+changed it routed with no marker and gives **SIGNOFF PASS** in its own run
+(`signoff run signoff/bwca_eco.toml --record`, 2026-12-27, 30 checks
+passed), with the flat core clock skew across both ECO levels at 65.0 ps
+at SS, 60.5 ps at TT and 63.5 ps at FF (`runs/eco_top.rst`, section 7).
+Every sign-off check and the flat timing check pass on the frozen and on
+the ECO design, and `signoff/pending` is empty.
+
+**Release 1.0 has not been made.** It needs one `make signoff` from a clean
+checkout for both designs and levels, which takes eight hours or more and
+has not run. A partial rehearsal from a clean clone found that the lane's
+ECO, rebuilt by make, stopped after its repair's route with 169 markers;
+the repair's route now gets clean-up routes, which took them to 0, but the
+rebuilt lane ECO differs from run E and fails the record check on its
+setup (+32.0 ps against run E's +84.1 ps), so the release must record the
+rebuilt levels anew. The signed-off ECO databases were built stage by
+stage with the committed scripts of their time, not by one make run
+(`runs/release.rst`).
 
 ## Targets and results
 
@@ -56,19 +66,20 @@ Each figure names the run that made it. The runs are recorded in `runs/`,
 and the sign-off runs' figures in `runs/signoff.csv`. The ECO design column
 gives the kit-update ECO's figures, from the lane ECO's sign-off run of
 2026-12-26 (`signoff run signoff/bwca_lane_eco.toml --record`, SIGNOFF PASS,
-`runs/eco_lane.rst`), and for the top from the top ECO's sign-off run of 2026-12-27 (`signoff run
-signoff/bwca_eco.toml --record`, SIGNOFF PASS, `runs/eco_top.rst`) and `make check-flat-timing` on
+`runs/eco_lane.rst`), and for the top from the top ECO's sign-off run after
+its clock round, 2026-12-27 (`signoff run signoff/bwca_eco.toml --record`,
+SIGNOFF PASS, `runs/eco_top.rst`, section 7) and `make check-flat-timing` on
 both ECO levels' sign-off outputs.
 
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload | 10,752 (lane) |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +10.6 ps, hold +3.5 ps | top sign-off run, 2026-12-26, sixth | setup +6.0 ps, hold +2.1 ps |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.0 ps (TT); 35.9 ps (SS) | top sign-off run, 2026-12-26, sixth | 50.9 ps (TT); 36.6 ps (SS) |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +10.6 ps, hold +3.5 ps | top sign-off run, 2026-12-26, sixth | setup +6.4 ps, hold +4.3 ps |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.0 ps (TT); 35.9 ps (SS) | top sign-off run, 2026-12-26, sixth | 50.7 ps (TT); 36.7 ps (SS) |
 | Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, sixth | pass |
-| Core skew, flat across both levels | at most 80 ps | 66.5 ps (SS), 62.8 ps (TT), 67.1 ps (FF); flat setup +10.6 ps, hold +0.2 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, sixth (104.3 ps at SS on the fifth) | **109.0 ps (SS), 100.7 ps (TT), 97.4 ps (FF), missed**; flat setup +6.0 ps, hold +1.3 ps |
+| Core skew, flat across both levels | at most 80 ps | 66.5 ps (SS), 62.8 ps (TT), 67.1 ps (FF); flat setup +10.6 ps, hold +0.2 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, sixth (104.3 ps at SS on the fifth) | 65.0 ps (SS), 60.5 ps (TT), 63.5 ps (FF); flat setup +6.4 ps, hold +1.3 ps |
 | Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, sixth | 42,004 (44,239 cells) |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,998; 96,536 | top sign-off run, 2026-12-26, sixth | 61,587; 96,536 |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,998; 96,536 | top sign-off run, 2026-12-26, sixth | 62,040; 96,536 |
 | Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, sixth | 1.54% |
 | DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, sixth | pass, 0 router markers |
 | Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, sixth | 22 of 22 |
