@@ -116,7 +116,9 @@ included) and its memories' as 569.2 to 582.6 ps
 clock skew (the spread of the registers' mean arrivals) is 66.5 ps at SS,
 62.8 ps at TT and 67.1 ps at FF, against the specification's 80 ps
 (``make check-flat-timing`` on the sixth top sign-off run's outputs,
-2026-12-26).
+2026-12-26). On the kit-update ECO design, after the top ECO's clock round,
+it is 65.0 ps at SS, 60.5 ps at TT and 63.5 ps at FF (the same check on
+both ECO levels' sign-off outputs, 2026-12-27).
 
 The registers that face the ports are held within 5% of the period of the
 mean (58.8 ps for ``clk_core``, 100 ps for ``clk_stream``). In the top's

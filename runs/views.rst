@@ -70,6 +70,16 @@ gives::
     registers    8927    158.1    663.4    840.6
     memories        3    578.1    586.8    592.7
 
+After the top ECO's clock round (run record "Top, kit update", section 7),
+the top's ECO views were written again by ``make views-top
+VIEWS_VARIANT=eco NUM_CORES=3`` from that database (2026-12-27, 8 min 33 s;
+the ECO lane's views were current), and ``make test-views-sdc
+VIEWS_VARIANT=eco`` passed. The top's ECO slow view now gives::
+
+    group       count      min     mean      max
+    registers    8927    158.0    664.7    805.5
+    memories        3    578.6    587.3    593.2
+
 2 Files
 =======
 
