@@ -290,14 +290,17 @@ signoff-quick:
 
 # The top's levels check reads the lane's own run, so the lane goes first.
 # The kit-update ECO of both levels follows, with its own sign-off runs and
-# flat timing (eco/eco.mk).
+# flat timing (eco/eco.mk). A release build that renews the recorded figures
+# runs make signoff SIGNOFF_ARGS=--record and commits runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: signoff-lane signoff-top signoff-checks signoff-eco
 
 signoff-lane: $(LANE_VIEWS)/views.stamp
-	signoff run signoff/bwca_lane.toml
+	signoff run signoff/bwca_lane.toml $(SIGNOFF_ARGS)
 
 signoff-top: signoff-lane $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/bwca.toml
+	signoff run signoff/bwca.toml $(SIGNOFF_ARGS)
 
 # Flat timing and idle power read the netlists and parasitics that the two
 # sign-off runs write.

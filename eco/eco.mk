@@ -145,7 +145,7 @@ eco-top: eco-lane $(TOP_ECO_RESULTS)/6_final.gds
 # Flat timing then reads both ECO levels' sign-off outputs, with the
 # raised rules' parasitics that sign-off extracted.
 signoff-eco: eco-top
-	signoff run signoff/bwca_lane_eco.toml
-	signoff run signoff/bwca_eco.toml
+	signoff run signoff/bwca_lane_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/bwca_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-flat-timing CHECK2_BUILD=build/checks2_eco CHECK2_TOP_OUT=build/signoff/bwca_eco \
 	  CHECK2_LANE_OUT=build/signoff/bwca_lane_eco
