@@ -17,7 +17,7 @@ LANE_ECO          = $(ORFS) DESIGN_CONFIG=flow/bwca_lane/config.mk WORK_HOME=$(L
 TOP_ECO           = $(ORFS) DESIGN_CONFIG=flow/bwca/config.mk WORK_HOME=$(TOP_ECO_WORK) $(ECO_ARGS) \
                     LANE_VIEWS=$(LANE_ECO_VIEWS) ADDITIONAL_GDS=$(LANE_ECO_RESULTS)/6_final.gds
 
-.PHONY: kit-update eco-lane eco-top signoff-eco test-eco-check
+.PHONY: kit-update eco-lane eco-top signoff-eco checks-eco test-eco-check
 
 # ---------------------------------------------------------------- kit update
 kit-update: $(KIT_UPDATE)/banned.tsv
@@ -49,6 +49,7 @@ LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(
 
 $(LANE_ECO_RESULTS)/6_0_eco_place.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+	cp -p $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_RESULTS)/scan_chains.txt
 
 $(LANE_ECO_RESULTS)/6_0_eco_route.odb: $(LANE_ECO_RESULTS)/6_0_eco_place.odb
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
@@ -95,6 +96,7 @@ TOP_ECO_STAGE     = $(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TO
 
 $(TOP_ECO_RESULTS)/6_0_eco_place.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS) $(LANE_ECO_VIEWS)/bwca_lane.lef
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+	cp -p $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 
 $(TOP_ECO_RESULTS)/6_0_eco_route.odb: $(TOP_ECO_RESULTS)/6_0_eco_place.odb
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
@@ -149,3 +151,14 @@ signoff-eco: eco-top
 	signoff run signoff/bwca_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-flat-timing CHECK2_BUILD=build/checks2_eco CHECK2_TOP_OUT=build/signoff/bwca_eco \
 	  CHECK2_LANE_OUT=build/signoff/bwca_lane_eco
+	$(MAKE) checks-eco
+
+# The project's own checks of the routed levels, on the ECO levels: SLVT
+# share, scan shift through the frozen chains (the ECO keeps them, and its
+# placement stage copies their list with its date), and idle
+# power on the flow's extraction with the raised rules.
+checks-eco: eco-top
+	$(MAKE) check-slvt check-scan-shift CHECK_STAGE=6_final CHECK_BUILD=build/checks_eco \
+	  CHECK_LANE_BASE=$(LANE_ECO_RESULTS) CHECK_TOP_BASE=$(TOP_ECO_RESULTS)
+	$(MAKE) check-idle-power CHECK2_BUILD=build/checks2_eco \
+	  CHECK2_POWER_TOP=$(TOP_ECO_RESULTS)/6_final CHECK2_POWER_LANE=$(LANE_ECO_RESULTS)/6_final

@@ -278,7 +278,24 @@ on the first ECO; the worst endpoint of the top reads +9.8 ps at FF
 first round had read -0.6 ps. The ECO's flat skew
 miss (design review L-29) is closed, and ``signoff/pending`` is empty.
 
-The following was not done on this database: the scan shift, SLVT and
-idle power checks, which were run on the frozen levels only, and a
-rebuild of the top ECO by make from a clean checkout (runs record
-"Release 1.0").
+The scan shift, SLVT and idle power checks were then run on both ECO
+levels' databases (the lane's run E and this clock round), 2026-12-27,
+with the steps of ``make checks-eco`` (its prerequisites left out, since
+this build folder holds copied stages whose dates do not chain); the
+ECO's chain lists are the frozen levels' (the same files as those the two
+ECOs started from)::
+
+    check_slvt: PASS: bwca_lane ... has 34 SLVT of 17543 cells, 0.19% (limit 35%)
+    check_slvt: PASS: bwca ... has 268 SLVT of 62040 cells, 0.43% (limit 35%)
+    check_scan_shift: PASS: 3 of 3 chains of bwca_lane shift as listed
+    check_scan_shift: PASS: 32 of 32 chains of bwca shift as listed
+    check_idle_power: PASS: idle standard-cell power 3.997 mW is 10.4% of the workload's 38.390 mW (limit 15%)
+
+The scan check's first attempt stopped on its own guard: the frozen
+lane's chain list in this build folder is a later copy than the ECO
+lane's database. The ECO's placement stage now copies each level's list
+with its date into its results (``cp -p``), which ``make checks-eco``
+reads.
+
+A rebuild of the top ECO by make from a clean checkout is recorded in
+the runs record "Release 1.0".

@@ -5,9 +5,12 @@
 # Stage whose databases check-slvt and check-scan-shift read, for example
 # make check-slvt CHECK_STAGE=6_final once the levels are routed.
 CHECK_STAGE     ?= 3_place
-CHECK_LANE_BASE := build/bwca_lane/results/asap7/bwca_lane/base
-CHECK_TOP_BASE  := build/bwca/results/asap7/bwca/base
-CHECK_BUILD     := build/checks
+CHECK_LANE_BASE ?= build/bwca_lane/results/asap7/bwca_lane/base
+CHECK_TOP_BASE  ?= build/bwca/results/asap7/bwca/base
+CHECK_BUILD     ?= build/checks
+# The kit-update ECO keeps the frozen levels' scan chains.
+CHECK_LANE_CHAINS ?= $(CHECK_LANE_BASE)/scan_chains.txt
+CHECK_TOP_CHAINS  ?= $(CHECK_TOP_BASE)/scan_chains.txt
 
 .PHONY: check-xreset check-slvt check-outline check-scan-shift \
         check-scan-shift-lane check-scan-shift-top test-checks
@@ -33,7 +36,7 @@ check-scan-shift: check-scan-shift-lane check-scan-shift-top
 
 check-scan-shift-lane: $(CHECK_LANE_BASE)/$(CHECK_STAGE).odb
 	python3 scripts/check_scan_shift.py $< \
-	  --chains $(CHECK_LANE_BASE)/scan_chains.txt \
+	  --chains $(CHECK_LANE_CHAINS) \
 	  --out $(CHECK_BUILD)/scan_shift/bwca_lane
 
 # Chains 0 to 11 of the top each pass through one lane chain, which the
@@ -41,7 +44,7 @@ check-scan-shift-lane: $(CHECK_LANE_BASE)/$(CHECK_STAGE).odb
 check-scan-shift-top: $(CHECK_TOP_BASE)/$(CHECK_STAGE).odb $(CHECK_LANE_BASE)/$(CHECK_STAGE).odb
 	python3 scripts/check_scan_shift.py $(word 1,$^) \
 	  --block $(word 2,$^) \
-	  --chains $(CHECK_TOP_BASE)/scan_chains.txt \
+	  --chains $(CHECK_TOP_CHAINS) \
 	  --out $(CHECK_BUILD)/scan_shift/bwca
 
 # ---------------------------------------------------------------- tests

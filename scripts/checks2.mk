@@ -2,7 +2,7 @@
 # checks2.mk : flat timing and idle power checks and their tests
 # ============================================================================
 
-CHECK2_BUILD      := build/checks2
+CHECK2_BUILD      ?= build/checks2
 CHECK2_TOP_OUT    ?= build/signoff/bwca
 CHECK2_LANE_OUT   ?= build/signoff/bwca_lane
 

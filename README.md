@@ -85,14 +85,14 @@ both ECO levels' sign-off outputs.
 | Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, sixth | 22 of 22 |
 | Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, sixth | 29 of 30, 18 of 20 |
 | Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, sixth | 100%, 98.6% |
-| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.3% (3.85 of 37.42 mW) | `make check-idle-power` on the signed-off lane and the sixth top run's database, 2026-12-27 | - |
+| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.3% (3.85 of 37.42 mW) | `make check-idle-power` on the signed-off lane and the sixth top run's database, 2026-12-27 | 10.4% (4.00 of 38.39 mW), `make checks-eco` steps on the ECO levels' databases, 2026-12-27 |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 | setup +84.1 ps, hold +1.3 ps |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 | 17.7 ps (SS) |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` | outline kept, `eco/eco_check.py` |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, 2026-12-26 | 13,633 (14,392 cells) |
-| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (sixth run's database, 249 of 60,998 cells) | `make check-slvt CHECK_STAGE=6_final` | - |
+| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (sixth run's database, 249 of 60,998 cells) | `make check-slvt CHECK_STAGE=6_final` | lane 0.19% (34 of 17,543), top 0.43% (268 of 62,040), `make checks-eco` steps, 2026-12-27 |
 | Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists (top: the sixth run's database) | - |
-| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed (sixth run's database) | `make check-scan-shift CHECK_STAGE=6_final` (the top's script run directly on that database), 2026-12-27 | - |
+| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed (sixth run's database) | `make check-scan-shift CHECK_STAGE=6_final` (the top's script run directly on that database), 2026-12-27 | lane 3 of 3, top 32 of 32 (the frozen chains), `make checks-eco` steps, 2026-12-27 |
 | Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` | - |
 | Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run, 2026-12-26 | 28 of 30, 16 of 20 |
 | Coverage, lane, lines and branches | 90% each | 100%, 97.8% | lane sign-off run, 2026-12-26 | 100%, 97.8% |
