@@ -227,24 +227,42 @@ TOP_SKEW_PASS := NUM_CORES=12 ECO_SKEW_WINDOW=68 ECO_SETUP_MARGIN=10 ECO_SLEW_MA
                  ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14 \
                  ECO_PLAN_RULES2=$(abspath $(TOP_PLAN_RULES2)) ECO_PLAN_VIEWS2=$(abspath $(TOP_PLAN_VIEWS2))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef \
-  $(if $(filter 1,$(TOP_HOLD_ECO)),$(HOLD_ECO_INPUTS) flow/common/clock_plan.tcl $(TOP_PLAN_VIEWS2)/bwca_lane.lef)
+# Each pass is a make target of its own, which writes its database last
+# (a copy of the filled 5_route.odb), so that a build that is stopped
+# goes on from the last pass that ended. Only the skew pass reads the ECO
+# lane's views, so the round, the fix-up and the join pass can run while
+# the lane's ECO is still being built.
+TOP_PASS_INPUTS := $(LANE_VIEWS)/bwca_lane.lef $(HOLD_ECO_INPUTS) flow/common/clock_plan.tcl
+TOP_FILL_ROUTE   = $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+
 ifeq ($(TOP_HOLD_ECO),1)
+$(TOP_RESULTS)/5_2_round.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_PASS_INPUTS)
 	$(TOP) $(TOP_ROUND) ECO_INPUT=5_2_drt ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_round $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_round_finish $(RUN)
-	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP) $(TOP_CLOSING_FIX) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing_fix $(RUN)
+	$(TOP_FILL_ROUTE)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_RESULTS)/5_4_fix.odb: $(TOP_RESULTS)/5_2_round.odb
+	$(TOP) $(TOP_CLOSING_FIX) ECO_INPUT=5_2_round ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_closing_fix $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_4_closing_fix_finish $(RUN)
-	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP) $(TOP_JOIN_PASS) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_join $(RUN)
+	$(TOP_FILL_ROUTE)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_RESULTS)/5_5_join.odb: $(TOP_RESULTS)/5_4_fix.odb
+	$(TOP) $(TOP_JOIN_PASS) ECO_INPUT=5_4_fix ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_join $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_5_join_finish $(RUN)
-	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP) $(TOP_SKEW_PASS) ECO_INPUT=5_route ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_skew $(RUN)
+	$(TOP_FILL_ROUTE)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_join.odb $(TOP_PLAN_VIEWS2)/bwca_lane.lef
+	$(TOP) $(TOP_SKEW_PASS) ECO_INPUT=5_5_join ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_skew $(RUN)
 	$(TOP) NUM_CORES=12 ECO_OUTPUT=5_2_route RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_6_skew_finish $(RUN)
+	$(TOP_FILL_ROUTE)
 else
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(LANE_VIEWS)/bwca_lane.lef
 	cp $< $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_FILL_ROUTE)
 endif
-	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds
 

@@ -48,8 +48,9 @@ LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(
                     MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc'
 
 $(LANE_ECO_RESULTS)/6_0_eco_place.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
-	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+	mkdir -p $(LANE_ECO_RESULTS)
 	cp -p $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_RESULTS)/scan_chains.txt
+	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
 $(LANE_ECO_RESULTS)/6_0_eco_route.odb: $(LANE_ECO_RESULTS)/6_0_eco_place.odb
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
@@ -95,16 +96,20 @@ TOP_ECO_STAGE     = $(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TO
                     ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane
 
 $(TOP_ECO_RESULTS)/6_0_eco_place.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS) $(LANE_ECO_VIEWS)/bwca_lane.lef
-	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
+	mkdir -p $(TOP_ECO_RESULTS)
 	cp -p $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
+	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
 $(TOP_ECO_RESULTS)/6_0_eco_route.odb: $(TOP_ECO_RESULTS)/6_0_eco_place.odb
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route $(RUN)
 
 # The repair writes its routed database (6_0_eco_repair) and a filled copy
-# (6_1_fill), which the clock round reads.
-$(TOP_ECO_RESULTS)/6_0_eco_repair.odb: $(TOP_ECO_RESULTS)/6_0_eco_route.odb
+# (6_1_fill), which is kept as 6_0_eco_repair_fill for the clock round. The
+# stage's target is that copy, written last, so that a build that is
+# stopped within the stage does it again.
+$(TOP_ECO_RESULTS)/6_0_eco_repair_fill.odb: $(TOP_ECO_RESULTS)/6_0_eco_route.odb
 	$(call ECO_REPAIR_STEPS,$(TOP_ECO_STAGE))
+	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $@
 
 # Clock round. The ECO replaces the tree's banned clock gates and buffers
 # and reroutes their clock nets, and on the first top ECO that moved the
@@ -127,15 +132,19 @@ TOP_ECO_CLOCK := NUM_CORES=12 ECO_SKEW_WINDOW=74 ECO_SETUP_MARGIN=10 ECO_SLEW_MA
                  ECO_NEW_PADDING=1 ECO_REROUTE_ALL=0 DETAILED_ROUTE_END_ITERATION=14 \
                  ECO_BANNED=$(abspath $(KIT_UPDATE))/dont_use.txt ECO_RC_DIR=$(abspath $(KIT_UPDATE))
 
-$(TOP_ECO_RESULTS)/6_0_eco_clock.odb: $(TOP_ECO_RESULTS)/6_0_eco_repair.odb $(HOLD_ECO_INPUTS) \
+# The round writes 6_0_eco_clock first and 6_1_fill last; its target is a
+# stamp touched after both, so that a build that is stopped within the
+# round does it again.
+$(TOP_ECO_RESULTS)/6_0_eco_clock.done: $(TOP_ECO_RESULTS)/6_0_eco_repair_fill.odb $(HOLD_ECO_INPUTS) \
   flow/common/clock_plan.tcl eco/eco_fill.tcl
-	$(TOP_ECO_STAGE) $(TOP_ECO_CLOCK) ECO_INPUT=6_1_fill ECO_OUTPUT=6_0_eco_clock \
+	$(TOP_ECO_STAGE) $(TOP_ECO_CLOCK) ECO_INPUT=6_0_eco_repair_fill ECO_OUTPUT=6_0_eco_clock \
 	  RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock $(RUN)
 	$(TOP_ECO_STAGE) NUM_CORES=12 ECO_OUTPUT=6_0_eco_clock RUN_SCRIPT=flow/common/route_finish.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_clock_finish $(RUN)
 	$(TOP_ECO_STAGE) ECO_OUTPUT=6_0_eco_clock RUN_SCRIPT=eco/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill $(RUN)
+	touch $@
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_0_eco_clock.odb $(LANE_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_0_eco_clock.done $(LANE_ECO_RESULTS)/6_final.gds
 	$(TOP_ECO) do-6_report do-gds
 
 eco-top: eco-lane $(TOP_ECO_RESULTS)/6_final.gds
