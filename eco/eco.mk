@@ -48,8 +48,6 @@ LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(
                     MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc'
 
 $(LANE_ECO_RESULTS)/6_0_eco_place.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
-	mkdir -p $(LANE_ECO_RESULTS)
-	cp -p $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_RESULTS)/scan_chains.txt
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
 $(LANE_ECO_RESULTS)/6_0_eco_route.odb: $(LANE_ECO_RESULTS)/6_0_eco_place.odb
@@ -96,8 +94,6 @@ TOP_ECO_STAGE     = $(TOP_ECO) ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TO
                     ECO_PIN_KEEPOUT=8 ECO_PIN_KEEPOUT_MARGIN=22 ECO_PIN_KEEPOUT_MASTERS=bwca_lane
 
 $(TOP_ECO_RESULTS)/6_0_eco_place.odb: $(TOP_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS) $(LANE_ECO_VIEWS)/bwca_lane.lef
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp -p $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 	$(TOP_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
 
 $(TOP_ECO_RESULTS)/6_0_eco_route.odb: $(TOP_ECO_RESULTS)/6_0_eco_place.odb
@@ -163,11 +159,17 @@ signoff-eco: eco-top
 	$(MAKE) checks-eco
 
 # The project's own checks of the routed levels, on the ECO levels: SLVT
-# share, scan shift through the frozen chains (the ECO keeps them, and its
-# placement stage copies their list with its date), and idle
+# share, scan shift through the frozen chains (the ECO keeps them; their
+# lists are copied with their dates), and idle
 # power on the flow's extraction with the raised rules.
-checks-eco: eco-top
+checks-eco: eco-top $(LANE_ECO_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 	$(MAKE) check-slvt check-scan-shift CHECK_STAGE=6_final CHECK_BUILD=build/checks_eco \
 	  CHECK_LANE_BASE=$(LANE_ECO_RESULTS) CHECK_TOP_BASE=$(TOP_ECO_RESULTS)
 	$(MAKE) check-idle-power CHECK2_BUILD=build/checks2_eco \
 	  CHECK2_POWER_TOP=$(TOP_ECO_RESULTS)/6_final CHECK2_POWER_LANE=$(LANE_ECO_RESULTS)/6_final
+
+$(LANE_ECO_RESULTS)/scan_chains.txt: $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_RESULTS)/6_0_eco_place.odb
+	cp -p $< $@
+
+$(TOP_ECO_RESULTS)/scan_chains.txt: $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/6_0_eco_place.odb
+	cp -p $< $@
