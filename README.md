@@ -145,11 +145,15 @@ with its hold ECO, and runs the sign-off command on both levels and the
 project's own checks: the four-state reset simulation, the SLVT share, the
 outline, the scan shift through every chain, flat timing across both levels
 and idle power, each with its test on a bad input. It then runs the
-kit-update ECO of both levels (`make signoff-eco`), their sign-off runs and
-flat timing across the two ECO levels. It takes eight hours or more and
-runs outside CI (`runs/release.rst`). The top's route chain ends with a
-repair round, a fix-up pass, a join pass and a skew pass on the routed
-database, and the top's ECO with a clock round. `make top-slew-eco` and
+kit-update ECO of both levels (`make signoff-eco`), their sign-off runs,
+flat timing across the two ECO levels and the SLVT, scan shift and idle
+power checks on them (`make checks-eco`). It takes eight hours or more and
+runs outside CI (`runs/release.rst`); `make signoff SIGNOFF_ARGS=--record`
+renews the recorded figures. The top's route chain ends with a repair
+round, a fix-up pass, a join pass and a skew pass on the routed database,
+each a make target that writes its database last, so that a stopped build
+goes on from the last pass that ended; the top's ECO ends with a clock
+round. `make top-slew-eco` and
 `make top-closing-round` repair an earlier top's routed database from a
 sign-off run's slew reports; they are kept for that database's records.
 
