@@ -25,7 +25,7 @@ ORFS          = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # exit status unless the shell keeps it.
 RUN           = SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 LANE          = $(ORFS) DESIGN_CONFIG=flow/bwca_lane/config.mk WORK_HOME=build/bwca_lane
-TOP           = $(ORFS) DESIGN_CONFIG=flow/bwca/config.mk WORK_HOME=build/bwca
+TOP           = $(ORFS) DESIGN_CONFIG=flow/bwca/config.mk WORK_HOME=build/bwca LANE_VIEWS=$(LANE_VIEWS)
 
 LANE_RESULTS := build/bwca_lane/results/asap7/bwca_lane/base
 TOP_RESULTS  := build/bwca/results/asap7/bwca/base
