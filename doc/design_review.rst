@@ -509,3 +509,17 @@ the flow runs' records.
      - Run record "Release 1.0", section 2: the first clean-up route took
        the 169 markers to 0, ``eco/eco_check.py`` passes (2.32%), and the
        lane ECO's sign-off passes every check but the record.
+   * - L-33
+     - The top's route chain, run by make from a clean clone for the
+       release, stopped in its first repair round: the clock plan reads
+       the lane's register insertion from ``LANE_VIEWS`` in the stage's
+       environment, which the top's configuration sets but does not
+       export. The stage-by-stage runs of the frozen top (fourth to sixth)
+       and of the top ECO had set it on their command lines, so no run
+       had shown it.
+     - The Makefile's top stages pass ``LANE_VIEWS`` on the flow's command
+       line, as the ECO's stages already did. The route chain is now one
+       make target for each pass, each writing its database last, so a
+       stopped build goes on from the last pass that ended.
+     - Runs record "Release 1.0", section 2: the release build's round ran
+       again with it.

@@ -11,12 +11,108 @@ Release 1.0
 
 Release 1.0 has not been made. It needs one ``make signoff`` from a clean
 checkout with an empty build folder, for the frozen and the ECO design of
-both levels (``make signoff`` runs the ECO's sign-off and flat timing after
-the frozen design's), and ``signoff run --release`` on each level where all
-four give SIGNOFF PASS. Neither has run. This record keeps a partial
-rehearsal of that build, which found the lane ECO's stop described below.
+both levels (``make signoff`` runs the ECO's sign-off, flat timing and the
+ECO levels' own checks after the frozen design's), and ``signoff run
+--release`` on each level where all four give SIGNOFF PASS. The release
+build of section 2 started on 2026-12-27 and has not ended: it stopped at
+the end of a working session, and goes on from its build folder (section
+2.4). Section 3 keeps the earlier partial rehearsal.
 
-2 Rehearsal from a clean clone
+2 Release build
+===============
+
+2.1 Checkout and command
+------------------------
+
+A clean clone of main at commit 608260a, with its ``build`` folder a
+link to an empty folder, ran (2026-12-27, 10:51 UTC, no other flow run on
+the machine, committed thread counts)::
+
+    make -j3 SIGNOFF_ARGS=--record signoff-lane eco-lane top-final
+
+as the first part of ``make signoff SIGNOFF_ARGS=--record``; the second
+part runs ``make -j3 SIGNOFF_ARGS=--record signoff`` in the same clone and
+build folder, which rebuilds only what is missing or older than its inputs.
+The clone was brought forward twice while the build ran, each time with
+the build stopped between stages and started again with the same command
+(without ``signoff-lane``, which had passed):
+
+- 12:17, to 22837e1: the top's route chain became one make target for
+  each pass, and ``make checks-eco`` was added. The top's global placement
+  and the lane ECO's route, both running, were stopped and run again; no
+  stage that had ended was rebuilt, since the commits change only make
+  files, which no stage names as an input.
+- 14:18, to 8dc2e53: the top's first repair round had stopped after
+  12 minutes with ``can't read "::env(LANE_VIEWS)"`` in ``clock_plan.tcl``
+  (design review L-33); the top's stages now get ``LANE_VIEWS`` on the
+  flow's command line. The round then ran again from the router's
+  database.
+
+2.2 Stages
+----------
+
+The stages ended at these times (the files' write times, UTC).
+
+============================  =========  ==========================================
+Stage                         Ended      Result
+============================  =========  ==========================================
+Lane, synthesis               10:52      -
+Lane, placement               10:56      -
+Lane, tree and global route   11:01      -
+Lane, detailed route          11:28      -
+Lane, hold round, fill        12:02      0 markers
+Lane, final, GDS, views       12:05      views of one corner a session
+Lane, sign-off                12:10      SIGNOFF PASS (section 2.3)
+Top, synthesis                10:52      lane as a black box
+Top, floorplan                12:08      after the lane's views
+Top, placement                12:31      run again from 12:17
+Top, tree                     12:41      -
+Top, global route             12:51      -
+Top, detailed route           14:13      17,487 -> 2,457 -> ... -> 0 markers
+Lane ECO, placement           12:07      -
+Lane ECO, route               12:53      run again from 12:17
+Lane ECO, repair, clean-up    14:10      DRT-1231, 169 markers, clean-up -> 0
+Lane ECO, final, views        14:13      ``eco_check.py`` passed, 2.32%
+Top, repair round             RUNNING    from 14:18
+============================  =========  ==========================================
+
+2.3 Results so far
+------------------
+
+The frozen lane's sign-off (``signoff run signoff/bwca_lane.toml
+--record``, the build's own run)::
+
+    SIGNOFF PASS bwca_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+It wrote the same 17 figures as the recorded run of 2026-12-26:
+``runs/signoff.csv`` is unchanged, so the rebuilt lane equals the signed-off
+one in every recorded figure (setup +65.7 ps, hold +10.0 ps and the rest of
+the README's lane column). The lock check was not applicable because the
+clone's parent folder held no copy of the locked limits; a link to them
+was made for the later runs of this build. The ``--release`` run repeats
+the lock check.
+
+The lane ECO rebuilt as in the rehearsal (section 3): the repair's route
+met DRT-1231 on ``cap_write_data[64]``, held 169 markers, and the
+clean-up route took them to 0; setup +32.02 ps at SS with the raised rules
+(functional mode), the same figure as the rehearsal's. ``eco_check.py``:
+3,210 banned instances replaced, 0 left, 406 other cells changed (39
+added, 2 resized, 366 moved; 2.32% against 4%), no macro or pin moved.
+
+The top's detailed route ended with 0 markers after the same marker counts
+as the sixth run's (17,487, 2,457, 1,515, 80, 5, 5, 0), at 8 threads. The
+repair round made 3 clock stages (window 693.8 to 761.8 ps at SS), split
+5 clock leaves, inserted 60 slew buffers and 563 hold buffers, resized 7
+cells for setup and routed 10,068 nets again (one DRT-1231 fallback); the
+sixth run's round had split 6 leaves, inserted 562 hold buffers and routed
+10,069 nets.
+
+2.4 Where the build stands
+--------------------------
+
+TO BE WRITTEN AT THE STOP
+
+3 Rehearsal from a clean clone
 ==============================
 
 A clean clone of commit e710994 with an empty build folder ran
@@ -77,7 +173,7 @@ keeps 32.0 ps of setup at SS, over the 0 ps limit. The release run will
 therefore record the rebuilt lane ECO's figures in place of run E's
 (``--record``), and the top's ECO will read the rebuilt lane's views.
 
-3 What the release run needs
+4 What the release run needs
 ============================
 
 From the rehearsal's times, the clean build reaches the top's detailed
