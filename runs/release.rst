@@ -73,7 +73,11 @@ Lane ECO, placement           12:07      -
 Lane ECO, route               12:53      run again from 12:17
 Lane ECO, repair, clean-up    14:10      DRT-1231, 169 markers, clean-up -> 0
 Lane ECO, final, views        14:13      ``eco_check.py`` passed, 2.32%
-Top, repair round             RUNNING    from 14:18
+Top, repair round             15:13      0 markers; setup -0.05 ps, hold -2.50 ps
+Top, fix-up pass              15:43      5 hold buffers, 3 resizes, 42 nets; 0 markers
+Top, join pass                15:47      no split buffer at a lane's clock pin
+Top, skew pass                16:17      16 clock stages, 109 cells; 0 markers
+Top, final report, GDS        16:21      flow's setup +8.68 ps at SS
 ============================  =========  ==========================================
 
 2.3 Results so far
@@ -110,7 +114,23 @@ sixth run's round had split 6 leaves, inserted 562 hold buffers and routed
 2.4 Where the build stands
 --------------------------
 
-TO BE WRITTEN AT THE STOP
+The first part ended at 16:21 with exit status 0, 5 h 30 min after it
+started (with the two restarts of section 2.1): every frozen stage of both
+levels, the lane's sign-off run and the lane's ECO with its views and
+check are built. The flow's own figures at the passes' starts: after the
+round setup -0.05 ps and hold -2.50 ps, after the fix-up pass +12.71 ps and
++3.50 ps (the sixth run's: +3.63 / -2.89 and +11.3 / +3.7 ps); the skew
+pass planned its window at 717.8 to 785.8 ps at SS. These are the flow's
+figures, not sign-off's.
+
+Not yet run: the sign-off of the frozen top, the project's checks of the
+routed levels (``signoff-checks``), the top's ECO with its clock round, the
+sign-off of both ECO levels, flat timing on them, ``make checks-eco``, the
+hand-off views of this build, and ``signoff run --release``. The second
+part is ``make -j3 SIGNOFF_ARGS=--record signoff`` in the same clone and
+build folder (``/var/cache/bwca/rel2``); make rebuilds nothing that has
+ended, and the sign-off runs, being phony targets, run again. If the
+build folder is lost, the release build starts again from an empty one.
 
 3 Rehearsal from a clean clone
 ==============================

@@ -50,15 +50,19 @@ Every sign-off check and the flat timing check pass on the frozen and on
 the ECO design, and `signoff/pending` is empty.
 
 **Release 1.0 has not been made.** It needs one `make signoff` from a clean
-checkout for both designs and levels, which takes eight hours or more and
-has not run. A partial rehearsal from a clean clone found that the lane's
-ECO, rebuilt by make, stopped after its repair's route with 169 markers;
-the repair's route now gets clean-up routes, which took them to 0, but the
-rebuilt lane ECO differs from run E and fails the record check on its
-setup (+32.0 ps against run E's +84.1 ps), so the release must record the
-rebuilt levels anew. The signed-off ECO databases were built stage by
-stage with the committed scripts of their time, not by one make run
-(`runs/release.rst`).
+checkout for both designs and levels, which takes eight hours or more. The
+release build started on 2026-12-27 in a clean clone with an empty build
+folder and stopped at the end of that working session, part way through
+the top's route chain; it goes on from its build folder. So far the
+rebuilt frozen lane gives SIGNOFF PASS with every recorded figure
+unchanged, the lane ECO rebuilt as in the rehearsal (setup +32.0 ps, which
+the release records in place of run E's +84.1 ps), and the top routed with
+no marker through its repair round and fix-up pass. The build found that
+the top's route chain had never run under make: its clock plan needs
+`LANE_VIEWS`, which only the stage-by-stage runs had set (design review
+L-33, now fixed). The signed-off databases of the table below were built
+stage by stage with the committed scripts of their time, not by one make
+run (`runs/release.rst`).
 
 ## Targets and results
 
