@@ -52,12 +52,13 @@ the ECO design, and `signoff/pending` is empty.
 **Release 1.0 has not been made.** It needs one `make signoff` from a clean
 checkout for both designs and levels, which takes eight hours or more. The
 release build started on 2026-12-27 in a clean clone with an empty build
-folder and stopped at the end of that working session, part way through
-the top's route chain; it goes on from its build folder. So far the
+folder; its first part ended that day with both frozen levels built to
+GDS, and the second part (the top's sign-off, the top's ECO and the
+sign-off of both ECO levels) goes on from its build folder. So far the
 rebuilt frozen lane gives SIGNOFF PASS with every recorded figure
 unchanged, the lane ECO rebuilt as in the rehearsal (setup +32.0 ps, which
 the release records in place of run E's +84.1 ps), and the top routed with
-no marker through its repair round and fix-up pass. The build found that
+no marker through its repair round, fix-up, join and skew passes. The build found that
 the top's route chain had never run under make: its clock plan needs
 `LANE_VIEWS`, which only the stage-by-stage runs had set (design review
 L-33, now fixed). The signed-off databases of the table below were built
