@@ -123,7 +123,18 @@ round setup -0.05 ps and hold -2.50 ps, after the fix-up pass +12.71 ps and
 pass planned its window at 717.8 to 785.8 ps at SS. These are the flow's
 figures, not sign-off's.
 
-Not yet run: the sign-off of the frozen top, the project's checks of the
+The frozen top of this build was then signed off beside it, without
+recording, in a folder of its own (``signoff run signoff/bwca.toml -j 14
+--out /var/cache/bwca/rel2_try_top``, 16:29-16:46)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bwca: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +8.7 ps at SS, hold +4.6 ps at FF and power 156.49 mW; the
+record check found every figure within 2% of the sixth run's row. The
+lock and levels checks passed (the lane's run of this build).
+
+Not yet run: the recorded sign-off of the frozen top, the project's checks of the
 routed levels (``signoff-checks``), the top's ECO with its clock round, the
 sign-off of both ECO levels, flat timing on them, ``make checks-eco``, the
 hand-off views of this build, and ``signoff run --release``. The second

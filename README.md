@@ -58,7 +58,9 @@ sign-off of both ECO levels) goes on from its build folder. So far the
 rebuilt frozen lane gives SIGNOFF PASS with every recorded figure
 unchanged, the lane ECO rebuilt as in the rehearsal (setup +32.0 ps, which
 the release records in place of run E's +84.1 ps), and the top routed with
-no marker through its repair round, fix-up, join and skew passes. The build found that
+no marker through its repair round, fix-up, join and skew passes and gives
+SIGNOFF PASS in a sign-off run beside the build (30 passed, setup +8.7 ps,
+hold +4.6 ps, every figure within 2% of the sixth run's record). The build found that
 the top's route chain had never run under make: its clock plan needs
 `LANE_VIEWS`, which only the stage-by-stage runs had set (design review
 L-33, now fixed). The signed-off databases of the table below were built
