@@ -51,7 +51,7 @@ HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
 .PHONY: all lane top lane-steps top-steps lane-synth lane-floorplan lane-place lane-cts \
         lane-global-route lane-route lane-final lane-abstract \
         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final \
-        pictures signoff signoff-lane signoff-top signoff-checks \
+        pictures signoff signoff-lane signoff-top signoff-checks signoff-flat \
         check-flow check-lane-flow check-floorplan test-floorplan-check early signoff-quick ci clean
 
 all: top-final
@@ -312,7 +312,7 @@ signoff-quick:
 # runs make signoff SIGNOFF_ARGS=--record and commits runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: signoff-lane signoff-top signoff-checks signoff-eco
+signoff: signoff-lane signoff-top signoff-checks signoff-flat signoff-eco
 
 signoff-lane: $(LANE_VIEWS)/views.stamp
 	signoff run signoff/bwca_lane.toml $(SIGNOFF_ARGS)
@@ -320,11 +320,15 @@ signoff-lane: $(LANE_VIEWS)/views.stamp
 signoff-top: signoff-lane $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/bwca.toml $(SIGNOFF_ARGS)
 
-# Flat timing and idle power read the netlists and parasitics that the two
-# sign-off runs write.
+# The project's checks of the routed levels read the flow's databases.
 signoff-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	$(MAKE) check-xreset check-slvt check-outline check-scan-shift test-checks CHECK_STAGE=6_final
 	$(MAKE) check-floorplan test-floorplan-check
+
+# Flat timing and its test read the netlists and parasitics that the two
+# sign-off runs write, so they wait for the top's run (under make -j they
+# had started beside it and found no top netlist).
+signoff-flat: signoff-top
 	$(MAKE) check-flat-timing check-idle-power test-checks2
 
 early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb

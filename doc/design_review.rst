@@ -523,3 +523,15 @@ the flow runs' records.
        stopped build goes on from the last pass that ended.
      - Runs record "Release 1.0", section 2: the release build's round ran
        again with it.
+   * - L-34
+     - ``make -j3 signoff`` started the routed levels' checks beside the
+       frozen lane's sign-off run: ``signoff-checks`` waited only for the
+       two GDS files, and its flat timing reads the netlists and SPEF
+       that the top's sign-off run writes, which did not exist yet. A
+       serial make had run the targets in their written order and never
+       shown it.
+     - Flat timing, idle power and their test move to ``signoff-flat``,
+       which waits for ``signoff-top``; ``signoff-checks`` keeps the
+       checks that read the flow's databases only.
+     - Run record "Release 1.0", section 2: the release build was stopped
+       two minutes into its second part and started again with it.
