@@ -18,10 +18,12 @@ The block is built in two levels, the top ``bwca`` and the element lane
 behaviour are given in the interface description, and the function and
 schedule in the specification.
 
-The figures below come from the last routed databases of both levels and
-from their sign-off runs of 2026-12-25 (lane at 16:10, top at 16:36 UTC).
-The lane is being routed again, so every figure of the lane, and every figure
-of the top that includes the lanes, will change with the next routed run.
+The figures below come from the release build of 2026-12-27, which ran
+``make signoff`` from a clean checkout with an empty build folder (run
+record "Release 1.0", section 2): the frozen levels' sign-off runs of that
+build, ``make check-flat-timing`` on their outputs, and the hand-off views
+that ``make views`` wrote from its routed databases. Figures of the
+kit-update ECO design name their own runs.
 
 2 Ports and budgets
 ===================
@@ -55,8 +57,8 @@ Each delay counts from the clock's arrival at the block's registers, taken at
 their mean over the clock tree, and not from the clock pin. Seen from the
 pins, the chip's budget is the delay in the table plus the block's mean
 insertion delay of that clock (section 3). For example, ``s_axis_tdata``
-changes 800 ps plus 212 ps after the ``clk_stream`` edge at the block's pin
-at the SS corner, where 212 ps is the mean arrival of the top's sign-off run.
+changes 800 ps plus 209 ps after the ``clk_stream`` edge at the block's pin
+at the SS corner, where 209 ps is the mean arrival of the top's sign-off run.
 The reset pins have a maximum delay of one core period to the registers and
 no hold check. ``scan_en`` and ``test_mode`` are static
 within a mode and must be held low in function mode.
@@ -84,9 +86,9 @@ clk_stream  2.000 ns  10 ns    60 / 8 ps             capture-memory
 
 Shift uses 60 ps of setup and 8 ps of hold uncertainty on both clocks. The
 insertion delay of each clock from the block's pin to its sinks is given
-below from the frozen hand-off views (``make views``: the lane's of
-2026-12-26, the top's of 2026-12-27 from its sixth sign-off run; their
-clock reports, with the mode ``func`` SDC and the extracted SPEF). Min and
+below from the frozen hand-off views of the release build (``make
+views``, 2026-12-27; their clock reports, with the mode ``func`` SDC and
+the extracted SPEF). Min and
 max are the early and late latencies over all sinks, the macros' clock pins
 included, and the spread is their difference. The mean is the sign-off
 runs' mean arrival at the registers, which is the reference of the port
@@ -98,32 +100,32 @@ Level         Clock       Corner  Min     Max     Spread  Mean
 bwca_lane     clk_core    SS      285.4   422.3   136.9   371
                           TT      217.4   317.0   99.6    276
                           FF      179.7   258.4   78.7    223
-bwca          clk_core    SS      544.6   837.1   292.5   744
-                          TT      414.0   643.9   229.9   562
-                          FF      342.3   542.4   200.1   461
-bwca          clk_stream  SS      158.5   239.6   81.1    209
-                          TT      118.6   183.3   64.7    157
-                          FF      96.9    152.3   55.4    129
+bwca          clk_core    SS      545.7   833.7   288.0   742
+                          TT      415.0   637.4   222.4   560
+                          FF      343.2   532.6   189.4   459
+bwca          clk_stream  SS      158.7   239.6   80.9    209
+                          TT      118.8   183.3   64.5    157
+                          FF      97.0    152.3   55.2    129
 ============  ==========  ======  ======  ======  ======  =========
 
 All figures are rising-edge latencies in picoseconds. The top's
 ``clk_core`` minimum is that of a memory's clock pin
-(``u_layer_mem1``) and its maximum that of a broadcast register
-(``obs_k[12]``). The top's slow view gives its registers' insertion as
-156.8 / 653.3 / 788.9 ps (min / mean / max, ``clk_stream`` registers
-included) and its memories' as 569.2 to 582.6 ps
+(``u_layer_mem1``) and its maximum that of a tracker register
+(``u_tracker.config_s2[62]``). The top's slow view gives its registers'
+insertion as 157.0 / 651.4 / 785.5 ps (min / mean / max, ``clk_stream``
+registers included) and its memories' as 570.4 to 582.7 ps
 (``bwca_insertion_slow.txt``). Measured flat across both levels, the core
-clock skew (the spread of the registers' mean arrivals) is 66.5 ps at SS,
-62.8 ps at TT and 67.1 ps at FF, against the specification's 80 ps
-(``make check-flat-timing`` on the sixth top sign-off run's outputs,
-2026-12-26). On the kit-update ECO design, after the top ECO's clock round,
-it is 65.0 ps at SS, 60.5 ps at TT and 63.5 ps at FF (the same check on
-both ECO levels' sign-off outputs, 2026-12-27).
+clock skew (the spread of the registers' mean arrivals) is 64.2 ps at SS,
+56.0 ps at TT and 59.0 ps at FF, against the specification's 80 ps
+(``make check-flat-timing`` in the release build, on its frozen sign-off
+runs' outputs). On the kit-update ECO design built stage by stage, after
+the top ECO's clock round, it is 65.0 ps at SS, 60.5 ps at TT and 63.5 ps
+at FF (the same check on both ECO levels' sign-off outputs, 2026-12-27).
 
 The registers that face the ports are held within 5% of the period of the
 mean (58.8 ps for ``clk_core``, 100 ps for ``clk_stream``). In the top's
-sixth sign-off run they stand within 35.9 ps at SS, and the lane's within
-12.1 ps in its own run.
+sign-off run of the release build they stand within 35.7 ps at SS, and the
+lane's within 12.1 ps in its own run.
 
 4 Resets
 ========
@@ -197,9 +199,10 @@ The top's M7 straps cross the lane row and meet the lanes' M6 pins.
 ===================
 
 The block is signed off at the power of the sustained workload (back-to-back
-RBs, run ``test=workload``, mode ``func``, TT corner). The top takes
-156.0 mW, of which the four lanes take 32.8 mW each and the top's own
-standard cells 9.9 mW. The lane's standard cells take 6.0 mW.
+RBs, run ``test=workload``, mode ``func``, TT corner). In the release
+build's sign-off runs the top takes 156.5 mW, of which the four lanes take
+32.8 mW each, the top's three memories 14.8 mW and the top's own standard
+cells 10.4 mW. The lane's standard cells take 6.0 mW.
 
 The static IR drop limit is shared between the levels: 1.0% inside the lane
 and 2.0% at the top, 3% in all from the top's M9 pins to a cell in a lane.
@@ -208,15 +211,16 @@ Each level is analyzed with ideal supplies at its own pins.
 =========  =======  ===========================  ===========================
 Level      Limit    VDD                          VSS
 =========  =======  ===========================  ===========================
-bwca       2.0%     1.53% (10.7 mV) at u_lane2   1.43% (9.99 mV) at u_lane0
-bwca_lane  1.0%     2.27% (15.9 mV) at the       2.45% (17.2 mV) at the
-                    lane-weight register file    lane-weight register file
+bwca       2.0%     1.53% (10.7 mV) at u_lane2   1.43% (9.98 mV) at u_lane0
+bwca_lane  1.0%     0.66% (4.61 mV) at the       0.57% (3.99 mV) at the
+                    clock buffer of capture      clock buffer of capture
+                    memory ``u_cap_b0_h1``       memory ``u_cap_b0_h0``
 =========  =======  ===========================  ===========================
 
-The lane's drop is over its limit and open, at the register file, whose
-supply reaches its M4 bars through the one M5 strap pair that crosses it.
-Added up, the two levels reach 3.8% on VDD and 3.9% on VSS at present, and
-the lane's figure will change with its next routed run.
+Added up, the two levels reach 2.19% on VDD and 2.00% on VSS, within the
+3% from the top's pins to a lane's cells (the release build's sign-off
+runs of both levels). The kit-update ECO design reads 1.54% at the top and
+0.67% in the lane (README, ECO design column).
 
 Every macro is counted with the power of its own Liberty at the workload's
 activity plus a fixed figure added to each instance (``power.macro_mw`` of
@@ -236,26 +240,27 @@ u_lane0/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5
 u_lane0/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane0/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane0/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
-u_lane0/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane0/u_weights.u_macro               fakeregfile_32x46   4.39      1.5      5.89
 u_lane1/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane1/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane1/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane1/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
-u_lane1/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane1/u_weights.u_macro               fakeregfile_32x46   4.39      1.5      5.89
 u_lane2/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane2/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane2/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane2/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
-u_lane2/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane2/u_weights.u_macro               fakeregfile_32x46   4.39      1.5      5.89
 u_lane3/u_capture.u_cap_b0_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane3/u_capture.u_cap_b0_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane3/u_capture.u_cap_b1_h0.u_macro   fakeram_256x128     2.24      3.0      5.24
 u_lane3/u_capture.u_cap_b1_h1.u_macro   fakeram_256x128     2.24      3.0      5.24
-u_lane3/u_weights.u_macro               fakeregfile_32x46   4.40      1.5      5.90
+u_lane3/u_weights.u_macro               fakeregfile_32x46   4.39      1.5      5.89
 ======================================  ==================  ========  =======  =====
 
 The 23 macros take 122.2 mW in all, 78% of the block's power. The Liberty
-column is each instance's power in the sign-off runs' per-instance report,
+column is each instance's power in the per-instance report of the release
+build's sign-off runs,
 and the added column is the macro power of each level's sign-off limits.
 
 The specification's idle target is a standard-cell power, with clocks running
@@ -266,24 +271,24 @@ which of them are still open, are in the README.
 
 Each level is handed off as the files below, which ``make views`` writes into
 ``build/views/<level>/`` from the level's routed database. The sizes are those
-of the run of 2026-12-25 on the databases of section 1, which took 2 min 8 s
-for the lane and 4 min 31 s for the top on two threads.
+of the release build's views (2026-12-27), which took 2 min 12 s for the
+lane and 5 min 36 s for the top.
 
 =========================  =======================================  ========  ========
 File                       Contents                                 Top       Lane
 =========================  =======================================  ========  ========
-LEVEL.gds                  layout, the top with the lanes merged    107.2 MB  24.0 MB
+LEVEL.gds                  layout, the top with the lanes merged    107.5 MB  24.0 MB
 LEVEL.lef                  abstract, obstructions over used layers  70 kB     75 kB
-LEVEL_slow.lib             timing model, SS corner                  306 kB    312 kB
+LEVEL_slow.lib             timing model, SS corner                  305 kB    312 kB
 LEVEL_typical.lib          timing model, TT corner                  305 kB    312 kB
-LEVEL_fast.lib             timing model, FF corner                  305 kB    311 kB
-LEVEL.v                    netlist, the lanes as instances          6.4 MB    1.8 MB
-LEVEL_slow.spef            parasitics for the SS corner             95.5 MB   30.1 MB
-LEVEL_typical.spef         parasitics for the TT corner             95.5 MB   30.1 MB
-LEVEL_fast.spef            parasitics for the FF corner             95.5 MB   30.1 MB
-LEVEL_func.sdc             constraints of mode ``func``             148 kB    215 kB
+LEVEL_fast.lib             timing model, FF corner                  305 kB    312 kB
+LEVEL.v                    netlist, the lanes as instances          6.7 MB    1.8 MB
+LEVEL_slow.spef            parasitics for the SS corner             95.4 MB   29.8 MB
+LEVEL_typical.spef         parasitics for the TT corner             95.4 MB   29.8 MB
+LEVEL_fast.spef            parasitics for the FF corner             95.4 MB   29.8 MB
+LEVEL_func.sdc             constraints of mode ``func``             149 kB    212 kB
 LEVEL_shift.sdc            constraints of mode ``shift``            1.9 MB    207 kB
-LEVEL_clocks_CORNER.rpt    clock insertion delay, section 3         7 kB      6 kB
+LEVEL_clocks_CORNER.rpt    clock insertion delay, section 3         5 kB      5 kB
 =========================  =======================================  ========  ========
 
 Each timing model is written in its own session with only its corner's

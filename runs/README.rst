@@ -115,17 +115,18 @@ bwca_congestion.png  usage over capacity of every gcell after global routing,
                      and purple above, macros and lanes in grey
 ===================  ==========================================================
 
-The pictures kept here show the routed top of the sixth sign-off run (top
-flow record, section 9) with its routed lanes, made on 2026-12-27. The table
-below gives the figures that ``make pictures`` printed for them.
+The pictures kept here show the routed top of the release build (run
+record "Release 1.0", section 2) with its routed lanes, made in that build's
+clone on 2026-12-27. The table below gives the figures that ``make
+pictures`` printed for them.
 
 ======================================  ==========================
 Figure                                  Value
 ======================================  ==========================
 Placeable bins above 90% density        5.3%
-``clk_core`` late arrival, top          767 to 837 ps
+``clk_core`` late arrival, top          765 to 834 ps
 registers
-``clk_core`` late arrival, clock pins   387 to 631 ps
+``clk_core`` late arrival, clock pins   388 to 631 ps
 of the lanes and memories (7)
 ``clk_stream`` arrival, registers       187 to 240 ps
 Open gcells above 80%, above 90%,       2.4%, 0.6%, none

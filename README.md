@@ -14,99 +14,93 @@ times, and the top `bwca`, with 23 SRAM macros in all.
 
 The picture shows the standard-cell density of the routed top, with the four
 lanes (green outlines) drawn from the lane's own database and the memories in
-grey (`make pictures` on the top's `6_final` of its sixth sign-off run, 2026-12-27). The empty
+grey (`make pictures` on the top's `6_final` of the release build, 2026-12-27). The empty
 band under the lanes is their pin fields. The clock arrival and congestion
 pictures beside it are described in the flow runs' section 2.
 
 Both levels are routed to GDS, and **each gives SIGNOFF PASS** in its own
-sign-off run, with the core clock skew across both levels within its limit
-(66.5 ps at SS, 62.8 ps at TT and 67.1 ps at FF against 80 ps, `make
-check-flat-timing` on the sixth top run's outputs, 2026-12-26). The lane was
+sign-off run. The release build, `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout with an empty build folder (`runs/release.rst`, started
+2026-12-27), rebuilt both frozen levels by make alone and signed them off:
+the lane with 27 checks passed and every recorded figure unchanged, the top
+with 29 checks passed, setup +8.7 ps at SS and hold +4.6 ps at FF, and the
+core clock skew across both levels at 64.2 ps at SS, 56.0 ps at TT and
+59.0 ps at FF against 80 ps (`make check-flat-timing` in that build). Every
+project check of the routed levels passes there, and the frozen lane also
+gives **SIGNOFF PASS** with `signoff run --release`. The lane was
 implemented with its own grid over the macros, a scan-enable tree, balanced
-clock gates and a post-route repair that keeps every clock wire (27 checks
-passed, 2026-12-26, `runs/lane_route.rst`). The top has its lanes on a
-placed clock branch of their own and its clock gates balanced on
-global-route parasitics. Each lane brings its 487 pins out over 24 um of
-its south edge, and the rows within 8 um of that edge take no cells: with
-the lane-facing registers and hold buffers placed there, every repair
-round's reroute had stalled at that edge. The top, built again from its
-synthesis with these free pin fields and the kit's 320 ps transition limit
-on the whole design, routed with no marker; a repair round, a fix-up pass,
-a pass that took the round's split buffers out of the lanes' clock pins,
-and a skew pass that planned the top's clock stages for both the frozen
-and the kit-update ECO's parasitics each routed clean again. The top's
-sixth sign-off run (`signoff run signoff/bwca.toml --record`, 2026-12-26)
-gives **SIGNOFF PASS**, 29 checks passed, with setup +10.6 ps at SS and hold
-+3.5 ps at FF (`runs/top_route.rst`, section 9). The lane's kit-update ECO
-(run E) gives **SIGNOFF PASS** in a run of its own (`runs/eco_lane.rst`).
-The top's ECO on the sixth run's database replaced all 16,036 banned
-instances and then took a clock round, which planned the top's clock
-stages again on the ECO's own routed wires; with 3.12% of other cells
-changed it routed with no marker and gives **SIGNOFF PASS** in its own run
-(`signoff run signoff/bwca_eco.toml --record`, 2026-12-27, 30 checks
-passed), with the flat core clock skew across both ECO levels at 65.0 ps
-at SS, 60.5 ps at TT and 63.5 ps at FF (`runs/eco_top.rst`, section 7).
-Every sign-off check and the flat timing check pass on the frozen and on
-the ECO design, and `signoff/pending` is empty.
+clock gates and a post-route repair that keeps every clock wire
+(`runs/lane_route.rst`). The top has its lanes on a placed clock branch of
+their own and its clock gates balanced on global-route parasitics. Each
+lane brings its 487 pins out over 24 um of its south edge, and the rows
+within 8 um of that edge take no cells: with the lane-facing registers and
+hold buffers placed there, every repair round's reroute had stalled at that
+edge. The top routes with no marker, and a repair round, a fix-up pass, a
+pass that takes the round's split buffers out of the lanes' clock pins, and
+a skew pass that plans the top's clock stages for both the frozen and the
+kit-update ECO's parasitics each route clean again (`runs/top_route.rst`).
 
-**Release 1.0 has not been made.** It needs one `make signoff` from a clean
-checkout for both designs and levels, which takes eight hours or more. The
-release build started on 2026-12-27 in a clean clone with an empty build
-folder; its first part ended that day with both frozen levels built to
-GDS, and the second part (the top's sign-off, the top's ECO and the
-sign-off of both ECO levels) goes on from its build folder. So far the
-rebuilt frozen lane gives SIGNOFF PASS with every recorded figure
-unchanged, the lane ECO rebuilt as in the rehearsal (setup +32.0 ps, which
-the release records in place of run E's +84.1 ps), and the top routed with
-no marker through its repair round, fix-up, join and skew passes and gives
-SIGNOFF PASS in a sign-off run beside the build (30 passed, setup +8.7 ps,
-hold +4.6 ps, every figure within 2% of the sixth run's record). The build found that
-the top's route chain had never run under make: its clock plan needs
-`LANE_VIEWS`, which only the stage-by-stage runs had set (design review
-L-33, now fixed). The signed-off databases of the table below were built
-stage by stage with the committed scripts of their time, not by one make
-run (`runs/release.rst`).
+The kit-update ECO replaces every banned instance of both levels, repairs
+at the raised parasitics, and ends at the top with a clock round that plans
+the top's clock stages again on the ECO's own routed wires. The lane ECO
+rebuilt by the release build gives **SIGNOFF PASS**, recorded and with
+`--release` (setup +32.0 ps at SS, `eco/eco_check.py` 2.32% of other cells
+changed). The top's ECO, built stage by stage on the sixth top run's
+database, routed with no marker and gives **SIGNOFF PASS** in its own run
+(`signoff run signoff/bwca_eco.toml --record`, 2026-12-27, 30 checks
+passed), with the flat core clock skew across both ECO levels at 65.0 ps at
+SS (`runs/eco_top.rst`, section 7); in the release build it is still being
+built. `signoff/pending` is empty.
+
+**Release 1.0 has not been made.** What it still needs is the release
+build's top ECO with its sign-off, flat timing and own checks, and
+`signoff run --release` on the frozen top and the top ECO
+(`runs/release.rst`, section 2.4).
 
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in `runs/`,
-and the sign-off runs' figures in `runs/signoff.csv`. The ECO design column
-gives the kit-update ECO's figures, from the lane ECO's sign-off run of
-2026-12-26 (`signoff run signoff/bwca_lane_eco.toml --record`, SIGNOFF PASS,
-`runs/eco_lane.rst`), and for the top from the top ECO's sign-off run after
-its clock round, 2026-12-27 (`signoff run signoff/bwca_eco.toml --record`,
-SIGNOFF PASS, `runs/eco_top.rst`, section 7) and `make check-flat-timing` on
-both ECO levels' sign-off outputs.
+and the sign-off runs' figures in `runs/signoff.csv`. The measured column
+is the release build's frozen design (`runs/release.rst`, section 2.3). The
+ECO design column gives the kit-update ECO's figures: for the lane from the
+release build's lane ECO sign-off run (`signoff run
+signoff/bwca_lane_eco.toml --record`, 2026-12-27, SIGNOFF PASS); for the
+top from the stage-by-stage top ECO's sign-off run after its clock round,
+2026-12-27 (`signoff run signoff/bwca_eco.toml --record`, SIGNOFF PASS,
+`runs/eco_top.rst`, section 7), and `make check-flat-timing` on both ECO
+levels' sign-off outputs of that time (its lane: run E, `runs/eco_lane.rst`);
+the SLVT, scan shift and idle power figures of the ECO column are the
+`make checks-eco` steps on those stage-by-stage ECO databases.
 
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
-| Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | lane sign-off run, 2026-12-26, workload | 10,752 (lane) |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +10.6 ps, hold +3.5 ps | top sign-off run, 2026-12-26, sixth | setup +6.4 ps, hold +4.3 ps |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.0 ps (TT); 35.9 ps (SS) | top sign-off run, 2026-12-26, sixth | 50.7 ps (TT); 36.7 ps (SS) |
-| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | top sign-off run, 2026-12-26, sixth | pass |
-| Core skew, flat across both levels | at most 80 ps | 66.5 ps (SS), 62.8 ps (TT), 67.1 ps (FF); flat setup +10.6 ps, hold +0.2 ps | `make check-flat-timing` on the outputs of the top sign-off run, 2026-12-26, sixth (104.3 ps at SS on the fifth) | 65.0 ps (SS), 60.5 ps (TT), 63.5 ps (FF); flat setup +6.4 ps, hold +1.3 ps |
-| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | top sign-off run, 2026-12-26, sixth | 42,004 (44,239 cells) |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,998; 96,536 | top sign-off run, 2026-12-26, sixth | 62,040; 96,536 |
-| Static IR drop, top | at most 2.0% | 1.53% | top sign-off run, 2026-12-26, sixth | 1.54% |
-| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | top sign-off run, 2026-12-26, sixth | pass, 0 router markers |
-| Gate-level runs, top | every run | 22 of 22 | top sign-off run, 2026-12-26, sixth | 22 of 22 |
-| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | top sign-off run, 2026-12-26, sixth | 29 of 30, 18 of 20 |
-| Coverage, top, lines and branches | 90% each | 100%, 98.6% | top sign-off run, 2026-12-26, sixth | 100%, 98.6% |
-| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.3% (3.85 of 37.42 mW) | `make check-idle-power` on the signed-off lane and the sixth top run's database, 2026-12-27 | 10.4% (4.00 of 38.39 mW), `make checks-eco` steps on the ECO levels' databases, 2026-12-27 |
-| Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | lane sign-off run, 2026-12-26 | setup +84.1 ps, hold +1.3 ps |
-| Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | lane sign-off run, 2026-12-26 | 17.7 ps (SS) |
-| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.16% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline` | outline kept, `eco/eco_check.py` |
-| Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | lane sign-off run, 2026-12-26 | 13,633 (14,392 cells) |
-| SLVT share of cells | at most 35% | lane 0.27% routed, top 0.41% routed (sixth run's database, 249 of 60,998 cells) | `make check-slvt CHECK_STAGE=6_final` | lane 0.19% (34 of 17,543), top 0.43% (268 of 62,040), `make checks-eco` steps, 2026-12-27 |
-| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists (top: the sixth run's database) | - |
-| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed (sixth run's database) | `make check-scan-shift CHECK_STAGE=6_final` (the top's script run directly on that database), 2026-12-27 | lane 3 of 3, top 32 of 32 (the frozen chains), `make checks-eco` steps, 2026-12-27 |
-| Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset` | - |
-| Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | lane sign-off run, 2026-12-26 | 28 of 30, 16 of 20 |
-| Coverage, lane, lines and branches | 90% each | 100%, 97.8% | lane sign-off run, 2026-12-26 | 100%, 97.8% |
-| Static IR drop, lane | at most 1.0% | 0.66% (VDD) | lane sign-off run, 2026-12-26 | 0.67% (VDD) |
-| DRC and LVS, lane | no class beyond a stock block's | pass, 0 router markers | lane sign-off run, 2026-12-26 | pass, 0 router markers |
-| Clock slew, lane | at most 60 ps | 49.1 ps (TT) | lane sign-off run, 2026-12-26 | 56.0 ps (TT) |
-| Signal slew, lane | at most 320 ps | pass | lane sign-off run, 2026-12-26 | pass (305 ps at SS) |
+| Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | release build, lane sign-off run, 2026-12-27, workload | 10,752 (lane) |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +8.7 ps, hold +4.6 ps | release build, top sign-off run, 2026-12-27 | setup +6.4 ps, hold +4.3 ps |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.2 ps (TT); 35.7 ps (SS) | release build, top sign-off run, 2026-12-27 | 50.7 ps (TT); 36.7 ps (SS) |
+| Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | release build, top sign-off run, 2026-12-27 | pass |
+| Core skew, flat across both levels | at most 80 ps | 64.2 ps (SS), 56.0 ps (TT), 59.0 ps (FF); flat setup +8.7 ps, hold +1.4 ps | `make check-flat-timing` in the release build, on its frozen sign-off runs' outputs, 2026-12-27 (104.3 ps at SS on the fifth top run) | 65.0 ps (SS), 60.5 ps (TT), 63.5 ps (FF); flat setup +6.4 ps, hold +1.3 ps |
+| Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | release build, top sign-off run, 2026-12-27 | 42,004 (44,239 cells) |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,810; 96,536 | release build, top sign-off run, 2026-12-27 | 62,040; 96,536 |
+| Static IR drop, top | at most 2.0% | 1.53% | release build, top sign-off run, 2026-12-27 | 1.54% |
+| DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | release build, top sign-off run, 2026-12-27 | pass, 0 router markers |
+| Gate-level runs, top | every run | 22 of 22 | release build, top sign-off run, 2026-12-27 | 22 of 22 |
+| Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | release build, top sign-off run, 2026-12-27 | 29 of 30, 18 of 20 |
+| Coverage, top, lines and branches | 90% each | 100%, 98.6% | release build, top sign-off run, 2026-12-27 | 100%, 98.6% |
+| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.2% (3.83 of 37.40 mW) | `make check-idle-power` in the release build, 2026-12-27 | 10.4% (4.00 of 38.39 mW), `make checks-eco` steps on the ECO levels' databases, 2026-12-27 |
+| Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | release build, lane sign-off run, 2026-12-27 | setup +32.0 ps, hold +6.6 ps |
+| Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | release build, lane sign-off run, 2026-12-27 | 13.5 ps (SS) |
+| Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.13% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline`, release build | outline kept, `eco/eco_check.py` |
+| Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | release build, lane sign-off run, 2026-12-27 | 13,633 (14,392 cells) |
+| SLVT share of cells | at most 35% | lane 0.17% (29 of 17,496 cells), top 0.41% (249 of 60,810 cells), routed | `make check-slvt CHECK_STAGE=6_final`, release build | lane 0.19% (34 of 17,543), top 0.43% (268 of 62,040), `make checks-eco` steps, 2026-12-27 |
+| Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists, release build | - |
+| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final`, release build, 2026-12-27 | lane 3 of 3, top 32 of 32 (the frozen chains), `make checks-eco` steps, 2026-12-27 |
+| Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset`, release build | - |
+| Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | release build, lane sign-off run, 2026-12-27 | 28 of 30, 16 of 20 |
+| Coverage, lane, lines and branches | 90% each | 100%, 97.8% | release build, lane sign-off run, 2026-12-27 | 100%, 97.8% |
+| Static IR drop, lane | at most 1.0% | 0.66% (VDD) | release build, lane sign-off run, 2026-12-27 | 0.66% (VDD) |
+| DRC and LVS, lane | no class beyond a stock block's | pass, 0 router markers | release build, lane sign-off run, 2026-12-27 | pass, 0 router markers |
+| Clock slew, lane | at most 60 ps | 49.1 ps (TT) | release build, lane sign-off run, 2026-12-27 | 54.0 ps (TT) |
+| Signal slew, lane | at most 320 ps | pass | release build, lane sign-off run, 2026-12-27 | pass (299 ps at SS) |
 
 The lane count follows the measured synthesis, as recorded in the trial
 synthesis run: both levels come out about twice the plan's estimates, and four
