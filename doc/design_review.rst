@@ -535,3 +535,29 @@ the flow runs' records.
        checks that read the flow's databases only.
      - Run record "Release 1.0", section 2: the release build was stopped
        two minutes into its second part and started again with it.
+   * - L-35
+     - The stop on a pin without an access point (DRT-1231, L-15, L-28,
+       L-32) and the stall after it were taken to come from routing every
+       signal net again. A trial on the release build's lane ECO (its
+       repair stage run again from its routed database in a scratch copy,
+       2026-12-27, 3 threads) did not bear that out: the stop came at the
+       same pin, ``cap_write_data[64]$_DFFE_PP_/SE``, in the third pass
+       (792 and 191 markers before it), and with only that register's nets
+       routed again in place of every signal net the session started from
+       975 markers instead of 5,465 and still stalled at 169, at the same
+       169 places, of the same kinds (123 metal spacing, 25 end-of-line
+       keep-out, 9 shorts and 12 others), as the committed stage. 123 of
+       them are against the supply rails and 49 involve clock nets; 141
+       lie more than 3 um from any of the 12 cells the repair added or
+       changed. The register's neighbours did not move in the repair. The
+       cause inside the router is still not found; the markers are the
+       same whichever signal nets are routed again, so they lie in wiring
+       that neither session changes, and a new router session (the
+       clean-up route) removes them.
+     - Nothing changed: the committed stage keeps routing every signal net
+       again and ends with the clean-up routes, which take the 169
+       markers to 0 (L-32). A stand-alone ``drt::check_drc`` on the routed
+       databases, without the flow's routing set-up, found none of the
+       169 places and about 200 other markers on each, so it cannot
+       stand in for the router's own count and was not used further.
+     - This record; the trial's logs were kept outside the repository.
