@@ -118,9 +118,10 @@ registers included) and its memories' as 570.4 to 582.7 ps
 clock skew (the spread of the registers' mean arrivals) is 64.2 ps at SS,
 56.0 ps at TT and 59.0 ps at FF, against the specification's 80 ps
 (``make check-flat-timing`` in the release build, on its frozen sign-off
-runs' outputs). On the kit-update ECO design built stage by stage, after
-the top ECO's clock round, it is 65.0 ps at SS, 60.5 ps at TT and 63.5 ps
-at FF (the same check on both ECO levels' sign-off outputs, 2026-12-27).
+runs' outputs). On the kit-update ECO design of the same build it is
+69.2 ps at SS, 67.4 ps at TT and 71.2 ps at FF (the same check on both ECO
+levels' sign-off outputs), and the ECO top's slow view gives its registers
+158.6 / 662.3 / 800.4 ps of insertion.
 
 The registers that face the ports are held within 5% of the period of the
 mean (58.8 ps for ``clk_core``, 100 ps for ``clk_stream``). In the top's
@@ -220,7 +221,7 @@ bwca_lane  1.0%     0.66% (4.61 mV) at the       0.57% (3.99 mV) at the
 Added up, the two levels reach 2.19% on VDD and 2.00% on VSS, within the
 3% from the top's pins to a lane's cells (the release build's sign-off
 runs of both levels). The kit-update ECO design reads 1.54% at the top and
-0.67% in the lane (README, ECO design column).
+0.66% in the lane (README, ECO design column).
 
 Every macro is counted with the power of its own Liberty at the workload's
 activity plus a fixed figure added to each instance (``power.macro_mw`` of

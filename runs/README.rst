@@ -35,6 +35,10 @@ Top, slew ECO               GDS, Vt swap        +16.2 ps   0        +6.1 ps    0
 Top, closing round          GDS, clock plan     +15.6 ps   0        -1.7 ps    0         840    8,353
 Top, pin fields free        GDS, round and fix  +11.3 ps   0        +3.7 ps    0         0      8,276
 Top, lanes joined, skew     GDS, two passes     +10.6 ps   0        +3.5 ps    0         0      8,298
+Lane, release build         GDS, repair         +65.7 ps   0        +10.0 ps   0         0      2,146
+Top, release build          GDS, four passes    +8.7 ps    0        +4.6 ps    0         0      8,284
+Lane ECO, release build     GDS, ECO            +32.0 ps   0        +6.6 ps    0         0      2,198
+Top ECO, release build      GDS, ECO, clock     +8.2 ps    0        +3.8 ps    0         0      8,615
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -59,7 +63,10 @@ at SS, section 8). The "lanes joined, skew" row is that database after a
 join pass (the split buffers in front of lanes 2 and 3 taken out) and a
 skew pass (a clock plan for the frozen and the kit-update ECO's case, hold
 repair), and its sixth sign-off run (SIGNOFF PASS, flat skew 66.5 ps at SS,
-section 9). The cell area is the sign-off's
+section 9). The four "release build" rows are the levels that ``make
+signoff`` rebuilt from a clean checkout for release 1.0, each with its
+recorded sign-off run (SIGNOFF PASS on all four; the ECO rows with the kit
+update's raised parasitics; release.rst). The cell area is the sign-off's
 standard-cell area without macros, where one was run.
 
 The records of the runs are these.
@@ -79,8 +86,8 @@ eco_top.rst          the top's kit-update ECO on the sixth run's database
                      and its clock round
 views.rst            the hand-off views of both levels, frozen and
                      kit-update ECO
-release.rst          release 1.0: its status and a partial rehearsal from a
-                     clean clone
+release.rst          release 1.0: the release build from a clean clone, its
+                     sign-off and release runs, and an earlier rehearsal
 ===================  ==========================================================
 
 The sign-off runs write their figures to ``signoff.csv`` (``signoff run

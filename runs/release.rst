@@ -9,18 +9,28 @@ Release 1.0
 1 Status
 ========
 
-Release 1.0 has not been made. It needs one ``make signoff`` from a clean
-checkout with an empty build folder, for the frozen and the ECO design of
-both levels (``make signoff`` runs the ECO's sign-off, flat timing and the
-ECO levels' own checks after the frozen design's), and ``signoff run
---release`` on each level where all four give SIGNOFF PASS. The release
-build of section 2 started on 2026-12-27 in a clean clone. Its frozen
-design is complete: both frozen levels give SIGNOFF PASS in the build's
-recorded runs, every project check and flat timing pass, and the frozen
-lane gives SIGNOFF PASS with ``--release``. The lane ECO gives SIGNOFF PASS
-recorded and with ``--release``. The top's ECO was still being built when
-this record was written (section 2.4). Section 3 keeps the earlier partial
-rehearsal.
+Release 1.0 is the state of commit e53acf1, built and signed off by the
+release build of section 2: ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout with an empty build folder, 2026-12-27, which rebuilt the
+frozen and the kit-update ECO design of both levels and ran their sign-off
+runs, flat timing and the project's own checks. Every level of both designs
+gives SIGNOFF PASS in the build's recorded run and with ``signoff run
+--release``:
+
+================  ======================  ======================  ===============
+Level             Recorded run (make)     ``--release``           Own checks
+================  ======================  ======================  ===============
+bwca_lane         PASS, 27 passed         PASS, 28 passed         pass
+bwca              PASS, 29 passed         PASS, 30 passed         pass
+bwca_lane_eco     PASS, 29 passed         PASS, 30 passed         pass
+bwca_eco          PASS, 30 passed         PASS, 31 passed         pass
+================  ======================  ======================  ===============
+
+The build ran as three make invocations in one clone and build folder
+(section 2.1), on commits that changed only make files and records, for
+10 h 14 min of make time in all. The recorded figures of all four levels
+are in ``runs/signoff.csv``; the README's table takes every figure from
+this build. Section 3 keeps the earlier partial rehearsal.
 
 2 Release build
 ===============
@@ -110,9 +120,39 @@ Project checks, routed        17:10      every check passes, each test rejects i
 levels                                   bad input
 Flat timing, idle power,      17:49      pass, each test rejects its bad input
 their tests
-Top ECO, placement            17:11      -
-Top ECO, route                (running)
+Top ECO, placement            17:11      15,856 banned instances replaced
+Top ECO, route                18:21      37,523 nets; 29,990 -> 2,298 -> 1,411 ->
+                                         59 -> 2 -> 2 -> 0 markers
+Top ECO, repair, clean-up     20:33      DRT-1231 twice; 398 markers, clean-up -> 0;
+                                         setup -6.5 ps at SS, raised rules (flow)
 ============================  =========  ==========================================
+
+The make run was then stopped at 20:44, ten minutes into the top ECO's
+clock round, so that the frozen top's release run could have the machine's
+memory (section 2.3); the round's database is written last, so nothing
+that had ended was lost. The ECO part started again at 21:01 in the same
+clone with::
+
+    make -j3 SIGNOFF_ARGS=--record signoff-eco
+
+which goes on from the clock round; ``signoff-eco`` leaves out the frozen
+sign-off runs and checks that had ended.
+
+============================  =========  ==========================================
+Stage                         Ended      Result
+============================  =========  ==========================================
+Top ECO, clock round, fill    21:29      no clock stage needed; 313 cells, 1,911
+                                         nets; 4,209 -> 460 -> 363 -> 5 -> 0 markers
+Top ECO, final report, GDS    21:32      -
+ECO checks                    21:33      ``eco_check.py`` passes on both levels
+Lane ECO, sign-off (recorded) 21:35      SIGNOFF PASS, 29 passed
+Top ECO, sign-off (recorded)  21:50      SIGNOFF PASS, 30 passed
+Flat timing, ECO levels       21:53      pass, skew 69.2 ps at SS
+``make checks-eco``           22:03      pass
+============================  =========  ==========================================
+
+The make run ended at 22:03 with exit status 0.
+
 
 2.3 Results
 -----------
@@ -191,9 +231,12 @@ its own, 17:14-17:21)::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS bwca_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The frozen top's release run (``-j 6``) was stopped five minutes in: with
-the top ECO's route beside it (25 GB) the machine had 5 GB left, and the
-machine has no swap. It runs once the top ECO's routes have ended.
+The frozen top's release run was first started beside the top ECO's route
+(``-j 6``) and stopped five minutes in: the route took 25 GB, the machine
+had 5 GB left, and it has no swap. It ran alone once the top ECO's repair
+had ended (``-j 14 --out`` a folder of its own, 20:44-21:01)::
+
+    SIGNOFF PASS bwca: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make views`` in the clone (17:38-17:47) wrote the frozen hand-off views
 of both levels, the SDC check passing on each mode's file; the lane's
@@ -218,15 +261,94 @@ five items unchanged, and sign-off's change counts 39 added, 0 removed,
 
     SIGNOFF PASS bwca_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-2.4 Where the build stands
---------------------------
+The lane ECO's hand-off views (``make views-lane VIEWS_VARIANT=eco``) were
+written in the clone at 21:02-21:04.
 
-At 18:00 the make run was in the top ECO's reroute (its first stage after
-placement), and the top ECO's repair, clock round, final stages and both
-ECO sign-off runs, flat timing on the ECO levels and ``make checks-eco``
-were still to run. The frozen top's ``--release`` run and the top ECO's
-follow them. Make rebuilds nothing that has ended; the sign-off runs, being
-phony targets, run again.
+The top ECO of this build replaced 15,856 banned instances (16,036 on the
+stage-by-stage top ECO, whose frozen top had one more split clock leaf and
+another skew plan). Its reroute took the wires of 37,523 nets (335 clock
+nets, 25,802 signal nets touched by the ECO and 11,386 beside them) and
+ended with 0 markers in 70 minutes, without a stop. Its repair (extraction
+with the raised rules: -17.7 ps of setup at SS; 25 slew buffers, 10 hold
+buffers, 10 resizes; +11.1 ps and +1.2 ps on estimates) routed 278
+nets again, stopped on a pin without an access point
+(``u_record_fifo.mem[82]$_DFFE_PP_/SI``), routed every signal net again
+and stalled at 398 markers for 60 passes; the clean-up route met the same
+stop once more (``u_gain.accumulator[3][3]$_DFF_P_/SE``, 54 nets around it
+routed again) and took the markers to 257, 240, 240, 11 and 0. The flow
+then read -6.5 ps of setup at SS with the raised rules (function mode);
+the clock round that follows repairs setup with a 10 ps margin. Its clock
+plan, made in the ten minutes before the stop, found the top's registers at
+731.7 to 800.5 ps at SS and the lanes' at 739.9 to 787.1 ps, inside the
+74 ps window, so it added no clock stage (the stage-by-stage top ECO's
+round had added four).
+
+The clock round then repaired setup and hold with the banned cells barred
+(313 new, resized or moved cells; 1,911 nets routed again, 1,286 of them
+beside the changes) and routed with 0 markers in 27 minutes, no pin
+without an access point this time. ``eco/eco_check.py`` on the top ECO's
+final database against the frozen one::
+
+    Banned instances replaced              15856  15856 required
+    Banned instances remaining                 0  0 allowed
+    Other cells added                        891
+    Other cells resized                       25
+    Other cells moved                        830
+    Other cells changed                     1742  under 2432 (4%)
+    Other cells changed, % of frozen        2.86  under 4%
+    Macros moved or changed                    0  0 allowed
+    Pins moved or changed                      0  0 allowed
+
+and on the lane ECO the same counts as in the first part (406 other cells,
+2.32%). Sign-off's own change counts for the top ECO: 891 added, 0
+removed, 15,881 resized and 8,764 moved (replacements included).
+
+The make run's ECO sign-off runs::
+
+    SIGNOFF PASS bwca_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bwca_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The lane ECO's run wrote the same figures as the run ahead of it. The top
+ECO's renewed its row from the stage-by-stage top ECO's: setup +8.2 ps at
+SS (+6.4 before), hold +3.8 ps at FF (+4.3), power 157.33 mW (157.41), cell
+area 8,615.4 um2 (8,647.6), wire length 540,872 um (541,452). Its other
+figures: clock slew 53.2 ps at TT, port skew 36.1 ps at SS, IR drop 1.54%,
+0 router markers, DRC, LVS and the frozen table (logic, ports, pins, pin
+order, outline) pass, 61,701 placed cells, gate-level runs 22 of 22,
+mutants 29 of 30 and 18 of 20. Flat timing across both ECO levels
+(``make check-flat-timing`` on their sign-off outputs) passes with setup
++8.2 ps at SS, hold +0.3 ps at FF, and core clock skew 69.2 ps at SS,
+67.4 ps at TT and 71.2 ps at FF. ``make checks-eco``: SLVT 0.18% in the lane
+(32 of 17,535 cells) and 0.44% in the top (269 of 61,701), scan shift 3 of
+3 and 32 of 32 chains through the frozen chain lists, idle standard-cell
+power 3.98 mW, 10.4% of the workload's 38.30 mW.
+
+``make views-top VIEWS_VARIANT=eco`` wrote the top ECO's hand-off views
+in the clone (21:50-21:55), the SDC check passing on both modes; the slow
+view gives the top's registers 158.6 / 662.3 / 800.4 ps of insertion
+(min / mean / max).
+
+The top ECO's release run, started once the make run's top ECO sign-off
+had recorded its figures (``signoff run signoff/bwca_eco.toml --release
+-j 12 --out`` a folder of its own, 22:04-22:22)::
+
+    SIGNOFF PASS bwca_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+With it, all four levels give SIGNOFF PASS with ``--release``.
+
+2.4 What the build showed
+-------------------------
+
+- Under ``make -j3``, flat timing had started beside the lane's sign-off
+  run; it now waits for the top's run (design review L-34).
+- The top's route chain had never run under make before this build
+  (``LANE_VIEWS``, design review L-33).
+- The pin-access stop DRT-1231 came again in the lane ECO's repair and
+  twice in the top ECO's; each time the clean-up route took the markers to
+  0 (design review L-32, L-35).
+- A top sign-off run (about 17 GB) and a top detailed route (about 26 GB)
+  do not fit beside each other in the machine's 47 GB without swap; the
+  release runs of the tops waited for the routes.
 
 3 Rehearsal from a clean clone
 ==============================
@@ -289,14 +411,17 @@ keeps 32.0 ps of setup at SS, over the 0 ps limit. The release run will
 therefore record the rebuilt lane ECO's figures in place of run E's
 (``--record``), and the top's ECO will read the rebuilt lane's views.
 
-4 What the release run needs
-============================
+4 Durations
+===========
 
-From the stage-by-stage top ECO's times (run record "Top, kit update",
-sections 3, 4 and 7): reroute about 1 h 40 min, repair about 1 h, clock
-round with its clean-up about 2 h 20 min, then final stages, two sign-off
-runs (about 10 and 22 minutes), flat timing and ``make checks-eco``. The
-second part of the build therefore ends about six hours after it started,
-and the two ``--release`` runs of the top follow it, each alone beside the
-other or the make run, since a top sign-off run takes about 17 GB and the
-top's detailed routes about 26 GB of the machine's 47 GB.
+==================================  ===================  ============
+Invocation                          UTC, 2026-12-27      Make time
+==================================  ===================  ============
+First part, three commits           10:51-16:21          5 h 30 min
+Second part (after a 3-minute       17:01-20:44          3 h 42 min
+start that was stopped)
+ECO part, ``signoff-eco``           21:01-22:03          1 h 02 min
+==================================  ===================  ============
+
+The release runs with ``--release`` ran beside the make run or between its
+invocations (section 2.3), and the hand-off views in the same clone.

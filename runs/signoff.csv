@@ -22,19 +22,19 @@ bwca_eco,bench_idle_to_ns,4243
 bwca_eco,bench_rb_cycles,10752
 bwca_eco,bench_workload_from_ns,17197
 bwca_eco,bench_workload_to_ns,55161
-bwca_eco,cell_area_um2,8647.6
+bwca_eco,cell_area_um2,8615.41
 bwca_eco,core_area_um2,75398
 bwca_eco,die_area_um2,76621.7
 bwca_eco,excepted_endpoints,3464
 bwca_eco,exceptions,16
-bwca_eco,hold_slack_ns,0.004346
+bwca_eco,hold_slack_ns,0.003776
 bwca_eco,max_delays_ns,1.176
 bwca_eco,period_ns,1.176
-bwca_eco,power_mw,157.413
-bwca_eco,setup_slack_ns,0.006373
+bwca_eco,power_mw,157.328
+bwca_eco,setup_slack_ns,0.008172
 bwca_eco,synth_cells,44239
 bwca_eco,timed_endpoints,40170
-bwca_eco,wire_length_um,541452
+bwca_eco,wire_length_um,540872
 bwca_lane,bench_idle_from_ns,243
 bwca_lane,bench_idle_to_ns,4243
 bwca_lane,bench_rb_cycles,10752

@@ -80,6 +80,20 @@ VIEWS_VARIANT=eco`` passed. The top's ECO slow view now gives::
     registers    8927    158.0    664.7    805.5
     memories        3    578.6    587.3    593.2
 
+The release build (run record "Release 1.0", section 2) wrote the views of
+all four levels again in its clone, from the databases that ``make
+signoff`` had built there: ``make views`` for the frozen levels
+(2026-12-27 17:38-17:47), ``make views-lane VIEWS_VARIANT=eco`` (21:02-21:04)
+and ``make views-top VIEWS_VARIANT=eco`` (21:50-21:55), each run's SDC
+check passing on both modes, and ``make test-views-sdc`` for each variant
+passed, rejecting its bad inputs. The frozen lane's views give the same
+clock figures as those above. The slow views of the top give::
+
+    frozen top  registers    8927    157.0    651.4    785.5
+                memories        3    570.4    578.4    582.7
+    top ECO     registers    8927    158.6    662.3    800.4
+                memories        3    580.8    589.4    596.0
+
 2 Files
 =======
 

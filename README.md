@@ -18,82 +18,76 @@ grey (`make pictures` on the top's `6_final` of the release build, 2026-12-27). 
 band under the lanes is their pin fields. The clock arrival and congestion
 pictures beside it are described in the flow runs' section 2.
 
-Both levels are routed to GDS, and **each gives SIGNOFF PASS** in its own
-sign-off run. The release build, `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout with an empty build folder (`runs/release.rst`, started
-2026-12-27), rebuilt both frozen levels by make alone and signed them off:
-the lane with 27 checks passed and every recorded figure unchanged, the top
-with 29 checks passed, setup +8.7 ps at SS and hold +4.6 ps at FF, and the
-core clock skew across both levels at 64.2 ps at SS, 56.0 ps at TT and
-59.0 ps at FF against 80 ps (`make check-flat-timing` in that build). Every
-project check of the routed levels passes there, and the frozen lane also
-gives **SIGNOFF PASS** with `signoff run --release`. The lane was
-implemented with its own grid over the macros, a scan-enable tree, balanced
-clock gates and a post-route repair that keeps every clock wire
-(`runs/lane_route.rst`). The top has its lanes on a placed clock branch of
-their own and its clock gates balanced on global-route parasitics. Each
-lane brings its 487 pins out over 24 um of its south edge, and the rows
-within 8 um of that edge take no cells: with the lane-facing registers and
-hold buffers placed there, every repair round's reroute had stalled at that
-edge. The top routes with no marker, and a repair round, a fix-up pass, a
-pass that takes the round's split buffers out of the lanes' clock pins, and
-a skew pass that plans the top's clock stages for both the frozen and the
-kit-update ECO's parasitics each route clean again (`runs/top_route.rst`).
+**Release 1.0** is commit e53acf1. The release build ran `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder
+(2026-12-27, `runs/release.rst`), and rebuilt and signed off by make alone
+the frozen and the kit-update ECO design of both levels. **Each of the four
+gives SIGNOFF PASS** in that build's recorded run and again with `signoff
+run --release`: the frozen lane (27 checks passed; 28 with `--release`),
+the frozen top (29; 30), the lane ECO (29; 30) and the top ECO (30;
+31). The frozen top has setup +8.7 ps at SS and hold
++4.6 ps at FF, the top ECO +8.2 ps and +3.8 ps with the kit update's raised
+parasitics. The core clock skew across both levels is 64.2 ps at SS, 56.0
+ps at TT and 59.0 ps at FF on the frozen design and 69.2, 67.4 and 71.2 ps
+on the ECO design, against 80 ps (`make check-flat-timing` in that build);
+every project check passes on both designs, and `eco/eco_check.py` passes
+on both ECO levels (top: 15,856 banned instances replaced, 2.86% of other
+cells changed, against 4%). `signoff/pending` is empty. The build ran in
+three make invocations in one clone and build folder, which was brought
+forward from 608260a to e53acf1 while it ran (make files, the
+`LANE_VIEWS` fix of the top's route chain and records only; no stage that
+had ended was rebuilt), and was stopped four times between or early in
+stages; `runs/release.rst` records each.
 
-The kit-update ECO replaces every banned instance of both levels, repairs
-at the raised parasitics, and ends at the top with a clock round that plans
-the top's clock stages again on the ECO's own routed wires. The lane ECO
-rebuilt by the release build gives **SIGNOFF PASS**, recorded and with
-`--release` (setup +32.0 ps at SS, `eco/eco_check.py` 2.32% of other cells
-changed). The top's ECO, built stage by stage on the sixth top run's
-database, routed with no marker and gives **SIGNOFF PASS** in its own run
-(`signoff run signoff/bwca_eco.toml --record`, 2026-12-27, 30 checks
-passed), with the flat core clock skew across both ECO levels at 65.0 ps at
-SS (`runs/eco_top.rst`, section 7); in the release build it is still being
-built. `signoff/pending` is empty.
-
-**Release 1.0 has not been made.** What it still needs is the release
-build's top ECO with its sign-off, flat timing and own checks, and
-`signoff run --release` on the frozen top and the top ECO
-(`runs/release.rst`, section 2.4).
+The lane was implemented with its own grid over the macros, a scan-enable
+tree, balanced clock gates and a post-route repair that keeps every clock
+wire (`runs/lane_route.rst`). The top has its lanes on a placed clock
+branch of their own and its clock gates balanced on global-route
+parasitics. Each lane brings its 487 pins out over 24 um of its south edge,
+and the rows within 8 um of that edge take no cells: with the lane-facing
+registers and hold buffers placed there, every repair round's reroute had
+stalled at that edge. The top routes with no marker, and a repair round, a
+fix-up pass, a pass that takes the round's split buffers out of the lanes'
+clock pins, and a skew pass that plans the top's clock stages for both the
+frozen and the kit-update ECO's parasitics each route clean again
+(`runs/top_route.rst`). The kit-update ECO replaces every banned instance of
+both levels, repairs at the raised parasitics, and ends at the top with a
+clock round that plans the top's clock stages again on the ECO's own
+routed wires (`runs/eco_lane.rst`, `runs/eco_top.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in `runs/`,
-and the sign-off runs' figures in `runs/signoff.csv`. The measured column
-is the release build's frozen design (`runs/release.rst`, section 2.3). The
-ECO design column gives the kit-update ECO's figures: for the lane from the
-release build's lane ECO sign-off run (`signoff run
-signoff/bwca_lane_eco.toml --record`, 2026-12-27, SIGNOFF PASS); for the
-top from the stage-by-stage top ECO's sign-off run after its clock round,
-2026-12-27 (`signoff run signoff/bwca_eco.toml --record`, SIGNOFF PASS,
-`runs/eco_top.rst`, section 7), and `make check-flat-timing` on both ECO
-levels' sign-off outputs of that time (its lane: run E, `runs/eco_lane.rst`);
-the SLVT, scan shift and idle power figures of the ECO column are the
-`make checks-eco` steps on those stage-by-stage ECO databases.
+and the sign-off runs' figures in `runs/signoff.csv`. Every figure of the
+table comes from the release build of 2026-12-27 (`runs/release.rst`,
+section 2.3): the measured column from its frozen design, the ECO design
+column from its kit-update ECO (the recorded sign-off runs `signoff run
+signoff/bwca_lane_eco.toml --record` and `signoff run signoff/bwca_eco.toml
+--record` that `make signoff` ran, `make check-flat-timing` on both ECO
+levels' sign-off outputs, and `make checks-eco`).
 
 | Target | Specification | Measured | Run | ECO design |
 |---|---|---|---|---|
 | Throughput (bench_rb_cycles) | at most 10,795 core cycles | 10,752 | release build, lane sign-off run, 2026-12-27, workload | 10,752 (lane) |
-| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +8.7 ps, hold +4.6 ps | release build, top sign-off run, 2026-12-27 | setup +6.4 ps, hold +4.3 ps |
-| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.2 ps (TT); 35.7 ps (SS) | release build, top sign-off run, 2026-12-27 | 50.7 ps (TT); 36.7 ps (SS) |
+| Setup and hold, top, routed (SS and FF, both modes) | at least 0 | setup +8.7 ps, hold +4.6 ps | release build, top sign-off run, 2026-12-27 | setup +8.2 ps, hold +3.8 ps |
+| Clock slew and port skew, top | at most 60 ps; 58.8 ps | 47.2 ps (TT); 35.7 ps (SS) | release build, top sign-off run, 2026-12-27 | 53.2 ps (TT); 36.1 ps (SS) |
 | Signal slew, top | at most 320 ps | pass at SS, TT and FF, lane inputs included | release build, top sign-off run, 2026-12-27 | pass |
-| Core skew, flat across both levels | at most 80 ps | 64.2 ps (SS), 56.0 ps (TT), 59.0 ps (FF); flat setup +8.7 ps, hold +1.4 ps | `make check-flat-timing` in the release build, on its frozen sign-off runs' outputs, 2026-12-27 (104.3 ps at SS on the fifth top run) | 65.0 ps (SS), 60.5 ps (TT), 63.5 ps (FF); flat setup +6.4 ps, hold +1.3 ps |
+| Core skew, flat across both levels | at most 80 ps | 64.2 ps (SS), 56.0 ps (TT), 59.0 ps (FF); flat setup +8.7 ps, hold +1.4 ps | `make check-flat-timing` in the release build, on its frozen sign-off runs' outputs, 2026-12-27 (104.3 ps at SS on the fifth top run) | 69.2 ps (SS), 67.4 ps (TT), 71.2 ps (FF); flat setup +8.2 ps, hold +0.3 ps |
 | Standard cells, top (sign-off size figure) | at most 66,000 | 42,004 (44,239 cells) | release build, top sign-off run, 2026-12-27 | 42,004 (44,239 cells) |
-| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,810; 96,536 | release build, top sign-off run, 2026-12-27 | 62,040; 96,536 |
+| Placed cells, top; logic cells of all levels (all_levels_cells) | - | 60,810; 96,536 | release build, top sign-off run, 2026-12-27 | 61,701; 96,536 |
 | Static IR drop, top | at most 2.0% | 1.53% | release build, top sign-off run, 2026-12-27 | 1.54% |
 | DRC, LVS and routing, top | no class beyond a stock block's | pass, 0 router markers | release build, top sign-off run, 2026-12-27 | pass, 0 router markers |
 | Gate-level runs, top | every run | 22 of 22 | release build, top sign-off run, 2026-12-27 | 22 of 22 |
 | Mutants caught, top | 85% of all, 70% of control | 29 of 30, 18 of 20 | release build, top sign-off run, 2026-12-27 | 29 of 30, 18 of 20 |
 | Coverage, top, lines and branches | 90% each | 100%, 98.6% | release build, top sign-off run, 2026-12-27 | 100%, 98.6% |
-| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.2% (3.83 of 37.40 mW) | `make check-idle-power` in the release build, 2026-12-27 | 10.4% (4.00 of 38.39 mW), `make checks-eco` steps on the ECO levels' databases, 2026-12-27 |
+| Idle standard-cell power, routed levels at TT | at most 15% of workload | 10.2% (3.83 of 37.40 mW) | `make check-idle-power` in the release build, 2026-12-27 | 10.4% (3.98 of 38.30 mW), `make checks-eco` |
 | Setup and hold, lane, routed (SS and FF, both modes) | at least 0 | setup +65.7 ps, hold +10.0 ps | release build, lane sign-off run, 2026-12-27 | setup +32.0 ps, hold +6.6 ps |
 | Port-register skew, lane | at most 58.8 ps | 12.1 ps (SS) | release build, lane sign-off run, 2026-12-27 | 13.5 ps (SS) |
 | Top core aspect and starting utilization | 1.6:1 at 52% | 1.600; 52.13% of the synthesized netlists, which is judged | `make check-floorplan`, `make check-outline`, release build | outline kept, `eco/eco_check.py` |
 | Standard cells, lane (sign-off size figure) | at most 21,000 | 13,633 (14,392 cells) | release build, lane sign-off run, 2026-12-27 | 13,633 (14,392 cells) |
-| SLVT share of cells | at most 35% | lane 0.17% (29 of 17,496 cells), top 0.41% (249 of 60,810 cells), routed | `make check-slvt CHECK_STAGE=6_final`, release build | lane 0.19% (34 of 17,543), top 0.43% (268 of 62,040), `make checks-eco` steps, 2026-12-27 |
+| SLVT share of cells | at most 35% | lane 0.17% (29 of 17,496 cells), top 0.41% (249 of 60,810 cells), routed | `make check-slvt CHECK_STAGE=6_final`, release build | lane 0.18% (32 of 17,535), top 0.44% (269 of 61,701), `make checks-eco` |
 | Scan chains | at most about 512 flops | lane 3 of 447, top 28 of 457 and 4 of 377 | the placed levels' chain lists, release build | - |
-| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final`, release build, 2026-12-27 | lane 3 of 3, top 32 of 32 (the frozen chains), `make checks-eco` steps, 2026-12-27 |
+| Scan shift through every chain | every chain | lane 3 of 3 routed, top 32 of 32 routed | `make check-scan-shift CHECK_STAGE=6_final`, release build, 2026-12-27 | lane 3 of 3, top 32 of 32 (the frozen chains), `make checks-eco` |
 | Outputs known after reset (Icarus, four-state) | no unknown control output | pass | `make check-xreset`, release build | - |
 | Mutants caught, lane | 85% of all, 70% of control | 28 of 30, 16 of 20 | release build, lane sign-off run, 2026-12-27 | 28 of 30, 16 of 20 |
 | Coverage, lane, lines and branches | 90% each | 100%, 97.8% | release build, lane sign-off run, 2026-12-27 | 100%, 97.8% |
@@ -148,9 +142,12 @@ outline, the scan shift through every chain, flat timing across both levels
 and idle power, each with its test on a bad input. It then runs the
 kit-update ECO of both levels (`make signoff-eco`), their sign-off runs,
 flat timing across the two ECO levels and the SLVT, scan shift and idle
-power checks on them (`make checks-eco`). It takes eight hours or more and
-runs outside CI (`runs/release.rst`); `make signoff SIGNOFF_ARGS=--record`
-renews the recorded figures. The top's route chain ends with a repair
+power checks on them (`make checks-eco`). It runs outside CI: the release
+build took 10 h 15 min of make time over three invocations (its top ECO
+stages ran beside sign-off runs and alone in turn; `runs/release.rst`), and
+`make signoff SIGNOFF_ARGS=--record` renews the recorded figures. A top
+sign-off run takes about 17 GB and the top's detailed routes about 26 GB,
+so at most one of each runs at a time on a 47 GB machine. The top's route chain ends with a repair
 round, a fix-up pass, a join pass and a skew pass on the routed database,
 each a make target that writes its database last, so that a stopped build
 goes on from the last pass that ended; the top's ECO ends with a clock
