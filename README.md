@@ -39,6 +39,17 @@ forward from 608260a to e53acf1 while it ran (make files, the
 had ended was rebuilt), and was stopped four times between or early in
 stages; `runs/release.rst` records each.
 
+Closed with release 1.0: every target of the table below on both designs,
+the kit-update ECO of both levels, the hand-off views of all four levels
+(`make views`, `make views VIEWS_VARIANT=eco`) and the integration notes.
+Open, and written down: the router's stop on a pin without an access point
+(DRT-1231) still comes in the ECO's repair routes, and only a new router
+session clears the markers it leaves (design review L-35, cause not
+found); the flat hold margin inside the lanes is thin at FF (+1.4 ps frozen,
++0.3 ps ECO); the memories have typical views only, so their power and the
+block's power are estimates (integration notes, section 7); and `make
+signoff` has not yet run as one uninterrupted invocation.
+
 The lane was implemented with its own grid over the macros, a scan-enable
 tree, balanced clock gates and a post-route repair that keeps every clock
 wire (`runs/lane_route.rst`). The top has its lanes on a placed clock
