@@ -346,39 +346,56 @@ early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 -include scripts/views.mk
 
 # ---------------------------------------------------------------- pictures
-# Each level's latest layout as a small PNG for the run records, for
+# Each level's latest layout as three small PNGs for the run records:
+# standard-cell density, clock arrival at every sink, and global-route
+# congestion. The top's lanes are drawn from the lane's own database, for
 # example make pictures TOP_PICTURE_STAGE=5_1_grt before the top is routed.
-# The top has three: placement density with the lanes drawn from their own
-# database, clock arrival at every sink, and global-route congestion.
-PYTHON_EXE        ?= python3
-LANE_PICTURE_STAGE ?= 6_final
-TOP_PICTURE_STAGE  ?= 6_final
-LANE_PICTURE_FACTS := build/bwca_lane/picture_facts.txt
-TOP_PICTURE_FACTS  := build/bwca/picture_facts.txt
-TOP_PICTURES       := runs/bwca.png runs/bwca_clocks.png runs/bwca_congestion.png
+# The lane's database folder, work folder and picture names can be moved,
+# for example to draw another build's lane into a scratch folder, with
+# PICTURE_COMMIT naming that build's commit.
+PYTHON_EXE           ?= python3
+LANE_PICTURE_STAGE   ?= 6_final
+TOP_PICTURE_STAGE    ?= 6_final
+LANE_PICTURE_RESULTS ?= $(LANE_RESULTS)
+LANE_PICTURE_WORK    ?= build/bwca_lane
+LANE_PICTURE_FACTS   ?= $(LANE_PICTURE_WORK)/picture_facts.txt
+LANE_PICTURE_NAME    ?= runs/bwca_lane
+LANE_PICTURES        := $(LANE_PICTURE_NAME).png $(LANE_PICTURE_NAME)_clocks.png $(LANE_PICTURE_NAME)_congestion.png
+TOP_PICTURE_FACTS    := build/bwca/picture_facts.txt
+TOP_PICTURES         := runs/bwca.png runs/bwca_clocks.png runs/bwca_congestion.png
+PICTURE_COMMIT       ?= $(shell git rev-parse --short HEAD)
 
-pictures: runs/bwca_lane.png $(TOP_PICTURES)
+pictures: $(LANE_PICTURES) $(TOP_PICTURES)
 
-runs/bwca_lane.png: $(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_def.tcl scripts/layout_picture.py
-	PICTURE_DB=$< PICTURE_DEF=build/bwca_lane/picture.def openroad -no_init -exit scripts/layout_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/bwca_lane/picture.def $@ 240 680
+# Both levels' facts are read in the level's own ORFS environment, whose
+# slow corner gives the clock arrivals; the top's also reads the lanes' slow
+# views. A stage without its own SPEF is timed on wires estimated from
+# placement.
+$(LANE_PICTURE_FACTS): $(LANE_PICTURE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_facts.tcl
+	$(ORFS) DESIGN_CONFIG=flow/bwca_lane/config.mk WORK_HOME=$(LANE_PICTURE_WORK) \
+	  CORNERS=slow PICTURE_TIMING=1 PICTURE_DB=$(abspath $<) \
+	  PICTURE_SDC=$(abspath $(LANE_PICTURE_RESULTS)/$(LANE_PICTURE_STAGE).sdc) \
+	  PICTURE_SPEF=$(abspath $(LANE_PICTURE_RESULTS)/$(LANE_PICTURE_STAGE).spef) \
+	  PICTURE_FACTS=$(abspath $@) RUN_SCRIPT=scripts/layout_facts.tcl RUN_LOG_NAME_STEM=layout_facts $(RUN)
 
-$(LANE_PICTURE_FACTS): $(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_facts.tcl
-	PICTURE_DB=$< PICTURE_FACTS=$@ openroad -no_init -no_splash -exit scripts/layout_facts.tcl
-
-# The top's facts are read in its own ORFS environment, whose slow corner
-# with the lanes' slow views gives the clock arrivals. A stage without its
-# own SPEF is timed on wires estimated from placement.
 $(TOP_PICTURE_FACTS): $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(LANE_TIMING) scripts/layout_facts.tcl
 	$(TOP) CORNERS=slow PICTURE_TIMING=1 PICTURE_DB=$(abspath $<) \
 	  PICTURE_SDC=$(abspath $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).sdc) \
 	  PICTURE_SPEF=$(abspath $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).spef) \
 	  PICTURE_FACTS=$(abspath $@) RUN_SCRIPT=scripts/layout_facts.tcl RUN_LOG_NAME_STEM=layout_facts $(RUN)
 
+# The lane is small, so it is drawn at twice the top's scale, with a scale
+# bar and its pins in a margin outside the die.
+$(LANE_PICTURES) &: $(LANE_PICTURE_FACTS) scripts/layout_maps.py
+	$(PYTHON_EXE) scripts/layout_maps.py $(LANE_PICTURE_FACTS) --pixels-per-um 4 --pins --scale-bar \
+	  --placement $(word 1,$(LANE_PICTURES)) --clocks $(word 2,$(LANE_PICTURES)) \
+	  --congestion $(word 3,$(LANE_PICTURES)) \
+	  --run "$(LANE_PICTURE_STAGE), commit $(PICTURE_COMMIT), $$(date -u +%F)"
+
 $(TOP_PICTURES) &: $(TOP_PICTURE_FACTS) $(LANE_PICTURE_FACTS) scripts/layout_maps.py
 	$(PYTHON_EXE) scripts/layout_maps.py $(TOP_PICTURE_FACTS) --lane $(LANE_PICTURE_FACTS) \
 	  --placement runs/bwca.png --clocks runs/bwca_clocks.png --congestion runs/bwca_congestion.png \
-	  --run "$(TOP_PICTURE_STAGE), commit $$(git rev-parse --short HEAD), $$(date -u +%F)"
+	  --run "$(TOP_PICTURE_STAGE), commit $(PICTURE_COMMIT), $$(date -u +%F)"
 
 # ---------------------------------------------------------------- CI
 # The testbench checks run beside the flow. The lane's views come from its
