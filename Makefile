@@ -41,7 +41,8 @@ LANE_SYNTH_INPUTS := rtl/bwca_pkg.sv $(wildcard rtl/bwca_lane*.sv) rtl/bwca_rf_3
                      rtl/bwca_sram_256x128.sv $(SYNTH_FLOW)
 PLAN_INPUTS  := flow/common/scan.tcl flow/common/setup.tcl
 PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/supplies.tcl
-CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
+CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+                flow/common/clock_balance.tcl flow/common/hold_cells.tcl flow/common/scan.tcl
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
 HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
@@ -85,7 +86,8 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_INPUTS)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca_lane/clock_tree.tcl \
+                           flow/bwca_lane/scan_order.tcl
 	$(LANE) do-cts
 
 lane-global-route: $(LANE_RESULTS)/5_1_grt.odb
@@ -102,8 +104,13 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE) do-5_2_route
 	cp $(LANE_RESULTS)/5_2_route.odb $@
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS)
-	$(LANE) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
+# The repair first brings the lane's registers into a 50 ps window at SS
+# on the routed wires (clock_plan.tcl), since the tree stage's balance on
+# global-route parasitics left them 73.9 ps apart once routed.
+LANE_HOLD_ECO := ECO_SKEW_WINDOW=50
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS) flow/common/clock_plan.tcl
+	$(LANE) $(LANE_HOLD_ECO) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
 	$(LANE) RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_hold_eco_finish $(RUN)
 	$(LANE) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -171,7 +178,8 @@ $(LANE_TIMING): $(LANE_VIEWS)/views.stamp ;
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca/lane_clock.tcl $(LANE_TIMING)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca/lane_clock.tcl flow/bwca/scan_order.tcl \
+                          $(LANE_TIMING)
 	$(TOP) do-cts
 
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb

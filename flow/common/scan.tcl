@@ -346,6 +346,229 @@ proc scan_record { out index clock length items } {
   utl::info FLW 904 "Scan chain $index on $clock holds $length flops."
 }
 
+# ---------------------------------------------------------------- order by clock arrival
+# Once the clock tree is built, each chain is ordered again so that every
+# connection runs from a flop clocked later to one clocked at the same time
+# or earlier, which turns the skew between leaves in favour of the hold
+# check. The flops of one leaf stay together, since their connections pass
+# hold without a buffer. Arrivals are the early ones, which come from the
+# fast corner where hold binds. A lane segment at a chain's head stays there,
+# and a synchronizer pair moves as one unit.
+proc scan_predecessor { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
+    if { [llength [$net getBTerms]] } {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [scan_driver $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      return [list segment $inst [$driver getMTerm]]
+    }
+    if { [string match SDFH* [$master getName]] } {
+      return [list flop $inst]
+    }
+    if { ![regexp {^(BUF|INV)} [$master getName]] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc scan_following { } {
+  set block [ord::get_db_block]
+  set following [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [string match SDFH* [$master getName]] } {
+      set inputs [list [$inst findITerm SI]]
+    } elseif { [$master isBlock] } {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if { [string match scan_in* [[$iterm getMTerm] getName]] } {
+          lappend inputs $iterm
+        }
+      }
+    } else {
+      continue
+    }
+    foreach iterm $inputs {
+      set source [scan_predecessor $iterm]
+      if { $source eq "" } {
+        continue
+      }
+      if { [lindex $source 0] eq "segment" } {
+        set key "[[lindex $source 1] getName]/[[lindex $source 2] getName]"
+      } elseif { [lindex $source 0] eq "flop" } {
+        set key [[lindex $source 1] getName]
+      } else {
+        set key "port/[lindex $source 1]"
+      }
+      dict set following $key $iterm
+    }
+  }
+  return $following
+}
+
+proc scan_chain_items { following index } {
+  set items {}
+  set key "port/scan_in\[$index\]"
+  while { [dict exists $following $key] } {
+    set iterm [dict get $following $key]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> chain
+      lappend items [list $inst $chain]
+      set key "[$inst getName]/scan_out\[$chain\]"
+    } else {
+      lappend items $inst
+      set key [$inst getName]
+    }
+    if { [llength $items] > 100000 } {
+      utl::error FLW 913 "Scan chain $index does not end."
+    }
+  }
+  if { [llength $items] == 0 } {
+    utl::error FLW 914 "Scan chain $index has no flops."
+  }
+  return $items
+}
+
+proc scan_early_arrival { inst } {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+}
+
+proc scan_reorder { clock indexes report } {
+  set block [ord::get_db_block]
+  set lengths [dict create]
+  set kept {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if { [llength $line] < 3 } {
+      continue
+    }
+    if { [lsearch -exact $indexes [lindex $line 0]] >= 0 } {
+      dict set lengths [lindex $line 0] [lindex $line 2]
+    } else {
+      lappend kept $line
+    }
+  }
+  close $stream
+  set out [open $report w]
+  foreach line $kept {
+    puts $out $line
+  }
+  set moved 0
+  set following [scan_following]
+  foreach index $indexes {
+    set items [scan_chain_items $following $index]
+    set head {}
+    if { [llength [lindex $items 0]] == 2 } {
+      set head [list [lindex $items 0]]
+      set items [lrange $items 1 end]
+    }
+    set units {}
+    for { set position 0 } { $position < [llength $items] } { incr position } {
+      set item [lindex $items $position]
+      if { [llength $item] == 2 } {
+        utl::error FLW 915 "Scan chain $index holds a block segment after its head."
+      }
+      if { [string match *sync_meta* [$item getName]] } {
+        incr position
+        lappend units [list $item [lindex $items $position]]
+      } else {
+        lappend units [list $item]
+      }
+    }
+    set leaves [dict create]
+    foreach unit $units {
+      dict lappend leaves [[[[lindex $unit 0] findITerm CLK] getNet] getName] \
+        [list [scan_early_arrival [lindex $unit 0]] $unit]
+    }
+    set keyed {}
+    dict for { leaf members } $leaves {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr { $sum + [lindex $member 0] }]
+      }
+      lappend keyed [list [expr { $sum / [llength $members] }] \
+        [lsort -real -decreasing -index 0 $members]]
+    }
+    set ordered $head
+    foreach leaf [lsort -real -decreasing -index 0 $keyed] {
+      foreach member [lindex $leaf 1] {
+        lappend ordered {*}[lindex $member 1]
+      }
+    }
+
+    # Reconnect, then drop the buffers that only fed scan inputs.
+    set port [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set out_buffer [[scan_driver $port] getInst]
+    set stale {}
+    foreach item $ordered {
+      if { [llength $item] == 1 } {
+        set net [[$item findITerm SI] getNet]
+        set driver [scan_driver $net]
+        if { $driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+          lappend stale [$driver getInst]
+        }
+        [$item findITerm SI] disconnect
+      }
+    }
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach item $ordered {
+      if { [llength $item] == 2 } {
+        lassign $item inst chain
+        set previous [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        continue
+      }
+      [$item findITerm SI] connect $previous
+      set previous [[$item findITerm QN] getNet]
+    }
+    set input [$out_buffer findITerm A]
+    set old [$input getNet]
+    if { $old ne $previous } {
+      set driver [scan_driver $old]
+      if { $driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+        lappend stale [$driver getInst]
+      }
+      $input disconnect
+      $input connect $previous
+    }
+    while { [llength $stale] } {
+      set inst [lindex $stale 0]
+      set stale [lrange $stale 1 end]
+      set output [$inst getFirstOutput]
+      set net [$output getNet]
+      if { [llength [scan_loads $net]] || [llength [$net getBTerms]] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set driver [scan_driver $input]
+      if { $driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+        lappend stale [$driver getInst]
+      }
+      incr moved
+    }
+    if { $head eq "" && [dict exists $lengths $index] && [llength $ordered] != [dict get $lengths $index] } {
+      utl::error FLW 918 "Scan chain $index traced with [llength $ordered] flops, listed with [dict get $lengths $index]."
+    }
+    if { ![dict exists $lengths $index] } {
+      utl::error FLW 917 "Scan chain $index is not in $report."
+    }
+    scan_record $out $index $clock [dict get $lengths $index] $ordered
+  }
+  close $out
+  utl::info FLW 916 "Scan chains [join $indexes {, }] ordered by clock arrival, $moved buffers on scan inputs removed."
+}
+
 # ---------------------------------------------------------------- scan enable
 # The scan enable reaches every scan flop, so it gets a buffer tree of its
 # own here rather than from the repair of long nets, which left 24 SE pins
