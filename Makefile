@@ -106,8 +106,11 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb
 
 # The repair first brings the lane's registers into a 50 ps window at SS
 # on the routed wires (clock_plan.tcl), since the tree stage's balance on
-# global-route parasitics left them 73.9 ps apart once routed.
-LANE_HOLD_ECO := ECO_SKEW_WINDOW=50
+# global-route parasitics left them 78.6 ps apart once routed. It then
+# splits clock leaves whose sinks see over 55 ps of slew at SS across more
+# than 30 um: one leaf buffer of the first routed lane drove a register
+# 64 um away at 73.4 ps of clock slew at TT (limit 60 ps).
+LANE_HOLD_ECO := ECO_SKEW_WINDOW=50 ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS) flow/common/clock_plan.tcl
 	$(LANE) $(LANE_HOLD_ECO) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)

@@ -561,3 +561,115 @@ the flow runs' records.
        169 places and about 200 other markers on each, so it cannot
        stand in for the router's own count and was not used further.
      - This record; the trial's logs were kept outside the repository.
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 (commit e53acf1) was reviewed for power and cell area, and a
+review of the recovery plan added five cases that need a run each. Each
+finding gives its cause, the fix and the run that covers it. Findings and
+cases still without a covering run are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - ID
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - L-36
+     - The top's two layer-capture memories and the configured-weight
+       memory are clocked without a gate, and drew 7.24 mW at idle as at
+       workload in the idle-power record, while every lane's memories sit
+       behind the lane's root gate.
+     - Each of the three gets a clock gate with a test-mode override
+       (``u_layer_cg0``, ``u_layer_cg1``, ``u_weight_cg``), whose enable
+       comes from a register set a cycle ahead from the users' next-cycle
+       requests. RTL assertions fail on any access with the gate closed.
+       The tree stage takes each gate's clock pin off the tree and hangs it
+       on the tap that clocked the memory before, at the memory's clock pin,
+       so the memory keeps its early clock; the clock plan adds no stage
+       above it.
+     - RTL: bench 15 of 15, coverage 100% and 98.6%, top mutants 28 of 30
+       and 18 of 20 (one new survivor, the gate's latch stuck open, which
+       changes power only). Enable windows in the workload run: 3,334 and
+       3,338 cycles for 3,076 and 3,074 layer accesses, 560 for 512 weight
+       accesses, 0 in the idle run. Top tree trial: run record "Top, release
+       1.1 trials". Idle power: open, for the release 1.1 build.
+   * - L-37
+     - Hold buffers were about a sixth of the placed instances (the top's
+       tree stage inserted 11,272, the lane's 2,047, all BUFx2, which the
+       kit update bans). Before hold repair 536 of the lane's 1,339 scan
+       inputs had less than the 10 ps margin at FF, with chains stitched by
+       location across leaf boundaries, and 457 data inputs, nearly all
+       lane input ports whose input delay counts from the register nearest
+       the mean arrival, without common-path credit.
+     - Chains are ordered again once the tree stands, by early clock
+       arrival, leaf by leaf from the latest to the earliest. An input that
+       misses hold by more than 15 ps takes one HB4xp67 at the pin, a cell
+       that the kit update keeps, before stock repair.
+     - Run record "Element lane, shallow clock tree", sections 3 and 4:
+       the lane's tree stage takes 434 HB4xp67 and 148 BUFx2 (582 cells
+       against 2,047).
+   * - L-38
+     - The core clock reached the top's registers at 742 ps mean at SS,
+       because the top's tree was delayed to meet the lanes' flops, which
+       sat 366.5 to 402.8 ps inside the lane behind eleven or twelve
+       stages (two buffers in front of the root gate, a three-level tree
+       with delay buffers to the clock gates, balance stages).
+     - The lane's tree above its clock gates is built by its own script: the
+       root gate on the pin's net, one spine buffer to every gate and to the
+       ungated registers' leaves, the memories on a buffer of their own, the
+       balance on global-route parasitics with a fixed target.
+     - Run record "Element lane, shallow clock tree": registers 290.9 to
+       343.9 ps at SS on global-route parasitics at the tree stage. The
+       top's figure is open, for the release 1.1 build.
+   * - L-39
+     - The lane's picture showed outlines and flat fill only.
+     - The lane is drawn as the top is: cell density, clock arrival and
+       congestion (``make pictures``).
+     - ``runs/bwca_lane.png``, ``runs/bwca_lane_clocks.png``,
+       ``runs/bwca_lane_congestion.png`` from the lane's routed database.
+   * - L-40
+     - Case: memory gates at the early tap with a registered enable. The
+       memories' input hold at FF, their read paths' setup at SS and the
+       gates' enable setup must be shown at the tree.
+     - The gate stands at the memory's clock pin on the memory's old tap,
+       and its enable register next to it.
+     - Open: the top's tree trial with the release 1.1 lane.
+   * - L-41
+     - Case: the kit-update ECO's hold headroom. The 10 ps margin had also
+       absorbed the update's hold shift (a routed lane went from +10 to
+       -15 ps at FF after the replacement).
+     - ``make hold-headroom`` reads each level's tree stage before hold
+       repair at FF, as built and with the banned cells replaced and the
+       raised wire estimates.
+     - Run record "Element lane, shallow clock tree", section 4: no class
+       moves by more than 2.4 ps at the lane's tree stage. The ECO's hold
+       cells against its 4% budget: open, for the release 1.1 ECO.
+   * - L-42
+     - Case: chain order by clock arrival. The scan inputs' hold slack
+       before repair must be compared between release 1.0's order and the
+       new one.
+     - As L-37.
+     - Run record "Element lane, shallow clock tree", section 3: scan
+       inputs under 10 ps before repair 536 (release 1.0), 527 (new tree,
+       location order), 55 (new tree, arrival order).
+   * - L-43
+     - Case: the lane rebuilt under a calibrated top. The top's clock plan
+       took the lane view's bias as a fixed 13.5 ps.
+     - The lane's view session writes the registers' mean of early and
+       late arrival beside the late one (``registers_mean``), and the
+       plan reads it from the lane's build. The view-against-flat offsets
+       at SS and FF, frozen and ECO, and flat hold and skew on both designs
+       come from the release 1.1 build.
+     - Open: release 1.1 build.
+   * - L-44
+     - Case: the idle figure near the memories' leakage floor. Targets are
+       measured with the same tests, windows and each netlist's own
+       activity, and the new gates' power is counted.
+     - ``make check-idle-power`` on release 1.0's and release 1.1's
+       databases, with the idle-power check's tests and windows.
+     - Open: release 1.0's figures are measured on its rebuilt databases,
+       release 1.1's on its build.

@@ -96,31 +96,34 @@ The sign-off runs write their figures to ``signoff.csv`` (``signoff run
 2 Pictures
 ==========
 
-``make pictures`` writes one picture of the lane and three of the top from
-the latest database of each level, named by ``LANE_PICTURE_STAGE`` and
-``TOP_PICTURE_STAGE`` (``6_final`` unless given). The lane's picture is
-drawn by KLayout, and the top's by ``scripts/layout_maps.py`` from the facts
-that ``scripts/layout_facts.tcl`` reads out of the database. Each PNG of the
-top names its stage, commit and date in its comment. The pictures are listed
-in this table.
+``make pictures`` writes three pictures of each level from the latest
+database of each, named by ``LANE_PICTURE_STAGE`` and ``TOP_PICTURE_STAGE``
+(``6_final`` unless given). ``scripts/layout_maps.py`` draws them from the
+facts that ``scripts/layout_facts.tcl`` reads out of the database in the
+level's own ORFS environment at the slow corner. The lane is drawn at twice
+the top's scale, with a scale bar and its pins in a margin below its south
+edge. Each PNG names its stage, commit and date in its comment. The
+pictures are listed in this table.
 
-===================  ==========================================================
-File                 Contents
-===================  ==========================================================
-bwca_lane.png        the lane's macros, cells and wires on M1 to M4
-bwca.png             standard-cell area over the area free of macros, in bins
-                     of 2.16 um (eight rows), white for 0 to dark blue for
-                     100%, with each lane's own cells and macros drawn inside
-                     its green outline
-bwca_clocks.png      each clock sink of the top at its late arrival of the
-                     rising edge at the slow corner, on the routed SPEF,
-                     ``clk_core`` from blue to red and ``clk_stream`` from dark
-                     to light purple, the clock pins of the lanes and
-                     memories as framed squares
-bwca_congestion.png  usage over capacity of every gcell after global routing,
-                     summed over M2 to M7, white for 0 to dark red for 100%
-                     and purple above, macros and lanes in grey
-===================  ==========================================================
+========================  ==========================================================
+File                      Contents
+========================  ==========================================================
+bwca_lane.png             the lane's standard-cell density, clock arrival and
+bwca_lane_clocks.png      global-route congestion, drawn as the top's below, with
+bwca_lane_congestion.png  its memories in grey and its pin field in green
+bwca.png                  standard-cell area over the area free of macros, in bins
+                          of 2.16 um (eight rows), white for 0 to dark blue for
+                          100%, with each lane's own cells and macros drawn inside
+                          its green outline
+bwca_clocks.png           each clock sink of the top at its late arrival of the
+                          rising edge at the slow corner, on the routed SPEF,
+                          ``clk_core`` from blue to red and ``clk_stream`` from dark
+                          to light purple, the clock pins of the lanes and
+                          memories as framed squares
+bwca_congestion.png       usage over capacity of every gcell after global routing,
+                          summed over M2 to M7, white for 0 to dark red for 100%
+                          and purple above, macros and lanes in grey
+========================  ==========================================================
 
 The pictures kept here show the routed top of the release build (run
 record "Release 1.0", section 2) with its routed lanes, made in that build's
