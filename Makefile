@@ -41,8 +41,7 @@ LANE_SYNTH_INPUTS := rtl/bwca_pkg.sv $(wildcard rtl/bwca_lane*.sv) rtl/bwca_rf_3
                      rtl/bwca_sram_256x128.sv $(SYNTH_FLOW)
 PLAN_INPUTS  := flow/common/scan.tcl flow/common/setup.tcl
 PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/supplies.tcl
-CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-                flow/common/clock_balance.tcl flow/common/hold_cells.tcl flow/common/scan.tcl
+CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
 HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
@@ -86,8 +85,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca_lane/clock_tree.tcl \
-                           flow/bwca_lane/scan_order.tcl
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_INPUTS)
 	$(LANE) do-cts
 
 lane-global-route: $(LANE_RESULTS)/5_1_grt.odb
@@ -104,16 +102,8 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE) do-5_2_route
 	cp $(LANE_RESULTS)/5_2_route.odb $@
 
-# The repair first brings the lane's registers into a 50 ps window at SS
-# on the routed wires (clock_plan.tcl), since the tree stage's balance on
-# global-route parasitics left them 78.6 ps apart once routed. It then
-# splits clock leaves whose sinks see over 55 ps of slew at SS across more
-# than 30 um: one leaf buffer of the first routed lane drove a register
-# 64 um away at 73.4 ps of clock slew at TT (limit 60 ps).
-LANE_HOLD_ECO := ECO_SKEW_WINDOW=50 ECO_CLOCK_SLEW=55 ECO_CLOCK_SPAN=30
-
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS) flow/common/clock_plan.tcl
-	$(LANE) $(LANE_HOLD_ECO) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb $(HOLD_ECO_INPUTS)
+	$(LANE) RUN_SCRIPT=flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco $(RUN)
 	$(LANE) RUN_SCRIPT=flow/common/route_finish.tcl RUN_LOG_NAME_STEM=5_2_hold_eco_finish $(RUN)
 	$(LANE) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -181,8 +171,7 @@ $(LANE_TIMING): $(LANE_VIEWS)/views.stamp ;
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca/lane_clock.tcl flow/bwca/scan_order.tcl \
-                          $(LANE_TIMING)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_INPUTS) flow/bwca/lane_clock.tcl $(LANE_TIMING)
 	$(TOP) do-cts
 
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
@@ -357,56 +346,39 @@ early: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb
 -include scripts/views.mk
 
 # ---------------------------------------------------------------- pictures
-# Each level's latest layout as three small PNGs for the run records:
-# standard-cell density, clock arrival at every sink, and global-route
-# congestion. The top's lanes are drawn from the lane's own database, for
+# Each level's latest layout as a small PNG for the run records, for
 # example make pictures TOP_PICTURE_STAGE=5_1_grt before the top is routed.
-# The lane's database folder, work folder and picture names can be moved,
-# for example to draw another build's lane into a scratch folder, with
-# PICTURE_COMMIT naming that build's commit.
-PYTHON_EXE           ?= python3
-LANE_PICTURE_STAGE   ?= 6_final
-TOP_PICTURE_STAGE    ?= 6_final
-LANE_PICTURE_RESULTS ?= $(LANE_RESULTS)
-LANE_PICTURE_WORK    ?= build/bwca_lane
-LANE_PICTURE_FACTS   ?= $(LANE_PICTURE_WORK)/picture_facts.txt
-LANE_PICTURE_NAME    ?= runs/bwca_lane
-LANE_PICTURES        := $(LANE_PICTURE_NAME).png $(LANE_PICTURE_NAME)_clocks.png $(LANE_PICTURE_NAME)_congestion.png
-TOP_PICTURE_FACTS    := build/bwca/picture_facts.txt
-TOP_PICTURES         := runs/bwca.png runs/bwca_clocks.png runs/bwca_congestion.png
-PICTURE_COMMIT       ?= $(shell git rev-parse --short HEAD)
+# The top has three: placement density with the lanes drawn from their own
+# database, clock arrival at every sink, and global-route congestion.
+PYTHON_EXE        ?= python3
+LANE_PICTURE_STAGE ?= 6_final
+TOP_PICTURE_STAGE  ?= 6_final
+LANE_PICTURE_FACTS := build/bwca_lane/picture_facts.txt
+TOP_PICTURE_FACTS  := build/bwca/picture_facts.txt
+TOP_PICTURES       := runs/bwca.png runs/bwca_clocks.png runs/bwca_congestion.png
 
-pictures: $(LANE_PICTURES) $(TOP_PICTURES)
+pictures: runs/bwca_lane.png $(TOP_PICTURES)
 
-# Both levels' facts are read in the level's own ORFS environment, whose
-# slow corner gives the clock arrivals; the top's also reads the lanes' slow
-# views. A stage without its own SPEF is timed on wires estimated from
-# placement.
-$(LANE_PICTURE_FACTS): $(LANE_PICTURE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_facts.tcl
-	$(ORFS) DESIGN_CONFIG=flow/bwca_lane/config.mk WORK_HOME=$(LANE_PICTURE_WORK) \
-	  CORNERS=slow PICTURE_TIMING=1 PICTURE_DB=$(abspath $<) \
-	  PICTURE_SDC=$(abspath $(LANE_PICTURE_RESULTS)/$(LANE_PICTURE_STAGE).sdc) \
-	  PICTURE_SPEF=$(abspath $(LANE_PICTURE_RESULTS)/$(LANE_PICTURE_STAGE).spef) \
-	  PICTURE_FACTS=$(abspath $@) RUN_SCRIPT=scripts/layout_facts.tcl RUN_LOG_NAME_STEM=layout_facts $(RUN)
+runs/bwca_lane.png: $(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_def.tcl scripts/layout_picture.py
+	PICTURE_DB=$< PICTURE_DEF=build/bwca_lane/picture.def openroad -no_init -exit scripts/layout_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/bwca_lane/picture.def $@ 240 680
 
+$(LANE_PICTURE_FACTS): $(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb scripts/layout_facts.tcl
+	PICTURE_DB=$< PICTURE_FACTS=$@ openroad -no_init -no_splash -exit scripts/layout_facts.tcl
+
+# The top's facts are read in its own ORFS environment, whose slow corner
+# with the lanes' slow views gives the clock arrivals. A stage without its
+# own SPEF is timed on wires estimated from placement.
 $(TOP_PICTURE_FACTS): $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(LANE_TIMING) scripts/layout_facts.tcl
 	$(TOP) CORNERS=slow PICTURE_TIMING=1 PICTURE_DB=$(abspath $<) \
 	  PICTURE_SDC=$(abspath $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).sdc) \
 	  PICTURE_SPEF=$(abspath $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).spef) \
 	  PICTURE_FACTS=$(abspath $@) RUN_SCRIPT=scripts/layout_facts.tcl RUN_LOG_NAME_STEM=layout_facts $(RUN)
 
-# The lane is small, so it is drawn at twice the top's scale, with a scale
-# bar and its pins in a margin outside the die.
-$(LANE_PICTURES) &: $(LANE_PICTURE_FACTS) scripts/layout_maps.py
-	$(PYTHON_EXE) scripts/layout_maps.py $(LANE_PICTURE_FACTS) --pixels-per-um 4 --pins --scale-bar \
-	  --placement $(word 1,$(LANE_PICTURES)) --clocks $(word 2,$(LANE_PICTURES)) \
-	  --congestion $(word 3,$(LANE_PICTURES)) \
-	  --run "$(LANE_PICTURE_STAGE), commit $(PICTURE_COMMIT), $$(date -u +%F)"
-
 $(TOP_PICTURES) &: $(TOP_PICTURE_FACTS) $(LANE_PICTURE_FACTS) scripts/layout_maps.py
 	$(PYTHON_EXE) scripts/layout_maps.py $(TOP_PICTURE_FACTS) --lane $(LANE_PICTURE_FACTS) \
 	  --placement runs/bwca.png --clocks runs/bwca_clocks.png --congestion runs/bwca_congestion.png \
-	  --run "$(TOP_PICTURE_STAGE), commit $(PICTURE_COMMIT), $$(date -u +%F)"
+	  --run "$(TOP_PICTURE_STAGE), commit $$(git rev-parse --short HEAD), $$(date -u +%F)"
 
 # ---------------------------------------------------------------- CI
 # The testbench checks run beside the flow. The lane's views come from its

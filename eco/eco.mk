@@ -173,20 +173,3 @@ $(LANE_ECO_RESULTS)/scan_chains.txt: $(LANE_RESULTS)/scan_chains.txt $(LANE_ECO_
 
 $(TOP_ECO_RESULTS)/scan_chains.txt: $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/6_0_eco_place.odb
 	cp -p $< $@
-
-# ---------------------------------------------------------------- hold headroom
-# Hold slack by class at the tree stage before hold repair, as built and
-# with the kit update's cells and raised wire estimates, for each level.
-HEADROOM_ARGS     = HEADROOM_BANNED=$(abspath $(KIT_UPDATE))/banned.tsv HEADROOM_RC_DIR=$(abspath $(KIT_UPDATE)) \
-                    RUN_SCRIPT=scripts/hold_headroom.tcl RUN_LOG_NAME_STEM=hold_headroom
-
-.PHONY: hold-headroom
-
-hold-headroom: $(KIT_UPDATE)/banned.tsv $(LANE_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.odb
-	mkdir -p build/checks2
-	$(LANE) HEADROOM_DB=$(abspath $(LANE_RESULTS))/4_cts_prehold.odb $(HEADROOM_ARGS) $(RUN)
-	grep '^HEADROOM' build/bwca_lane/logs/asap7/bwca_lane/base/hold_headroom.log > build/checks2/hold_headroom_lane.txt
-	$(TOP) HEADROOM_DB=$(abspath $(TOP_RESULTS))/4_cts_prehold.odb $(HEADROOM_ARGS) $(RUN)
-	grep '^HEADROOM' build/bwca/logs/asap7/bwca/base/hold_headroom.log > build/checks2/hold_headroom_top.txt
-	grep -q 'HEADROOM end' build/checks2/hold_headroom_lane.txt
-	grep -q 'HEADROOM end' build/checks2/hold_headroom_top.txt

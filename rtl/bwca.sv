@@ -98,7 +98,6 @@ module bwca
   logic [7:0]   cap_addr;
   logic [127:0] cap_wdata;
 
-  logic         lc_clk_req;
   logic         lc_req;
   logic         lc_we;
   logic [7:0]   lc_addr;
@@ -106,7 +105,6 @@ module bwca
   logic         lc_grant;
   logic [127:0] lc_rdata;
 
-  logic         cw_clk_req;
   logic         cw_req;
   logic [7:0]   cw_addr;
   logic [63:0]  cw_wdata;
@@ -135,14 +133,12 @@ module bwca
     .cap_half      (cap_half),
     .cap_addr      (cap_addr),
     .cap_wdata     (cap_wdata),
-    .lc_clk_req    (lc_clk_req),
     .lc_req        (lc_req),
     .lc_we         (lc_we),
     .lc_addr       (lc_addr),
     .lc_wdata      (lc_wdata),
     .lc_grant      (lc_grant),
     .lc_rdata      (lc_rdata),
-    .cw_clk_req    (cw_clk_req),
     .cw_req        (cw_req),
     .cw_addr       (cw_addr),
     .cw_wdata      (cw_wdata),
@@ -159,7 +155,6 @@ module bwca
   logic            track_done;
 
   logic            gain_read;
-  logic [1:0]      gain_read_next;
   logic [0:0]      gain_read_buf;
   logic [7:0]      gain_read_addr;
   logic            gain_read_data;
@@ -190,7 +185,6 @@ module bwca
     .region_busy    (region_busy),
     .track_done     (track_done),
     .gain_read      (gain_read),
-    .gain_read_next (gain_read_next),
     .gain_read_buf  (gain_read_buf),
     .gain_read_addr (gain_read_addr),
     .gain_read_data (gain_read_data),
@@ -213,19 +207,15 @@ module bwca
   // Layer-capture macros
   // ==========================================================================
   logic         lr_req;
-  logic [1:0]   lr_req_next;
   logic [0:0]   lr_buf;
   logic [7:0]   lr_addr;
   logic [127:0] lr_rdata;
 
   logic         rec_write;
-  logic         rec_write_next;
   logic [0:0]   rec_buf;
   logic [7:0]   rec_addr;
   logic [127:0] rec_wdata;
 
-  logic [1:0]         layer_clk_en;
-  logic [1:0]         layer_clk;
   logic [1:0]         layer_ce;
   logic [1:0]         layer_we;
   logic [1:0][7:0]    layer_addr;
@@ -264,39 +254,8 @@ module bwca
 
   assign lc_grant = |fill_use;
 
-  // The enables are set a cycle ahead from the users' next-cycle requests,
-  // and stay closed through reset, which the macros need no clock for. The
-  // ingest request is taken on the current fill_buf, which never changes
-  // while a layer packet runs.
-  always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      layer_clk_en <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        layer_clk_en[b] <= gain_read_next[b]
-                        || (rec_write_next && rec_buf == 1'(b))
-                        || lr_req_next[b]
-                        || (lc_clk_req && fill_buf == 1'(b));
-      end
-    end
-  end
-
-  bwca_clock_gate u_layer_cg0 (
-    .clk     (clk_core),
-    .en      (layer_clk_en[0]),
-    .test_en (test_mode),
-    .gclk    (layer_clk[0])
-  );
-
-  bwca_clock_gate u_layer_cg1 (
-    .clk     (clk_core),
-    .en      (layer_clk_en[1]),
-    .test_en (test_mode),
-    .gclk    (layer_clk[1])
-  );
-
   bwca_sram_256x128 u_layer_mem0 (
-    .clk   (layer_clk[0]),
+    .clk   (clk_core),
     .ce    (layer_ce[0]),
     .we    (layer_we[0]),
     .addr  (layer_addr[0]),
@@ -305,7 +264,7 @@ module bwca
   );
 
   bwca_sram_256x128 u_layer_mem1 (
-    .clk   (layer_clk[1]),
+    .clk   (clk_core),
     .ce    (layer_ce[1]),
     .we    (layer_we[1]),
     .addr  (layer_addr[1]),
@@ -330,35 +289,14 @@ module bwca
   // Configured-weight macro
   // ==========================================================================
   logic        cw_read;
-  logic        cw_read_next;
   logic [7:0]  cw_read_addr;
   logic [63:0] cw_rdata;
-  logic        weight_clk_en;
-  logic        weight_clk;
-  logic        weight_ce;
 
-  assign cw_grant  = cw_req && !cw_read;
-  assign weight_ce = cw_read || cw_req;
-
-  // enable register beside the gate
-  always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      weight_clk_en <= 1'b0;
-    end else begin
-      weight_clk_en <= cw_clk_req || cw_read_next;
-    end
-  end
-
-  bwca_clock_gate u_weight_cg (
-    .clk     (clk_core),
-    .en      (weight_clk_en),
-    .test_en (test_mode),
-    .gclk    (weight_clk)
-  );
+  assign cw_grant = cw_req && !cw_read;
 
   bwca_sram_256x64 u_weight_mem (
-    .clk   (weight_clk),
-    .ce    (weight_ce),
+    .clk   (clk_core),
+    .ce    (cw_read || cw_req),
     .we    (!cw_read),
     .addr  (cw_read ? cw_read_addr : cw_addr),
     .wdata (cw_wdata),
@@ -639,9 +577,6 @@ module bwca
     end
   end
 
-  // the tracker reads a configured weight for each pair in track_valid
-  assign cw_read_next = res_valid[0] || res_valid[2];
-
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < NUM_LANES; i++) begin
       if (res_valid[i]) begin
@@ -680,7 +615,6 @@ module bwca
     .cw_addr         (cw_read_addr),
     .cw_rdata        (cw_rdata),
     .rec_write       (rec_write),
-    .rec_write_next  (rec_write_next),
     .rec_buf         (rec_buf),
     .rec_addr        (rec_addr),
     .rec_wdata       (rec_wdata),
@@ -716,7 +650,6 @@ module bwca
     .batch_err_count (batch_err_count),
     .region_busy     (region_busy),
     .lr_req          (lr_req),
-    .lr_req_next     (lr_req_next),
     .lr_buf          (lr_buf),
     .lr_addr         (lr_addr),
     .lr_rdata        (lr_rdata),
@@ -790,11 +723,7 @@ module bwca
           else $error("ingest request on layer macro %0d while it is analyzed", b);
         assert (!(record_use[b] && (gain_use[b] || track_use[b])))
           else $error("record read on layer macro %0d while it is analyzed", b);
-        assert (!(layer_ce[b] && !layer_clk_en[b]))
-          else $error("layer macro %0d accessed while its clock is gated", b);
       end
-      assert (!(weight_ce && !weight_clk_en))
-        else $error("configured-weight macro accessed while its clock is gated");
     end
   end
 `endif

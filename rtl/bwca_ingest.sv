@@ -32,7 +32,6 @@ module bwca_ingest
   output logic [127:0] cap_wdata,
 
   // layer-capture macro port
-  output logic         lc_clk_req,
   output logic         lc_req,
   output logic         lc_we,
   output logic [7:0]   lc_addr,
@@ -41,7 +40,6 @@ module bwca_ingest
   input  logic [127:0] lc_rdata,
 
   // configured-weight macro port
-  output logic         cw_clk_req,
   output logic         cw_req,
   output logic [7:0]   cw_addr,
   output logic [63:0]  cw_wdata,
@@ -631,11 +629,6 @@ module bwca_ingest
     .lc_rdata     (lc_rdata)
   );
 
-  // A layer packet of a fill drives lc_req only while its first beat holds
-  // the check register, and never in that beat's first cycle there, so the
-  // beat is in place a cycle before every lc_req.
-  assign lc_clk_req = filling && s2_valid && s2_index == 3'd0 && pk_kind == KIND_LAYER;
-
   // ---------------------------------------------------------------- element capture
   logic [3:0] cap_lanes;
   logic [3:0] window;
@@ -756,10 +749,6 @@ module bwca_ingest
       cw_req <= 1'b0;
     end
   end
-
-  // Words are issued only while a C-plane packet is live and wait in cw_req
-  // until granted, so the two together lead every cw_req by a cycle.
-  assign cw_clk_req = cw_req || (packet_live && pk_kind == KIND_CPLANE);
 
   always_ff @(posedge clk) begin
     if (cw_issue) begin

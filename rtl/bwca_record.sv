@@ -15,7 +15,6 @@ module bwca_record (
   output logic [1:0]   region_busy,
 
   output logic         lr_req,
-  output logic [1:0]   lr_req_next,
   output logic [0:0]   lr_buf,
   output logic [7:0]   lr_addr,
   input  logic [127:0] lr_rdata,
@@ -176,16 +175,6 @@ module bwca_record (
       end else if (fifo_winc) begin
         record_valid <= 1'b0;
       end
-    end
-  end
-
-  // buffer of the next cycle's record read
-  always_comb begin
-    lr_req_next = '0;
-    if (start) begin
-      lr_req_next[issue_buf] = 1'b1;
-    end else if (lr_req && lr_addr[1:0] != 2'd3) begin
-      lr_req_next[lr_buf] = 1'b1;
     end
   end
 

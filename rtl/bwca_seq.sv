@@ -21,7 +21,6 @@ module bwca_seq
 
   // gain reads of the layer-capture macro
   output logic             gain_read,
-  output logic [1:0]       gain_read_next,
   output logic [0:0]       gain_read_buf,
   output logic [7:0]       gain_read_addr,
   output logic             gain_read_data,
@@ -135,16 +134,6 @@ module bwca_seq
   assign gain_read_buf  = read_buf;
   assign gain_read_addr = read_index;
   assign gain_first     = read_first;
-
-  // buffer of the next cycle's gain read
-  always_comb begin
-    gain_read_next = '0;
-    if (frame_end && read_continue) begin
-      gain_read_next[read_buf] = 1'b1;
-    end else if (frame_end && rb_ready) begin
-      gain_read_next[ana_buf] = 1'b1;
-    end
-  end
 
   // ---------------------------------------------------------------- buffer states
   always_ff @(posedge clk) begin

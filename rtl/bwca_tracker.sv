@@ -29,7 +29,6 @@ module bwca_tracker
 
   // record buffer writes into layer-capture macro rec_buf
   output logic             rec_write,
-  output logic             rec_write_next,
   output logic [0:0]       rec_buf,
   output logic [7:0]       rec_addr,
   output logic [127:0]     rec_wdata,
@@ -260,11 +259,10 @@ module bwca_tracker
   end
 
   // ---------------------------------------------------------------- record writes
-  assign rec_write      = stage_valid[STAGES];
-  assign rec_write_next = stage_valid[STAGES-1];
-  assign rec_buf        = track_buf;
-  assign rec_addr       = RECORD_BASE + {2'b00, stage_word[STAGES]};
-  assign rec_wdata      = {result_s7[1], result_s7[0]};
+  assign rec_write = stage_valid[STAGES];
+  assign rec_buf   = track_buf;
+  assign rec_addr  = RECORD_BASE + {2'b00, stage_word[STAGES]};
+  assign rec_wdata = {result_s7[1], result_s7[0]};
 
   // ---------------------------------------------------------------- completion
   always_ff @(posedge clk) begin

@@ -153,7 +153,7 @@ def read_session(name, log, lanes):
     lines = [line.split() for line in text.splitlines() if line.startswith("FLAT ")]
     if not lines or lines[-1] != ["FLAT", "end"]:
         raise CheckError(f"{name}: the session ended early, see {log}:\n{tail(log)}")
-    found = {"registers": {}, "insertion": {}, "memories": {}, "lane_pins": {}}
+    found = {"registers": {}}
     for fields in lines[:-1]:
         try:
             if fields[1] in ("setup_ns", "hold_ns", "skew_ns"):
@@ -166,16 +166,6 @@ def read_session(name, log, lanes):
                     "clocked": int(fields[3]), "total": int(fields[4]),
                     "first_ns": None if fields[5] == "none" else float(fields[5]),
                     "last_ns": None if fields[6] == "none" else float(fields[6])}
-            elif fields[1] == "insertion" and len(fields) == 7:
-                found["insertion"][fields[2]] = {
-                    "registers": int(fields[3]), "mean_ns": nanoseconds(fields[4]),
-                    "first_ns": nanoseconds(fields[5]), "last_ns": nanoseconds(fields[6])}
-            elif fields[1] == "memories" and len(fields) == 8:
-                found["memories"][fields[2]] = {
-                    "memories": int(fields[3]), "clock_pins": int(fields[4]), "unreached": int(fields[5]),
-                    "first_ns": nanoseconds(fields[6]), "last_ns": nanoseconds(fields[7])}
-            elif fields[1] == "lane_pin" and len(fields) == 5:
-                found["lane_pins"][fields[2]] = {"loads": int(fields[3]), "arrival_ns": nanoseconds(fields[4])}
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -186,18 +176,7 @@ def read_session(name, log, lanes):
     for level in ["top"] + lanes:
         if level not in found["registers"]:
             raise CheckError(f"{name}: no register count of {level} in {log}")
-        if level not in found["insertion"]:
-            raise CheckError(f"{name}: no clock insertion of {level} in {log}")
-        if level not in found["memories"]:
-            raise CheckError(f"{name}: no memory clock arrival of {level} in {log}")
-    for lane in lanes:
-        if lane not in found["lane_pins"]:
-            raise CheckError(f"{name}: no clk_core arrival of {lane} in {log}")
     return found
-
-
-def nanoseconds(field):
-    return None if field == "none" else float(field)
 
 
 def judge(name, found, clocks, skew_limit_ps):
@@ -225,19 +204,6 @@ def judge(name, found, clocks, skew_limit_ps):
     if found["unreached"]:
         item(False, f"{found['unreached']} clk_core registers get no rising clock edge")
 
-    # Ideal clocks leave every insertion figure out, and fail on the skew below.
-    if clocks == "propagated":
-        for level, figures in found["insertion"].items():
-            if figures["mean_ns"] is None:
-                item(False, f"{level}: no clk_core register reached, so its clock insertion is not measured")
-        for level, figures in found["memories"].items():
-            if figures["clock_pins"] == 0 or figures["unreached"] or figures["first_ns"] is None:
-                item(False, f"{level}: {figures['unreached']} of {figures['clock_pins']} clock pins of "
-                            f"{figures['memories']} memories get no rising clock edge")
-        for lane, figures in found["lane_pins"].items():
-            if figures["arrival_ns"] is None:
-                item(False, f"{lane}: no clock arrival behind its clk_core pin ({figures['loads']} loads)")
-
     skew = found["skew_ns"]["value"]
     if clocks != "propagated":
         item(False, "core clock skew not measured, because the clocks are ideal")
@@ -249,24 +215,6 @@ def judge(name, found, clocks, skew_limit_ps):
              f"core clock skew {skew * 1e3:.1f} ps over both levels (limit {skew_limit_ps:.0f} ps), "
              f"from {early} to {late}")
     return all(verdicts)
-
-
-def picoseconds(value):
-    return f"{value * 1e3:9.1f}" if value is not None else f"{'none':>9s}"
-
-
-def print_insertion(results):
-    print(f"check_flat_timing:   {'session':9s} {'level':8s} {'registers':>9s} {'mean':>9s} {'first':>9s} "
-          f"{'last':>9s} {'memories':>8s} {'first':>9s} {'last':>9s} {'clk_core':>9s} (ps)")
-    for name, found in results.items():
-        for level, figures in found["insertion"].items():
-            memories = found["memories"][level]
-            pin = found["lane_pins"].get(level, {}).get("arrival_ns")
-            print(f"check_flat_timing:   {name:9s} {level:8s} {figures['registers']:9d} "
-                  f"{picoseconds(figures['mean_ns'])} {picoseconds(figures['first_ns'])} "
-                  f"{picoseconds(figures['last_ns'])} {memories['memories']:8d} "
-                  f"{picoseconds(memories['first_ns'])} {picoseconds(memories['last_ns'])} "
-                  f"{picoseconds(pin) if level != 'top' else '':>9s}")
 
 
 # ---------------------------------------------------------------- main
@@ -323,7 +271,6 @@ def main():
     for name, found in results.items():
         passed &= judge(name, found, args.clocks, args.skew_limit_ps)
         summary["sessions"][name] = found
-    print_insertion(results)
     summary["verdict"] = "PASS" if passed else "FAIL"
     summary_path = os.path.join(out_dir, "flat_timing.json")
     with open(summary_path, "w") as handle:

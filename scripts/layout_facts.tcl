@@ -11,8 +11,8 @@ proc box_microns { box } {
 }
 
 # ---------------------------------------------------------------- design
-# Timing needs the ORFS environment of the level (CORNERS=slow); with
-# PICTURE_TIMING = 0 the facts hold no clock sinks.
+# Timing needs the ORFS environment of the level (CORNERS=slow), and is
+# left out with PICTURE_TIMING = 0, for example for the lane.
 set timing [expr { [info exists ::env(PICTURE_TIMING)] && $::env(PICTURE_TIMING) }]
 if { $timing } {
   suppress_msg 1212
@@ -21,10 +21,7 @@ if { $timing } {
 }
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
-# The facts take their name only when complete, so that a failed run
-# leaves no file that make would take as up to date.
-set partial $::env(PICTURE_FACTS).partial
-set facts [open $partial w]
+set facts [open $::env(PICTURE_FACTS) w]
 puts $facts "design [$block getName] $::env(PICTURE_DB)"
 puts $facts "die [box_microns [$block getDieArea]]"
 puts $facts "core [box_microns [$block getCoreArea]]"
@@ -42,18 +39,6 @@ foreach inst [$block getInsts] {
     set kind cell
   }
   puts $facts "$kind [box_microns [$inst getBBox]]"
-}
-
-# ---------------------------------------------------------------- pins
-foreach bterm [$block getBTerms] {
-  if { [$bterm getSigType] in { POWER GROUND } } {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      puts $facts "pin [[$box getTechLayer] getName] [box_microns $box] [$bterm getName]"
-    }
-  }
 }
 
 # ---------------------------------------------------------------- congestion
@@ -160,4 +145,3 @@ if { $timing } {
 }
 
 close $facts
-file rename -force $partial $::env(PICTURE_FACTS)

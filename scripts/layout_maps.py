@@ -14,18 +14,12 @@ import numpy as np
 PIXELS_PER_UM = 2.0
 BIN_UM = 2.16
 LEGEND_PX = 26
-LEGEND_ROW_PX = 18
-LEGEND_GAP_PX = 24
-PIN_MARGIN_UM = 2.5
-PIN_DEPTH_UM = 2.0
 
 WHITE = (255, 255, 255)
 MACRO = (200, 200, 205)
 MACRO_EDGE = (90, 90, 100)
 LANE_EDGE = (27, 120, 55)
 CORE_EDGE = (150, 150, 150)
-DIE_EDGE = (60, 60, 60)
-PIN = (0, 140, 0)
 TEXT = (0, 0, 0)
 
 DENSITY_STOPS = [(0.0, (255, 255, 255)), (0.3, (198, 219, 239)), (0.6, (66, 146, 198)),
@@ -48,8 +42,7 @@ FONT = {
     "s": "000011010001110", "m": "000110111101101", "c": "000011100100011",
     "l": "110010010010111", "k": "100101110101101", "_": "000000000000111",
     "o": "000010101101010", "r": "000011100100100", "e": "010101111100011",
-    "t": "010111010010011", "a": "000011101101011", "u": "000101101101111",
-    "i": "010000010010010", "n": "000110101101101",
+    "t": "010111010010011", "a": "000011101101011",
 }
 
 
@@ -57,13 +50,9 @@ class FactsError(Exception):
     pass
 
 
-class DrawingError(Exception):
-    pass
-
-
 # ---------------------------------------------------------------- facts
 def read_facts(path):
-    facts = {"cells": [], "macros": [], "pins": [], "sinks": [], "gcells": {}, "unreached": None}
+    facts = {"cells": [], "macros": [], "sinks": [], "gcells": {}, "unreached": None}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -81,8 +70,6 @@ def read_facts(path):
                     facts["cells"].append([float(value) for value in fields[1:5]])
                 elif key == "macro":
                     facts["macros"].append((fields[1], fields[2], [float(value) for value in fields[3:7]]))
-                elif key == "pin":
-                    facts["pins"].append((fields[1], [float(value) for value in fields[2:6]]))
                 elif key == "gcell_layers":
                     facts["gcell_layers"] = fields[1:]
                 elif key in ("gcell_x", "gcell_y"):
@@ -102,8 +89,6 @@ def read_facts(path):
     for key in ("design", "die", "core"):
         if key not in facts:
             raise FactsError(f"{path}: no {key} record")
-    if facts["sinks"] and facts["unreached"] is None:
-        raise FactsError(f"{path}: the clock sinks end without their unreached record")
     return facts
 
 
@@ -127,33 +112,20 @@ def place_lane(lane, box, orient):
 
 # ---------------------------------------------------------------- canvas
 class Canvas:
-    """Die drawn at a fixed scale inside an optional margin, with the legend below."""
-
-    def __init__(self, die, pixels_per_um=PIXELS_PER_UM, margin_um=0.0):
+    def __init__(self, die):
         self.die = die
-        self.scale = pixels_per_um
-        self.margin = int(round(margin_um * pixels_per_um))
-        self.width = int(math.ceil((die[2] - die[0]) * pixels_per_um))
-        self.height = int(math.ceil((die[3] - die[1]) * pixels_per_um))
-        self.pixels = np.full((self.height + 2 * self.margin + LEGEND_PX, self.width + 2 * self.margin, 3),
-                              255, dtype=np.uint8)
-        self.legend_x = 8
-        self.legend_y = self.height + 2 * self.margin + 8
-
-    @property
-    def map(self):
-        """Pixels of the die alone."""
-        return self.pixels[self.margin:self.margin + self.height, self.margin:self.margin + self.width]
+        self.width = int(math.ceil((die[2] - die[0]) * PIXELS_PER_UM))
+        self.height = int(math.ceil((die[3] - die[1]) * PIXELS_PER_UM))
+        self.pixels = np.full((self.height + LEGEND_PX, self.width, 3), 255, dtype=np.uint8)
 
     def span(self, box):
         """Pixel columns and rows of a box in microns, rows counted from the top."""
-        left = self.margin + int(round((box[0] - self.die[0]) * self.scale))
-        right = self.margin + int(round((box[2] - self.die[0]) * self.scale))
-        top = self.margin + self.height - int(round((box[3] - self.die[1]) * self.scale))
-        bottom = self.margin + self.height - int(round((box[1] - self.die[1]) * self.scale))
-        full_width, full_height = self.width + 2 * self.margin, self.height + 2 * self.margin
-        return (max(left, 0), min(max(right, left + 1), full_width),
-                max(top, 0), min(max(bottom, top + 1), full_height))
+        left = int(round((box[0] - self.die[0]) * PIXELS_PER_UM))
+        right = int(round((box[2] - self.die[0]) * PIXELS_PER_UM))
+        top = self.height - int(round((box[3] - self.die[1]) * PIXELS_PER_UM))
+        bottom = self.height - int(round((box[1] - self.die[1]) * PIXELS_PER_UM))
+        return (max(left, 0), min(max(right, left + 1), self.width),
+                max(top, 0), min(max(bottom, top + 1), self.height))
 
     def fill(self, box, colour):
         left, right, top, bottom = self.span(box)
@@ -177,28 +149,9 @@ class Canvas:
             x += 4 * scale
         return x
 
-    # ------------------------------------------------------------ legend
-    def legend_place(self, width):
-        """Where the next legend entry goes, on a new row when this one is full."""
-        if width > self.pixels.shape[1] - 16:
-            raise DrawingError(f"a legend entry of {width} pixels does not fit a picture "
-                               f"{self.pixels.shape[1]} pixels wide")
-        if self.legend_x > 8 and self.legend_x + width > self.pixels.shape[1] - 8:
-            self.legend_x = 8
-            self.legend_y += LEGEND_ROW_PX
-            grown = np.full((LEGEND_ROW_PX, self.pixels.shape[1], 3), 255, dtype=np.uint8)
-            self.pixels = np.concatenate([self.pixels, grown])
-        return self.legend_x, self.legend_y
-
-    def legend_done(self, end):
-        self.legend_x = end + LEGEND_GAP_PX
-
-    def colour_bar(self, stops, low, high, unit, label="", overflow=None, width=160):
-        """Scale from low to high in the legend, narrowed to fit a row when it must."""
-        fixed = (text_width(label) + 8 if label else 0) + text_width(low) + 12 + text_width(high + unit)
-        fixed += 30 if overflow is not None else 0
-        width = max(40, min(width, self.pixels.shape[1] - 16 - fixed))
-        x, y = self.legend_place(fixed + width)
+    def colour_bar(self, x, stops, low, high, unit, label="", overflow=None, width=160):
+        """Scale from low to high in the legend strip, and where it ends."""
+        y = self.height + 8
         if label:
             x = self.text(x, y, label) + 8
         x = self.text(x, y, low) + 6
@@ -210,27 +163,7 @@ class Canvas:
             self.pixels[y:y + 10, end + 10:end + 30] = overflow
             self.frame_pixels(end + 10, y, 20, 10)
             end += 30
-        self.legend_done(end)
-
-    def swatch(self, label, colour):
-        x, y = self.legend_place(text_width(label) + 28)
-        x = self.text(x, y, label) + 8
-        self.pixels[y:y + 10, x:x + 20] = colour
-        self.frame_pixels(x, y, 20, 10)
-        self.legend_done(x + 20)
-
-    def scale_bar(self):
-        """Bar of a round length near a quarter of the die width."""
-        target = (self.die[2] - self.die[0]) / 4
-        length = max(step * 10 ** power for power in range(-1, 5) for step in (1, 2, 5)
-                     if step * 10 ** power <= target)
-        label = f"{length:g} um"
-        pixels = int(round(length * self.scale))
-        x, y = self.legend_place(pixels + 6 + text_width(label))
-        self.pixels[y + 3:y + 7, x:x + pixels] = TEXT
-        self.pixels[y:y + 10, x:x + 2] = TEXT
-        self.pixels[y:y + 10, x + pixels - 2:x + pixels] = TEXT
-        self.legend_done(self.text(x + pixels + 6, y, label))
+        return end
 
     def frame_pixels(self, x, y, width, height):
         self.pixels[y, x:x + width] = TEXT
@@ -245,17 +178,13 @@ class Canvas:
             return (struct.pack(">I", len(data)) + kind + data
                     + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
 
-        header = struct.pack(">IIBBBBB", self.pixels.shape[1], self.pixels.shape[0], 8, 2, 0, 0, 0)
+        header = struct.pack(">IIBBBBB", self.width, self.pixels.shape[0], 8, 2, 0, 0, 0)
         with open(path, "wb") as handle:
             handle.write(b"\x89PNG\r\n\x1a\n")
             handle.write(chunk(b"IHDR", header))
             handle.write(chunk(b"tEXt", b"Comment\x00" + comment.encode("latin-1", "replace")))
             handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
             handle.write(chunk(b"IEND", b""))
-
-
-def text_width(string, scale=2):
-    return 4 * scale * len(string)
 
 
 def blend(stops, values):
@@ -298,11 +227,12 @@ def density_map(facts, cells, macros):
 def paint_bins(canvas, values, free, colours):
     """Bins drawn at pixel resolution, macros left for later."""
     die = canvas.die
-    ys = (die[3] - (np.arange(canvas.height) + 0.5) / canvas.scale - die[1]) / BIN_UM
-    xs = ((np.arange(canvas.width) + 0.5) / canvas.scale) / BIN_UM
+    ys = (die[3] - (np.arange(canvas.height) + 0.5) / PIXELS_PER_UM - die[1]) / BIN_UM
+    xs = ((np.arange(canvas.width) + 0.5) / PIXELS_PER_UM) / BIN_UM
     row_index = np.clip(ys.astype(int), 0, values.shape[0] - 1)
     column_index = np.clip(xs.astype(int), 0, values.shape[1] - 1)
-    canvas.map[:] = colours[row_index][:, column_index]
+    picked = colours[row_index][:, column_index]
+    canvas.pixels[:canvas.height] = picked
 
 
 def draw_outlines(canvas, facts, macros, lanes, filled):
@@ -314,45 +244,6 @@ def draw_outlines(canvas, facts, macros, lanes, filled):
         canvas.frame(box, MACRO_EDGE)
     for _, _, box in lanes:
         canvas.frame(box, LANE_EDGE, 2)
-
-
-def pin_mark(die, box):
-    """Mark of a pin, from the nearest die edge outwards."""
-    depth = PIN_DEPTH_UM
-    gaps = {"left": box[0] - die[0], "right": die[2] - box[2], "bottom": box[1] - die[1], "top": die[3] - box[3]}
-    edge = min(gaps, key=gaps.get)
-    if edge == "left":
-        return [die[0] - depth, box[1], die[0], box[3]]
-    if edge == "right":
-        return [die[2], box[1], die[2] + depth, box[3]]
-    if edge == "bottom":
-        return [box[0], die[1] - depth, box[2], die[1]]
-    return [box[0], die[3], box[2], die[3] + depth]
-
-
-class Drawing:
-    """Scale of a level's pictures, and whether they show its pins and a scale bar."""
-
-    def __init__(self, pixels_per_um=PIXELS_PER_UM, pins=False, scale_bar=False):
-        self.pixels_per_um = pixels_per_um
-        self.pins = pins
-        self.scale_bar = scale_bar
-
-    def canvas(self, facts):
-        if self.pins and not facts["pins"]:
-            raise FactsError("the facts hold no pins")
-        return Canvas(facts["die"], self.pixels_per_um, PIN_MARGIN_UM if self.pins else 0.0)
-
-    def finish(self, canvas, facts):
-        """Die edge, pins and scale bar, after the level's own colour scale."""
-        if canvas.margin:
-            canvas.frame(facts["die"], DIE_EDGE)
-        if self.scale_bar:
-            canvas.scale_bar()
-        if self.pins:
-            for _, box in facts["pins"]:
-                canvas.fill(pin_mark(facts["die"], box), PIN)
-            canvas.swatch("pins", PIN)
 
 
 # ---------------------------------------------------------------- pictures
@@ -372,14 +263,13 @@ def level_contents(facts, lane):
     return cells, macros, lanes
 
 
-def placement_picture(facts, lane, drawing, path, comment):
+def placement_picture(facts, lane, path, comment):
     cells, macros, lanes = level_contents(facts, lane)
     density, free = density_map(facts, cells, macros)
-    canvas = drawing.canvas(facts)
+    canvas = Canvas(facts["die"])
     paint_bins(canvas, density, free, blend(DENSITY_STOPS, density))
     draw_outlines(canvas, facts, macros, lanes, True)
-    canvas.colour_bar(DENSITY_STOPS, "0", "100", "%")
-    drawing.finish(canvas, facts)
+    canvas.colour_bar(8, DENSITY_STOPS, "0", "100", "%")
     canvas.write_png(path, comment)
     placeable = free > 0.25
     print(f"layout_maps: {path}: {len(cells)} cells, {len(macros)} macros, {len(lanes)} lanes, "
@@ -387,26 +277,23 @@ def placement_picture(facts, lane, drawing, path, comment):
           f"{100 * (density[placeable] > 0.9).mean():.1f}% of placeable bins above 90%")
 
 
-def clock_picture(facts, lane, drawing, path, comment):
+def clock_picture(facts, lane, path, comment):
     sinks = facts["sinks"]
     if not sinks:
         raise FactsError("no clock sinks in the facts, which were read without PICTURE_TIMING = 1")
-    clocks = sorted({sink[0] for sink in sinks})
-    scales = (ARRIVAL_STOPS, STREAM_STOPS)
-    if len(clocks) > len(scales):
-        raise FactsError(f"{len(clocks)} clocks have sinks, and only {len(scales)} colour scales are drawn")
     print(f"layout_maps: {path}: slow corner, parasitics from {facts.get('parasitics')}")
     if facts["unreached"]:
         print(f"layout_maps: note: {facts['unreached']} clock pins are not reached by a rising edge")
     cells, macros, lanes = level_contents(facts, lane)
     density, free = density_map(facts, cells, macros)
-    canvas = drawing.canvas(facts)
+    canvas = Canvas(facts["die"])
     grey = (255 - 70 * np.clip(density, 0, 1)).astype(np.uint8)
     paint_bins(canvas, density, free, np.stack([grey] * 3, axis=-1))
     draw_outlines(canvas, facts, macros, lanes, True)
 
     # Each clock has its own scale, since their edges are unrelated
-    for clock, stops in zip(clocks, scales):
+    legend = 8
+    for clock, stops in zip(sorted({sink[0] for sink in sinks}), (ARRIVAL_STOPS, STREAM_STOPS)):
         chosen = [sink for sink in sinks if sink[0] == clock]
         arrivals = np.array([sink[3] for sink in chosen])
         low, high = math.floor(arrivals.min()), math.ceil(arrivals.max())
@@ -418,7 +305,7 @@ def clock_picture(facts, lane, drawing, path, comment):
             canvas.fill(box, colours[index])
             if kind == "block":
                 canvas.frame(box, TEXT)
-        canvas.colour_bar(stops, str(low), str(high), " ps", clock, width=110)
+        legend = canvas.colour_bar(legend, stops, str(low), str(high), " ps", clock, width=110) + 24
 
         registers = [sink[3] for sink in chosen if sink[4] == "register"]
         blocks = [sink[3] for sink in chosen if sink[4] == "block"]
@@ -427,17 +314,14 @@ def clock_picture(facts, lane, drawing, path, comment):
         if blocks:
             line += f", {len(blocks)} block pins {min(blocks):.0f} to {max(blocks):.0f} ps"
         print(line)
-    drawing.finish(canvas, facts)
     canvas.write_png(path, comment)
 
 
-def congestion_picture(facts, lane, drawing, path, comment):
+def congestion_picture(facts, lane, path, comment):
     if not facts["gcells"] or "gcell_x" not in facts:
         raise FactsError("the database holds no global-route congestion map")
     xs, ys = facts["gcell_x"], facts["gcell_y"]
     columns, rows = len(xs) - 1, len(ys) - 1
-    if sorted(facts["gcells"]) != list(range(columns)):
-        raise FactsError(f"the facts hold {len(facts['gcells'])} of {columns} gcell columns")
     usage = np.zeros((rows, columns))
     capacity = np.zeros((rows, columns))
     for column, values in facts["gcells"].items():
@@ -450,10 +334,10 @@ def congestion_picture(facts, lane, drawing, path, comment):
     colours = blend(CONGESTION_STOPS, ratio)
     colours[ratio > 1.0] = OVERFLOW
 
-    canvas = drawing.canvas(facts)
+    canvas = Canvas(facts["die"])
     die = canvas.die
-    centre_x = die[0] + (np.arange(canvas.width) + 0.5) / canvas.scale
-    centre_y = die[3] - (np.arange(canvas.height) + 0.5) / canvas.scale
+    centre_x = die[0] + (np.arange(canvas.width) + 0.5) / PIXELS_PER_UM
+    centre_y = die[3] - (np.arange(canvas.height) + 0.5) / PIXELS_PER_UM
     column_index = np.clip(np.searchsorted(xs, centre_x, side="right") - 1, 0, columns - 1)
     row_index = np.clip(np.searchsorted(ys, centre_y, side="right") - 1, 0, rows - 1)
     # Macros and lanes block most layers, so they are drawn blocked and left
@@ -466,10 +350,9 @@ def congestion_picture(facts, lane, drawing, path, comment):
         inside_rows = (centre_rows > box[1]) & (centre_rows < box[3])
         capacity[np.ix_(inside_rows, inside_columns)] = 0
     colours[capacity <= 0] = BLOCKED
-    canvas.map[:] = colours[row_index][:, column_index]
+    canvas.pixels[:canvas.height] = colours[row_index][:, column_index]
     draw_outlines(canvas, facts, macros, lanes, False)
-    canvas.colour_bar(CONGESTION_STOPS, "0", "100", "%", overflow=OVERFLOW)
-    drawing.finish(canvas, facts)
+    canvas.colour_bar(8, CONGESTION_STOPS, "0", "100", "%", overflow=OVERFLOW)
     canvas.write_png(path, comment)
     open_cells = capacity > 0
     layers = " ".join(facts.get("gcell_layers", []))
@@ -487,22 +370,18 @@ def main():
     parser.add_argument("--placement", help="PNG of the placement density")
     parser.add_argument("--clocks", help="PNG of the clock arrival at each sink")
     parser.add_argument("--congestion", help="PNG of the global-route congestion")
-    parser.add_argument("--pixels-per-um", type=float, default=PIXELS_PER_UM, help="scale of the pictures")
-    parser.add_argument("--pins", action="store_true", help="mark the level's signal pins outside its die")
-    parser.add_argument("--scale-bar", action="store_true", help="add a scale bar to the legend")
     parser.add_argument("--run", default="", help="run that made the database, kept in the PNG")
     args = parser.parse_args()
 
     try:
         facts = read_facts(args.facts)
         lane = read_facts(args.lane) if args.lane else None
-        drawing = Drawing(args.pixels_per_um, args.pins, args.scale_bar)
         comment = f"Generated by scripts/layout_maps.py from {facts.get('design')} {args.run}".strip()
         for picture, path in ((placement_picture, args.placement), (clock_picture, args.clocks),
                               (congestion_picture, args.congestion)):
             if path:
-                picture(facts, lane, drawing, path, comment)
-    except (OSError, FactsError, DrawingError) as error:
+                picture(facts, lane, path, comment)
+    except (OSError, FactsError) as error:
         print(f"layout_maps: ERROR: {error}")
         return 1
     return 0

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : root clock gates of the gain unit and memories
+# clock.tcl : root clock gate of the gain unit
 # ============================================================================
 
 # The gain unit's own root gate, and the register of its enable, sit at the
@@ -34,19 +34,6 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-
-  # A memory's own gate and its enable register sit at the memory's clock
-  # pin instead.
-  if { [llength $sinks] == 0 } {
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-      if { [[[$load getInst] getMaster] isBlock] } {
-        set sinks [list $load]
-      }
-    }
-  }
-  if { [llength $sinks] == 0 } {
-    utl::error FLW 934 "Clock gate [$gate getName] clocks no flop and no memory."
-  }
   set x 0.0
   set y 0.0
   foreach sink $sinks {

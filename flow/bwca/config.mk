@@ -36,15 +36,6 @@ export LANE_INSERTION_FAST = $(LANE_VIEWS)/bwca_lane_insertion_fast.txt
 # The clock gates are balanced on global-route parasitics, which see the
 # detours around the lanes that the placement estimate does not.
 export CTS_ROUTED_BALANCE  = 1
-# With 0.25 the hook's incremental route overflowed where the alignment
-# put its delay stages in front of the register tree (GRT-0116), and the
-# parasitics of an overflowing route cannot be read.
-export CTS_ROUTE_ADJUSTMENT = 0.10
-
-# Chains are ordered by clock arrival once the tree stands, and register
-# inputs that miss hold by more than 15 ps take one delay cell first.
-export CTS_SCAN_ORDER_TCL  = $(FLOW_LEVEL)/scan_order.tcl
-export CTS_HOLD_CELL       = HB4xp67_ASAP7_75t_R
 # The lane's register file is inside the black box, but its wrapper is among
 # the sources that the front end reads, so synthesis needs the cell too.
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SRAM_LIB_DIR)/fakeregfile_32x46.lib

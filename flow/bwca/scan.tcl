@@ -20,7 +20,7 @@ scan_stitch clk_stream {28 29 30 31} west $report
 # lanes' inputs stay the same in functional mode and the equivalence checks
 # compare them as they are.
 set lane_chains [dict create]
-set chain_file [open $::env(LANE_VIEWS)/bwca_lane_scan.txt]
+set chain_file [open build/bwca_lane/views/bwca_lane_scan.txt]
 foreach line [split [read $chain_file] "\n"] {
   if { [llength $line] >= 3 } {
     dict set lane_chains [lindex $line 0] [lindex $line 2]

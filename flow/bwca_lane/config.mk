@@ -41,18 +41,6 @@ export IO_PLACER_V     = M5 M3
 export MAX_ROUTING_LAYER = M6
 
 # ---------------------------------------------------------------- clock tree
-# The tree above the clock gates is built by the lane's own script. Late
-# groups give up stages or hang higher, since the root gate's enable
-# register keeps the tree builder's delay chain.
-export CTS_TREE_TCL       = $(FLOW_LEVEL)/clock_tree.tcl
-export CTS_ROUTED_BALANCE = 1
-export CTS_ROOT_GATE      = ICGx8DC_ASAP7_75t_L
-export CTS_BALANCE_PASSES = 3
-export CTS_BALANCE_LATE   = 1
-export CTS_BALANCE_STEP   = 30.0
-export CTS_BALANCE_FIXED  = 1
-
-# Chains are ordered by clock arrival once the tree stands, and register
-# inputs that miss hold by more than 15 ps take one delay cell first.
-export CTS_SCAN_ORDER_TCL = $(FLOW_LEVEL)/scan_order.tcl
-export CTS_HOLD_CELL      = HB4xp67_ASAP7_75t_R
+# The routed lane was balanced in two passes that only added stages.
+export CTS_BALANCE_PASSES = 2
+export CTS_BALANCE_LATE   = 0

@@ -47,11 +47,9 @@ set corner [lindex $::env(CORNERS) 0]
 # ---------------------------------------------------------------- insertion
 # The block's own clock insertion from its clock port, registers and
 # memories apart, for the top's clock tree: the view folds it into every
-# arc, and the top times the block's flops by it. The registers' mean of
-# early and late arrival, which flat timing takes, is written beside the
-# late one, so that the top's clock plan reads the lane's offset from it.
+# arc, and the top times the block's flops by it.
 report_worst_slack -max
-set arrivals [dict create registers {} memories {} registers_mean {}]
+set arrivals [dict create registers {} memories {}]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match SDFH* $master] } {
@@ -67,10 +65,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set pin [get_pins -quiet "[$inst getName]/$pin_name"]
     if { $pin ne "" } {
       dict lappend arrivals $group [get_property $pin arrival_max_rise]
-      if { $group eq "registers" } {
-        dict lappend arrivals registers_mean \
-          [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
-      }
     }
   }
 }

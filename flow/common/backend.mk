@@ -21,15 +21,6 @@ export CTS_CLOCK_LAYERS      = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CTS_BALANCE_PASSES   ?= 3
 export CTS_BALANCE_LATE     ?= 1
 
-# Layer adjustment of the tree hook's own global routes, which give the
-# clock wires' parasitics for the balance (CTS_ROUTED_BALANCE).
-export CTS_ROUTE_ADJUSTMENT ?= 0.25
-
-# Delay of one balance stage assumed (ps), and whether later passes keep
-# the first pass's target instead of taking a new one.
-export CTS_BALANCE_STEP     ?= 22.0
-export CTS_BALANCE_FIXED    ?= 0
-
 # The memories' inputs need about 63 ps of hold at the fast corner. Stock
 # hold repair keeps 10 ps to spare, and the tree's hook asks for more.
 export HOLD_SLACK_MARGIN     = 10

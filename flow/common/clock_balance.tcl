@@ -168,31 +168,14 @@ proc rehang_leaf { driver lateness } {
   if { $best eq "" } {
     return 0
   }
-  set net [$pin getNet]
   $pin disconnect
   $pin connect $best
-
-  # Buffers that drove only this leaf are left without loads.
-  while { [llength [scan_loads $net]] == 0 && [llength [$net getBTerms]] == 0 } {
-    set source [scan_driver $net]
-    if { $source eq "NULL" } {
-      break
-    }
-    set inst [$source getInst]
-    set input [[clock_input $inst] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
   return 1
 }
 
 proc clock_parasitics { } {
   if { [info exists ::clock_routing] && $::clock_routing } {
-    # These routes only give the clock wires' parasitics, and a few
-    # overflows where the new stages stand are left to the stage's own
-    # global route.
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental
     global_route -start_incremental
     estimate_parasitics -global_routing
   } else {
@@ -201,7 +184,7 @@ proc clock_parasitics { } {
   report_worst_slack -max
 }
 
-proc balance_gates { register_pins step tolerance { target "" } } {
+proc balance_gates { register_pins step tolerance } {
   clock_parasitics
   set parents [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -219,9 +202,7 @@ proc balance_gates { register_pins step tolerance { target "" } } {
     dict lappend groups [clock_group [sta::sta_to_db_pin $pin] $parents] $pin
   }
   set arrivals [lsort -real $arrivals]
-  if { $target eq "" } {
-    set target [lindex $arrivals [expr { int(0.9 * [llength $arrivals]) }]]
-  }
+  set target [lindex $arrivals [expr { int(0.9 * [llength $arrivals]) }]]
   set stages 0
   set removed 0
   set rehung 0
@@ -246,5 +227,4 @@ proc balance_gates { register_pins step tolerance { target "" } } {
   }
   utl::info FLW 976 [format "Gate balance: %d stages added in front of %d gates or leaves, stages taken out in front of %d, %d hung higher, towards %.1f ps at the slow corner (%.1f to %.1f ps before)." \
     $stages $gates $removed $rehung $target [lindex $arrivals 0] [lindex $arrivals end]]
-  return $target
 }

@@ -8,10 +8,8 @@
 # ECO_SPEF. Each register's arrival is the mean of its early and late
 # arrival, as the flat timing check takes it. The lanes' registers are
 # their clock pin's arrival plus the lane's register insertion from its
-# slow view, read as the mean of early and late arrival that the view
-# session writes (registers_mean), or else as the late insertion less
-# ECO_LANE_VIEW_BIAS (ps), by which the view's late arrivals exceed the
-# flat check's means (13.5 ps on the first routed lane).
+# slow view, less ECO_LANE_VIEW_BIAS (ps), by which the view's late
+# arrivals exceed the flat check's means.
 #
 # The plan may add ECO_ROOT_MAX stages at most at the head of the top's
 # register root chain (the buffers that the lane alignment put between the
@@ -53,7 +51,7 @@ proc plan_env { name default } {
 set window [plan_env ECO_SKEW_WINDOW 66]
 set root_max [plan_env ECO_ROOT_MAX 4]
 set root_cost [plan_env ECO_ROOT_COST 3]
-set lane_bias [plan_env ECO_LANE_VIEW_BIAS ""]
+set lane_bias [plan_env ECO_LANE_VIEW_BIAS 13.5]
 
 proc mean_arrival { pin } {
   set early [get_property $pin arrival_min_rise]
@@ -145,57 +143,31 @@ foreach iterm [$port_net getITerms] {
     set root [[$iterm getInst] getName]
   }
 }
-# A level without hardened blocks (the lane) has no such chain, and its
-# plan changes leaf stages only.
-set blocks 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]] } {
-    incr blocks
-  }
-}
-if { $root eq "" && $blocks } {
+if { $root eq "" } {
   error "No register root chain at the clock port."
 }
-set root_step 0.0
-set root_cell ""
-if { $root eq "" } {
-  set root_max 0
-} else {
-  set root_sum 0.0
-  set root_count 0
-  foreach inst [$block getInsts] {
-    if { [string match lane_clock_delay_registers_* [$inst getName]] } {
-      set name [$inst getName]
-      set root_sum [expr { $root_sum + [mean_arrival [get_pins $name/Y]] - [mean_arrival [get_pins $name/A]] }]
-      incr root_count
-    }
+set root_sum 0.0
+set root_count 0
+foreach inst [$block getInsts] {
+  if { [string match lane_clock_delay_registers_* [$inst getName]] } {
+    set name [$inst getName]
+    set root_sum [expr { $root_sum + [mean_arrival [get_pins $name/Y]] - [mean_arrival [get_pins $name/A]] }]
+    incr root_count
   }
-  set root_step [expr { $root_sum / $root_count }]
-  set root_cell [[[$block findInst $root] getMaster] getName]
 }
+set root_step [expr { $root_sum / $root_count }]
+set root_cell [[[$block findInst $root] getMaster] getName]
 
 # ---------------------------------------------------------------- lanes
 proc lane_range { views bias } {
   set insertion [open $views/bwca_lane_insertion_slow.txt]
   set view_low ""
-  set mean_low ""
   foreach line [split [read $insertion] "\n"] {
     if { [lindex $line 0] eq "registers" } {
       lassign $line - - view_low - view_high
     }
-    if { [lindex $line 0] eq "registers_mean" } {
-      lassign $line - - mean_low - mean_high
-    }
   }
   close $insertion
-  if { $mean_low ne "" && $bias eq "" } {
-    set view_low $mean_low
-    set view_high $mean_high
-    set bias 0.0
-  }
-  if { $bias eq "" } {
-    error "No registers_mean line in the lane's slow view in $views, and no ECO_LANE_VIEW_BIAS."
-  }
   if { $view_low eq "" } {
     error "No register insertion in the lane's slow view in $views."
   }
@@ -210,9 +182,7 @@ proc lane_range { views bias } {
   }
   return [list $lane_low $lane_high]
 }
-if { $blocks } {
-  lassign [lane_range $::env(LANE_VIEWS) $lane_bias] lane_low lane_high
-}
+lassign [lane_range $::env(LANE_VIEWS) $lane_bias] lane_low lane_high
 
 # ---------------------------------------------------------------- second case
 # The kit-update ECO keeps the top's clock tree, but its wires are slower
@@ -304,10 +274,6 @@ foreach node [concat [dict keys $children] [dict keys $leaves]] {
       }
       set sink [$iterm getInst]
       set name [$sink getName]
-      if { [string match ICG* [[$sink getMaster] getName]] && ![dict exists $parent $name] } {
-        set ok 0
-        continue
-      }
       if { [dict exists $parent $name] || [[$sink getMaster] isSequential] } {
         continue
       }
@@ -337,13 +303,6 @@ dict for {leaf entry} $leaves {
   dict set removable $leaf [own_stages $leaf]
   set all_low [expr { min($all_low, [lindex $entry 0]) }]
   set all_high [expr { max($all_high, [lindex $entry 1]) }]
-}
-
-# Without lanes, the window may start anywhere from a window below the
-# earliest register to the latest one.
-if { !$blocks } {
-  set lane_low $all_high
-  set lane_high $all_low
 }
 puts [format "Clock plan: %d leaves, %d tree nodes, registers %.1f to %.1f ps, lanes' registers %.1f to %.1f ps at the slow corner" \
   [dict size $leaves] [dict size $children] $all_low $all_high $lane_low $lane_high]

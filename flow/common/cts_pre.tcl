@@ -7,7 +7,6 @@
 # clock pins are taken off here and hung on the register tree afterwards.
 set block [ord::get_db_block]
 set ::memory_clocks {}
-set ::memory_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] || ![string match fake* [$master getName]] } {
@@ -18,45 +17,17 @@ foreach inst [$block getInsts] {
     if { $net eq "NULL" || ![$iterm isInputSignal] || ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] } {
       continue
     }
-    # A memory behind a clock gate of its own keeps its pin on the gate,
-    # and the gate's clock pin comes off the tree in its place.
-    set gate "NULL"
-    set loads 0
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        if { [string match ICG* [[[$other getInst] getMaster] getName]] } {
-          set gate [$other getInst]
-        }
-      } elseif { [$other getInst] ne $inst } {
-        incr loads
-      }
-    }
-    if { $gate ne "NULL" && $loads == 0 } {
-      if { [lsearch -exact -index 1 $::memory_gates [$gate getName]] >= 0 } {
-        continue
-      }
-      set gate_clock [$gate findITerm CLK]
-      set net [$gate_clock getNet]
-      set item [list [$inst getName] [$gate getName] [$net getName]]
-    } else {
-      set item [list [$inst getName] "" [$net getName]]
-    }
     set flops {}
     foreach other [$net getITerms] {
       if { [string match SDFH* [[[$other getInst] getMaster] getName]] } {
         lappend flops [[$other getInst] getName]
       }
     }
-    if { [lindex $item 1] ne "" } {
-      lappend ::memory_gates [list {*}$item $flops]
-      $gate_clock disconnect
-    } else {
-      lappend ::memory_clocks [list [lindex $item 0] [lindex $item 2] $flops]
-      $iterm disconnect
-    }
+    lappend ::memory_clocks [list [$inst getName] [$net getName] $flops]
+    $iterm disconnect
   }
 }
-utl::info FLW 951 "Took [llength $::memory_clocks] memory clock pins and [llength $::memory_gates] memory clock gates off the tree."
+utl::info FLW 951 "Took [llength $::memory_clocks] memory clock pins off the tree."
 
 # ---------------------------------------------------------------- hardened blocks
 # A hardened block's clock pin would join the tree builder's macro tree,

@@ -1,7 +1,6 @@
 # ============================================================================
-# scan_order.tcl : lane chains ordered by clock arrival
+# layout_def.tcl : DEF of a level's database for its picture
 # ============================================================================
 
-source $::env(FLOW_COMMON)/scan.tcl
-
-scan_reorder clk_core {0 1 2} $::env(RESULTS_DIR)/scan_chains.txt
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)

@@ -50,21 +50,14 @@ found); the flat hold margin inside the lanes is thin at FF (+1.4 ps frozen,
 block's power are estimates (integration notes, section 7); and `make
 signoff` has not yet run as one uninterrupted invocation.
 
-**Release 1.1**, a power and area recovery with the same function,
-outline, pins, targets and sign-off, is in progress on main; the table
-below still gives release 1.0's figures. Landed so far: clock gates of
-their own for the top's three memories (design review L-36), a shallower
-lane tree built above its clock gates by the lane's own script (L-38),
-chains ordered by clock arrival and HB4xp67 hold cells at the tree stage
-(L-37), the lane drawn as the top is (L-39), the scripts that measure both
-releases alike (`make hold-buffers`, `make release-figures`, flat timing's
-insertion by level and corner) and `make hold-headroom`
-(`runs/recovery.rst`, `runs/lane_tree.rst`, `runs/top_trials.rst`). The
-release 1.1 build, its ECO and sign-off have not run yet, so `make signoff`
-on main is not known to pass. Release 1.0 stays buildable from its own
-commit: check out e53acf1 (tag v1.0) in a clean clone with an empty build
-folder and run `make signoff SIGNOFF_ARGS=--record`, as its release record
-describes.
+**Release 1.1**, a power and area recovery, is deferred. Its work so far
+(the top memories' clock gates, the lane's shallow tree, chains ordered by
+clock arrival, HB4xp67 hold cells at the tree stage, the lane pictures and
+the scripts that measure both releases alike) stands at commit 56a02ca,
+with its trial records in `runs/lane_tree.rst`, `runs/top_trials.rst` and
+`runs/recovery.rst` and its findings in design review section 4. It was
+taken off main, since none of it had been laid out and signed off at the
+top, so that main builds release 1.0's signed-off flow.
 
 The lane was implemented with its own grid over the macros, a scan-enable
 tree, balanced clock gates and a post-route repair that keeps every clock
