@@ -43,8 +43,7 @@ s_axis_tready                     out    clk_stream    900 / 0       4000 / 0
 m_axis_tdata, m_axis_tvalid,      out    clk_stream    800 / 0       4000 / 0
 m_axis_tlast
 m_axis_tready                     in     clk_stream    900 / 900     4000 / 0
-scan_en, test_mode                in     clk_core      471 / 0       4000 / 0
-                                         clk_stream    800 / 0       4000 / 0
+scan_en, test_mode                in     none          static        static
 scan_in[27:0]                     in     clk_core      471 / 0       4000 / 0
 scan_out[27:0]                    out    clk_core      471 / 0       4000 / 0
 scan_in[31:28]                    in     clk_stream    800 / 0       4000 / 0
@@ -60,8 +59,9 @@ insertion delay of that clock (section 3). For example, ``s_axis_tdata``
 changes 800 ps plus 209 ps after the ``clk_stream`` edge at the block's pin
 at the SS corner, where 209 ps is the mean arrival of the top's sign-off run.
 The reset pins have a maximum delay of one core period to the registers and
-no hold check. ``scan_en`` and ``test_mode`` are static
-within a mode and must be held low in function mode.
+no hold check. ``scan_en`` and ``test_mode`` are static in each mode, low in
+function mode and high in shift mode. Sign-off sets them so by case analysis,
+so no path from them is timed and they have no budget.
 
 The kit's transition limit of 320 ps holds at every pin, the lane's pins
 included. The lane's Liberty views carry no limit of their own, so a design
@@ -163,8 +163,8 @@ pattern once for each flop. The chains of the top's routed run are these.
 Chains   Clock       Flops   Path
 =======  ==========  ======  ==============================================
 0-11     clk_core    457     top flops and one lane chain each, chains
-                             0-2 through ``u_lane3``, 3-5 ``u_lane2``,
-                             6-8 ``u_lane1`` and 9-11 ``u_lane0``
+                             0-2 through ``u_lane0``, 3-5 ``u_lane1``,
+                             6-8 ``u_lane2`` and 9-11 ``u_lane3``
 12-26    clk_core    457     top flops
 27       clk_core    439     top flops
 28       clk_stream  376     top flops

@@ -193,7 +193,8 @@ when the last beat's ``tkeep`` is not the contiguous run of low bytes that the
 length gives. A packet whose ``tlast`` comes early ends there, and the next
 beat is a new header. A packet whose ``tlast`` comes late is found malformed at
 the first beat past its length, keeps every beat up to its ``tlast`` and is one
-malformed packet. The outcomes are these, taken in this order.
+malformed packet. A configuration packet without ``tlast`` on its one beat is
+malformed at its first beat. The outcomes are these, taken in this order.
 
 =============================================  ================================
 Case                                           Outcome
@@ -284,7 +285,9 @@ rst_stream_n alone  ``tready`` low from the         ``tvalid`` low from the
                     reset's assertion and high      assertion. The record not
                     again from the sixth            wholly sent is sent again
                     ``clk_stream`` edge after its   whole after release.
-                    release. Packets queued and
+                    release, or the seventh when
+                    the release falls close to an
+                    edge. Packets queued and
                     being received and the RB
                     being filled are discarded,
                     and input is ignored until
@@ -292,8 +295,9 @@ rst_stream_n alone  ``tready`` low from the         ``tvalid`` low from the
 rst_core_n alone    No beat is accepted from the    A record whose first beat was
                     fourth ``clk_stream`` edge      offered by the fourth
                     after the assertion, and beats  ``clk_stream`` edge after the
-                    accepted before it are          assertion is completed, and
-                    discarded.                      all other records are dropped.
+                    accepted before it are          assertion is completed unless
+                    discarded.                      a stream reset cuts it, and
+                                                    all other records are dropped.
 both                ``tready`` low                  ``tvalid`` low
 ==================  ==============================  ==============================
 
@@ -315,10 +319,14 @@ without counting them. That packet is checked as usual, so it either starts a
 fill or is counted. Configuration packets are checked, counted when malformed
 and applied during this time, because a resent RB starts with its
 configuration packet. A stream reset changes neither the error count nor the
-RB count. When it discards a fill, the current configuration returns to its
-value at the start of that fill.
+RB count, and a packet counted at its first beat stays counted when a stream
+reset cuts it. When a stream reset discards a fill, the current configuration
+returns to its value at the start of that fill.
 
 A core reset ends this state and leaves none of its own. After a core reset,
-every data packet before the first C-plane layer 0 is counted as section 2.4
-gives. The error count and the RB count restart from 0, and the configuration
-from its defaults.
+the first beat accepted is taken as the header of a packet, and every data
+packet before the first C-plane layer 0 is counted as section 2.4 gives. When
+both resets overlap, data packets before the first C-plane layer 0 may be
+ignored or counted, following the reset that ends last in the core domain. The
+error count and the RB count restart from 0, and the configuration from its
+defaults.

@@ -260,10 +260,17 @@ the last capture writes behind ``fill_end``. This needs no wait in the
 sequencer, because the first capture read of an analysis comes at least 64
 cycles after its ``G(0)``.
 
-Without stalls from the stream, a fill takes 2,782 core cycles, limited by the
-capture bus and the layer merges. An element packet takes 3 cycles, a layer
-packet 17 cycles for layer 0 and 27 for layers 1 to 3, and a C-plane packet 20
-cycles.
+At the rated clocks, with the source offering a beat in every ``clk_stream``
+cycle, the 1,028 beats of an RB take 3,611 core cycles. This is set by the
+ingest FIFO, which holds four beats and returns each freed entry to the stream
+side through the two-flop synchronizer of its read pointer. The stream side
+therefore stops while ingest merges a layer packet and takes about one beat in
+two ``clk_stream`` cycles over the fill. The fill overlaps the previous RB's
+analysis and so does not set the RB period (section 4.1).
+
+Ingest itself needs 2,782 core cycles for a fill, limited by the capture bus
+and the layer merges. An element packet takes 3 cycles, a layer packet 17
+cycles for layer 0 and 27 for layers 1 to 3, and a C-plane packet 20 cycles.
 
 4 Observation schedule
 ======================
