@@ -75,7 +75,8 @@
       "+test=reset_stream",
       "+test=reset_core",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=low_lambda"
     ]
   },
   "spec": "doc/plan.rst",

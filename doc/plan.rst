@@ -69,9 +69,9 @@ The formats are these.
 Quantity                       Format    Bits    Held in
 =============================  ========  ======  =============================
 Layer and element samples      Q0.15     16+16   capture macros
-P entries                      Q5.20     26      16 words of flops
-pi, lp                         Q7.20     28      gain unit
-gamma (integer G)              Q10.20    31      gain unit
+P entries                      Q13.20    34      16 words of flops
+pi, lp                         Q15.20    36      gain unit
+gamma (integer G)              Q19.20    40      gain unit
 r                              Q2.15     18      gain unit
 k                              Q3.14     18+18   ``obs_k`` (144 bits)
 w                              Q2.20     23+23   lane weight macro
@@ -90,17 +90,17 @@ capital letters are the integers that represent the quantities.
 =========  ===================================================================
 Result     Integer definition
 =========  ===================================================================
-PI_i       ``sat28(floor(sum_j P_ij U_j / 2^15))``, complex, with
+PI_i       ``sat36(floor(sum_j P_ij U_j / 2^15))``, complex, with
            ``P_ji = conj(P_ij)`` and ``P_ii`` real
 G          ``LAMBDA * 8 + floor(sum_i (PIr_i Ur_i + PIi_i Ui_i) / 2^15)``,
            not saturated
 R          ``2^17 - 1`` if ``G <= 2^18``, else ``min(2^17 - 1, floor(2^35 / G))``
-LP_i       ``sat28(floor(ILAMBDA * PI_i / 2^15))``, each part
-Q_ij       ``sat26(floor(ILAMBDA * P_ij / 2^15))``, each part
+LP_i       ``sat36(floor(ILAMBDA * PI_i / 2^15))``, each part
+Q_ij       ``sat34(floor(ILAMBDA * P_ij / 2^15))``, each part
 K_i        ``sat18(floor(R * PI_i / 2^21))``, each part
-P'_ii      ``sat26(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) / 2^14))``
-P'_ij      real ``sat26(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) / 2^14))``,
-           imaginary ``sat26(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) / 2^14))``
+P'_ii      ``sat34(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) / 2^14))``
+P'_ij      real ``sat34(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) / 2^14))``,
+           imaginary ``sat34(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) / 2^14))``
            for ``i < j``
 Y          ``sum_l W_l U_l`` exact, complex
 E          ``sat24(X * 2^5 - floor(Y / 2^15))``, each part
@@ -109,9 +109,21 @@ W'_l       real ``sat23(Wr_l + floor((Er Kr_l + Ei Ki_l) / 2^14))``,
 =========  ===================================================================
 
 The guard bits are these. The ``pi`` sum has 8 products, so 3 guard bits, and
-the ``Y`` sum has 8 products, so 3 guard bits. ``G`` has at most 31 bits and is
-never saturated. A saturation inside the recursion is not flagged. The
-reference model shows that it does not occur on the test cases (section 10).
+the ``Y`` sum has 8 products, so 3 guard bits. ``|G| < 2^38 + 2^21``, so ``G``
+has 40 bits and is never saturated.
+
+RLS lets ``P`` grow far above ``delta``. Its entries approach ``1 - lambda``
+times the inverse covariance of the layer samples, so they grow as the
+samples get smaller and as ``lambda`` falls, and ``delta lambda^-n`` bounds
+them in directions that the samples do not excite. The integer parts of ``P``,
+``pi`` and ``lp`` therefore hold 8 bits more than ``delta`` needs, and ``G``
+follows from them. ``R`` keeps 15 fraction bits, so ``k`` loses relative
+precision as ``gamma`` grows. ``K`` keeps Q3.14, whose width the lane
+interface fixes (``obs_k``), and ``|k|`` grows to about the inverse of the
+sample magnitude, so small samples at a low ``lambda`` saturate ``K`` first.
+A saturation inside the recursion is not flagged. Section 10 gives the
+configurations and layer levels on which the estimates follow floating-point
+RLS.
 
 1.3 Scoring
 -----------
@@ -318,8 +330,8 @@ Section 4.2.1 gives the gain unit's margin against this bound.
 
 The unit has four multiplier lanes, one per row of ``P``. Lane ``m`` forms
 ``pi_m``, its share of ``gamma``, ``lp_m``, ``k_m`` and the four words of ``P``
-that it owns. Each lane has one signed 28 by 18 radix-4 Booth multiplier, whose
-product is kept in carry-save form, and a 47-bit accumulator. The reciprocal
+that it owns. Each lane has one signed 36 by 18 radix-4 Booth multiplier, whose
+product is kept in carry-save form, and a 55-bit accumulator. The reciprocal
 comes from a radix-2 restoring divider. ``P`` is held in 16 words of flops (4
 diagonal, 6 real and 6 imaginary parts).
 
@@ -399,10 +411,10 @@ cycles), with four cycles between dependent products. ``lp`` and ``Q`` are
 formed while the divider works and add nothing to the chain.
 
 The widths follow from the formats. The largest sum is that of ``P'``, where
-``|Q| 2^14 < 2^39`` and two products of at most ``2^17 2^27`` keep it below
-``2^46``. The ``gamma`` sum is at most ``8 2^42 + 2^35``. The divider starts
-from a partial remainder of ``2^18``, and 17 quotient bits suffice because
-``G > 2^18`` gives ``2^35 / G < 2^17``.
+``|Q| 2^14 < 2^47`` and two products of at most ``2^17 2^35`` keep it below
+``2^54``. The ``gamma`` sum is at most ``8 2^50 + 2^35``. The divider takes the
+40 bits of ``G`` and starts from a partial remainder of ``2^18``, and 17
+quotient bits suffice because ``G > 2^18`` gives ``2^35 / G < 2^17``.
 
 4.3 Lane element slots
 ----------------------
@@ -965,7 +977,7 @@ Tracker                    10,000        3,500 with the record path
 =========================  ============  ==============================
 
 The block is about twice the first estimate, mainly because of multipliers
-and flops. The gain unit's four 28 by 18 Booth multipliers alone take more
+and flops. The gain unit's four Booth multipliers alone take more
 cells than its whole estimate, and the tracker carries four 10 by 10 products
 and two 46-bit weights through six pipeline stages. Both FIFOs keep their
 entries in flops, and the delay-oriented mapping adds about 13% at the top.
@@ -1061,6 +1073,28 @@ quantity of the recursion saturates. The self-checking testbench compares
 every record with the model's and checks the port rules of the interface
 description, including each reset alone and together.
 
+Beyond the cases, the reference's range table (``bwca_reference.py --range``)
+runs both recursions on captures that are exactly the weighted sums of the
+layers, as in the ``low_lambda`` case, for each accepted ``lambda`` from 0.5 to
+1.0, layer samples at U-plane exponents 0 to 7 (9-bit mantissas, so peaks of
+``2^8`` to ``2^15`` LSBs) and ``delta`` of 1, 4 and 32. A run follows RLS when
+every final weight lies within 0.002 of floating point. The estimates follow
+RLS in every run in the following ranges.
+
+==============  ==============================================================
+``lambda``      Layer samples on which the estimates follow RLS
+==============  ==============================================================
+0.95 to 1.0     every exponent
+0.9             exponents 1 to 7 (peaks from ``2^9`` LSBs)
+0.85            exponents 3 to 7 (peaks from ``2^11`` LSBs, about -24 dBFS)
+0.8             exponent 3 (exponent 5 in 4 of the 6 runs)
+==============  ==============================================================
+
+With smaller samples ``K`` saturates, as section 1.2 describes. From
+``lambda = 0.7`` down, ``P`` of floating-point RLS itself grows as
+``lambda^-n`` in every direction that the last few samples leave weakly
+excited, and the fixed-point estimates part from it at every level.
+
 10.1 Testbench
 --------------
 
@@ -1153,6 +1187,9 @@ reset_sweep   core and then stream resets in each ``clk_core`` and    DR-7, DR-8
               ingest FIFO (14 each), stream resets in each cycle of
               a record leaving through the record FIFO (19), then
               one core reset with a record two beats out
+low_lambda    one RB at ``lambda = 0.8`` with layers at exponent 3    section 1.2
+              and captures that are exactly the weighted sums, all
+              32 records compared. ``P`` reaches about 250 there.
 ============  ======================================================  ================
 
 The four-state check (``make check-xreset``) runs the top in Icarus from

@@ -28,13 +28,13 @@ MSG_CONFIG = 0x40
 PACKET_LENGTH = {MSG_UPLANE: 44, MSG_CPLANE: 156, MSG_CONFIG: 28}
 
 SAMPLE_W  = 16
-P_W       = 26
-PI_W      = 28
+P_W       = 34
+PI_W      = 36
 R_W       = 18
 K_W       = 18
 W_W       = 23
 E_W       = 24
-G_W       = 31
+G_W       = 40
 ERRPOW_MAX = 65535
 R_MAX      = (1 << (R_W - 1)) - 1
 
@@ -678,16 +678,16 @@ def check_saturation():
     if sat((1 << 25) - 1, 26, "t", counts) != (1 << 25) - 1 or counts["t"] != 2:
         failures += 1
 
-    # full-scale P and samples drive PI past Q7.20, and delta at its limit drives Q
+    # full-scale P and samples drive PI past Q15.20, and P at its limit drives Q
     cfg = DEFAULT_CONFIG._replace(delta=DELTA_RANGE[1])
-    full = (1 << 25) - 1
+    full = (1 << (P_W - 1)) - 1
     counts = collections.Counter()
     gain_step({"diag": [full] * NUM_LAYERS, "off": {key: (full, -full) for key in initial_p(0)["off"]}},
               [(32767, 32767)] * NUM_LAYERS, cfg, counts)
     if counts["pi"] == 0:
         failures += 1
     counts = collections.Counter()
-    gain_step(initial_p(cfg.delta), [(0, 0)] * NUM_LAYERS, cfg, counts)
+    gain_step(initial_p(full), [(0, 0)] * NUM_LAYERS, cfg, counts)
     if counts["q"] != 4 or counts["p"] or counts["pi"]:
         failures += 1
 

@@ -19,7 +19,7 @@ TOL_FIXED_APPLIED = 0.0110
 TOL_FLOAT_APPLIED = 0.0110
 TOL_FIXED_FLOAT   = 0.0002
 
-HEADROOM = (("pi", 28), ("lp", 28), ("gamma", 31), ("k", 18), ("q", 26), ("p", 26),
+HEADROOM = (("pi", 36), ("lp", 36), ("gamma", 40), ("k", 18), ("q", 34), ("p", 34),
             ("e", 24), ("w", 23))
 
 
@@ -118,14 +118,62 @@ def self_test():
     return 0 if passed else 1
 
 
+# Configurations and layer levels of the range table, and how close the
+# fixed-point weights must stay to floating point to count as following it
+# (an eighth of the pass radius of the default t_pass).
+RANGE_LAMBDAS   = (0.5, 0.7, 0.8, 0.85, 0.9, 0.95, 0.99, 1.0)
+RANGE_EXPONENTS = (0, 1, 3, 5, 7)
+RANGE_DELTAS    = (1.0, 4.0, 32.0)
+RANGE_SEEDS     = (1, 2)
+RANGE_FOLLOW    = 0.002
+
+
+def range_table():
+    """Fixed point against floating point on exact captures over the
+    accepted lambdas and the layer exponents of the U-plane."""
+    import bwca_model as model
+    import gen_cases
+    print("Runs that follow floating-point RLS within %.3f, of %d, and the"
+          " quantities that saturate" % (RANGE_FOLLOW, len(RANGE_DELTAS) * len(RANGE_SEEDS)))
+    print("%-7s %s" % ("lambda", " ".join("%-16s" % ("exponent %d" % e) for e in RANGE_EXPONENTS)))
+    for lambda_value in RANGE_LAMBDAS:
+        cells = []
+        for exponent in RANGE_EXPONENTS:
+            follow = 0
+            saturated = set()
+            for delta_value in RANGE_DELTAS:
+                for seed in RANGE_SEEDS:
+                    cfg = gen_cases.config(0, lambda_value, delta_value)
+                    cfg = cfg._replace(lambda_=min(cfg.lambda_, 1 << 17),
+                                       ilambda=min(cfg.ilambda, 1 << 16),
+                                       delta=min(cfg.delta, model.DELTA_RANGE[1]))
+                    rng = random.Random(seed * 1000 + exponent)
+                    signal = gen_cases.ExactSignal(rng, exponent)
+                    counts = model.Saturations()
+                    fixed = model.analyze(signal.u, signal.x, cfg, counts)
+                    estimate = float_rls(signal.u, signal.x, cfg.lambda_ / 2.0 ** 17,
+                                         cfg.delta / W_SCALE)
+                    worst = max(abs(complex(*fixed[e][l]) / W_SCALE - estimate[e][l])
+                                for e in range(len(fixed)) for l in range(NUM_LAYERS))
+                    follow += worst <= RANGE_FOLLOW
+                    saturated.update(name for name, count in counts.items() if count)
+            cells.append("%d %-14s" % (follow, ",".join(sorted(saturated)) or "-"))
+        print("%-7.2f %s" % (lambda_value, " ".join(cells)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Algieba-BWCA convergence check")
     parser.add_argument("cases", nargs="*", help="cases to check (default all)")
     parser.add_argument("--self-test", action="store_true", help="check the float RLS itself")
+    parser.add_argument("--range", action="store_true",
+                        help="print the range table of lambda and layer level instead")
     args = parser.parse_args()
+    sys.dont_write_bytecode = True
+    if args.range:
+        return range_table()
     failures = self_test() if args.self_test else 0
 
-    sys.dont_write_bytecode = True
     import gen_cases
     names = args.cases or list(gen_cases.CASE_NAMES)
     header = "%-10s %4s %14s %14s %14s  %s" % ("Case", "RBs", "Fixed-applied",

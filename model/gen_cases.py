@@ -30,7 +30,7 @@ QPSK_LEVELS  = (-SYMBOL_AMPLITUDE, SYMBOL_AMPLITUDE)
 QAM16_LEVELS = (-SYMBOL_AMPLITUDE, -SYMBOL_AMPLITUDE // 3,
                 SYMBOL_AMPLITUDE // 3, SYMBOL_AMPLITUDE)
 
-CASE_NAMES = ("workload", "single", "config", "conform", "malformed", "reset")
+CASE_NAMES = ("workload", "single", "config", "conform", "malformed", "reset", "low_lambda")
 
 
 def config(tag, lambda_value=0.99, delta_value=4.0, t_pass=16, t_warn=256):
@@ -158,6 +158,49 @@ class Signal:
         for (e, l), target in self.perturb.items():
             grades[(e, l)] = 2 if target == "max" else grade_of(target, cfg)
         return grades
+
+
+class ExactSignal(Signal):
+    """Captures that are exactly the weighted sums of the layers, with the
+    weights drawn per part on the Q0.15 grid and configured as applied, and
+    layers at a fixed exponent with random 9-bit mantissas."""
+
+    def __init__(self, rng, exponent):
+        self.perturb = {}
+        self.clipped = 0
+        self.redrawn = 0
+        self.edge = None
+        weights = [[(rng.randint(-8192, 8191), rng.randint(-8192, 8191))
+                    for _ in range(model.NUM_LAYERS)] for _ in range(model.NUM_ELEMENTS)]
+        self.configured = weights
+        self.applied = [[complex(*w) / FULL_SCALE for w in element] for element in weights]
+
+        self.u_packets = {}
+        self.u = [[None] * model.NUM_LAYERS for _ in range(model.NUM_RE)]
+        for s in range(model.NUM_SYMBOLS):
+            for l in range(model.NUM_LAYERS):
+                mantissas = [rng.randint(-256, 255) for _ in range(2 * model.NUM_SUBCARRIERS)]
+                self.u_packets[(s, l)] = (exponent, mantissas)
+                restored = model.decompress(exponent, mantissas)
+                for c in range(model.NUM_SUBCARRIERS):
+                    self.u[12 * s + c][l] = (restored[2 * c], restored[2 * c + 1])
+
+        # floor of the exact sum, then the smallest exponent that fits
+        self.x_packets = {}
+        self.x = [[None] * model.NUM_RE for _ in range(model.NUM_ELEMENTS)]
+        for e in range(model.NUM_ELEMENTS):
+            captures = []
+            for n in range(model.NUM_RE):
+                real = sum(weights[e][l][0] * self.u[n][l][0] - weights[e][l][1] * self.u[n][l][1]
+                           for l in range(model.NUM_LAYERS))
+                imag = sum(weights[e][l][0] * self.u[n][l][1] + weights[e][l][1] * self.u[n][l][0]
+                           for l in range(model.NUM_LAYERS))
+                captures.append((real >> 15, imag >> 15))
+            for s in range(model.NUM_SYMBOLS):
+                exponent_x, mantissas, restored = self.compress(captures[12 * s:12 * s + 12])
+                self.x_packets[(s, e)] = (exponent_x, mantissas)
+                for c in range(model.NUM_SUBCARRIERS):
+                    self.x[e][12 * s + c] = restored[c]
 
 
 # ============================================================================
@@ -686,8 +729,25 @@ def case_reset():
     return case
 
 
+# Lambda 0.8 with layers at about -24 dBFS: the inverse covariance reaches
+# several hundred, far above delta.
+LOW_LAMBDA = model.Config(rb_tag=0x0F04, lambda_=104858, ilambda=40960, delta=4194304,
+                          t_pass=16, t_warn=256)
+
+
+def case_low_lambda():
+    case = Case("low_lambda", 1007)
+    signal = ExactSignal(case.rng, 3)
+    case.begin("RB 0", LOW_LAMBDA, signal)
+    case.emit(case.packets.config(LOW_LAMBDA))
+    for packet in case.packets.rb(signal):
+        case.emit(packet)
+    return case
+
+
 BUILDERS = {"workload": case_workload, "single": case_single, "config": case_config,
-            "conform": case_conform, "malformed": case_malformed, "reset": case_reset}
+            "conform": case_conform, "malformed": case_malformed, "reset": case_reset,
+            "low_lambda": case_low_lambda}
 
 
 # ============================================================================

@@ -311,7 +311,7 @@ module bwca
   logic [127:0]         gain_u_in;
   logic [LAMBDA_W-1:0]  gain_lambda;
   logic [ILAMBDA_W-1:0] gain_ilambda;
-  logic [P_W-1:0]       gain_delta;
+  logic [DELTA_W-1:0]   gain_delta;
   logic [127:0]         gain_u_out;
   logic [143:0]         gain_k_out;
 

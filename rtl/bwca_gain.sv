@@ -18,7 +18,7 @@ module bwca_gain (
   import bwca_pkg::*;
 
   localparam int LANES   = NUM_LAYERS;
-  localparam int ACC_W   = 47;
+  localparam int ACC_W   = 55;
   localparam int K_DELAY = GAIN_K_OUT - GAIN_U_OUT;
 
   // ==========================================================================
@@ -135,15 +135,15 @@ module bwca_gain (
   // ==========================================================================
   // Storage
   // ==========================================================================
-  logic [25:0] p_word  [16];
-  logic [31:0] u_ring  [LANES];
-  logic [27:0] pi_real [LANES];
-  logic [27:0] pi_imag [LANES];
-  logic [27:0] lp_real [LANES];
-  logic [27:0] lp_imag [LANES];
-  logic [17:0] k_real  [LANES];
-  logic [17:0] k_imag  [LANES];
-  logic [16:0] recip;
+  logic [P_W-1:0]  p_word  [16];
+  logic [31:0]     u_ring  [LANES];
+  logic [PI_W-1:0] pi_real [LANES];
+  logic [PI_W-1:0] pi_imag [LANES];
+  logic [PI_W-1:0] lp_real [LANES];
+  logic [PI_W-1:0] lp_imag [LANES];
+  logic [17:0]     k_real  [LANES];
+  logic [17:0]     k_imag  [LANES];
+  logic [16:0]     recip;
 
   // u rotates by one layer every second pi cycle and is home again after
   // eight steps, in time for gamma and u_out.
@@ -172,8 +172,8 @@ module bwca_gain (
   preset_t     preset_next  [LANES];
   logic [1:0]  word_next    [LANES];
   post_t       post_next    [LANES];
-  logic [27:0] lp_bus;
-  logic [17:0] k_bus;
+  logic [PI_W-1:0] lp_bus;
+  logic [17:0]     k_bus;
 
   always_comb begin
     int offset;
@@ -315,22 +315,22 @@ module bwca_gain (
   // Lanes
   // ==========================================================================
   logic [ACC_W-1:0] accumulator [LANES];
-  logic [27:0]      result      [LANES];
+  logic [PI_W-1:0]  result      [LANES];
   post_t            post_result;
 
   for (genvar m = 0; m < LANES; m++) begin : g_lane
 
     // ------------------------------------------------------------ operands
-    logic [27:0] row_entry [8];
-    logic [27:0] a_next;
-    logic [17:0] b_next;
+    logic [PI_W-1:0] row_entry [8];
+    logic [PI_W-1:0] a_next;
+    logic [17:0]     b_next;
 
     always_comb begin
       for (int e = 0; e < 8; e++) begin
-        row_entry[e] = 28'($signed(p_word[row_word(m, e / 2, e % 2)]));
+        row_entry[e] = PI_W'($signed(p_word[row_word(m, e / 2, e % 2)]));
       end
       if (first_flag) begin
-        row_entry[2 * m] = 28'($signed(delta));
+        row_entry[2 * m] = PI_W'($signed(delta));
       end
     end
 
@@ -358,7 +358,7 @@ module bwca_gain (
     end
 
     // ------------------------------------------------------------ stage 1
-    logic [27:0]      a_operand;
+    logic [PI_W-1:0]  a_operand;
     logic [17:0]      b_operand;
     logic             negate;
     logic             zero;
@@ -387,7 +387,10 @@ module bwca_gain (
       end
     end
 
-    bwca_gain_booth u_booth (
+    bwca_gain_booth #(
+      .A_WIDTH (PI_W),
+      .WIDTH   (ACC_W)
+    ) u_booth (
       .multiplicand (a_operand),
       .multiplier   (b_operand),
       .negate       (negate),
@@ -424,7 +427,7 @@ module bwca_gain (
       end
     end
 
-    logic [25:0] own_word;
+    logic [P_W-1:0] own_word;
 
     always_comb begin
       own_word = p_word[owned_word(m, 0)];
@@ -470,9 +473,9 @@ module bwca_gain (
     always_comb begin
       case (post_here)
         POST_K_REAL, POST_K_IMAG: result[m] = saturate(accumulator[m], 21, 18);
-        POST_Q:                   result[m] = saturate(accumulator[m], 15, 26);
-        POST_P:                   result[m] = saturate(accumulator[m], 14, 26);
-        default:                  result[m] = saturate(accumulator[m], 15, 28);
+        POST_Q:                   result[m] = saturate(accumulator[m], 15, P_W);
+        POST_P:                   result[m] = saturate(accumulator[m], 14, P_W);
+        default:                  result[m] = saturate(accumulator[m], 15, PI_W);
       endcase
     end
 
@@ -500,7 +503,7 @@ module bwca_gain (
     for (genvar k = 0; k < 4; k++) begin : g_word
       always_ff @(posedge clk) begin
         if ((post_here == POST_Q || post_here == POST_P) && int'(word_here) == k) begin
-          p_word[owned_word(m, k)] <= result[m][25:0];
+          p_word[owned_word(m, k)] <= result[m][P_W-1:0];
         end
       end
     end
@@ -525,11 +528,13 @@ module bwca_gain (
                           | (gamma_carry[0] & accumulator[3])) << 1;
   assign gamma_total    = gamma_sum[1] + gamma_carry[1];
 
-  bwca_gain_div u_div (
+  bwca_gain_div #(
+    .G_WIDTH (ACC_W - 15)
+  ) u_div (
     .clk   (clk),
     .rst   (rst),
     .load  (post_result == POST_GAMMA),
-    .gamma (gamma_total[46:15]),
+    .gamma (gamma_total[ACC_W-1:15]),
     .recip (recip),
     .busy  (recip_busy)
   );
@@ -556,17 +561,17 @@ module bwca_gain (
   // ==========================================================================
   // Helpers and checks
   // ==========================================================================
-  function automatic logic [27:0] saturate(input logic [ACC_W-1:0] value,
+  function automatic logic [PI_W-1:0] saturate(input logic [ACC_W-1:0] value,
                                            input int shift, input int width);
     logic [ACC_W-1:0] shifted;
     logic [ACC_W-1:0] upper;
-    logic [27:0]      limit;
+    logic [PI_W-1:0]  limit;
     shifted = $signed(value) >>> shift;
     upper   = $signed(shifted) >>> (width - 1);
     if (upper == '0 || upper == '1) begin
-      return shifted[27:0];
+      return shifted[PI_W-1:0];
     end
-    limit = 28'((64'sd1 <<< (width - 1)) - 1);
+    limit = PI_W'((64'sd1 <<< (width - 1)) - 1);
     return value[ACC_W-1] ? ~limit : limit;
   endfunction
 

@@ -1,17 +1,19 @@
 // ============================================================================
-// bwca_gain_booth.sv : radix-4 Booth 28 x 18 product in carry-save form
+// bwca_gain_booth.sv : radix-4 Booth 36 x 18 product in carry-save form
 // ============================================================================
 
-module bwca_gain_booth (
-  input  logic [27:0] multiplicand,
-  input  logic [17:0] multiplier,
-  input  logic        negate,
-  input  logic        zero,
-  output logic [46:0] sum_word,
-  output logic [46:0] carry_word
+module bwca_gain_booth #(
+  parameter int A_WIDTH = 36,
+  parameter int WIDTH   = 55
+) (
+  input  logic [A_WIDTH-1:0] multiplicand,
+  input  logic [17:0]        multiplier,
+  input  logic               negate,
+  input  logic               zero,
+  output logic [WIDTH-1:0]   sum_word,
+  output logic [WIDTH-1:0]   carry_word
 );
 
-  localparam int WIDTH  = 47;
   localparam int DIGITS = 9;
 
   // ---------------------------------------------------------------- digits
@@ -39,19 +41,19 @@ module bwca_gain_booth (
   // negative. Its +1 sits at bit 2k of row k+1, below that row's data, and
   // the +1 of the last digit has a row of its own.
   logic [WIDTH-1:0] rows [DIGITS+1];
-  logic [28:0]      multiple_one;
-  logic [28:0]      multiple_two;
+  logic [A_WIDTH:0] multiple_one;
+  logic [A_WIDTH:0] multiple_two;
 
-  assign multiple_one = {multiplicand[27], multiplicand};
+  assign multiple_one = {multiplicand[A_WIDTH-1], multiplicand};
   assign multiple_two = {multiplicand, 1'b0};
 
   always_comb begin
     for (int k = 0; k < DIGITS; k++) begin
-      logic [28:0]      chosen;
+      logic [A_WIDTH:0] chosen;
       logic [WIDTH-1:0] extended;
-      chosen   = ({29{select_one[k]}} & multiple_one)
-               | ({29{select_two[k]}} & multiple_two);
-      chosen   = chosen ^ {29{negative[k]}};
+      chosen   = ({(A_WIDTH + 1){select_one[k]}} & multiple_one)
+               | ({(A_WIDTH + 1){select_two[k]}} & multiple_two);
+      chosen   = chosen ^ {(A_WIDTH + 1){negative[k]}};
       extended = WIDTH'($signed(chosen));
       rows[k]  = extended << (2 * k);
       if (k > 0) begin
@@ -64,7 +66,7 @@ module bwca_gain_booth (
 
   // ---------------------------------------------------------------- tree
   // Every row is sign-extended to the full width, so the two outputs add up
-  // to the product modulo 2^47, which the accumulator relies on.
+  // to the product modulo 2^WIDTH, which the accumulator relies on.
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x,
                                                    input logic [WIDTH-1:0] y,
                                                    input logic [WIDTH-1:0] z);

@@ -2,40 +2,42 @@
 // bwca_gain_div.sv : radix-2 restoring reciprocal of gamma
 // ============================================================================
 
-module bwca_gain_div (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        load,
-  input  logic [31:0] gamma,
-  output logic [16:0] recip,
-  output logic        busy
+module bwca_gain_div #(
+  parameter int G_WIDTH = 40
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               load,
+  input  logic [G_WIDTH-1:0] gamma,
+  output logic [16:0]        recip,
+  output logic               busy
 );
 
   localparam int QUOTIENT_BITS = 17;
-  localparam logic signed [31:0] GAMMA_FLOOR = 32'sd262144;
+  localparam logic signed [G_WIDTH-1:0] GAMMA_FLOOR = G_WIDTH'(262144);
 
-  logic [31:0] divisor;
-  logic [31:0] remainder;
-  logic [16:0] quotient;
-  logic [4:0]  remaining;
+  logic [G_WIDTH-1:0] divisor;
+  logic [G_WIDTH-1:0] remainder;
+  logic [16:0]        quotient;
+  logic [4:0]         remaining;
 
   // ---------------------------------------------------------------- iteration
   // 2^35 / G leaves 17 quotient bits once the partial remainder starts at
   // 2^18, which is below every divisor that is not saturated.
-  logic [32:0] shifted;
-  logic [33:0] difference;
-  logic        fits;
+  logic [G_WIDTH:0]   shifted;
+  logic [G_WIDTH+1:0] difference;
+  logic               fits;
 
   assign shifted    = {remainder, 1'b0};
   assign difference = {1'b0, shifted} - {2'b00, divisor};
-  assign fits       = !difference[33];
+  assign fits       = !difference[G_WIDTH+1];
 
   always_ff @(posedge clk) begin
     if (load) begin
       divisor   <= gamma;
-      remainder <= 32'd262144;
+      remainder <= G_WIDTH'(262144);
     end else if (busy) begin
-      remainder <= fits ? difference[31:0] : shifted[31:0];
+      remainder <= fits ? difference[G_WIDTH-1:0] : shifted[G_WIDTH-1:0];
       quotient  <= {quotient[15:0], fits};
     end
   end

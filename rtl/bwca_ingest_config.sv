@@ -39,7 +39,7 @@ module bwca_ingest_config
   assign packet.rb_tag  = {field8(beat, 8), field8(beat, 9)};
   assign packet.lambda  = LAMBDA_W'(field32(beat, 12));
   assign packet.ilambda = ILAMBDA_W'(field32(beat, 16));
-  assign packet.delta   = P_W'(field32(beat, 20));
+  assign packet.delta   = DELTA_W'(field32(beat, 20));
   assign packet.t_pass  = {field8(beat, 24), field8(beat, 25)};
   assign packet.t_warn  = {field8(beat, 26), field8(beat, 27)};
 

@@ -16,14 +16,16 @@ package bwca_pkg;
 
   // ---------------------------------------------------------------- formats
   localparam int SAMPLE_W  = 16;   // Q0.15
-  localparam int P_W       = 26;   // Q5.20
-  localparam int PI_W      = 28;   // Q7.20
+  localparam int P_W       = 34;   // Q13.20
+  localparam int PI_W      = 36;   // Q15.20
+  localparam int G_W       = 40;   // Q19.20
   localparam int R_W       = 18;   // Q2.15
   localparam int K_W       = 18;   // Q3.14
   localparam int W_W       = 23;   // Q2.20
   localparam int E_W       = 24;   // Q3.20
   localparam int LAMBDA_W  = 18;   // UQ1.17
   localparam int ILAMBDA_W = 17;   // UQ2.15
+  localparam int DELTA_W   = 26;   // Q5.20
   localparam int ERRPOW_W  = 16;
 
   // ---------------------------------------------------------------- schedule
@@ -43,7 +45,7 @@ package bwca_pkg;
   localparam logic [15:0]          DEFAULT_RB_TAG  = 16'h0000;
   localparam logic [LAMBDA_W-1:0]  DEFAULT_LAMBDA  = 18'd129761;
   localparam logic [ILAMBDA_W-1:0] DEFAULT_ILAMBDA = 17'd33099;
-  localparam logic [P_W-1:0]       DEFAULT_DELTA   = 26'd4194304;
+  localparam logic [DELTA_W-1:0]   DEFAULT_DELTA   = 26'd4194304;
   localparam logic [15:0]          DEFAULT_T_PASS  = 16'd16;
   localparam logic [15:0]          DEFAULT_T_WARN  = 16'd256;
 
@@ -52,7 +54,7 @@ package bwca_pkg;
     logic [15:0]          rb_tag;
     logic [LAMBDA_W-1:0]  lambda;
     logic [ILAMBDA_W-1:0] ilambda;
-    logic [P_W-1:0]       delta;
+    logic [DELTA_W-1:0]   delta;
     logic [15:0]          t_pass;
     logic [15:0]          t_warn;
   } cfg_t;

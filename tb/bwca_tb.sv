@@ -1182,6 +1182,7 @@ module bwca_tb;
     else if (test_name == "config") run_case("config", 0);
     else if (test_name == "backpressure") test_backpressure();
     else if (test_name == "conform") run_case("conform", 0);
+    else if (test_name == "low_lambda") run_case("low_lambda", 0);
     else if (test_name == "malformed") test_malformed();
     else if (test_name == "reset_stream") test_reset_stream();
     else if (test_name == "reset_core") test_reset_core();

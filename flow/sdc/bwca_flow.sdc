@@ -21,5 +21,6 @@ set_input_delay {*}$stream_edge -min 0 \
 # them. After the tree their functional budgets count from the registers'
 # mean arrival, several hundred picoseconds into the period, and the crossing
 # bound then asks an impossible path of test_mode into s_axis_tready. Sign-off
-# holds them by case analysis in function and times them in shift.
+# holds them by case analysis in both modes (0 in function, 1 in shift), so
+# it times neither.
 set_false_path -setup -from $test_inputs
