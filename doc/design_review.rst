@@ -568,7 +568,9 @@ the flow runs' records.
 Release 1.0 (commit e53acf1) was reviewed for power and cell area, and a
 review of the recovery plan added five cases that need a run each. Each
 finding gives its cause, the fix and the run that covers it. Findings and
-cases still without a covering run are marked open.
+cases still without a covering run are marked open. The fixes of this
+section stand at commit 56a02ca and are not on main, since release 1.1 is
+deferred.
 
 .. list-table::
    :header-rows: 1
@@ -673,3 +675,33 @@ cases still without a covering run are marked open.
        databases, with the idle-power check's tests and windows.
      - Open: release 1.0's figures are measured on its rebuilt databases,
        release 1.1's on its build.
+
+5 Function after release 1.0
+============================
+
+A later check of the estimation against floating-point RLS found the
+following fault. It is fixed on main and covered by a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - ID
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - L-45
+     - ``P`` and ``Q`` were held in Q5.20 and clamped at 32. At
+       ``lambda = 0.8`` with layer samples within ``+-2^11`` LSBs, RLS
+       drives ``P`` to several hundred, so an accepted configuration
+       clamped ``P`` from its first observations on, and a conformant
+       capture graded 2 on every element with ``err_pow`` 65535.
+     - ``P``, ``Q``, ``pi`` and ``lp`` hold 8 more integer bits (Q13.20
+       and Q15.20), ``G`` 40 bits, the gain unit's multipliers 36 by 18 and
+       their accumulators 55 bits. ``K`` keeps Q3.14, which ``obs_k``
+       fixes. The specification, section 10, gives the range on which the
+       estimates follow RLS.
+     - Testbench run ``low_lambda``: fails on the release 1.0 RTL (5
+       errors from the first record), passes on the mended RTL. Every
+       earlier case's records are unchanged. Run record "Gain unit
+       saturation repair and layout".

@@ -173,7 +173,9 @@ each a make target that writes its database last, so that a stopped build
 goes on from the last pass that ended; the top's ECO ends with a clock
 round. `make top-slew-eco` and
 `make top-closing-round` repair an earlier top's routed database from a
-sign-off run's slew reports; they are kept for that database's records.
+sign-off run's slew reports. Neither `make signoff` nor CI runs them; they
+are kept for the records of the third and fourth top runs, and run as
+recorded at commits 8f538e7 and 56ccf00.
 
 The sign-off command does not trace scan chains, time the hierarchy flat or
 measure idle power, SLVT share or the outline, so the project's own scripts
