@@ -39,6 +39,7 @@ Lane, release build         GDS, repair         +65.7 ps   0        +10.0 ps   0
 Top, release build          GDS, four passes    +8.7 ps    0        +4.6 ps    0         0      8,284
 Lane ECO, release build     GDS, ECO            +32.0 ps   0        +6.6 ps    0         0      2,198
 Top ECO, release build      GDS, ECO, clock     +8.2 ps    0        +3.8 ps    0         0      8,615
+Top, gain repair            global route        -42.9 ps   -0.69    -39.9 ps   0         -      -
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -67,7 +68,9 @@ section 9). The four "release build" rows are the levels that ``make
 signoff`` rebuilt from a clean checkout for release 1.0, each with its
 recorded sign-off run (SIGNOFF PASS on all four; the ECO rows with the kit
 update's raised parasitics; release.rst). The cell area is the sign-off's
-standard-cell area without macros, where one was run.
+standard-cell area without macros, where one was run. The "gain repair"
+row is the top with the repaired gain unit at global route, in the build
+that lays out the repair (gain_repair.rst, section 2).
 
 The records of the runs are these.
 
@@ -88,6 +91,13 @@ views.rst            the hand-off views of both levels, frozen and
                      kit-update ECO
 release.rst          release 1.0: the release build from a clean clone, its
                      sign-off and release runs, and an earlier rehearsal
+gain_repair.rst      the gain unit's saturation repair, its bench runs and
+                     the layout build of the repaired design
+recovery.rst         release 1.1 (deferred, flow at 56a02ca): release 1.0's
+                     measured hold cells and the recovery's figures
+lane_tree.rst        release 1.1 (deferred): the lane's shallow tree trials
+top_trials.rst       release 1.1 (deferred): the top's tree and global-route
+                     trials
 ===================  ==========================================================
 
 The sign-off runs write their figures to ``signoff.csv`` (``signoff run
@@ -96,34 +106,31 @@ The sign-off runs write their figures to ``signoff.csv`` (``signoff run
 2 Pictures
 ==========
 
-``make pictures`` writes three pictures of each level from the latest
-database of each, named by ``LANE_PICTURE_STAGE`` and ``TOP_PICTURE_STAGE``
-(``6_final`` unless given). ``scripts/layout_maps.py`` draws them from the
-facts that ``scripts/layout_facts.tcl`` reads out of the database in the
-level's own ORFS environment at the slow corner. The lane is drawn at twice
-the top's scale, with a scale bar and its pins in a margin below its south
-edge. Each PNG names its stage, commit and date in its comment. The
-pictures are listed in this table.
+``make pictures`` writes one picture of the lane and three of the top from
+the latest database of each level, named by ``LANE_PICTURE_STAGE`` and
+``TOP_PICTURE_STAGE`` (``6_final`` unless given). The lane's picture is
+drawn by KLayout, and the top's by ``scripts/layout_maps.py`` from the facts
+that ``scripts/layout_facts.tcl`` reads out of the database. Each PNG of the
+top names its stage, commit and date in its comment. The pictures are listed
+in this table.
 
-========================  ==========================================================
-File                      Contents
-========================  ==========================================================
-bwca_lane.png             the lane's standard-cell density, clock arrival and
-bwca_lane_clocks.png      global-route congestion, drawn as the top's below, with
-bwca_lane_congestion.png  its memories in grey and its pin field in green
-bwca.png                  standard-cell area over the area free of macros, in bins
-                          of 2.16 um (eight rows), white for 0 to dark blue for
-                          100%, with each lane's own cells and macros drawn inside
-                          its green outline
-bwca_clocks.png           each clock sink of the top at its late arrival of the
-                          rising edge at the slow corner, on the routed SPEF,
-                          ``clk_core`` from blue to red and ``clk_stream`` from dark
-                          to light purple, the clock pins of the lanes and
-                          memories as framed squares
-bwca_congestion.png       usage over capacity of every gcell after global routing,
-                          summed over M2 to M7, white for 0 to dark red for 100%
-                          and purple above, macros and lanes in grey
-========================  ==========================================================
+===================  ==========================================================
+File                 Contents
+===================  ==========================================================
+bwca_lane.png        the lane's macros, cells and wires on M1 to M4
+bwca.png             standard-cell area over the area free of macros, in bins
+                     of 2.16 um (eight rows), white for 0 to dark blue for
+                     100%, with each lane's own cells and macros drawn inside
+                     its green outline
+bwca_clocks.png      each clock sink of the top at its late arrival of the
+                     rising edge at the slow corner, on the routed SPEF,
+                     ``clk_core`` from blue to red and ``clk_stream`` from dark
+                     to light purple, the clock pins of the lanes and
+                     memories as framed squares
+bwca_congestion.png  usage over capacity of every gcell after global routing,
+                     summed over M2 to M7, white for 0 to dark red for 100%
+                     and purple above, macros and lanes in grey
+===================  ==========================================================
 
 The pictures kept here show the routed top of the release build (run
 record "Release 1.0", section 2) with its routed lanes, made in that build's

@@ -64,3 +64,42 @@ The synthesized top grows from 44,246 to 48,477 cells and from 9,400 to
 9,926 um2 of cell area (Yosys report of each RTL with the same flow). The
 lane's synthesized netlist is the same file with either package, since the
 lane uses none of the changed formats.
+
+2 Layout
+========
+
+The repaired design is laid out by ``make -j3 SIGNOFF_ARGS=--record
+signoff`` at commit 7886a7a, from an empty build folder, on one machine with
+the committed thread counts. The build was started on 2026-12-28 and had not
+ended when this record was written. The lane had been built by ``make
+lane-abstract`` at commit f730927 just before. Its synthesized netlist is
+the same file as one synthesized with the repaired package (compared byte
+for byte), so the package's date was set back and the lane was not built a
+second time.
+
+The build reached the following by then.
+
+=========================  ===================================================
+Stage                      Result
+=========================  ===================================================
+Lane, to views             hold repair 191 buffers (as release 1.0), views
+                           with registers at 366.5 / 379.5 / 402.8 ps at SS
+                           (min / mean / max, as release 1.0)
+Lane sign-off, recorded    SIGNOFF PASS, 27 passed; ``runs/signoff.csv``
+                           unchanged
+Outline check              starting utilization 52.83% of the synthesized
+                           netlists (target 52% within 1 point), PASS
+Top, placement             61,452 cells after global-route repair
+Top, tree stage            setup +62.4 ps, hold +10.0 ps (flow, placement
+                           parasitics)
+Top, global route          0 overflow, setup -42.9 ps, TNS -0.69 ns, hold
+                           -39.9 ps (release 1.0: -46.5 ps, -0.24 ns, -17.4
+                           ps); worst setup path from ``restart_acc`` of a
+                           gain lane through a BUFx3 of fanout 47 into the
+                           55-bit accumulator
+=========================  ===================================================
+
+The top's route chain (repair round, fix-up, join and skew passes), both
+kit-update ECOs, the top's and both ECO levels' sign-off runs, flat timing,
+the project's own checks on the routed levels and the hand-off views have
+not run yet.

@@ -6,6 +6,9 @@
 Release 1.1, power and area recovery
 =======================================
 
+The runs below belong to release 1.1, which is deferred. Their scripts and
+make targets stand at commit 56a02ca and are not on main.
+
 1 Measurement
 =============
 

@@ -50,6 +50,22 @@ found); the flat hold margin inside the lanes is thin at FF (+1.4 ps frozen,
 block's power are estimates (integration notes, section 7); and `make
 signoff` has not yet run as one uninterrupted invocation.
 
+**The gain unit repair** (design review L-45) is on main and is not yet
+signed off. Release 1.0 held `P` and `Q` in Q5.20 and clamped them at 32,
+so that at a low forgetting factor with small layer samples a conformant
+capture graded 2 on every element. `P`, `Q`, `pi` and `lp` now carry 8 more
+integer bits and `G` 40 bits. The specification, section 10, gives the range
+of forgetting factor and layer level on which the estimates follow
+floating-point RLS. The testbench run `low_lambda` fails on release 1.0's
+RTL and passes on main, every earlier case keeps its records, and the top's
+RTL checks pass with 29 of 30 and 18 of 20 mutants caught (run record
+`runs/gain_repair.rst`). The repaired design's layout has started from an
+empty build folder by `make signoff SIGNOFF_ARGS=--record`: the lane, which
+the repair does not touch, came out as release 1.0's (its recorded sign-off
+row unchanged, SIGNOFF PASS), while the top's layout, both kit-update ECOs
+and their sign-off runs have not finished. Until they have, main is not
+signed off, and the figures below are release 1.0's.
+
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
 clock arrival, HB4xp67 hold cells at the tree stage, the lane pictures and
