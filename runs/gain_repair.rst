@@ -99,6 +99,11 @@ Top, global route          0 overflow, setup -42.9 ps, TNS -0.69 ns, hold
                            55-bit accumulator
 =========================  ===================================================
 
+At 01:36 UTC on 2026-12-29 the top's detailed route was in its third
+iteration (19,320, 2,783 and 1,791 markers after the first three, against
+17,487, 2,457 and 1,515 in release 1.0's build), and the lane's kit-update
+ECO in its repair's clean-up route. The build stopped there with the session.
+
 The top's route chain (repair round, fix-up, join and skew passes), both
 kit-update ECOs, the top's and both ECO levels' sign-off runs, flat timing,
 the project's own checks on the routed levels and the hand-off views have
