@@ -40,6 +40,7 @@ Top, release build          GDS, four passes    +8.7 ps    0        +4.6 ps    0
 Lane ECO, release build     GDS, ECO            +32.0 ps   0        +6.6 ps    0         0      2,198
 Top ECO, release build      GDS, ECO, clock     +8.2 ps    0        +3.8 ps    0         0      8,615
 Top, gain repair            global route        -42.9 ps   -0.69    -39.9 ps   0         -      -
+Top, gain repair            detailed route      -71.5 ps   -        -25.8 ps   0         0      -
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -69,8 +70,10 @@ signoff`` rebuilt from a clean checkout for release 1.0, each with its
 recorded sign-off run (SIGNOFF PASS on all four; the ECO rows with the kit
 update's raised parasitics; release.rst). The cell area is the sign-off's
 standard-cell area without macros, where one was run. The "gain repair"
-row is the top with the repaired gain unit at global route, in the build
-that lays out the repair (gain_repair.rst, section 2).
+rows are the top with the repaired gain unit at global route and after its
+detailed route, the latter read by the repair round on its own extraction
+before it changed anything (TNS not printed there), in the build that lays
+out the repair (gain_repair.rst, section 2).
 
 The records of the runs are these.
 

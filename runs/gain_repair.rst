@@ -69,15 +69,38 @@ lane uses none of the changed formats.
 ========
 
 The repaired design is laid out by ``make -j3 SIGNOFF_ARGS=--record
-signoff`` at commit 7886a7a, from an empty build folder, on one machine with
-the committed thread counts. The build was started on 2026-12-28 and had not
-ended when this record was written. The lane had been built by ``make
-lane-abstract`` at commit f730927 just before. Its synthesized netlist is
-the same file as one synthesized with the repaired package (compared byte
-for byte), so the package's date was set back and the lane was not built a
-second time.
+signoff``, from an empty build folder, on one machine with the committed
+thread counts. The build has not ended; each invocation stops with its
+session, and the next resumes from the last stage that had ended, in the
+same build folder.
 
-The build reached the following by then.
+=====================  ===================  ==============================
+Invocation             UTC                  Commit
+=====================  ===================  ==============================
+First                  2026-12-28 22:13 to  7886a7a
+                       2026-12-29 about 02:00
+Second                 2026-12-29 02:33 to  657ad28 (records only since
+                       the end of this       7886a7a)
+                       session
+=====================  ===================  ==============================
+
+The lane had been built by ``make lane-abstract`` at commit f730927 just
+before the first invocation. Its synthesized netlist is the same file as one
+synthesized with the repaired package (compared byte for byte), so the
+package's date was set back and the lane was not built a second time.
+
+At the start of the second invocation, ``make -n`` listed the top's
+floorplan and every later stage for remaking: the lane's LEF, scan list
+and timing views are targets with an empty recipe behind the views' stamp,
+which was written 10 ms after them, and a dry run takes such a target as
+remade. A real run reads their dates again after the empty recipe (the
+lane ECO's own chain of such targets resumed at its repair, not at its
+placement), but their dates were set 10 ms after the stamp by hand, in the
+build folder, so that no doubt was left; their content was not changed.
+``make -n`` then listed the top's detailed route as the first stage.
+
+2.1 Stages ended
+----------------
 
 =========================  ===================================================
 Stage                      Result
@@ -85,8 +108,8 @@ Stage                      Result
 Lane, to views             hold repair 191 buffers (as release 1.0), views
                            with registers at 366.5 / 379.5 / 402.8 ps at SS
                            (min / mean / max, as release 1.0)
-Lane sign-off, recorded    SIGNOFF PASS, 27 passed; ``runs/signoff.csv``
-                           unchanged
+Lane sign-off, recorded    SIGNOFF PASS, 27 passed, in both invocations;
+                           ``runs/signoff.csv`` unchanged
 Outline check              starting utilization 52.83% of the synthesized
                            netlists (target 52% within 1 point), PASS
 Top, placement             61,452 cells after global-route repair
@@ -97,14 +120,75 @@ Top, global route          0 overflow, setup -42.9 ps, TNS -0.69 ns, hold
                            ps); worst setup path from ``restart_acc`` of a
                            gain lane through a BUFx3 of fanout 47 into the
                            55-bit accumulator
+Top, detailed route        0 markers (19,320, 2,783, 1,791, 88, 10, 10, ...,
+                           0; release 1.0: 17,487, 2,457, 1,515, 80, 5, 5,
+                           0), 2 h 44 min at 8 threads beside the lane ECO,
+                           26.3 GB peak (second invocation; the first had
+                           been stopped in its fourth pass)
+Lane ECO, repair, final    the repair's route met DRT-1231 at 169 markers,
+                           and its clean-up route took them to 80, 80, 80,
+                           8, 8 and 0, as release 1.0's;
+                           flow's setup +32.02 ps at SS with the raised
+                           rules (functional mode); ``eco/eco_check.py``
+                           passed with 406 other cells changed (39 added;
+                           2.32% against 4%), no macro or pin moved
+Lane ECO, views            written one corner a session
 =========================  ===================================================
 
-At 01:36 UTC on 2026-12-29 the top's detailed route was in its third
-iteration (19,320, 2,783 and 1,791 markers after the first three, against
-17,487, 2,457 and 1,515 in release 1.0's build), and the lane's kit-update
-ECO in its repair's clean-up route. The build stopped there with the session.
+The lane ECO's sign-off was also run outside make, beside the top's route
+and without recording (``signoff run signoff/bwca_lane_eco.toml -j 4`` with
+an output folder of its own, 2026-12-29 05:00 to 05:18)::
 
-The top's route chain (repair round, fix-up, join and skew passes), both
-kit-update ECOs, the top's and both ECO levels' sign-off runs, flat timing,
-the project's own checks on the routed levels and the hand-off views have
-not run yet.
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bwca_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check found every figure equal to the lane ECO's recorded row
+(setup +32.0 ps at SS, hold +6.6 ps at FF, 32.96 mW). ``make signoff``
+runs it again, recorded, once the top's ECO has ended.
+
+The lane's hand-off views of both designs were written from these
+databases (``make views-lane`` and ``make views-lane VIEWS_VARIANT=eco``,
+2026-12-29, beside the top's route). The frozen lane's clock report at SS
+gives ``clk_core`` 285.4 to 422.3 ps (136.9 ps spread), the figures of the
+integration notes, section 3, from release 1.0's views.
+
+2.2 Top repair round, in progress
+---------------------------------
+
+The top's repair round (``5_2_round``, 12 threads) read the routed
+database and planned 5 clock stages (window 711.1 to 779.1 ps at SS), split
+6 clock leaves, and inserted 61 slew buffers. Setup started at -68.3 ps
+(endpoint TNS -1.49 ns, 120 endpoints, worst into ``u_gain.accumulator[2][44]``)
+and ended at +15.35 ps after 40 Vt swaps; hold repair inserted 291 buffers
+(1,735 endpoints, worst +10.0 ps after). These are the flow's figures on
+its own extraction, not sign-off's. Release 1.0's round inserted 563 hold
+buffers and 60 slew buffers and resized 7 cells (run record "Release 1.0", section
+2.3).
+
+The round legalized 2,419 instances and routed 10,897 nets again. Its
+first route reached 1,701 markers in two passes and stopped on a pin
+without an access point (DRT-1231, ``u_gain.lp_real[2][12]`` scan input);
+the script rerouted the 44 signal nets around it, and the second route
+reached 3,412 markers in two passes and stopped on another
+(``u_ingest_fifo.mem[713]``, data input). The third attempt was routing
+when this session ended, and the build stops with it. The script allows
+four attempts before it fails the stage.
+
+Not yet run: the rest of the round and its clean-up route, the fix-up,
+join and skew passes, the top's final report and GDS, the top's and the
+top ECO's sign-off runs, the recorded lane ECO run, flat timing, the
+project's checks on the routed levels, ``signoff run --release`` on each
+level, and the top's hand-off views.
+
+2.3 Found on the way
+--------------------
+
+- During the round's legalization, ``set_placement_padding`` warned that
+  it found no instance ``u_gain.accumulator\[1\]\[16\]$_DFF_P_`` (STA-0349,
+  twice): the repair script passes the movable cells' database names to
+  ``get_cells``, and a name with escaped brackets is not matched, so that
+  cell went without the one-site padding that the other 2,418 got. The
+  script is release 1.0's; no run record names this warning, and release
+  1.0's logs were not kept, so whether its rounds met it was not read. It
+  is left as it is in this build, since a change would run the top's route
+  chain again.

@@ -62,9 +62,13 @@ RTL checks pass with 29 of 30 and 18 of 20 mutants caught (run record
 `runs/gain_repair.rst`). The repaired design's layout has started from an
 empty build folder by `make signoff SIGNOFF_ARGS=--record`: the lane, which
 the repair does not touch, came out as release 1.0's (its recorded sign-off
-row unchanged, SIGNOFF PASS), while the top's layout, both kit-update ECOs
-and their sign-off runs have not finished. Until they have, main is not
-signed off, and the figures below are release 1.0's.
+row unchanged, SIGNOFF PASS), and so did the lane's kit-update ECO (a
+sign-off run outside make, not recorded, SIGNOFF PASS with every figure
+equal to its recorded row). The top is routed with no marker and was in its
+first repair round when the build stopped; the rest of its route chain, the
+top's kit-update ECO and the top's and the ECO levels' recorded sign-off
+runs have not run. Until they have, main is not signed off, and the figures
+below are release 1.0's.
 
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
