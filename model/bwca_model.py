@@ -28,13 +28,16 @@ MSG_CONFIG = 0x40
 PACKET_LENGTH = {MSG_UPLANE: 44, MSG_CPLANE: 156, MSG_CONFIG: 28}
 
 SAMPLE_W  = 16
-P_W       = 34
-PI_W      = 36
+P_W       = 46
+PI_W      = 38
 R_W       = 18
 K_W       = 18
+KS_W      = 4
+KS_MAX    = 14
+OBS_K_W   = NUM_LAYERS * (2 * K_W + KS_W)
 W_W       = 23
 E_W       = 24
-G_W       = 40
+G_W       = 42
 ERRPOW_MAX = 65535
 R_MAX      = (1 << (R_W - 1)) - 1
 
@@ -135,6 +138,28 @@ def p_entry(p, i, j):
     return real, -imag
 
 
+def gain(recip, pi, counts):
+    """K of every layer as (real mantissa, imaginary mantissa, shift), with the
+    smallest shift up to KS_MAX that brings both parts into the mantissa."""
+    low = -(1 << (K_W - 1))
+    high = (1 << (K_W - 1)) - 1
+    k = []
+    for real, imag in pi:
+        raw_real = (recip * real) >> 21
+        raw_imag = (recip * imag) >> 21
+        shift = 0
+        while shift < KS_MAX and not (low <= raw_real >> shift <= high
+                                      and low <= raw_imag >> shift <= high):
+            shift += 1
+        if isinstance(counts, Saturations):
+            counts.observe("k raw", raw_real)
+            counts.observe("k raw", raw_imag)
+            counts.observe("k shift", shift)
+        k.append((sat(raw_real >> shift, K_W, "k", counts),
+                  sat(raw_imag >> shift, K_W, "k", counts), shift))
+    return k
+
+
 def gain_step(p, u, cfg, counts):
     """One recursion on P with layer samples u, giving (P', K, G)."""
     pi = []
@@ -164,20 +189,19 @@ def gain_step(p, u, cfg, counts):
     ilambda = cfg.ilambda
     lp = [(sat((ilambda * real) >> 15, PI_W, "lp", counts),
            sat((ilambda * imag) >> 15, PI_W, "lp", counts)) for real, imag in pi]
-    k = [(sat((recip * real) >> 21, K_W, "k", counts),
-          sat((recip * imag) >> 21, K_W, "k", counts)) for real, imag in pi]
+    k = gain(recip, pi, counts)
 
     diag = []
     for i in range(NUM_LAYERS):
         q = sat((ilambda * p["diag"][i]) >> 15, P_W, "q", counts)
-        update = (k[i][0] * lp[i][0] + k[i][1] * lp[i][1]) >> 14
+        update = (k[i][0] * lp[i][0] + k[i][1] * lp[i][1]) >> (14 - k[i][2])
         diag.append(sat(q - update, P_W, "p", counts))
     off = {}
     for (i, j), (p_real, p_imag) in p["off"].items():
         q_real = sat((ilambda * p_real) >> 15, P_W, "q", counts)
         q_imag = sat((ilambda * p_imag) >> 15, P_W, "q", counts)
-        update_real = (k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) >> 14
-        update_imag = (k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) >> 14
+        update_real = (k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) >> (14 - k[i][2])
+        update_imag = (k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) >> (14 - k[i][2])
         off[(i, j)] = (sat(q_real - update_real, P_W, "p", counts),
                        sat(q_imag - update_imag, P_W, "p", counts))
     return {"diag": diag, "off": off}, k, gamma
@@ -191,9 +215,11 @@ def lane_step(w, u, x, k, counts):
     e_imag = sat(x[1] * 32 - (y_imag >> 15), E_W, "e", counts)
     new = []
     for l in range(NUM_LAYERS):
-        k_real, k_imag = k[l]
-        new.append((sat(w[l][0] + ((e_real * k_real + e_imag * k_imag) >> 14), W_W, "w", counts),
-                    sat(w[l][1] + ((e_imag * k_real - e_real * k_imag) >> 14), W_W, "w", counts)))
+        k_real, k_imag, shift = k[l]
+        new.append((sat(w[l][0] + ((e_real * k_real + e_imag * k_imag) >> (14 - shift)),
+                        W_W, "w", counts),
+                    sat(w[l][1] + ((e_imag * k_real - e_real * k_imag) >> (14 - shift)),
+                        W_W, "w", counts)))
     return new
 
 
@@ -621,16 +647,16 @@ def positive_definite(matrix):
     return True
 
 
-def check_hermitian(rng):
+def check_hermitian(rng, cfg, scale):
     """P kept as its upper triangle must stay Hermitian and positive definite,
     and the lower triangle computed by the same rule must match its mirror
     within the rounding of K."""
     failures = 0
     worst = 0
     bound = 0
-    cfg = DEFAULT_CONFIG
+    largest_shift = 0
     counts = collections.Counter()
-    u, _ = random_observations(rng, 9792)
+    u, _ = random_observations(rng, scale)
     p = initial_p(cfg.delta)
     for n in range(NUM_RE):
         full = [[p_entry(p, i, j) for j in range(NUM_LAYERS)] for i in range(NUM_LAYERS)]
@@ -651,14 +677,18 @@ def check_hermitian(rng):
             imag = sum(full[i][j][0] * u[n][j][1] + full[i][j][1] * u[n][j][0]
                        for j in range(NUM_LAYERS)) >> 15
             lp.append(((cfg.ilambda * real) >> 15, (cfg.ilambda * imag) >> 15))
-        allowed = 4 * max(abs(part) for value in lp for part in value) // 2 ** 14 + 4
+        shift = max(shift for _, _, shift in k)
+        largest_shift = max(largest_shift, shift)
+        largest = max(abs(part) for value in lp for part in value)
+        allowed = (4 * largest << shift) // 2 ** 14 + (4 << shift)
         bound = max(bound, allowed)
         for i in range(NUM_LAYERS):
             for j in range(i):
                 q_real = (cfg.ilambda * full[i][j][0]) >> 15
                 q_imag = (cfg.ilambda * full[i][j][1]) >> 15
-                direct_real = q_real - ((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) >> 14)
-                direct_imag = q_imag - ((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) >> 14)
+                down = 14 - k[i][2]
+                direct_real = q_real - ((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) >> down)
+                direct_imag = q_imag - ((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) >> down)
                 mirror_real, mirror_imag = p_entry(new, i, j)
                 difference = max(abs(direct_real - mirror_real), abs(direct_imag - mirror_imag))
                 worst = max(worst, difference)
@@ -667,7 +697,7 @@ def check_hermitian(rng):
         p = new
     if sum(counts.values()):
         failures += 1
-    return failures, worst, bound
+    return failures, worst, bound, largest_shift
 
 
 def check_saturation():
@@ -678,7 +708,7 @@ def check_saturation():
     if sat((1 << 25) - 1, 26, "t", counts) != (1 << 25) - 1 or counts["t"] != 2:
         failures += 1
 
-    # full-scale P and samples drive PI past Q15.20, and P at its limit drives Q
+    # full-scale P and samples drive PI past Q17.20, and P at its limit drives Q
     cfg = DEFAULT_CONFIG._replace(delta=DELTA_RANGE[1])
     full = (1 << (P_W - 1)) - 1
     counts = collections.Counter()
@@ -702,12 +732,13 @@ def check_saturation():
     # a weight pushed past Q2.20 and an error past Q3.20
     counts = collections.Counter()
     w = [((1 << 22) - 10, 0)] + [(0, 0)] * 3
-    new = lane_step(w, [(32767, 0)] * NUM_LAYERS, (-32768, 0), [(1 << 16, 0)] * NUM_LAYERS, counts)
+    new = lane_step(w, [(32767, 0)] * NUM_LAYERS, (-32768, 0), [(1 << 16, 0, 0)] * NUM_LAYERS,
+                    counts)
     if counts["w"] == 0 or new[0][0] != -(1 << 22):
         failures += 1
     counts = collections.Counter()
     lane_step([(-(1 << 22), 0)] * NUM_LAYERS, [(32767, 0)] * NUM_LAYERS, (32767, 0),
-              [(0, 0)] * NUM_LAYERS, counts)
+              [(0, 0, 0)] * NUM_LAYERS, counts)
     if counts["e"] != 1:
         failures += 1
 
@@ -721,6 +752,64 @@ def check_saturation():
     return failures
 
 
+def check_gain_shift():
+    """K takes the smallest shift at which both parts fit the mantissa, and
+    clamps only at the largest shift."""
+    failures = 0
+    high = (1 << (K_W - 1)) - 1
+    low = -(1 << (K_W - 1))
+    limit = 1 << (K_W - 1 + KS_MAX)
+
+    # raw K, the K expected and whether the mantissa clamps
+    table = [((high, low), (high, low, 0), 0),
+             ((high + 1, 0), (1 << 16, 0, 1), 0),
+             ((0, low - 1), (0, -(1 << 16) - 1, 1), 0),
+             ((5, -7 << 20), (0, -7 << 14, 6), 0),
+             ((limit - 1, 3), (high, 0, KS_MAX), 0),
+             ((-limit, limit - 1), (low, high, KS_MAX), 0),
+             ((limit, -limit - 1), (high, low, KS_MAX), 2)]
+
+    # R of 2^16 makes the raw parts PI / 32
+    for (raw_real, raw_imag), expected, clamps in table:
+        counts = Saturations()
+        k = gain(1 << 16, [(raw_real << 5, raw_imag << 5)], counts)
+        if k != [expected] or counts["k"] != clamps:
+            failures += 1
+        if counts.peaks["k shift"] != expected[2] \
+                or counts.peaks["k raw"] != max(abs(raw_real), abs(raw_imag)):
+            failures += 1
+
+    # a shifted K updates W as its value KM 2^S
+    counts = Saturations()
+    u = [(1000, -2000)] * NUM_LAYERS
+    x = (1234, -4321)
+    shifted = lane_step([(0, 0)] * NUM_LAYERS, u, x, [(-301, 77, 9)] * NUM_LAYERS, counts)
+    e_real, e_imag = x[0] * 32, x[1] * 32
+    k_real, k_imag = -301 << 9, 77 << 9
+    expected = ((e_real * k_real + e_imag * k_imag) >> 14,
+                (e_imag * k_real - e_real * k_imag) >> 14)
+    if shifted != [expected] * NUM_LAYERS or sum(counts.values()):
+        failures += 1
+    return failures
+
+
+def package_value(text, name, found):
+    """A localparam of the package, as a number or as an expression of
+    localparams already read."""
+    match = re.search(r"\b%s\s*=\s*([^;]+);" % name, text)
+    if match is None:
+        return None
+    expression = match.group(1).strip()
+    literal = re.fullmatch(r"(?:\d+'(h|d))?([0-9A-Fa-f_]+)", expression)
+    if literal is not None:
+        return int(literal.group(2).replace("_", ""), 16 if literal.group(1) == "h" else 10)
+    expression = re.sub(r"\b[A-Za-z_]\w*\b",
+                        lambda word: str(found.get(word.group(0), word.group(0))), expression)
+    if not re.fullmatch(r"[0-9\s()+*-]+", expression):
+        return None
+    return eval(expression, {"__builtins__": {}})
+
+
 def check_package(path):
     """The defaults of the shared package must equal the model's."""
     if not os.path.exists(path):
@@ -731,14 +820,16 @@ def check_package(path):
                 "DEFAULT_ILAMBDA": DEFAULT_CONFIG.ilambda, "DEFAULT_DELTA": DEFAULT_CONFIG.delta,
                 "DEFAULT_T_PASS": DEFAULT_CONFIG.t_pass, "DEFAULT_T_WARN": DEFAULT_CONFIG.t_warn,
                 "NUM_ELEMENTS": NUM_ELEMENTS, "NUM_LAYERS": NUM_LAYERS, "NUM_RE": NUM_RE,
-                "P_W": P_W, "PI_W": PI_W, "R_W": R_W, "K_W": K_W, "W_W": W_W, "E_W": E_W}
+                "P_W": P_W, "PI_W": PI_W, "G_W": G_W, "R_W": R_W, "K_W": K_W, "KS_W": KS_W,
+                "KS_MAX": KS_MAX, "OBS_K_W": OBS_K_W, "W_W": W_W, "E_W": E_W}
     failures = []
+    found = {}
     for name, value in expected.items():
-        match = re.search(r"\b%s\s*=\s*(?:\d+'(h|d))?([0-9A-Fa-f_]+)" % name, text)
-        if match is None:
+        got = package_value(text, name, found)
+        if got is None:
             failures.append(name + " missing")
             continue
-        got = int(match.group(2).replace("_", ""), 16 if match.group(1) == "h" else 10)
+        found[name] = got
         if got != value:
             failures.append("%s is %d, model %d" % (name, got, value))
     return len(failures), ", ".join(failures) or "defaults and widths agree"
@@ -750,12 +841,21 @@ def self_test():
     result = check_bfp(rng)
     print("BFP round trip             %s" % ("pass" if result == 0 else "FAIL (%d)" % result))
     total += result
-    result, worst, bound = check_hermitian(rng)
+    result, worst, bound, _ = check_hermitian(rng, DEFAULT_CONFIG, 9792)
     print("Hermitian P                %s (direct lower triangle within %d LSB of the mirror,"
           " K rounding allows %d)" % ("pass" if result == 0 else "FAIL (%d)" % result, worst, bound))
     total += result
+    low_lambda = DEFAULT_CONFIG._replace(lambda_=65536, ilambda=65536, delta=DELTA_RANGE[1])
+    result, worst, bound, shift = check_hermitian(rng, low_lambda, 32)
+    print("Hermitian P, K shifted     %s (lambda 0.5, samples of 32 LSB, K shifts up to %d,"
+          " within %d LSB, K rounding allows %d)"
+          % ("pass" if result == 0 else "FAIL (%d)" % result, shift, worst, bound))
+    total += result
     result = check_saturation()
     print("saturation counts          %s" % ("pass" if result == 0 else "FAIL (%d)" % result))
+    total += result
+    result = check_gain_shift()
+    print("K mantissa and shift       %s" % ("pass" if result == 0 else "FAIL (%d)" % result))
     total += result
     package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "bwca_pkg.sv")
     result, text = check_package(package)
@@ -777,8 +877,10 @@ def write_trace(block, path):
             k_word = 0
             for l in range(NUM_LAYERS):
                 u_word |= ((u[l][0] & 0xFFFF) | ((u[l][1] & 0xFFFF) << 16)) << (32 * l)
-                k_word |= ((k[l][0] & 0x3FFFF) | ((k[l][1] & 0x3FFFF) << 18)) << (36 * l)
-            lines.append("%d %d %032x %036x %08x" % (index, n, u_word, k_word, gamma))
+                k_word |= ((k[l][0] & 0x3FFFF) | ((k[l][1] & 0x3FFFF) << 18)
+                           | (k[l][2] << 36)) << (40 * l)
+            lines.append("%d %d %032x %040x %011x" % (index, n, u_word, k_word,
+                                                       gamma & ((1 << G_W) - 1)))
         for e in range(NUM_ELEMENTS):
             for l in range(NUM_LAYERS):
                 real, imag = rb["weights"][e][l]

@@ -6,6 +6,7 @@
 import argparse
 import collections
 import math
+import multiprocessing
 import random
 import sys
 
@@ -19,8 +20,11 @@ TOL_FIXED_APPLIED = 0.0110
 TOL_FLOAT_APPLIED = 0.0110
 TOL_FIXED_FLOAT   = 0.0002
 
-HEADROOM = (("pi", 36), ("lp", 36), ("gamma", 40), ("k", 18), ("q", 34), ("p", 34),
+# Bits of each quantity, with K by its raw value before the shift, which the
+# mantissa and the largest shift hold in 32 bits.
+HEADROOM = (("pi", 38), ("lp", 38), ("gamma", 42), ("k raw", 32), ("q", 46), ("p", 46),
             ("e", 24), ("w", 23))
+K_SHIFT_MAX = 14
 
 
 def to_complex(sample):
@@ -37,8 +41,16 @@ def float_rls(u, x, lambda_value, delta_value):
         pi = [sum(p[i][j] * v[j] for j in range(size)) for i in range(size)]
         gamma = lambda_value + sum(v[i].conjugate() * pi[i] for i in range(size)).real
         k = [value / gamma for value in pi]
-        p = [[(p[i][j] - k[i] * pi[j].conjugate()) / lambda_value for j in range(size)]
-             for i in range(size)]
+
+        # upper triangle, mirrored so that rounding cannot make P non-Hermitian
+        update = [[0j] * size for _ in range(size)]
+        for i in range(size):
+            update[i][i] = complex(((p[i][i] - k[i] * pi[i].conjugate()) / lambda_value).real)
+            for j in range(i + 1, size):
+                update[i][j] = (p[i][j] - k[i] * pi[j].conjugate()) / lambda_value
+                update[j][i] = update[i][j].conjugate()
+        p = update
+
         for e, element in enumerate(x):
             w = weights[e]
             error = to_complex(element[n]) - sum(w[l] * v[l] for l in range(size))
@@ -102,7 +114,8 @@ def self_test():
     """The floating-point recursion must reach the closed-form fit."""
     rng = random.Random(7)
     worst = 0.0
-    for lambda_value, delta_value in ((0.99, 4.0), (0.90, 4.0), (0.95, 0.5)):
+    for lambda_value, delta_value in ((0.99, 4.0), (0.90, 4.0), (0.95, 0.5), (0.7, 4.0),
+                                      (0.5, 4.0)):
         u = [[(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(NUM_LAYERS)]
              for _ in range(168)]
         x = [[(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(168)]
@@ -113,53 +126,98 @@ def self_test():
             for l in range(NUM_LAYERS):
                 worst = max(worst, abs(recursive[e][l] - closed[e][l]))
     passed = worst < 1e-7
-    print("float RLS against closed form  %s (largest difference %.2e)"
+    print("float RLS against closed form  %s (lambda 0.5 to 0.99, largest difference %.2e)"
           % ("pass" if passed else "FAIL", worst))
     return 0 if passed else 1
 
 
-# Configurations and layer levels of the range table, and how close the
-# fixed-point weights must stay to floating point to count as following it
-# (an eighth of the pass radius of the default t_pass).
-RANGE_LAMBDAS   = (0.5, 0.7, 0.8, 0.85, 0.9, 0.95, 0.99, 1.0)
-RANGE_EXPONENTS = (0, 1, 3, 5, 7)
+# Configurations and layer levels of the range table, as U-plane exponent and
+# mantissa bits, and how close the fixed-point weights must stay to floating
+# point to count as following it (an eighth of the pass radius of the default
+# t_pass).
+RANGE_LAMBDAS   = (0.5, 0.6, 0.7, 0.8, 0.85, 0.9, 0.95, 0.99, 1.0)
+RANGE_LEVELS    = ((0, 6), (0, 7), (0, 8)) + tuple((exponent, 9) for exponent in range(8))
 RANGE_DELTAS    = (1.0, 4.0, 32.0)
-RANGE_SEEDS     = (1, 2)
+RANGE_SEEDS     = (1, 2, 3, 4)
 RANGE_FOLLOW    = 0.002
+RANGE_PROCESSES = 8
+
+
+def rounded_grades(estimate, configured, cfg, model):
+    """Grades of floating-point weights rounded to Q2.20, by the model's scoring."""
+    limit = 1 << (model.W_W - 1)
+    grades = []
+    for e, layers in enumerate(estimate):
+        for l, weight in enumerate(layers):
+            parts = [min(limit - 1, max(-limit, math.floor(part * W_SCALE + 0.5)))
+                     for part in (weight.real, weight.imag)]
+            grades.append(model.score(parts, configured[e][l], cfg)[1])
+    return grades
+
+
+def range_run(job):
+    """One run of the range table, as (passes on float, passes on fixed,
+    follows float, saturated quantities, largest K shift)."""
+    import bwca_model as model
+    import gen_cases
+    lambda_value, (exponent, bits), delta_value, seed = job
+    cfg = gen_cases.config(0, lambda_value, delta_value)
+    cfg = cfg._replace(lambda_=min(cfg.lambda_, 1 << 17), ilambda=min(cfg.ilambda, 1 << 16),
+                       delta=min(cfg.delta, model.DELTA_RANGE[1]))
+    signal = gen_cases.ExactSignal(random.Random(seed * 1000 + 10 * exponent + bits), exponent,
+                                   bits)
+    counts = model.Saturations()
+    fixed = model.analyze(signal.u, signal.x, cfg, counts)
+    estimate = float_rls(signal.u, signal.x, cfg.lambda_ / 2.0 ** 17, cfg.delta / W_SCALE)
+
+    float_pass = not any(rounded_grades(estimate, signal.configured, cfg, model))
+    fixed_pass = not any(model.score(fixed[e][l], signal.configured[e][l], cfg)[1]
+                         for e in range(len(fixed)) for l in range(NUM_LAYERS))
+    worst = max(abs(complex(*fixed[e][l]) / W_SCALE - estimate[e][l])
+                for e in range(len(fixed)) for l in range(NUM_LAYERS))
+    saturated = frozenset(name for name, count in counts.items() if count)
+    return float_pass, fixed_pass, worst <= RANGE_FOLLOW, saturated, counts.peaks["k shift"]
 
 
 def range_table():
     """Fixed point against floating point on exact captures over the
-    accepted lambdas and the layer exponents of the U-plane."""
-    import bwca_model as model
-    import gen_cases
-    print("Runs that follow floating-point RLS within %.3f, of %d, and the"
-          " quantities that saturate" % (RANGE_FOLLOW, len(RANGE_DELTAS) * len(RANGE_SEEDS)))
-    print("%-7s %s" % ("lambda", " ".join("%-16s" % ("exponent %d" % e) for e in RANGE_EXPONENTS)))
+    accepted lambdas and the layer levels of the U-plane."""
+    runs = len(RANGE_DELTAS) * len(RANGE_SEEDS)
+    jobs = [(lambda_value, level, delta_value, seed) for lambda_value in RANGE_LAMBDAS
+            for level in RANGE_LEVELS for delta_value in RANGE_DELTAS for seed in RANGE_SEEDS]
+    with multiprocessing.Pool(min(RANGE_PROCESSES, multiprocessing.cpu_count())) as pool:
+        results = pool.map(range_run, jobs, chunksize=4)
+
+    print("Runs of %d (delta %s, %d seeds) whose weights grade pass on every layer, in"
+          % (runs, ", ".join("%g" % d for d in RANGE_DELTAS), len(RANGE_SEEDS)))
+    print("floating point rounded to Q2.20 and in fixed point, that follow floating point")
+    print("within %.3f, the largest K shift and the quantities that saturate"
+          % RANGE_FOLLOW)
+    rule = "=" * 6 + " " + "=" * 5 + " " + "=" * 8 + " " + "=" * 8 + " " + "=" * 5 + " " \
+        + "=" * 5 + " " + "=" * 6 + " " + "=" * 7 + " " + "=" * 11
+    print(rule)
+    print("%-6s %5s %8s %8s %5s %5s %6s %7s %s" % ("Lambda", "Peak", "Exponent", "Mantissa",
+                                                   "Float", "Fixed", "Follow", "K shift",
+                                                   "Saturations"))
+    print(rule)
+    index = 0
+    float_only = 0
     for lambda_value in RANGE_LAMBDAS:
-        cells = []
-        for exponent in RANGE_EXPONENTS:
-            follow = 0
-            saturated = set()
-            for delta_value in RANGE_DELTAS:
-                for seed in RANGE_SEEDS:
-                    cfg = gen_cases.config(0, lambda_value, delta_value)
-                    cfg = cfg._replace(lambda_=min(cfg.lambda_, 1 << 17),
-                                       ilambda=min(cfg.ilambda, 1 << 16),
-                                       delta=min(cfg.delta, model.DELTA_RANGE[1]))
-                    rng = random.Random(seed * 1000 + exponent)
-                    signal = gen_cases.ExactSignal(rng, exponent)
-                    counts = model.Saturations()
-                    fixed = model.analyze(signal.u, signal.x, cfg, counts)
-                    estimate = float_rls(signal.u, signal.x, cfg.lambda_ / 2.0 ** 17,
-                                         cfg.delta / W_SCALE)
-                    worst = max(abs(complex(*fixed[e][l]) / W_SCALE - estimate[e][l])
-                                for e in range(len(fixed)) for l in range(NUM_LAYERS))
-                    follow += worst <= RANGE_FOLLOW
-                    saturated.update(name for name, count in counts.items() if count)
-            cells.append("%d %-14s" % (follow, ",".join(sorted(saturated)) or "-"))
-        print("%-7.2f %s" % (lambda_value, " ".join(cells)))
-    return 0
+        for exponent, bits in RANGE_LEVELS:
+            cell = results[index:index + runs]
+            index += runs
+            float_only += sum(1 for float_pass, fixed_pass, _, _, _ in cell
+                              if float_pass and not fixed_pass)
+            saturated = set().union(*(run[3] for run in cell))
+            print("%6.2f %5s %8d %8d %5d %5d %6d %7d %s"
+                  % (lambda_value, "2^%d" % (exponent + bits - 1), exponent, bits,
+                     sum(run[0] for run in cell), sum(run[1] for run in cell),
+                     sum(run[2] for run in cell), max(run[4] for run in cell),
+                     ",".join(sorted(saturated)) or "-"))
+    print(rule)
+    print("runs that pass on floating point and not on fixed point: %s"
+          % (float_only or "none"))
+    return 1 if float_only else 0
 
 
 def main():
@@ -206,15 +264,21 @@ def main():
           % (TOL_FIXED_APPLIED, TOL_FIXED_FLOAT, TOL_FLOAT_APPLIED))
 
     # headroom of the recursion over all cases
-    rule = "=" * 10 + " " + "=" * 6 + " " + "=" * 12 + " " + "=" * 12 + " " + "=" * 8
+    rule = "=" * 10 + " " + "=" * 6 + " " + "=" * 15 + " " + "=" * 15 + " " + "=" * 8
     print(rule)
-    print("%-10s %6s %12s %12s %8s" % ("Quantity", "Bits", "Limit", "Peak", "Headroom"))
+    print("%-10s %6s %15s %15s %8s" % ("Quantity", "Bits", "Limit", "Peak", "Headroom"))
     print(rule)
     for name, bits in HEADROOM:
         limit = 1 << (bits - 1)
         peak = peaks[name]
-        print("%-10s %6d %12d %12d %7.1f b" % (name, bits, limit, peak,
+        print("%-10s %6d %15d %15d %7.1f b" % (name, bits, limit, peak,
                                                 math.log2(limit / peak) if peak else float("inf")))
+
+        # each step of the shift is one bit of the raw K
+        if name == "k raw":
+            shift = peaks["k shift"]
+            print("%-10s %6d %15d %15d %7.1f b" % ("k shift", 4, K_SHIFT_MAX, shift,
+                                                    K_SHIFT_MAX - shift))
     print(rule)
     print("result: %s" % ("pass" if failures == 0 else "FAIL"))
     return 1 if failures else 0

@@ -163,9 +163,9 @@ class Signal:
 class ExactSignal(Signal):
     """Captures that are exactly the weighted sums of the layers, with the
     weights drawn per part on the Q0.15 grid and configured as applied, and
-    layers at a fixed exponent with random 9-bit mantissas."""
+    layers at a fixed exponent with random mantissas of up to 9 bits."""
 
-    def __init__(self, rng, exponent):
+    def __init__(self, rng, exponent, mantissa_bits=9):
         self.perturb = {}
         self.clipped = 0
         self.redrawn = 0
@@ -177,9 +177,10 @@ class ExactSignal(Signal):
 
         self.u_packets = {}
         self.u = [[None] * model.NUM_LAYERS for _ in range(model.NUM_RE)]
+        half = 1 << (mantissa_bits - 1)
         for s in range(model.NUM_SYMBOLS):
             for l in range(model.NUM_LAYERS):
-                mantissas = [rng.randint(-256, 255) for _ in range(2 * model.NUM_SUBCARRIERS)]
+                mantissas = [rng.randint(-half, half - 1) for _ in range(2 * model.NUM_SUBCARRIERS)]
                 self.u_packets[(s, l)] = (exponent, mantissas)
                 restored = model.decompress(exponent, mantissas)
                 for c in range(model.NUM_SUBCARRIERS):
@@ -234,9 +235,7 @@ def recip_of(gamma):
 
 
 def gain_of(pi, recip):
-    counts = model.Saturations()
-    return [(model.sat((recip * real) >> 21, model.K_W, "k", counts),
-             model.sat((recip * imag) >> 21, model.K_W, "k", counts)) for real, imag in pi]
+    return model.gain(recip, pi, model.Saturations())
 
 
 def lane_shares(p, u, cfg):
@@ -730,18 +729,26 @@ def case_reset():
 
 
 # Lambda 0.8 with layers at about -24 dBFS: the inverse covariance reaches
-# several hundred, far above delta.
-LOW_LAMBDA = model.Config(rb_tag=0x0F04, lambda_=104858, ilambda=40960, delta=4194304,
-                          t_pass=16, t_warn=256)
+# several hundred, far above delta. Lambda 0.85 with layers at about -42 dBFS,
+# and lambda 0.5 at the largest delta with layers at about -24 dBFS, drive
+# |k| past 30 and P past 7000, beyond Q3.14 and Q13.20.
+LOW_LAMBDA = (
+    (model.Config(rb_tag=0x0F04, lambda_=104858, ilambda=40960, delta=4194304,
+                  t_pass=16, t_warn=256), 3),
+    (model.Config(rb_tag=0x0F05, lambda_=111411, ilambda=38551, delta=4194304,
+                  t_pass=16, t_warn=256), 0),
+    (model.Config(rb_tag=0x0F06, lambda_=65536, ilambda=65536, delta=33554431,
+                  t_pass=16, t_warn=256), 3))
 
 
 def case_low_lambda():
     case = Case("low_lambda", 1007)
-    signal = ExactSignal(case.rng, 3)
-    case.begin("RB 0", LOW_LAMBDA, signal)
-    case.emit(case.packets.config(LOW_LAMBDA))
-    for packet in case.packets.rb(signal):
-        case.emit(packet)
+    for index, (cfg, exponent) in enumerate(LOW_LAMBDA):
+        signal = ExactSignal(case.rng, exponent)
+        case.begin("RB %d" % index, cfg, signal)
+        case.emit(case.packets.config(cfg))
+        for packet in case.packets.rb(signal):
+            case.emit(packet)
     return case
 
 

@@ -313,7 +313,7 @@ module bwca
   logic [ILAMBDA_W-1:0] gain_ilambda;
   logic [DELTA_W-1:0]   gain_delta;
   logic [127:0]         gain_u_out;
-  logic [143:0]         gain_k_out;
+  logic [OBS_K_W-1:0]   gain_k_out;
 
   // enable register beside the gate
   always_ff @(posedge clk_core) begin
@@ -369,12 +369,12 @@ module bwca
   // ==========================================================================
   // Two stages from u_out and k_out to the lane pins. Each stage loads only
   // in the cycle after the one before it could have changed.
-  logic         bcast_load1;
-  logic         bcast_load2;
-  logic [127:0] bcast_u1;
-  logic [143:0] bcast_k1;
-  logic [127:0] obs_u;
-  logic [143:0] obs_k;
+  logic               bcast_load1;
+  logic               bcast_load2;
+  logic [127:0]       bcast_u1;
+  logic [OBS_K_W-1:0] bcast_k1;
+  logic [127:0]       obs_u;
+  logic [OBS_K_W-1:0] obs_k;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin

@@ -12,13 +12,15 @@ module bwca_gain (
   input  logic [16:0]  ilambda,
   input  logic [25:0]  delta,
   output logic [127:0] u_out,
-  output logic [143:0] k_out
+  output logic [159:0] k_out
 );
 
   import bwca_pkg::*;
 
   localparam int LANES   = NUM_LAYERS;
-  localparam int ACC_W   = 55;
+  localparam int A_W     = P_W;
+  localparam int ACC_W   = 65;
+  localparam int KRAW_W  = 34;
   localparam int K_DELAY = GAIN_K_OUT - GAIN_U_OUT;
 
   // ==========================================================================
@@ -31,7 +33,7 @@ module bwca_gain (
   localparam int LP_ISSUE    = 22;   // 2 cycles
   localparam int Q_ISSUE     = 24;   // 4 cycles, one owned word each
   localparam int K_ISSUE     = 42;   // 2 cycles, recip ready from cycle 41
-  localparam int P_ISSUE     = 46;   // 8 cycles, two per owned word
+  localparam int P_ISSUE     = 47;   // 8 cycles, two per owned word, after both k parts
   localparam int IDLE_ISSUE  = 127;
 
   // ==========================================================================
@@ -135,15 +137,17 @@ module bwca_gain (
   // ==========================================================================
   // Storage
   // ==========================================================================
-  logic [P_W-1:0]  p_word  [16];
-  logic [31:0]     u_ring  [LANES];
-  logic [PI_W-1:0] pi_real [LANES];
-  logic [PI_W-1:0] pi_imag [LANES];
-  logic [PI_W-1:0] lp_real [LANES];
-  logic [PI_W-1:0] lp_imag [LANES];
-  logic [17:0]     k_real  [LANES];
-  logic [17:0]     k_imag  [LANES];
-  logic [16:0]     recip;
+  logic [P_W-1:0]    p_word     [16];
+  logic [31:0]       u_ring     [LANES];
+  logic [PI_W-1:0]   pi_real    [LANES];
+  logic [PI_W-1:0]   pi_imag    [LANES];
+  logic [PI_W-1:0]   lp_real    [LANES];
+  logic [PI_W-1:0]   lp_imag    [LANES];
+  logic [KRAW_W-1:0] k_raw_real [LANES];
+  logic [K_W-1:0]    k_real     [LANES];
+  logic [K_W-1:0]    k_imag     [LANES];
+  logic [KS_W-1:0]   k_shift    [LANES];
+  logic [16:0]       recip;
 
   // u rotates by one layer every second pi cycle and is home again after
   // eight steps, in time for gamma and u_out.
@@ -171,6 +175,7 @@ module bwca_gain (
   logic        restart_next [LANES];
   preset_t     preset_next  [LANES];
   logic [1:0]  word_next    [LANES];
+  logic [KS_W-1:0] shift_next [LANES];
   post_t       post_next    [LANES];
   logic [PI_W-1:0] lp_bus;
   logic [17:0]     k_bus;
@@ -199,6 +204,7 @@ module bwca_gain (
       restart_next[m] = 1'b0;
       preset_next[m]  = PRESET_ZERO;
       word_next[m]    = 2'd0;
+      shift_next[m]   = '0;
       post_next[m]    = POST_NONE;
 
       // pi = P u, one column of row m per two cycles
@@ -265,8 +271,9 @@ module bwca_gain (
         post_next[m]    = int'(issue) == K_ISSUE ? POST_K_REAL : POST_K_IMAG;
       end
 
-      // P' = Q - k lp^H, subtracted from a preset of Q 2^14 + 2^14 - 1 so
-      // that the floor of the product sum comes out of a single shift
+      // P' = Q - k lp^H with k = K 2^S, subtracted from a preset of
+      // Q 2^(14-S) + 2^(14-S) - 1 so that the floor of the product sum
+      // comes out of a single shift. S is that of the k in use.
       if (int'(issue) >= P_ISSUE && int'(issue) < P_ISSUE + 8) begin
         offset = int'(issue) - P_ISSUE;
         step   = offset / 2;
@@ -285,9 +292,11 @@ module bwca_gain (
         if (step == 0 || step > m) begin
           b_source[m]    = half != 0 ? B_K_IMAG : B_K_REAL;
           negate_next[m] = 1'b1;
+          shift_next[m]  = k_shift[m];
         end else begin
           b_source[m]    = B_K_BUS;
           negate_next[m] = half == 0;
+          shift_next[m]  = k_shift[step - 1];
         end
       end
     end
@@ -315,32 +324,32 @@ module bwca_gain (
   // Lanes
   // ==========================================================================
   logic [ACC_W-1:0] accumulator [LANES];
-  logic [PI_W-1:0]  result      [LANES];
+  logic [A_W-1:0]   result      [LANES];
   post_t            post_result;
 
   for (genvar m = 0; m < LANES; m++) begin : g_lane
 
     // ------------------------------------------------------------ operands
-    logic [PI_W-1:0] row_entry [8];
-    logic [PI_W-1:0] a_next;
-    logic [17:0]     b_next;
+    logic [A_W-1:0] row_entry [8];
+    logic [A_W-1:0] a_next;
+    logic [17:0]    b_next;
 
     always_comb begin
       for (int e = 0; e < 8; e++) begin
-        row_entry[e] = PI_W'($signed(p_word[row_word(m, e / 2, e % 2)]));
+        row_entry[e] = p_word[row_word(m, e / 2, e % 2)];
       end
       if (first_flag) begin
-        row_entry[2 * m] = PI_W'($signed(delta));
+        row_entry[2 * m] = A_W'($signed(delta));
       end
     end
 
     always_comb begin
       case (a_source[m])
-        A_PI_REAL: a_next = pi_real[m];
-        A_PI_IMAG: a_next = pi_imag[m];
-        A_LP_REAL: a_next = lp_real[m];
-        A_LP_IMAG: a_next = lp_imag[m];
-        A_LP_BUS:  a_next = lp_bus;
+        A_PI_REAL: a_next = A_W'($signed(pi_real[m]));
+        A_PI_IMAG: a_next = A_W'($signed(pi_imag[m]));
+        A_LP_REAL: a_next = A_W'($signed(lp_real[m]));
+        A_LP_IMAG: a_next = A_W'($signed(lp_imag[m]));
+        A_LP_BUS:  a_next = A_W'($signed(lp_bus));
         default:   a_next = row_entry[a_source[m][2:0]];
       endcase
     end
@@ -351,21 +360,24 @@ module bwca_gain (
         B_U_IMAG:  b_next = 18'($signed(u_ring[m][31:16]));
         B_ILAMBDA: b_next = {1'b0, ilambda};
         B_RECIP:   b_next = {1'b0, recip};
-        B_K_REAL:  b_next = k_real[m];
-        B_K_IMAG:  b_next = k_imag[m];
+        B_K_REAL:  b_next = 18'($signed(k_real[m]));
+        B_K_IMAG:  b_next = 18'($signed(k_imag[m]));
         default:   b_next = k_bus;
       endcase
     end
 
     // ------------------------------------------------------------ stage 1
-    logic [PI_W-1:0]  a_operand;
+    logic [A_W-1:0]   a_operand;
     logic [17:0]      b_operand;
     logic             negate;
     logic             zero;
     logic             restart_issue;
     preset_t          preset_issue;
     logic [1:0]       word_issue;
+    logic [KS_W-1:0]  shift_issue;
     post_t            post_issue;
+    logic [P_W-1:0]   own_word;
+    logic [ACC_W-1:0] preset_value;
     logic [ACC_W-1:0] sum_word;
     logic [ACC_W-1:0] carry_word;
 
@@ -377,6 +389,7 @@ module bwca_gain (
       restart_issue <= restart_next[m];
       preset_issue  <= preset_next[m];
       word_issue    <= word_next[m];
+      shift_issue   <= shift_next[m];
     end
 
     always_ff @(posedge clk) begin
@@ -387,14 +400,36 @@ module bwca_gain (
       end
     end
 
+    // preset of a restart
+    always_comb begin
+      own_word = p_word[owned_word(m, 0)];
+      for (int k = 1; k < 4; k++) begin
+        if (int'(word_issue) == k) begin
+          own_word = p_word[owned_word(m, k)];
+        end
+      end
+    end
+
+    always_comb begin
+      logic [4:0] low_bits;
+      low_bits = 5'd14 - 5'(shift_issue);
+      case (restart_issue ? preset_issue : PRESET_ZERO)
+        PRESET_LAMBDA: preset_value = ACC_W'(lambda) << 18;
+        PRESET_WORD:   preset_value = (ACC_W'($signed(own_word)) << low_bits)
+                                    | ((ACC_W'(1) << low_bits) - ACC_W'(1));
+        default:       preset_value = '0;
+      endcase
+    end
+
     bwca_gain_booth #(
-      .A_WIDTH (PI_W),
+      .A_WIDTH (A_W),
       .WIDTH   (ACC_W)
     ) u_booth (
       .multiplicand (a_operand),
       .multiplier   (b_operand),
       .negate       (negate),
       .zero         (zero),
+      .addend       (preset_value),
       .sum_word     (sum_word),
       .carry_word   (carry_word)
     );
@@ -403,10 +438,9 @@ module bwca_gain (
     logic [ACC_W-1:0] sum_reg;
     logic [ACC_W-1:0] carry_reg;
     logic             restart_acc;
-    preset_t          preset_acc;
     logic [1:0]       word_acc;
+    logic [KS_W-1:0]  shift_acc;
     post_t            post_acc;
-    logic [ACC_W-1:0] preset_value;
     logic [ACC_W-1:0] base;
     logic [ACC_W-1:0] partial_sum;
     logic [ACC_W-1:0] partial_carry;
@@ -415,8 +449,8 @@ module bwca_gain (
       sum_reg     <= sum_word;
       carry_reg   <= carry_word;
       restart_acc <= restart_issue;
-      preset_acc  <= preset_issue;
       word_acc    <= word_issue;
+      shift_acc   <= shift_issue;
     end
 
     always_ff @(posedge clk) begin
@@ -427,26 +461,7 @@ module bwca_gain (
       end
     end
 
-    logic [P_W-1:0] own_word;
-
-    always_comb begin
-      own_word = p_word[owned_word(m, 0)];
-      for (int k = 1; k < 4; k++) begin
-        if (int'(word_acc) == k) begin
-          own_word = p_word[owned_word(m, k)];
-        end
-      end
-    end
-
-    always_comb begin
-      case (preset_acc)
-        PRESET_LAMBDA: preset_value = ACC_W'(lambda) << 18;
-        PRESET_WORD:   preset_value = (ACC_W'($signed(own_word)) << 14) | ACC_W'(16383);
-        default:       preset_value = '0;
-      endcase
-    end
-
-    assign base          = restart_acc ? preset_value : accumulator[m];
+    assign base          = restart_acc ? '0 : accumulator[m];
     assign partial_sum   = base ^ sum_reg ^ carry_reg;
     assign partial_carry = ((base & sum_reg) | (base & carry_reg) | (sum_reg & carry_reg)) << 1;
 
@@ -455,11 +470,15 @@ module bwca_gain (
     end
 
     // ------------------------------------------------------------ result
-    post_t      post_here;
-    logic [1:0] word_here;
+    post_t           post_here;
+    logic [1:0]      word_here;
+    logic [KS_W-1:0] shift_here;
+    logic [KRAW_W-1:0] k_raw;
+    logic [KS_W-1:0]   k_exponent;
 
     always_ff @(posedge clk) begin
-      word_here <= word_acc;
+      word_here  <= word_acc;
+      shift_here <= shift_acc;
     end
 
     always_ff @(posedge clk) begin
@@ -470,33 +489,53 @@ module bwca_gain (
       end
     end
 
+    logic [ACC_W-1:0] p_aligned;
+
+    assign p_aligned = $signed(accumulator[m]) >>> (4'd14 - shift_here);
+
     always_comb begin
       case (post_here)
-        POST_K_REAL, POST_K_IMAG: result[m] = saturate(accumulator[m], 21, 18);
-        POST_Q:                   result[m] = saturate(accumulator[m], 15, P_W);
-        POST_P:                   result[m] = saturate(accumulator[m], 14, P_W);
-        default:                  result[m] = saturate(accumulator[m], 15, PI_W);
+        POST_Q:  result[m] = saturate(accumulator[m], 15, P_W);
+        POST_P:  result[m] = saturate(p_aligned, 0, P_W);
+        default: result[m] = saturate(accumulator[m], 15, PI_W);
       endcase
+    end
+
+    // k = R pi / 2^21 exactly, then both parts shifted by the smallest S
+    // that leaves them in K_W bits
+    assign k_raw = KRAW_W'($signed(accumulator[m]) >>> 21);
+
+    always_comb begin
+      logic [KRAW_W-1:0] signs;
+      signs      = (k_raw ^ (k_raw << 1)) | (k_raw_real[m] ^ (k_raw_real[m] << 1));
+      k_exponent = '0;
+      for (int b = K_W; b < KRAW_W; b++) begin
+        if (signs[b]) begin
+          k_exponent = KS_W'(b - K_W + 1 > KS_MAX ? KS_MAX : b - K_W + 1);
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
       if (post_here == POST_PI_REAL) begin
-        pi_real[m] <= result[m];
+        pi_real[m] <= result[m][PI_W-1:0];
       end
       if (post_here == POST_PI_IMAG) begin
-        pi_imag[m] <= result[m];
+        pi_imag[m] <= result[m][PI_W-1:0];
       end
       if (post_here == POST_LP_REAL) begin
-        lp_real[m] <= result[m];
+        lp_real[m] <= result[m][PI_W-1:0];
       end
       if (post_here == POST_LP_IMAG) begin
-        lp_imag[m] <= result[m];
+        lp_imag[m] <= result[m][PI_W-1:0];
       end
       if (post_here == POST_K_REAL) begin
-        k_real[m] <= result[m][17:0];
+        k_raw_real[m] <= k_raw;
       end
       if (post_here == POST_K_IMAG) begin
-        k_imag[m] <= result[m][17:0];
+        k_real[m]  <= k_mantissa(k_raw_real[m], k_exponent);
+        k_imag[m]  <= k_mantissa(k_raw, k_exponent);
+        k_shift[m] <= k_exponent;
       end
     end
 
@@ -528,13 +567,14 @@ module bwca_gain (
                           | (gamma_carry[0] & accumulator[3])) << 1;
   assign gamma_total    = gamma_sum[1] + gamma_carry[1];
 
+  // |G| < 2^40 + 2^21, so G_W bits of the sum hold it exactly
   bwca_gain_div #(
-    .G_WIDTH (ACC_W - 15)
+    .G_WIDTH (G_W)
   ) u_div (
     .clk   (clk),
     .rst   (rst),
     .load  (post_result == POST_GAMMA),
-    .gamma (gamma_total[ACC_W-1:15]),
+    .gamma (gamma_total[15 +: G_W]),
     .recip (recip),
     .busy  (recip_busy)
   );
@@ -553,7 +593,7 @@ module bwca_gain (
   always_ff @(posedge clk) begin
     if (k_delay[K_DELAY-1]) begin
       for (int l = 0; l < LANES; l++) begin
-        k_out[36*l +: 36] <= {k_imag[l], k_real[l]};
+        k_out[40*l +: 40] <= {k_shift[l], k_imag[l], k_real[l]};
       end
     end
   end
@@ -561,18 +601,30 @@ module bwca_gain (
   // ==========================================================================
   // Helpers and checks
   // ==========================================================================
-  function automatic logic [PI_W-1:0] saturate(input logic [ACC_W-1:0] value,
-                                           input int shift, input int width);
+  function automatic logic [A_W-1:0] saturate(input logic [ACC_W-1:0] value,
+                                              input int shift, input int width);
     logic [ACC_W-1:0] shifted;
     logic [ACC_W-1:0] upper;
-    logic [PI_W-1:0]  limit;
+    logic [A_W-1:0]   limit;
     shifted = $signed(value) >>> shift;
     upper   = $signed(shifted) >>> (width - 1);
     if (upper == '0 || upper == '1) begin
-      return shifted[PI_W-1:0];
+      return shifted[A_W-1:0];
     end
-    limit = PI_W'((64'sd1 <<< (width - 1)) - 1);
+    limit = A_W'((64'sd1 <<< (width - 1)) - 1);
     return value[ACC_W-1] ? ~limit : limit;
+  endfunction
+
+  function automatic logic [K_W-1:0] k_mantissa(input logic [KRAW_W-1:0] value,
+                                                input logic [KS_W-1:0] exponent);
+    logic [KRAW_W-1:0] shifted;
+    logic [KRAW_W-1:0] upper;
+    shifted = $signed(value) >>> exponent;
+    upper   = $signed(shifted) >>> (K_W - 1);
+    if (upper == '0 || upper == '1) begin
+      return shifted[K_W-1:0];
+    end
+    return {value[KRAW_W-1], {(K_W - 1){!value[KRAW_W-1]}}};
   endfunction
 
 `ifndef SYNTHESIS

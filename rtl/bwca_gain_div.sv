@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bwca_gain_div #(
-  parameter int G_WIDTH = 40
+  parameter int G_WIDTH = 42
 ) (
   input  logic               clk,
   input  logic               rst,

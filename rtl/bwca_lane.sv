@@ -18,7 +18,7 @@ module bwca_lane (
   input  logic         obs_bank,
   input  logic [7:0]   obs_index,
   input  logic [127:0] obs_u,
-  input  logic [143:0] obs_k,
+  input  logic [159:0] obs_k,
   output logic         res_valid,
   output logic [2:0]   res_element,
   output logic [1:0]   res_layer,
@@ -115,8 +115,8 @@ module bwca_lane (
 
   // ---------------------------------------------------------------- held inputs
   logic [127:0] layer_u;
-  logic [143:0] gain_in;
-  logic [143:0] gain_held;
+  logic [159:0] gain_in;
+  logic [159:0] gain_held;
 
   always_ff @(posedge clk_lane) begin
     if (obs_valid) begin
@@ -303,6 +303,7 @@ module bwca_lane (
   logic signed [15:0] u_im_part;
   logic signed [17:0] k_re_part;
   logic signed [17:0] k_im_part;
+  logic        [3:0]  k_shift_part;
   logic signed [23:0] error_re;
   logic signed [23:0] error_im;
 
@@ -310,13 +311,15 @@ module bwca_lane (
   assign weight_im_part = weight_rdata[45:23];
   assign u_re_part      = layer_u[32 * op_tag[2].layer +: 16];
   assign u_im_part      = layer_u[32 * op_tag[2].layer + 16 +: 16];
-  assign k_re_part      = gain_held[36 * op_tag[2].layer +: 18];
-  assign k_im_part      = gain_held[36 * op_tag[2].layer + 18 +: 18];
+  assign k_re_part      = gain_held[40 * op_tag[2].layer +: 18];
+  assign k_im_part      = gain_held[40 * op_tag[2].layer + 18 +: 18];
+  assign k_shift_part   = gain_held[40 * op_tag[2].layer + 36 +: 4];
 
   logic signed [23:0] operand_a_re;
   logic signed [23:0] operand_a_im;
   logic signed [17:0] operand_b_re;
   logic signed [17:0] operand_b_im;
+  logic        [3:0]  operand_shift;
   logic signed [22:0] operand_w_re;
   logic signed [22:0] operand_w_im;
 
@@ -324,19 +327,21 @@ module bwca_lane (
   // the weight addend. Updates take e, k and the old weight.
   always_comb begin
     if (op_tag[2].update) begin
-      operand_a_re = error_re;
-      operand_a_im = error_im;
-      operand_b_re = k_re_part;
-      operand_b_im = k_im_part;
-      operand_w_re = op_tag[2].first ? 23'sd0 : weight_re_part;
-      operand_w_im = op_tag[2].first ? 23'sd0 : weight_im_part;
+      operand_a_re  = error_re;
+      operand_a_im  = error_im;
+      operand_b_re  = k_re_part;
+      operand_b_im  = k_im_part;
+      operand_shift = k_shift_part;
+      operand_w_re  = op_tag[2].first ? 23'sd0 : weight_re_part;
+      operand_w_im  = op_tag[2].first ? 23'sd0 : weight_im_part;
     end else begin
-      operand_a_re = 24'(weight_re_part);
-      operand_a_im = 24'(weight_im_part);
-      operand_b_re = 18'(u_re_part);
-      operand_b_im = 18'(u_im_part);
-      operand_w_re = (op_tag[2].layer == 2'd3) ? {x_re[15], x_re, 6'd0} : 23'sd0;
-      operand_w_im = (op_tag[2].layer == 2'd3) ? {x_im[15], x_im, 6'd0} : 23'sd0;
+      operand_a_re  = 24'(weight_re_part);
+      operand_a_im  = 24'(weight_im_part);
+      operand_b_re  = 18'(u_re_part);
+      operand_b_im  = 18'(u_im_part);
+      operand_shift = 4'd0;
+      operand_w_re  = (op_tag[2].layer == 2'd3) ? {x_re[15], x_re, 6'd0} : 23'sd0;
+      operand_w_im  = (op_tag[2].layer == 2'd3) ? {x_im[15], x_im, 6'd0} : 23'sd0;
     end
   end
 
@@ -356,6 +361,7 @@ module bwca_lane (
     .a_im         (operand_a_im),
     .b_re         (operand_b_re),
     .b_im         (operand_b_im),
+    .b_shift      (operand_shift),
     .w_re         (operand_w_re),
     .w_im         (operand_w_im),
     .p_re_high    (prod_re),

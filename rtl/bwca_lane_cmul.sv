@@ -14,6 +14,7 @@ module bwca_lane_cmul (
   input  logic signed [23:0] a_im,
   input  logic signed [17:0] b_re,
   input  logic signed [17:0] b_im,
+  input  logic        [3:0]  b_shift,
   input  logic signed [22:0] w_re,
   input  logic signed [22:0] w_im,
   output logic signed [28:0] p_re_high,
@@ -21,8 +22,9 @@ module bwca_lane_cmul (
 );
 
   // ---------------------------------------------------------------- Booth digits
-  // An update forms e conj(k) + w 2^14. A product forms w 2^14 - a b, so the
-  // products of an element accumulate to x 2^20 - y when x arrives on w.
+  // An update forms e conj(k) + w 2^(14-S) for k = b 2^S, and the output is
+  // shifted by 14-S. A product forms w 2^14 - a b, so the products of an
+  // element accumulate to x 2^20 - y when x arrives on w.
   // Signs are set by negating Booth digits, so no operand is negated. The
   // digits are encoded ahead of the operand registers.
   localparam int DIGITS = 9;
@@ -54,6 +56,7 @@ module bwca_lane_cmul (
   logic signed [22:0] w_re_q, w_im_q;
   logic [DIGITS-1:0]  re_one_q, re_two_q, re_neg_q;
   logic [DIGITS-1:0]  im_one_q, im_two_q, im_neg_q;
+  logic [3:0]         shift_q;
   logic               accumulate_q;
   logic               bias_q;
 
@@ -69,6 +72,7 @@ module bwca_lane_cmul (
       im_one_q     <= im_one;
       im_two_q     <= im_two;
       im_neg_q     <= im_neg;
+      shift_q      <= b_shift;
       accumulate_q <= accumulate;
       bias_q       <= bias;
     end
@@ -121,6 +125,11 @@ module bwca_lane_cmul (
 
   assign bias_row = bias_q ? 43'h7fff : 43'h0;
 
+  // The weight row passes the first two levels, as it comes through a shifter
+  logic [3:0] weight_offset;
+
+  assign weight_offset = 4'd14 - shift_q;
+
   logic [22:0][42:0] tree_re;
   logic [22:0][42:0] tree_im;
 
@@ -133,10 +142,10 @@ module bwca_lane_cmul (
 
   assign tree_re[18]    = top_re_row;
   assign tree_im[18]    = top_im_row;
-  assign tree_re[19]    = (43'(w_re_q) << 14) | bias_row;
-  assign tree_im[19]    = (43'(w_im_q) << 14) | bias_row;
-  assign tree_re[22:20] = accumulate_q ? part_re_q : '0;
-  assign tree_im[22:20] = accumulate_q ? part_im_q : '0;
+  assign tree_re[21:19] = accumulate_q ? part_re_q : '0;
+  assign tree_im[21:19] = accumulate_q ? part_im_q : '0;
+  assign tree_re[22]    = (43'(w_re_q) << weight_offset) | bias_row;
+  assign tree_im[22]    = (43'(w_im_q) << weight_offset) | bias_row;
 
   logic [2:0][42:0] part_re;
   logic [2:0][42:0] part_im;
@@ -151,10 +160,13 @@ module bwca_lane_cmul (
     .result (part_im)
   );
 
+  logic [3:0] shift_1;
+
   always_ff @(posedge clk) begin
     if (stage1_load) begin
       part_re_q <= part_re;
       part_im_q <= part_im;
+      shift_1   <= shift_q;
     end
   end
 
@@ -172,12 +184,31 @@ module bwca_lane_cmul (
     .result (last_im)
   );
 
-  // Only floor(p / 2^14) leaves the multiplier
+  logic signed [42:0] sum_re_q;
+  logic signed [42:0] sum_im_q;
+  logic        [3:0]  shift_2;
+
   always_ff @(posedge clk) begin
     if (stage2_load) begin
-      p_re_high <= 29'((last_re[0] + last_re[1]) >> 14);
-      p_im_high <= 29'((last_im[0] + last_im[1]) >> 14);
+      sum_re_q <= last_re[0] + last_re[1];
+      sum_im_q <= last_im[0] + last_im[1];
+      shift_2  <= shift_1;
     end
   end
+
+  // ---------------------------------------------------------------- output
+  // Only floor(p / 2^(14-S)) leaves the multiplier, clamped to 29 bits
+  function automatic logic signed [28:0] high_part(input logic signed [42:0] sum,
+                                                   input logic [3:0] shift);
+    logic signed [42:0] shifted;
+    shifted = sum >>> (4'd14 - shift);
+    if (shifted[42:28] == {15{shifted[42]}}) begin
+      return shifted[28:0];
+    end
+    return {shifted[42], {28{!shifted[42]}}};
+  endfunction
+
+  assign p_re_high = high_part(sum_re_q, shift_2);
+  assign p_im_high = high_part(sum_im_q, shift_2);
 
 endmodule

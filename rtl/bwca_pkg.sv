@@ -16,11 +16,14 @@ package bwca_pkg;
 
   // ---------------------------------------------------------------- formats
   localparam int SAMPLE_W  = 16;   // Q0.15
-  localparam int P_W       = 34;   // Q13.20
-  localparam int PI_W      = 36;   // Q15.20
-  localparam int G_W       = 40;   // Q19.20
+  localparam int P_W       = 46;   // Q25.20
+  localparam int PI_W      = 38;   // Q17.20
+  localparam int G_W       = 42;   // Q21.20
   localparam int R_W       = 18;   // Q2.15
-  localparam int K_W       = 18;   // Q3.14
+  localparam int K_W       = 18;   // Q3.14 mantissa
+  localparam int KS_W      = 4;    // K exponent, 0 to KS_MAX
+  localparam int KS_MAX    = 14;
+  localparam int OBS_K_W   = NUM_LAYERS * (2 * K_W + KS_W);
   localparam int W_W       = 23;   // Q2.20
   localparam int E_W       = 24;   // Q3.20
   localparam int LAMBDA_W  = 18;   // UQ1.17
