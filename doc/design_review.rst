@@ -679,8 +679,8 @@ deferred.
 5 Function after release 1.0
 ============================
 
-A later check of the estimation against floating-point RLS found the
-following fault. It is fixed on main and covered by a testbench run.
+Later checks of the estimation against floating-point RLS found the
+following faults. Both are fixed on main and covered by a testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -705,3 +705,25 @@ following fault. It is fixed on main and covered by a testbench run.
        errors from the first record), passes on the mended RTL. Every
        earlier case's records are unchanged. Run record "Gain unit
        saturation repair and layout".
+   * - L-46
+     - ``K`` was held in Q3.14 (``|k| < 8``) and ``P`` in Q13.20. ``|k|``
+       grows as ``sqrt(P / lambda)``, so at ``lambda = 0.85`` with layer
+       samples within ``+-2^8`` LSBs, or at ``lambda = 0.5`` with samples
+       within ``+-2^11`` LSBs, ``K`` clamped in most observations, ``P``
+       and ``R`` followed, and a conformant capture graded 2 on every
+       element where floating-point RLS lands within 0.004 of the applied
+       weights. The floating-point reference had also updated all 16
+       entries of ``P``, whose rounding grows as ``lambda^-n`` below
+       ``lambda = 1``, so it misjudged the range below ``lambda = 0.9``.
+     - ``K`` is an 18-bit mantissa with a shift of 0 to 14 for each layer
+       (``obs_k`` 160 bits), which the gain unit's ``P'`` and the lane's
+       update apply. ``P`` and ``Q`` hold Q25.20, ``pi`` and ``lp``
+       Q17.20, ``G`` 42 bits, the gain unit's multipliers are 46 by 18
+       with 65-bit accumulators, and ``P'`` issues one cycle later. The
+       reference keeps ``P`` Hermitian. Every earlier case's records are
+       unchanged. The specification, section 10, gives the range table.
+     - Testbench run ``low_lambda`` with two more RBs (``lambda = 0.85``,
+       layers at exponent 0; ``lambda = 0.5``, layers at exponent 3):
+       fails on the RTL before the fix (5 errors from record 32, the first
+       of the new RBs), passes after it. Run record "Gain unit saturation
+       repair and layout".

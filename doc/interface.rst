@@ -60,8 +60,9 @@ obs_last          in     1      last observation of an RB
 obs_bank          in     1      buffer analyzed
 obs_index         in     8      resource element 0 to 167
 obs_u             in     128    layer samples, layer ``l`` at bits ``32 l``
-obs_k             in     144    gain vector, ``k_l`` at bits ``36 l``
-                                (real part low, 18 bits each)
+obs_k             in     160    gain vector, ``k_l`` at bits ``40 l``
+                                (real and imaginary mantissa of 18
+                                bits, then the 4-bit shift)
 res_valid         out    1      final weight strobe
 res_element       out    3      element slot ``j``
 res_layer         out    2      layer ``l``

@@ -69,11 +69,12 @@ The formats are these.
 Quantity                       Format    Bits    Held in
 =============================  ========  ======  =============================
 Layer and element samples      Q0.15     16+16   capture macros
-P entries                      Q13.20    34      16 words of flops
-pi, lp                         Q15.20    36      gain unit
-gamma (integer G)              Q19.20    40      gain unit
+P entries                      Q25.20    46      16 words of flops
+pi, lp                         Q17.20    38      gain unit
+gamma (integer G)              Q21.20    42      gain unit
 r                              Q2.15     18      gain unit
-k                              Q3.14     18+18   ``obs_k`` (144 bits)
+k mantissa                     Q3.14     18+18   ``obs_k`` (160 bits)
+k shift                        UQ4.0     4       ``obs_k``
 w                              Q2.20     23+23   lane weight macro
 e                              Q3.20     24+24   lane
 Configured weight              Q0.15     16+16   configured-weight macro
@@ -90,40 +91,46 @@ capital letters are the integers that represent the quantities.
 =========  ===================================================================
 Result     Integer definition
 =========  ===================================================================
-PI_i       ``sat36(floor(sum_j P_ij U_j / 2^15))``, complex, with
+PI_i       ``sat38(floor(sum_j P_ij U_j / 2^15))``, complex, with
            ``P_ji = conj(P_ij)`` and ``P_ii`` real
 G          ``LAMBDA * 8 + floor(sum_i (PIr_i Ur_i + PIi_i Ui_i) / 2^15)``,
            not saturated
 R          ``2^17 - 1`` if ``G <= 2^18``, else ``min(2^17 - 1, floor(2^35 / G))``
-LP_i       ``sat36(floor(ILAMBDA * PI_i / 2^15))``, each part
-Q_ij       ``sat34(floor(ILAMBDA * P_ij / 2^15))``, each part
-K_i        ``sat18(floor(R * PI_i / 2^21))``, each part
-P'_ii      ``sat34(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) / 2^14))``
-P'_ij      real ``sat34(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) / 2^14))``,
-           imaginary ``sat34(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) / 2^14))``
+LP_i       ``sat38(floor(ILAMBDA * PI_i / 2^15))``, each part
+Q_ij       ``sat46(floor(ILAMBDA * P_ij / 2^15))``, each part
+S_i        the smallest ``s`` from 0 to 14 for which both parts of
+           ``floor(R * PI_i / 2^(21 + s))`` lie in ``[-2^17, 2^17 - 1]``,
+           else 14
+K_i        ``sat18(floor(R * PI_i / 2^(21 + S_i)))``, each part, so that
+           ``k_i = K_i 2^(S_i - 14)``
+P'_ii      ``sat46(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) / 2^(14 - S_i)))``
+P'_ij      real ``sat46(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) / 2^(14 - S_i)))``,
+           imaginary ``sat46(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) / 2^(14 - S_i)))``
            for ``i < j``
 Y          ``sum_l W_l U_l`` exact, complex
 E          ``sat24(X * 2^5 - floor(Y / 2^15))``, each part
-W'_l       real ``sat23(Wr_l + floor((Er Kr_l + Ei Ki_l) / 2^14))``,
-           imaginary ``sat23(Wi_l + floor((Ei Kr_l - Er Ki_l) / 2^14))``
+W'_l       real ``sat23(Wr_l + floor((Er Kr_l + Ei Ki_l) / 2^(14 - S_l)))``,
+           imaginary ``sat23(Wi_l + floor((Ei Kr_l - Er Ki_l) / 2^(14 - S_l)))``
 =========  ===================================================================
 
 The guard bits are these. The ``pi`` sum has 8 products, so 3 guard bits, and
-the ``Y`` sum has 8 products, so 3 guard bits. ``|G| < 2^38 + 2^21``, so ``G``
-has 40 bits and is never saturated.
+the ``Y`` sum has 8 products, so 3 guard bits. ``|G| < 2^40 + 2^21``, so ``G``
+has 42 bits and is never saturated. While ``P`` is positive definite and not
+saturated, ``|k| <= sqrt(lambda_max(P) / lambda) / 2 < 2^13``, so ``S_i`` stays
+at or below 10 and ``K`` is not saturated.
 
 RLS lets ``P`` grow far above ``delta``. Its entries approach ``1 - lambda``
 times the inverse covariance of the layer samples, so they grow as the
 samples get smaller and as ``lambda`` falls, and ``delta lambda^-n`` bounds
-them in directions that the samples do not excite. The integer parts of ``P``,
-``pi`` and ``lp`` therefore hold 8 bits more than ``delta`` needs, and ``G``
-follows from them. ``R`` keeps 15 fraction bits, so ``k`` loses relative
-precision as ``gamma`` grows. ``K`` keeps Q3.14, whose width the lane
-interface fixes (``obs_k``), and ``|k|`` grows to about the inverse of the
-sample magnitude, so small samples at a low ``lambda`` saturate ``K`` first.
-A saturation inside the recursion is not flagged. Section 10 gives the
-configurations and layer levels on which the estimates follow floating-point
-RLS.
+them in directions that the samples do not excite. ``|k|`` grows to about
+``sqrt(P / lambda)``, so to about the inverse of the sample magnitude. ``P``,
+``pi`` and ``lp`` therefore hold 20 integer bits more than ``delta`` needs,
+and ``G`` follows from them. ``K`` keeps 18 bits and a shift, so a small
+``k`` keeps Q3.14 exactly and a large one keeps 17 bits of relative
+precision. ``R`` keeps 15 fraction bits, so ``k`` loses relative precision
+as ``gamma`` grows. A saturation inside the recursion is not flagged.
+Section 10 gives the configurations and layer levels on which the estimates
+follow floating-point RLS, and the headroom of each quantity.
 
 1.3 Scoring
 -----------
@@ -330,8 +337,9 @@ Section 4.2.1 gives the gain unit's margin against this bound.
 
 The unit has four multiplier lanes, one per row of ``P``. Lane ``m`` forms
 ``pi_m``, its share of ``gamma``, ``lp_m``, ``k_m`` and the four words of ``P``
-that it owns. Each lane has one signed 36 by 18 radix-4 Booth multiplier, whose
-product is kept in carry-save form, and a 55-bit accumulator. The reciprocal
+that it owns. Each lane has one signed 46 by 18 radix-4 Booth multiplier, whose
+product is kept in carry-save form, and a 65-bit accumulator. The preset of a
+sum enters the multiplier's tree with the first product. The reciprocal
 comes from a radix-2 restoring divider. ``P`` is held in 16 words of flops (4
 diagonal, 6 real and 6 imaginary parts).
 
@@ -365,9 +373,10 @@ Cycle S+   Cycle G(n)+  Lanes 0 to 3                              Other
 24 to 27   26 to 29     ``Q`` of the four owned words, written    17 divider steps in 24 to 40
                         in place at the end of 26 to 29
 28 to 41   30 to 43     idle                                      ``r`` valid from 41
-42, 43     44, 45       ``k_m = R pi_m``                          ``k`` written at the end of 44 and 45
-46 to 53   48 to 55     ``P'`` of the owned words, two            ``P`` words written at the end of 49,
-                        products each                             51, 53 and 55
+42, 43     44, 45       ``k_m = R pi_m``                          ``k`` and its shift written at the end
+                                                                  of 45
+47 to 54   49 to 56     ``P'`` of the owned words, two            ``P`` words written at the end of 50,
+                        products each                             52, 54 and 56
 59         61           idle                                      ``u_out`` loads ``u(n)``, visible
                                                                   from 60
 67         69           next recursion                            ``k_out`` loads ``k(n)``, visible
@@ -385,13 +394,14 @@ empty. In the first observation the diagonal operand is
 u ring is a shift register of the four layers, so every lane reads its own
 position and no lane needs a multiplexer over the layers of ``u``.
 
-In the ``P'`` cycles ``S + 46 + 2s + h``, lane ``m`` works on its owned word
+In the ``P'`` cycles ``S + 47 + 2s + h``, lane ``m`` works on its owned word
 ``s``. Word 0 is ``P'_mm``. For ``s > m`` the word is the real part of
 ``P'_ms``, and the lp bus brings ``lp_s``. For ``0 < s <= m`` it is the
 imaginary part of
-``P'_(s-1)m``, and the k bus brings ``k_(s-1)``, imaginary part first. The
-accumulator starts from ``Q 2^14 + 2^14 - 1`` and subtracts both products, so
-one arithmetic shift gives ``Q - floor(sum / 2^14)``. The owned words are
+``P'_(s-1)m``, and the k bus brings ``k_(s-1)``, imaginary part first. With
+``S`` the shift of the ``k`` in use, the accumulator starts from
+``Q 2^(14-S) + 2^(14-S) - 1`` and subtracts both products, so one arithmetic
+shift by ``14 - S`` gives ``Q - floor(sum / 2^(14-S))``. The owned words are
 these.
 
 ======  ==============  ==============  ==============  ==============
@@ -403,17 +413,19 @@ Lane    Word 0          Word 1          Word 2          Word 3
 3       ``P_33``        ``Im P_03``     ``Im P_13``     ``Im P_23``
 ======  ==============  ==============  ==============  ==============
 
-``P(n)`` is complete at the edge that ends cycle ``S + 55`` (``G(n) + 57``),
-six cycles ahead of the bound at ``S + 61``, so the recursion uses 58 of its
+``P(n)`` is complete at the edge that ends cycle ``S + 56`` (``G(n) + 58``),
+five cycles ahead of the bound at ``S + 61``, so the recursion uses 59 of its
 64 cycles. The chain that sets this is ``pi`` (16 cycles), ``gamma`` (2 cycles
-and the lane sum), the divider (17 cycles), ``k`` (2 cycles) and ``P'`` (8
-cycles), with four cycles between dependent products. ``lp`` and ``Q`` are
+and the lane sum), the divider (17 cycles), ``k`` (2 cycles and the choice of
+its shift, which needs both parts) and ``P'`` (8 cycles), with four cycles
+between dependent products. ``lp`` and ``Q`` are
 formed while the divider works and add nothing to the chain.
 
-The widths follow from the formats. The largest sum is that of ``P'``, where
-``|Q| 2^14 < 2^47`` and two products of at most ``2^17 2^35`` keep it below
-``2^54``. The ``gamma`` sum is at most ``8 2^50 + 2^35``. The divider takes the
-40 bits of ``G`` and starts from a partial remainder of ``2^18``, and 17
+The widths follow from the formats. The largest sum is that of ``pi``, eight
+products of at most ``2^45 2^15``, so at most ``2^63``. In ``P'``,
+``|Q| 2^14 < 2^59`` and two products of at most ``2^17 2^37`` keep it below
+``2^60``. The ``gamma`` sum is at most ``8 2^52 + 2^37``. The divider takes the
+42 bits of ``G`` and starts from a partial remainder of ``2^18``, and 17
 quotient bits suffice because ``G > 2^18`` gives ``2^35 / G < 2^17``.
 
 4.3 Lane element slots
@@ -458,7 +470,7 @@ V + 3 + c       operand          read data into the operand registers, Booth
                                  digits encoded ahead of them
 V + 4 + c       multiplier 1     partial products and carry-save tree
 V + 5 + c       multiplier 2     last tree level and carry-propagate add
-V + 6 + c       product          saturation into a weight or an error
+V + 6 + c       product          shift, saturation into a weight or an error
 V + 7 + c       write            new weight at the weight macro's write port
 V + 8 + c       result           ``res_*`` at the pins (``obs_last`` only)
 ==============  ===============  ===============================================
@@ -486,8 +498,11 @@ The products of an element are accumulated negated, and the element's sample
 enters with the fourth product as ``x 2^20`` together with a rounding offset
 of ``2^15 - 1``. Bits 15 upward of the sum are then
 ``x 2^5 - floor(y / 2^15)``, and the error is that value saturated to 24 bits,
-with no separate subtraction. For element ``j`` the events of one observation
-are these.
+with no separate subtraction. An update enters the old weight as
+``w 2^(14-S)``, with ``S`` the shift of ``k_l``, and its sum is shifted by
+``14 - S`` and clamped to 29 bits before the 23-bit saturation, which gives
+``w + floor(e conj(K) / 2^(14-S))``. For element ``j`` the events of one
+observation are these.
 
 ==================  ===========================================================
 Cycle               Event
@@ -1075,25 +1090,36 @@ description, including each reset alone and together.
 
 Beyond the cases, the reference's range table (``bwca_reference.py --range``)
 runs both recursions on captures that are exactly the weighted sums of the
-layers, as in the ``low_lambda`` case, for each accepted ``lambda`` from 0.5 to
-1.0, layer samples at U-plane exponents 0 to 7 (9-bit mantissas, so peaks of
-``2^8`` to ``2^15`` LSBs) and ``delta`` of 1, 4 and 32. A run follows RLS when
-every final weight lies within 0.002 of floating point. The estimates follow
-RLS in every run in the following ranges.
+layers, as in the ``low_lambda`` case. It covers ``lambda`` of 0.5, 0.6, 0.7,
+0.8, 0.85, 0.9, 0.95, 0.99 and 1.0, layer samples with peaks of ``2^5`` to
+``2^15`` LSBs (U-plane exponents 0 to 7 with 9-bit mantissas, and exponent 0
+with 6-, 7- and 8-bit mantissas), ``delta`` of 1, 4 and 32 and four draws
+each. The floating-point reference keeps ``P`` Hermitian, as the design
+does. A run passes when every layer grades 0 with the default ``t_pass``,
+the floating-point weights being rounded to Q2.20.
 
-==============  ==============================================================
-``lambda``      Layer samples on which the estimates follow RLS
-==============  ==============================================================
-0.95 to 1.0     every exponent
-0.9             exponents 1 to 7 (peaks from ``2^9`` LSBs)
-0.85            exponents 3 to 7 (peaks from ``2^11`` LSBs, about -24 dBFS)
-0.8             exponent 3 (exponent 5 in 4 of the 6 runs)
-==============  ==============================================================
+The fixed-point estimates follow floating point within 0.002 in every run in
+which no quantity saturates, and they grade pass in every run that floating
+point grades pass. The recursion saturates only at ``lambda = 0.5`` with
+peaks of ``2^5`` LSBs, where floating point fails as well, and the largest
+``K`` shift elsewhere is 8. Floating point fails where the samples are too
+small for the rounding of the captures, or at a ``lambda`` near 1, where
+``delta`` still weighs on the estimates after 168 observations. The table
+gives the smallest peak at which every run of a ``lambda`` passes.
 
-With smaller samples ``K`` saturates, as section 1.2 describes. From
-``lambda = 0.7`` down, ``P`` of floating-point RLS itself grows as
-``lambda^-n`` in every direction that the last few samples leave weakly
-excited, and the fixed-point estimates part from it at every level.
+==========  ==================  ==============================================
+``lambda``  Every run passes    Fewer runs pass
+==========  ==================  ==============================================
+0.5         from ``2^7`` LSBs   none below, in floating point (3 of 12 in fixed
+                                point at ``2^6``)
+0.6         from ``2^7``        6 of 12 at ``2^6``
+0.7         from ``2^6``        none at ``2^5``
+0.8, 0.85   from ``2^6``        3 of 12 at ``2^5``
+0.9         from ``2^6``        9 of 12 at ``2^5``
+0.95        from ``2^10``       4 to 8 of 12 from ``2^7``
+0.99        from ``2^14``       4 to 8 of 12 from ``2^11``
+1.0         from ``2^14``       4 to 8 of 12 from ``2^12``
+==========  ==================  ==============================================
 
 10.1 Testbench
 --------------
@@ -1187,9 +1213,14 @@ reset_sweep   core and then stream resets in each ``clk_core`` and    DR-7, DR-8
               ingest FIFO (14 each), stream resets in each cycle of
               a record leaving through the record FIFO (19), then
               one core reset with a record two beats out
-low_lambda    one RB at ``lambda = 0.8`` with layers at exponent 3    section 1.2
-              and captures that are exactly the weighted sums, all
-              32 records compared. ``P`` reaches about 250 there.
+low_lambda    three RBs with captures that are exactly the weighted   section 1.2
+              sums, all 96 records compared: ``lambda = 0.8`` with
+              layers at exponent 3 (``P`` up to about 250),
+              ``lambda = 0.85`` with layers at exponent 0 (``|k|``
+              up to 36, ``K`` shift 3, ``P`` up to about 7,600) and
+              ``lambda = 0.5``, ``delta`` at its largest, with
+              layers at exponent 3 (``K`` shift 2, ``P`` up to
+              about 10,800)
 ============  ======================================================  ================
 
 The four-state check (``make check-xreset``) runs the top in Icarus from

@@ -65,10 +65,14 @@ The synthesized top grows from 44,246 to 48,477 cells and from 9,400 to
 lane's synthesized netlist is the same file with either package, since the
 lane uses none of the changed formats.
 
-2 Layout
-========
+2 Layout of the first repair
+============================
 
-The repaired design is laid out by ``make -j3 SIGNOFF_ARGS=--record
+This layout was stopped in the top's repair round and is replaced by the
+layout of the second repair (section 3), since the second repair changes
+both levels. Its figures stay here as the record of what it reached.
+
+The repaired design was laid out by ``make -j3 SIGNOFF_ARGS=--record
 signoff``, from an empty build folder, on one machine with the committed
 thread counts. The build has not ended; each invocation stops with its
 session, and the next resumes from the last stage that had ended, in the
@@ -192,3 +196,105 @@ level, and the top's hand-off views.
   1.0's logs were not kept, so whether its rounds met it was not read. It
   is left as it is in this build, since a change would run the top's route
   chain again.
+
+3 Second repair: range of K and P
+=================================
+
+3.1 Fault
+---------
+
+The first repair left ``K`` in Q3.14 (``|k| < 8``) and ``P`` in Q13.20. In
+RLS ``|k|`` grows to about ``sqrt(P / lambda)``, so with small layer samples
+at a low ``lambda`` ``K`` clamped, ``P' = Q - K LP`` no longer shrank ``P``,
+``P`` and ``R`` clamped after it, and every weight update was wrong. The
+floating-point reference had updated all 16 entries of ``P``, whose rounding
+grows as ``lambda^-n`` below ``lambda = 1``, so its range table had put the
+limit of RLS itself at ``lambda = 0.7``. With ``P`` kept Hermitian it lands
+within 0.009 of the applied weights down to ``lambda = 0.5``.
+
+The two RBs added to the ``low_lambda`` case show the fault. The model with
+the first repair's formats gives the following on them (run on the case's
+stream, 2026-12-29).
+
+====================  ===========================  ===========================
+Figure                ``lambda = 0.85``, layers    ``lambda = 0.5``, delta
+                      at exponent 0                33554431, exponent 3
+====================  ===========================  ===========================
+Layer grades          2 on all 128                 2 on all 128
+Saturations           883 of ``K``, 1,380 of       1,108 of ``K``, 2,201 of
+                      ``Q``, 1,020 of ``P``, 40    ``Q``, 2,009 of ``P``, 121
+                      of ``R``, 2,941 of weights   of ``R``, 24,308 of weights
+Mended model          grade 0, 0.0021 from the     grade 0, 0.0021 from the
+                      applied weights, peak        applied weights, peak
+                      ``|k|`` 36, shift 3          shift 2, ``P`` up to 10,800
+====================  ===========================  ===========================
+
+3.2 Fix
+-------
+
+``K`` is now an 18-bit mantissa and a shift of 0 to 14 for each layer. Both
+parts of ``R pi / 2^21`` are kept at 34 bits for a cycle and take the
+smallest shift that leaves them in 18 bits, so a ``k`` below 8 keeps Q3.14
+exactly and every earlier record is unchanged. The gain unit's ``P'`` and
+the lane's update apply the shift by starting from ``Q 2^(14-S)`` or
+``w 2^(14-S)`` and shifting the sum by ``14 - S``, so neither multiplier
+grows in its 18-bit operand. ``P`` and ``Q`` hold Q25.20, ``pi`` and ``lp``
+Q17.20 and ``G`` 42 bits, the gain unit's multipliers are 46 by 18 with
+65-bit accumulators, and ``obs_k`` is 160 bits. The preset of a sum now
+enters the Booth tree with the first product, and ``P'`` issues one cycle
+later (cycles 47 to 54), after both parts of ``k`` and its shift are written.
+The recursion still ends five cycles before its bound.
+
+The first RTL of the fix added the preset in both cycles of each ``P'``
+word and read ``k`` one cycle before it was written. A unit simulation of
+the gain unit against the model's trace of four RBs (``k(n)`` of every
+observation) found both: 167 of 168 ``k`` mismatched from the second
+observation on. After the fixes it matched on all four RBs, and the
+testbench passed all 16 runs (``signoff run signoff/bwca.toml --only
+bench``)::
+
+    RTL before the fix, with the new case:
+    ERROR 29850.452 ns low_lambda record 32 (RB 1 element 0) beat 0:
+          expected 0000000100000f05 got 0000000102000f05
+    BENCH FAIL 5 error(s) in test low_lambda
+
+    RTL after the fix:
+    PASS  bench        16 of 16 items passed, 22 s
+    figures: bench_rb_cycles=10752
+
+The range table of the specification, section 10, comes from
+``python3 model/bwca_reference.py --range`` (1,188 runs). It finds no run
+that floating point grades pass and the fixed point does not.
+
+3.3 Size
+--------
+
+The flow's synthesis, with units kept apart (``make -f Makefile -f
+scripts/trial.mk unit-counts``, 2026-12-29), gives these cells and areas.
+
+======================  ====================  ====================
+Figure                  First repair          Second repair
+======================  ====================  ====================
+Top cells               52,461                65,223
+Gain unit cells         24,487                37,182
+Gain unit area          2,967 um2             4,296 um2
+Lane cells              14,282                15,330
+Lane multiplier cells   10,604                11,540
+======================  ====================  ====================
+
+The gain unit's four multipliers take most of the growth. Their operand
+grows from 36 to 46 bits and their rows and accumulators from 55 to 65 bits.
+The lane grows by the shifts of its weight row and output and the 16 more
+bits of ``obs_k``.
+
+3.4 Layout
+----------
+
+The layout of both levels runs from an empty build folder by ``make -j3
+SIGNOFF_ARGS=--record signoff``.
+
+The lane's tree stage inserted 2,366 hold buffers (release 1.0: 2,047), and
+its legalization failed on 128 of them (DPL-0036) at the channel's south end,
+where the inputs' hold buffers crowd the pin field. The tree stage's
+legalization now lets a lane cell move 400 rows instead of 100
+(``CTS_DPL_DISPLACEMENT`` in the lane's configuration).

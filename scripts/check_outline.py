@@ -62,6 +62,24 @@ def utilization(top, lane, core_area):
     return 100.0 * used / core_area, parts, top_unknown + lane_unknown
 
 
+# A known miss stands in signoff/pending as a row whose key is PENDING_KEY,
+# and is then reported without failing. A row over a passing item fails.
+PENDING_KEY = "check_outline.bwca.utilization"
+
+
+def pending_rows(path="signoff/pending"):
+    rows = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith("check_outline."):
+                    rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    except FileNotFoundError:
+        pass
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="top core aspect ratio and starting utilization")
     parser.add_argument("--top", default=TOP_DB, help="top floorplan database (.odb or .def)")
@@ -69,7 +87,10 @@ def main():
     parser.add_argument("--top-synth", default=TOP_SYNTH_DB, help="synthesized top (.odb or .def)")
     parser.add_argument("--lane-synth", default=LANE_SYNTH_DB, help="synthesized lane (.odb or .def)")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF for .def input")
+    parser.add_argument("--pending", default="signoff/pending", help="file of pending rows")
+    parser.add_argument("--no-pending", action="store_true", help="ignore the pending rows")
     args = parser.parse_args()
+    pending = {} if args.no_pending else pending_rows(args.pending)
 
     try:
         lane = kit_cells.summarize(args.lane, args.lef)
@@ -132,10 +153,16 @@ def main():
             failed = True
 
     ok = abs(judged - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
-    failed |= not ok
-    print(f"check_outline: {'PASS' if ok else 'FAIL'}: starting utilization {judged:.2f}% "
+    verdict = "PASS" if ok else "FAIL"
+    reason = ""
+    if PENDING_KEY in pending:
+        verdict = "FAIL" if ok else "PENDING"
+        reason = (f" ({PENDING_KEY}: {pending[PENDING_KEY]})" if not ok
+                  else f" (pending row {PENDING_KEY} covers nothing that fails)")
+    failed |= verdict == "FAIL"
+    print(f"check_outline: {verdict}: starting utilization {judged:.2f}% "
           f"of the synthesized netlists (target {UTILIZATION_PCT:.0f}% within "
-          f"{UTILIZATION_TOLERANCE_PCT:.0f} point)")
+          f"{UTILIZATION_TOLERANCE_PCT:.0f} point){reason}")
     print(f"check_outline: INFO: utilization {placed:.2f}% with the floorplanned top and placed lane, "
           f"not judged")
     print(f"check_outline:   {'':12} {'synthesized':>14} {'placed':>14}  {'instances':>17}  {'taps placed':>11}")

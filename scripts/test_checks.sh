@@ -65,18 +65,23 @@ expect_failure slvt_missing "not found" "PASS" \
 # ---------------------------------------------------------------- outline
 outline=$cases/outline_aspect
 expect_failure outline "FAIL: aspect ratio 1.1995|PASS: starting utilization" "FAIL: [^a]" \
-  python3 scripts/check_outline.py --top $outline/bwca.def --lane $outline/bwca_lane.def \
+  python3 scripts/check_outline.py --no-pending --top $outline/bwca.def --lane $outline/bwca_lane.def \
   --top-synth $outline/bwca.def --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
 sparse=$cases/outline_sparse_synthesis
 expect_failure outline_synthesis "PASS: aspect ratio 1.6000|FAIL: starting utilization 35.01% of the synthesized" \
   "FAIL: [^s]" \
-  python3 scripts/check_outline.py --top $sparse/bwca.def --lane $outline/bwca_lane.def \
+  python3 scripts/check_outline.py --no-pending --top $sparse/bwca.def --lane $outline/bwca_lane.def \
   --top-synth $sparse/bwca_synth.def --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
+echo "check_outline.bwca.utilization  a row over a passing item" > "$out_dir/outline_pending"
+expect_failure outline_pending "FAIL: starting utilization|covers nothing that fails" "" \
+  python3 scripts/check_outline.py --pending "$out_dir/outline_pending" --top $outline/bwca.def \
+  --lane $outline/bwca_lane.def --top-synth $outline/bwca.def --lane-synth $outline/bwca_lane.def \
+  --lef $outline/bwca_lane.lef
 expect_failure outline_missing "not found" "PASS" \
-  python3 scripts/check_outline.py --top "$out_dir/missing.odb" --lane $outline/bwca_lane.def \
+  python3 scripts/check_outline.py --no-pending --top "$out_dir/missing.odb" --lane $outline/bwca_lane.def \
   --top-synth $outline/bwca.def --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
 expect_failure outline_missing_synthesis "not found" "PASS" \
-  python3 scripts/check_outline.py --top $outline/bwca.def --lane $outline/bwca_lane.def \
+  python3 scripts/check_outline.py --no-pending --top $outline/bwca.def --lane $outline/bwca_lane.def \
   --top-synth "$out_dir/missing_synth.odb" --lane-synth $outline/bwca_lane.def --lef $outline/bwca_lane.lef
 
 # ---------------------------------------------------------------- scan shift

@@ -44,3 +44,8 @@ export MAX_ROUTING_LAYER = M6
 # The routed lane was balanced in two passes that only added stages.
 export CTS_BALANCE_PASSES = 2
 export CTS_BALANCE_LATE   = 0
+
+# The inputs' hold buffers crowd the channel's south end at the pin field,
+# where 128 of 2,366 found no site within the default 100 rows, so the tree
+# stage's legalization may move a cell up to 400 rows along the channel.
+export CTS_DPL_DISPLACEMENT = 500 400

@@ -112,7 +112,11 @@ estimate_parasitics -placement
 # lane's channel could not place.
 repair_timing_helper -setup -setup_margin 60
 repair_timing_helper -hold -max_buffer_percent 35
-detailed_placement
+if { [env_var_exists_and_non_empty CTS_DPL_DISPLACEMENT] } {
+  detailed_placement -max_displacement $::env(CTS_DPL_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 report_worst_slack -max

@@ -50,25 +50,25 @@ found); the flat hold margin inside the lanes is thin at FF (+1.4 ps frozen,
 block's power are estimates (integration notes, section 7); and `make
 signoff` has not yet run as one uninterrupted invocation.
 
-**The gain unit repair** (design review L-45) is on main and is not yet
-signed off. Release 1.0 held `P` and `Q` in Q5.20 and clamped them at 32,
-so that at a low forgetting factor with small layer samples a conformant
-capture graded 2 on every element. `P`, `Q`, `pi` and `lp` now carry 8 more
-integer bits and `G` 40 bits. The specification, section 10, gives the range
-of forgetting factor and layer level on which the estimates follow
-floating-point RLS. The testbench run `low_lambda` fails on release 1.0's
-RTL and passes on main, every earlier case keeps its records, and the top's
-RTL checks pass with 29 of 30 and 18 of 20 mutants caught (run record
-`runs/gain_repair.rst`). The repaired design's layout has started from an
-empty build folder by `make signoff SIGNOFF_ARGS=--record`: the lane, which
-the repair does not touch, came out as release 1.0's (its recorded sign-off
-row unchanged, SIGNOFF PASS), and so did the lane's kit-update ECO (a
-sign-off run outside make, not recorded, SIGNOFF PASS with every figure
-equal to its recorded row). The top is routed with no marker and was in its
-first repair round when the build stopped; the rest of its route chain, the
-top's kit-update ECO and the top's and the ECO levels' recorded sign-off
-runs have not run. Until they have, main is not signed off, and the figures
-below are release 1.0's.
+**The gain unit repair** (design review L-45 and L-46) is on main and is
+not yet laid out or signed off. Release 1.0 held `P` and `Q` in Q5.20 and
+`K` in Q3.14 and clamped them, so that at a low forgetting factor with small
+layer samples a conformant capture graded 2 on every element. `K` is now an
+18-bit mantissa with a shift of 0 to 14 for each layer (`obs_k` 160 bits),
+`P` and `Q` hold Q25.20, `pi` and `lp` Q17.20 and `G` 42 bits. The
+specification, section 10, gives the range table: over `lambda` from 0.5 to
+1.0 and layer peaks of `2^5` to `2^15` LSBs, no capture that floating-point
+RLS grades pass grades otherwise. The testbench run `low_lambda` (three RBs)
+fails on the RTL before the repair and passes on main, and every earlier
+case keeps its records (run record `runs/gain_repair.rst`, section 3). The
+repair grows the top's synthesized cells from 52,461 to 65,223 and the
+lane's from 14,282 to 15,330 (flow synthesis with units kept apart), so the
+starting utilization of the outline fixed at RTL freeze rises above the 52%
+within one point that the floorplan check holds (a pending row, below). Its
+layout has started from an empty build folder by `make signoff
+SIGNOFF_ARGS=--record`; until it has ended, main is not signed off, and the
+figures below are release 1.0's. The layout of the first repair, stopped in
+the top's repair round, is replaced by it (run record, section 2).
 
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
