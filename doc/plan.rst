@@ -859,14 +859,18 @@ Quantity                        Derivation                       Value
 Column height                   2 x 84 + 0.144                   168.144 um
 Core height                     623 rows of 0.27 um              168.21 um
 Die height                      168.21 + 2 x 1.08                170.37 um
-Logic channel                   between the columns              24.448 um
-Core width                      2 x 16.72 + 24.448               57.888 um
-Die width                       57.888 + 2 x 1.08 (1,112 sites)  60.048 um
-Die area                        60.048 x 170.37                  10,230 um2
+Logic channel                   between the columns              28.768 um
+Core width                      2 x 16.72 + 28.768               62.208 um
+Die width                       62.208 + 2 x 1.08 (1,192 sites)  64.368 um
+Die area                        64.368 x 170.37                  10,966 um2
 Macro area                      4 x 1,404.48 + 102.14            5,720 um2
 ==============================  ===============================  ============
 
-The macros fill 56% of the outline. The columns are flush with the west and
+The macros fill 52% of the outline. The die width is a multiple of both the
+site and the top's 0.144 um macro grid. The channel was 24.448 um wide until
+the gain unit repair (design review L-46), whose extra cells and hold buffers
+overflowed global routing in the channel's south end and beside the register
+file. The columns are flush with the west and
 east core edges. The west column is mirrored (MY), so the pins of all four
 capture macros, on the macro's left edge in M4, face the channel. Bank 0 is
 the west column and bank 1 the east one, half 0 below half 1. The two
@@ -875,16 +879,14 @@ access wire of the lower macro's topmost read-data pin came within M4
 spacing of the upper macro's obstruction, and the router could not clear
 the two markers. The register
 file is in R0 at the centre of the channel. The rows of the channel are
-22.29 um wide once the keep-outs are taken off, about 3,590 um2 beside the
+26.61 um wide once the keep-outs are taken off, about 4,320 um2 beside the
 register file.
 
-The first synthesis gives 1,699 um2 of standard cells (1,339 flops), which
-fill 47% of the channel rows. After the scan swap, taps and placement
-buffering the placed cells take 1,828 um2 (51%). The global placement density
-is 0.72 because the channel is the only placeable area.
+The global placement density is 0.72 because the channel is the only
+placeable area.
 
-All 487 signal pins are on the south edge, on M3 and M5, between the two
-columns (x = 17.80 to 42.25 um), since the macros block M1 to M4 along the
+All 503 signal pins are on the south edge, on M3 and M5, between the two
+columns (x = 17.80 to 46.57 um), since the macros block M1 to M4 along the
 rest of the edge. The root clock gate and the register of its enable are
 placed just inside the core above the ``clk_core`` pin. Lane signals use M1
 to M6. The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
@@ -919,15 +921,15 @@ The regions are these.
 ==================  ================================  =========================
 Region              Contents                          Extent
 ==================  ================================  =========================
-Lane row            four lanes in R0, lane 0 west,    x 108.14 to 348.34 um,
+Lane row            four lanes in R0, lane 0 west,    x 90.86 to 348.34 um,
                     flush with the north edge         y 47.76 to 218.13 um
-Distribution        obs, cap and res buses and their  240.2 x 46.7 um below
+Distribution        obs, cap and res buses and their  257.5 x 46.7 um below
 channel             pipeline registers, the gain      the lanes
                     unit's west end
-West strip          stream pins, FIFOs, ingest,       107.1 um wide, full
+West strip          stream pins, FIFOs, ingest,       89.8 um wide, full
                     sequencer, gain unit, tracker,    height
                     record path, memory column
-Memory column       both layer-capture macros and     x 43.78 um, from the north
+Memory column       both layer-capture macros and     x 36.86 um, from the north
                     the configured-weight macro, MY,  edge down, 2.16 um apart
                     pins facing east
 ==================  ================================  =========================
@@ -938,7 +940,7 @@ gain unit and tracker take the part between the column and the lanes. All
 396 top pins are on the west edge, on M4 and M6. Signals use M1 to M7. The
 grid adds M7 straps of 0.544 um at 10.8 um, M8 and M9 straps of 1.6 um at
 21.6 um for power alone, and the M9 straps are the supply pins. The M7 straps
-cross the lane row and meet the lanes' M6 pins (466 V6 arrays over lane 0).
+cross the lane row and meet the lanes' M6 pins.
 The V6 and V8 arrays use cut pitches of 0.078 and 0.114 um.
 
 After placement the top's own cells take 6,787 um2 (45,967 cells), and the

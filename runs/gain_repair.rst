@@ -298,3 +298,21 @@ its legalization failed on 128 of them (DPL-0036) at the channel's south end,
 where the inputs' hold buffers crowd the pin field. The tree stage's
 legalization now lets a lane cell move 400 rows instead of 100
 (``CTS_DPL_DISPLACEMENT`` in the lane's configuration).
+
+The lane's global route then did not converge. Its congestion reports
+counted 1,886 overflowing gcells after 5 iterations and 3,338 after 25, in
+two bands: the pin field at the south end (y 0 to 20 um), where the cells
+took 84% of the channel's area (409 um2 in 20 um of the 24.4 um channel,
+1,307 of them hold buffers), and y 60 to 100 um, where every vertical route
+passes the register file. The run was stopped. The channel was widened by
+4.32 um to 28.768 um (lane die 64.368 x 170.37 um, a multiple of both the
+site and the top's macro grid). In the wider lane the tree stage inserted
+2,524 hold buffers and legalized them, and global route ended with 3
+gcells one track over (GRT-0116), all in M3 at the register file's top
+corners::
+
+    M3              175561        114853           65.42%             0 /  1 /  3
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Global route of the lane now keeps 20% of each layer for detailed routing
+instead of the platform's 25% (``grt_pre.tcl``).

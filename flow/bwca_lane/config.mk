@@ -29,10 +29,11 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # ---------------------------------------------------------------- floorplan
 # Two columns of two 16.72 x 84 um capture macros flush with the core edges
-# and a 24.45 um logic channel between them. The channel is the only
-# placeable area, hence the density.
-export DIE_AREA        = 0 0 60.048 170.37
-export CORE_AREA       = 1.08 1.08 58.968 169.29
+# and a 28.77 um logic channel between them. The channel is the only
+# placeable area, hence the density. The die width is a multiple of both the
+# site (0.054 um) and the top's 0.144 um macro grid.
+export DIE_AREA        = 0 0 64.368 170.37
+export CORE_AREA       = 1.08 1.08 63.288 169.29
 export PLACE_DENSITY   = 0.72
 
 # ---------------------------------------------------------------- pins and routing
@@ -49,3 +50,6 @@ export CTS_BALANCE_LATE   = 0
 # where 128 of 2,366 found no site within the default 100 rows, so the tree
 # stage's legalization may move a cell up to 400 rows along the channel.
 export CTS_DPL_DISPLACEMENT = 500 400
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/grt_pre.tcl

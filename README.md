@@ -160,7 +160,7 @@ The outline is given in this table.
 | die_area_um2 | 76,621.75 |
 | Core | 347.328 x 217.08 um, 1.600:1, 1.08 um margin |
 | Starting utilization | 52.1% at the first synthesis (39,251 um2 in 75,398 um2), 51.9% at the frozen RTL |
-| Lane outline | 60.048 x 170.37 um, 10,230 um2 |
+| Lane outline | 64.368 x 170.37 um, 10,966 um2 (60.048 x 170.37 um until the gain unit repair) |
 
 ## Test
 
