@@ -372,14 +372,33 @@ module bwca_gain (
     logic             negate;
     logic             zero;
     logic             restart_issue;
-    preset_t          preset_issue;
     logic [1:0]       word_issue;
     logic [KS_W-1:0]  shift_issue;
     post_t            post_issue;
     logic [P_W-1:0]   own_word;
+    logic [ACC_W-1:0] preset_next_value;
     logic [ACC_W-1:0] preset_value;
     logic [ACC_W-1:0] sum_word;
     logic [ACC_W-1:0] carry_word;
+
+    // Preset of a restart, formed with the operands. For P' it is
+    // Q 2^(14-S) + 2^(14-S) - 1, which is (Q 2^14 + 2^14 - 1) >> S.
+    always_comb begin
+      own_word = p_word[owned_word(m, 0)];
+      for (int k = 1; k < 4; k++) begin
+        if (int'(word_next[m]) == k) begin
+          own_word = p_word[owned_word(m, k)];
+        end
+      end
+    end
+
+    always_comb begin
+      case (restart_next[m] ? preset_next[m] : PRESET_ZERO)
+        PRESET_LAMBDA: preset_next_value = ACC_W'(lambda) << 18;
+        PRESET_WORD:   preset_next_value = ACC_W'($signed({own_word, 14'h3fff}) >>> shift_next[m]);
+        default:       preset_next_value = '0;
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       a_operand     <= a_next;
@@ -387,9 +406,9 @@ module bwca_gain (
       negate        <= negate_next[m];
       zero          <= zero_next[m];
       restart_issue <= restart_next[m];
-      preset_issue  <= preset_next[m];
       word_issue    <= word_next[m];
       shift_issue   <= shift_next[m];
+      preset_value  <= preset_next_value;
     end
 
     always_ff @(posedge clk) begin
@@ -398,27 +417,6 @@ module bwca_gain (
       end else begin
         post_issue <= post_next[m];
       end
-    end
-
-    // preset of a restart
-    always_comb begin
-      own_word = p_word[owned_word(m, 0)];
-      for (int k = 1; k < 4; k++) begin
-        if (int'(word_issue) == k) begin
-          own_word = p_word[owned_word(m, k)];
-        end
-      end
-    end
-
-    always_comb begin
-      logic [4:0] low_bits;
-      low_bits = 5'd14 - 5'(shift_issue);
-      case (restart_issue ? preset_issue : PRESET_ZERO)
-        PRESET_LAMBDA: preset_value = ACC_W'(lambda) << 18;
-        PRESET_WORD:   preset_value = (ACC_W'($signed(own_word)) << low_bits)
-                                    | ((ACC_W'(1) << low_bits) - ACC_W'(1));
-        default:       preset_value = '0;
-      endcase
     end
 
     bwca_gain_booth #(

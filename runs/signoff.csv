@@ -40,18 +40,18 @@ bwca_lane,bench_idle_to_ns,4243
 bwca_lane,bench_rb_cycles,10752
 bwca_lane,bench_workload_from_ns,17197
 bwca_lane,bench_workload_to_ns,55161
-bwca_lane,cell_area_um2,2145.67
-bwca_lane,core_area_um2,9737.34
-bwca_lane,die_area_um2,10230.4
+bwca_lane,cell_area_um2,2219.29
+bwca_lane,core_area_um2,10464
+bwca_lane,die_area_um2,10966.4
 bwca_lane,excepted_endpoints,0
 bwca_lane,exceptions,4
-bwca_lane,hold_slack_ns,0.009972
+bwca_lane,hold_slack_ns,0.009591
 bwca_lane,period_ns,1.176
-bwca_lane,power_mw,32.8289
-bwca_lane,setup_slack_ns,0.065725
-bwca_lane,synth_cells,14392
-bwca_lane,timed_endpoints,6720
-bwca_lane,wire_length_um,157869
+bwca_lane,power_mw,32.9328
+bwca_lane,setup_slack_ns,0.01113
+bwca_lane,synth_cells,14879
+bwca_lane,timed_endpoints,7056
+bwca_lane,wire_length_um,163189
 bwca_lane_eco,bench_idle_from_ns,243
 bwca_lane_eco,bench_idle_to_ns,4243
 bwca_lane_eco,bench_rb_cycles,10752
