@@ -41,6 +41,8 @@ Lane ECO, release build     GDS, ECO            +32.0 ps   0        +6.6 ps    0
 Top ECO, release build      GDS, ECO, clock     +8.2 ps    0        +3.8 ps    0         0      8,615
 Top, gain repair            global route        -42.9 ps   -0.69    -39.9 ps   0         -      -
 Top, gain repair            detailed route      -71.5 ps   -        -25.8 ps   0         0      -
+Lane, range repair          GDS, repair         +11.1 ps   0        +9.6 ps    0         0      2,219
+Top, range repair           placement, repair   +0.1 ps    0        -          -         -      -
 ==========================  ==================  =========  =======  =========  ========  =====  ==========
 
 The first two rows are the earlier runs, before the scan ports were
@@ -73,7 +75,11 @@ standard-cell area without macros, where one was run. The "gain repair"
 rows are the top with the repaired gain unit at global route and after its
 detailed route, the latter read by the repair round on its own extraction
 before it changed anything (TNS not printed there), in the build that lays
-out the repair (gain_repair.rst, section 2).
+out the repair (gain_repair.rst, section 2). The "range repair" rows are
+the lane with the second repair, widened, and its recorded sign-off run
+(SIGNOFF PASS), and the top's first placement with that repair, which read
+-467.1 ps before its repair and was replaced by a build with the preset
+registered (gain_repair.rst, section 3).
 
 The records of the runs are these.
 

@@ -316,3 +316,39 @@ corners::
 
 Global route of the lane now keeps 20% of each layer for detailed routing
 instead of the platform's 25% (``grt_pre.tcl``).
+
+With 20% kept, global route of the wider lane ended with no overflow
+(setup +21.0 ps, hold -5.4 ps on its estimate), detailed route with no
+marker after 46 min at 8 threads, and the route repair inserted 181 hold
+buffers and swapped one cell's Vt (release 1.0: 191) before its clean-up
+route ended with no marker. The lane's recorded sign-off run (``signoff run
+signoff/bwca_lane.toml --record`` from ``make signoff``, 2026-12-29) gave::
+
+    PASS  slack        36 of 36 items passed, 66 s
+    SIGNOFF PASS bwca_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  =================  =================
+Figure                 Release 1.0        Range repair
+=====================  =================  =================
+Die                    60.048 x 170.37    64.368 x 170.37
+Synthesized cells      14,392             14,879
+Cell area              2,146 um2          2,219 um2
+Setup slack, SS        +65.7 ps           +11.1 ps
+Hold slack, FF         +10.0 ps           +9.6 ps
+Power                  32.83 mW           32.93 mW
+Wire length            157,869 um         163,189 um
+=====================  =================  =================
+
+The top's first placement with the repair read -467.1 ps of setup before
+repair, on 1,262 endpoints, the worst into the sum and carry registers of
+the gain lanes' Booth trees. The preset of a ``P'`` sum was formed in
+stage 1 through the owned-word multiplexer, a shift by ``14 - S`` and a
+65-bit decrement for the mask, and entered the tree's third level::
+
+    0* | ... | -467.090 | -12631.2 | -103761.4 | 1262 | u_gain.g_lane\[2\].carry_reg\[51\]$_DFF_P_/D
+    final | ... | 0.050 | 0.0 | 0.0 | 0 | u_gain.g_lane\[3\].carry_reg\[32\]$_DFF_P_/D
+
+The repair closed it with 1,169 resizes and 88 buffers, but left no margin
+for the tree stage and routing. The preset is now formed in the issue
+cycle, as ``(Q 2^14 + 2^14 - 1) >> S``, and registered beside the operands
+(commit f8885a7), and the top was started again from its synthesis.
