@@ -943,8 +943,9 @@ grid adds M7 straps of 0.544 um at 10.8 um, M8 and M9 straps of 1.6 um at
 cross the lane row and meet the lanes' M6 pins.
 The V6 and V8 arrays use cut pitches of 0.078 and 0.114 um.
 
-After placement the top's own cells take 6,787 um2 (45,967 cells), and the
-core reads 68% utilized when the lanes count by their outlines.
+After placement the top's own cells take about 9,260 um2 (70,537 cells),
+and the core reads 75% utilized when the lanes count by their outlines
+(placement of the gain unit repair, 2026-12-29).
 
 7.3 Scan
 --------

@@ -64,11 +64,18 @@ case keeps its records (run record `runs/gain_repair.rst`, section 3). The
 repair grows the top's synthesized cells from 52,461 to 65,223 and the
 lane's from 14,282 to 15,330 (flow synthesis with units kept apart), so the
 starting utilization of the outline fixed at RTL freeze rises above the 52%
-within one point that the floorplan check holds (a pending row, below). Its
-layout has started from an empty build folder by `make signoff
-SIGNOFF_ARGS=--record`; until it has ended, main is not signed off, and the
-figures below are release 1.0's. The layout of the first repair, stopped in
-the top's repair round, is replaced by it (run record, section 2).
+within one point that the floorplan check holds (pending rows of
+`check_floorplan` and `check_outline` in `signoff/pending`). The lane's
+channel is 4.32 um wider (die 64.368 x 170.37 um), since the repair's cells
+and hold buffers overflowed global routing in the old one. The repaired lane
+is routed and gives SIGNOFF PASS in its recorded run (27 passed; setup
++11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`). The top's layout
+runs by `make signoff SIGNOFF_ARGS=--record` in the same build folder and
+had passed placement (+0.9 ps of setup after repair) when this was written;
+its route chain, its kit-update ECO, the lane ECO and their recorded
+sign-off runs have not ended. Until they have, main is not signed off, and
+the figures below are release 1.0's. The layout of the first repair, stopped
+in the top's repair round, is replaced by this one (run record, section 2).
 
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
