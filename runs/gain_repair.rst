@@ -270,7 +270,10 @@ that floating point grades pass and the fixed point does not.
 --------
 
 The flow's synthesis, with units kept apart (``make -f Makefile -f
-scripts/trial.mk unit-counts``, 2026-12-29), gives these cells and areas.
+scripts/trial.mk unit-counts``, 2026-12-29, at commit 080fd09, before the
+preset was registered), gives these cells and areas. The registered preset
+adds 260 flops, and CI's floorplan check at f8885a7 reads 14,964 um2 of
+synthesized cells for both levels against 14,931 um2 at 080fd09.
 
 ======================  ====================  ====================
 Figure                  First repair          Second repair
