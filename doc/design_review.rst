@@ -727,3 +727,26 @@ following faults. Both are fixed on main and covered by a testbench run.
        fails on the RTL before the fix (5 errors from record 32, the first
        of the new RBs), passes after it. Run record "Gain unit saturation
        repair and layout".
+   * - L-47
+     - ``P`` kept 20 fraction bits, the LSB of ``delta``. While
+       ``P (ILAMBDA - 2^15) < 2^15``, ``Q = floor(ILAMBDA P / 2^15)``
+       equals ``P``, so a ``P`` that starts at a delta of a few LSBs
+       (below 4 at ``lambda = 0.8``, 9 at 0.9) never grew by
+       ``1 / lambda``; the floors of ``PI``, ``K`` and ``P'`` built up in
+       the off-diagonal entries until ``P`` was indefinite, ``G`` went
+       negative, ``R`` clamped and ``K`` saturated. At ``lambda = 0.8`` and
+       ``delta = 2^-19`` a conformant capture graded 2 on every element
+       where floating-point RLS lands within 0.003 of the applied weights.
+     - ``P`` and ``Q`` hold 8 fraction bits more (Q25.28, 54 bits):
+       ``delta`` enters as ``DELTA 2^8``, ``PI`` is shifted by 23 and the
+       ``K LP`` products of ``P'`` are taken to ``2^-28``. The gain unit's
+       multipliers are 54 by 18 with 73-bit accumulators; the schedule,
+       ``pi``, ``lp``, ``G``, ``K`` and the lane are unchanged. Every
+       earlier case keeps its grades; ``err_pow`` moves by 1 in one layer
+       of ``malformed`` and the weights by up to 5 LSBs elsewhere. The
+       range table now covers ``delta`` from ``2^-20``.
+     - Testbench run ``low_lambda`` with a fourth RB (``lambda = 0.8``,
+       ``delta = 2^-19``, layers at exponent 1): on the RTL before the
+       fix it gives grade 2 and ``err_pow`` 65535 from record 96, the
+       first of the new RB; it passes after it. Run record "Gain unit
+       saturation repair and layout".

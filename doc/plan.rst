@@ -69,7 +69,7 @@ The formats are these.
 Quantity                       Format    Bits    Held in
 =============================  ========  ======  =============================
 Layer and element samples      Q0.15     16+16   capture macros
-P entries                      Q25.20    46      16 words of flops
+P entries                      Q25.28    54      16 words of flops
 pi, lp                         Q17.20    38      gain unit
 gamma (integer G)              Q21.20    42      gain unit
 r                              Q2.15     18      gain unit
@@ -91,21 +91,23 @@ capital letters are the integers that represent the quantities.
 =========  ===================================================================
 Result     Integer definition
 =========  ===================================================================
-PI_i       ``sat38(floor(sum_j P_ij U_j / 2^15))``, complex, with
+P_ii       ``DELTA * 2^8`` at the first observation of an RB, ``P_ij = 0``
+           for ``i != j``
+PI_i       ``sat38(floor(sum_j P_ij U_j / 2^23))``, complex, with
            ``P_ji = conj(P_ij)`` and ``P_ii`` real
 G          ``LAMBDA * 8 + floor(sum_i (PIr_i Ur_i + PIi_i Ui_i) / 2^15)``,
            not saturated
 R          ``2^17 - 1`` if ``G <= 2^18``, else ``min(2^17 - 1, floor(2^35 / G))``
 LP_i       ``sat38(floor(ILAMBDA * PI_i / 2^15))``, each part
-Q_ij       ``sat46(floor(ILAMBDA * P_ij / 2^15))``, each part
+Q_ij       ``sat54(floor(ILAMBDA * P_ij / 2^15))``, each part
 S_i        the smallest ``s`` from 0 to 14 for which both parts of
            ``floor(R * PI_i / 2^(21 + s))`` lie in ``[-2^17, 2^17 - 1]``,
            else 14
 K_i        ``sat18(floor(R * PI_i / 2^(21 + S_i)))``, each part, so that
            ``k_i = K_i 2^(S_i - 14)``
-P'_ii      ``sat46(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) / 2^(14 - S_i)))``
-P'_ij      real ``sat46(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) / 2^(14 - S_i)))``,
-           imaginary ``sat46(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) / 2^(14 - S_i)))``
+P'_ii      ``sat54(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) 2^8 / 2^(14 - S_i)))``
+P'_ij      real ``sat54(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) 2^8 / 2^(14 - S_i)))``,
+           imaginary ``sat54(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) 2^8 / 2^(14 - S_i)))``
            for ``i < j``
 Y          ``sum_l W_l U_l`` exact, complex
 E          ``sat24(X * 2^5 - floor(Y / 2^15))``, each part
@@ -125,7 +127,14 @@ samples get smaller and as ``lambda`` falls, and ``delta lambda^-n`` bounds
 them in directions that the samples do not excite. ``|k|`` grows to about
 ``sqrt(P / lambda)``, so to about the inverse of the sample magnitude. ``P``,
 ``pi`` and ``lp`` therefore hold 20 integer bits more than ``delta`` needs,
-and ``G`` follows from them. ``K`` keeps 18 bits and a shift, so a small
+and ``G`` follows from them. ``P`` and ``Q`` also hold 8 fraction bits below
+the LSB of ``delta``. Without them, ``Q = floor(ILAMBDA P / 2^15)`` equals
+``P`` while ``P (ILAMBDA - 2^15) < 2^15``, so a ``P`` that starts at a delta
+of a few LSBs (below 4 LSBs at ``lambda`` 0.8, 9 at 0.9) never grows by
+``1 / lambda``, and the floors of ``PI``, ``K`` and ``P'`` build up in the
+off-diagonal entries until ``P`` is no longer positive definite. With them
+that bound falls to ``2^7 / (ILAMBDA - 2^15)`` LSBs of Q5.20, below 1 LSB up
+to ``lambda`` 0.996, and the floors act on ``2^-28``. ``K`` keeps 18 bits and a shift, so a small
 ``k`` keeps Q3.14 exactly and a large one keeps 17 bits of relative
 precision. ``R`` keeps 15 fraction bits, so ``k`` loses relative precision
 as ``gamma`` grows. A saturation inside the recursion is not flagged.
@@ -337,8 +346,8 @@ Section 4.2.1 gives the gain unit's margin against this bound.
 
 The unit has four multiplier lanes, one per row of ``P``. Lane ``m`` forms
 ``pi_m``, its share of ``gamma``, ``lp_m``, ``k_m`` and the four words of ``P``
-that it owns. Each lane has one signed 46 by 18 radix-4 Booth multiplier, whose
-product is kept in carry-save form, and a 65-bit accumulator. The preset of a
+that it owns. Each lane has one signed 54 by 18 radix-4 Booth multiplier, whose
+product is kept in carry-save form, and a 73-bit accumulator. The preset of a
 sum enters the multiplier's tree with the first product. The reciprocal
 comes from a radix-2 restoring divider. ``P`` is held in 16 words of flops (4
 diagonal, 6 real and 6 imaginary parts).
@@ -1094,35 +1103,41 @@ description, including each reset alone and together.
 Beyond the cases, the reference's range table (``bwca_reference.py --range``)
 runs both recursions on captures that are exactly the weighted sums of the
 layers, as in the ``low_lambda`` case. It covers ``lambda`` of 0.5, 0.6, 0.7,
-0.8, 0.85, 0.9, 0.95, 0.99 and 1.0, layer samples with peaks of ``2^5`` to
-``2^15`` LSBs (U-plane exponents 0 to 7 with 9-bit mantissas, and exponent 0
-with 6-, 7- and 8-bit mantissas), ``delta`` of 1, 4 and 32 and four draws
-each. The floating-point reference keeps ``P`` Hermitian, as the design
+0.8, 0.85, 0.9, 0.92, 0.95, 0.99 and 1.0, layer samples with peaks of ``2^3``
+to ``2^15`` LSBs (U-plane exponents 0 to 7 with 9-bit mantissas, and exponent
+0 with 4- to 8-bit mantissas), ``delta`` of ``2^-20`` (1 LSB, the smallest
+that the interface accepts), ``2^-19``, ``2^-18``, ``2^-16``, ``2^-10``, 1, 4
+and 32, and four draws each, 4,160 runs. The floating-point reference keeps ``P`` Hermitian, as the design
 does. A run passes when every layer grades 0 with the default ``t_pass``,
 the floating-point weights being rounded to Q2.20.
 
-The fixed-point estimates follow floating point within 0.002 in every run in
-which no quantity saturates, and they grade pass in every run that floating
-point grades pass. The recursion saturates only at ``lambda = 0.5`` with
-peaks of ``2^5`` LSBs, where floating point fails as well, and the largest
-``K`` shift elsewhere is 8. Floating point fails where the samples are too
-small for the rounding of the captures, or at a ``lambda`` near 1, where
-``delta`` still weighs on the estimates after 168 observations. The table
-gives the smallest peak at which every run of a ``lambda`` passes.
+The fixed-point estimates grade pass in every run that floating point grades
+pass (2,079 runs), and follow floating point within 0.002 in each of them.
+Fixed point grades pass in 7 runs more, at ``lambda = 0.5`` with peaks of
+``2^6`` LSBs. Quantities of the recursion saturate only at ``lambda`` 0.5 to
+0.7 with peaks of ``2^3`` to ``2^5`` LSBs, where floating point fails as well,
+and the largest ``K`` shift elsewhere is 8. Floating point fails where the
+samples are too small for the rounding of the captures, or where ``lambda``
+is near 1 and ``delta`` is small, since the initial ``P`` then still weighs on
+the estimates after 168 observations. The table, the second part of the
+range table's output, gives for each ``lambda`` and ``delta`` the smallest
+peak from which every draw of every larger peak passes in both; a star marks
+the peaks at which some runs pass in fixed point and not in floating point.
 
-==========  ==================  ==============================================
-``lambda``  Every run passes    Fewer runs pass
-==========  ==================  ==============================================
-0.5         from ``2^7`` LSBs   none below, in floating point (3 of 12 in fixed
-                                point at ``2^6``)
-0.6         from ``2^7``        6 of 12 at ``2^6``
-0.7         from ``2^6``        none at ``2^5``
-0.8, 0.85   from ``2^6``        3 of 12 at ``2^5``
-0.9         from ``2^6``        9 of 12 at ``2^5``
-0.95        from ``2^10``       4 to 8 of 12 from ``2^7``
-0.99        from ``2^14``       4 to 8 of 12 from ``2^11``
-1.0         from ``2^14``       4 to 8 of 12 from ``2^12``
-==========  ==================  ==============================================
+======  =======  =======  =======  =======  =======  =======  =======  =======
+lambda  2^-20    2^-19    2^-18    2^-16    2^-10    1        4        32
+======  =======  =======  =======  =======  =======  =======  =======  =======
+0.5     2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7
+0.6     2^7      2^7      2^7      2^7      2^7      2^7      2^7      2^7
+0.7     2^6      2^6      2^6      2^6      2^6      2^6      2^6      2^6
+0.8     2^6      2^6      2^6      2^6      2^6      2^6      2^6      2^6
+0.85    2^8      2^7      2^7      2^6      2^6      2^6      2^6      2^6
+0.9     2^14     2^14     2^13     2^12     2^9      2^6      2^6      2^6
+0.92    none     none     2^15     2^14     2^11     2^6      2^6      2^5
+0.95    none     none     none     none     2^15     2^10     2^9      2^7
+0.99    none     none     none     none     none     2^14     2^13     2^11
+1.0     none     none     none     none     none     2^14     2^13     2^12
+======  =======  =======  =======  =======  =======  =======  =======  =======
 
 10.1 Testbench
 --------------
@@ -1216,14 +1231,16 @@ reset_sweep   core and then stream resets in each ``clk_core`` and    DR-7, DR-8
               ingest FIFO (14 each), stream resets in each cycle of
               a record leaving through the record FIFO (19), then
               one core reset with a record two beats out
-low_lambda    three RBs with captures that are exactly the weighted   section 1.2
-              sums, all 96 records compared: ``lambda = 0.8`` with
+low_lambda    four RBs with captures that are exactly the weighted    section 1.2
+              sums, all 128 records compared: ``lambda = 0.8`` with
               layers at exponent 3 (``P`` up to about 250),
               ``lambda = 0.85`` with layers at exponent 0 (``|k|``
               up to 36, ``K`` shift 3, ``P`` up to about 7,600) and
               ``lambda = 0.5``, ``delta`` at its largest, with
               layers at exponent 3 (``K`` shift 2, ``P`` up to
-              about 10,800)
+              about 10,800), and ``lambda = 0.8`` at a ``delta``
+              of 2 LSBs with layers at exponent 1 (``P`` grows
+              from ``2^-19`` only with the 8 guard bits)
 ============  ======================================================  ================
 
 The four-state check (``make check-xreset``) runs the top in Icarus from

@@ -28,7 +28,8 @@ MSG_CONFIG = 0x40
 PACKET_LENGTH = {MSG_UPLANE: 44, MSG_CPLANE: 156, MSG_CONFIG: 28}
 
 SAMPLE_W  = 16
-P_W       = 46
+P_W       = 54
+P_GUARD   = 8
 PI_W      = 38
 R_W       = 18
 K_W       = 18
@@ -124,7 +125,9 @@ def unpack_mantissas(data, count):
 # ============================================================================
 
 def initial_p(delta):
-    return {"diag": [delta] * NUM_LAYERS,
+    """P = delta I, with delta in Q5.20 carried to the P_GUARD further
+    fraction bits of P (Q25.28)."""
+    return {"diag": [delta << P_GUARD] * NUM_LAYERS,
             "off": {(i, j): (0, 0) for i in range(NUM_LAYERS)
                     for j in range(i + 1, NUM_LAYERS)}}
 
@@ -171,8 +174,8 @@ def gain_step(p, u, cfg, counts):
             u_real, u_imag = u[j]
             sum_real += p_real * u_real - p_imag * u_imag
             sum_imag += p_real * u_imag + p_imag * u_real
-        pi.append((sat(sum_real >> 15, PI_W, "pi", counts),
-                   sat(sum_imag >> 15, PI_W, "pi", counts)))
+        pi.append((sat(sum_real >> (15 + P_GUARD), PI_W, "pi", counts),
+                   sat(sum_imag >> (15 + P_GUARD), PI_W, "pi", counts)))
 
     quad = sum(pi[i][0] * u[i][0] + pi[i][1] * u[i][1] for i in range(NUM_LAYERS))
     gamma = cfg.lambda_ * 8 + (quad >> 15)
@@ -194,14 +197,14 @@ def gain_step(p, u, cfg, counts):
     diag = []
     for i in range(NUM_LAYERS):
         q = sat((ilambda * p["diag"][i]) >> 15, P_W, "q", counts)
-        update = (k[i][0] * lp[i][0] + k[i][1] * lp[i][1]) >> (14 - k[i][2])
+        update = ((k[i][0] * lp[i][0] + k[i][1] * lp[i][1]) << P_GUARD) >> (14 - k[i][2])
         diag.append(sat(q - update, P_W, "p", counts))
     off = {}
     for (i, j), (p_real, p_imag) in p["off"].items():
         q_real = sat((ilambda * p_real) >> 15, P_W, "q", counts)
         q_imag = sat((ilambda * p_imag) >> 15, P_W, "q", counts)
-        update_real = (k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) >> (14 - k[i][2])
-        update_imag = (k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) >> (14 - k[i][2])
+        update_real = ((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) << P_GUARD) >> (14 - k[i][2])
+        update_imag = ((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) << P_GUARD) >> (14 - k[i][2])
         off[(i, j)] = (sat(q_real - update_real, P_W, "p", counts),
                        sat(q_imag - update_imag, P_W, "p", counts))
     return {"diag": diag, "off": off}, k, gamma
@@ -673,22 +676,22 @@ def check_hermitian(rng, cfg, scale):
         lp = []
         for i in range(NUM_LAYERS):
             real = sum(full[i][j][0] * u[n][j][0] - full[i][j][1] * u[n][j][1]
-                       for j in range(NUM_LAYERS)) >> 15
+                       for j in range(NUM_LAYERS)) >> (15 + P_GUARD)
             imag = sum(full[i][j][0] * u[n][j][1] + full[i][j][1] * u[n][j][0]
-                       for j in range(NUM_LAYERS)) >> 15
+                       for j in range(NUM_LAYERS)) >> (15 + P_GUARD)
             lp.append(((cfg.ilambda * real) >> 15, (cfg.ilambda * imag) >> 15))
         shift = max(shift for _, _, shift in k)
         largest_shift = max(largest_shift, shift)
         largest = max(abs(part) for value in lp for part in value)
-        allowed = (4 * largest << shift) // 2 ** 14 + (4 << shift)
+        allowed = (4 * largest << (shift + P_GUARD)) // 2 ** 14 + (4 << shift)
         bound = max(bound, allowed)
         for i in range(NUM_LAYERS):
             for j in range(i):
                 q_real = (cfg.ilambda * full[i][j][0]) >> 15
                 q_imag = (cfg.ilambda * full[i][j][1]) >> 15
                 down = 14 - k[i][2]
-                direct_real = q_real - ((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) >> down)
-                direct_imag = q_imag - ((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) >> down)
+                direct_real = q_real - (((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) << P_GUARD) >> down)
+                direct_imag = q_imag - (((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) << P_GUARD) >> down)
                 mirror_real, mirror_imag = p_entry(new, i, j)
                 difference = max(abs(direct_real - mirror_real), abs(direct_imag - mirror_imag))
                 worst = max(worst, difference)
@@ -717,13 +720,14 @@ def check_saturation():
     if counts["pi"] == 0:
         failures += 1
     counts = collections.Counter()
-    gain_step(initial_p(full), [(0, 0)] * NUM_LAYERS, cfg, counts)
+    gain_step({"diag": [full] * NUM_LAYERS, "off": initial_p(0)["off"]},
+              [(0, 0)] * NUM_LAYERS, cfg, counts)
     if counts["q"] != 4 or counts["p"] or counts["pi"]:
         failures += 1
 
     # lambda below 1/4 of a negative quadratic form takes the reciprocal clamp
     counts = collections.Counter()
-    negative = {"diag": [-(1 << 24)] * NUM_LAYERS,
+    negative = {"diag": [-(1 << (24 + P_GUARD))] * NUM_LAYERS,
                 "off": {key: (0, 0) for key in initial_p(0)["off"]}}
     _, k, gamma = gain_step(negative, [(16384, 0)] * NUM_LAYERS, cfg, counts)
     if gamma > (1 << 18) or counts["r"] != 1:
@@ -820,7 +824,7 @@ def check_package(path):
                 "DEFAULT_ILAMBDA": DEFAULT_CONFIG.ilambda, "DEFAULT_DELTA": DEFAULT_CONFIG.delta,
                 "DEFAULT_T_PASS": DEFAULT_CONFIG.t_pass, "DEFAULT_T_WARN": DEFAULT_CONFIG.t_warn,
                 "NUM_ELEMENTS": NUM_ELEMENTS, "NUM_LAYERS": NUM_LAYERS, "NUM_RE": NUM_RE,
-                "P_W": P_W, "PI_W": PI_W, "G_W": G_W, "R_W": R_W, "K_W": K_W, "KS_W": KS_W,
+                "P_W": P_W, "P_GUARD": P_GUARD, "PI_W": PI_W, "G_W": G_W, "R_W": R_W, "K_W": K_W, "KS_W": KS_W,
                 "KS_MAX": KS_MAX, "OBS_K_W": OBS_K_W, "W_W": W_W, "E_W": E_W}
     failures = []
     found = {}

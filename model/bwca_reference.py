@@ -22,7 +22,7 @@ TOL_FIXED_FLOAT   = 0.0002
 
 # Bits of each quantity, with K by its raw value before the shift, which the
 # mantissa and the largest shift hold in 32 bits.
-HEADROOM = (("pi", 38), ("lp", 38), ("gamma", 42), ("k raw", 32), ("q", 46), ("p", 46),
+HEADROOM = (("pi", 38), ("lp", 38), ("gamma", 42), ("k raw", 32), ("q", 54), ("p", 54),
             ("e", 24), ("w", 23))
 K_SHIFT_MAX = 14
 
@@ -135,9 +135,10 @@ def self_test():
 # mantissa bits, and how close the fixed-point weights must stay to floating
 # point to count as following it (an eighth of the pass radius of the default
 # t_pass).
-RANGE_LAMBDAS   = (0.5, 0.6, 0.7, 0.8, 0.85, 0.9, 0.95, 0.99, 1.0)
-RANGE_LEVELS    = ((0, 6), (0, 7), (0, 8)) + tuple((exponent, 9) for exponent in range(8))
-RANGE_DELTAS    = (1.0, 4.0, 32.0)
+RANGE_LAMBDAS   = (0.5, 0.6, 0.7, 0.8, 0.85, 0.9, 0.92, 0.95, 0.99, 1.0)
+RANGE_LEVELS    = tuple((0, bits) for bits in range(4, 9)) \
+    + tuple((exponent, 9) for exponent in range(8))
+RANGE_DELTAS    = (2.0 ** -20, 2.0 ** -19, 2.0 ** -18, 2.0 ** -16, 2.0 ** -10, 1.0, 4.0, 32.0)
 RANGE_SEEDS     = (1, 2, 3, 4)
 RANGE_FOLLOW    = 0.002
 RANGE_PROCESSES = 8
@@ -189,7 +190,7 @@ def range_table():
         results = pool.map(range_run, jobs, chunksize=4)
 
     print("Runs of %d (delta %s, %d seeds) whose weights grade pass on every layer, in"
-          % (runs, ", ".join("%g" % d for d in RANGE_DELTAS), len(RANGE_SEEDS)))
+          % (runs, ", ".join(delta_name(d) for d in RANGE_DELTAS), len(RANGE_SEEDS)))
     print("floating point rounded to Q2.20 and in fixed point, that follow floating point")
     print("within %.3f, the largest K shift and the quantities that saturate"
           % RANGE_FOLLOW)
@@ -217,7 +218,45 @@ def range_table():
     print(rule)
     print("runs that pass on floating point and not on fixed point: %s"
           % (float_only or "none"))
+
+    # the smallest peak from which every draw passes, in both, by delta
+    cells = {}
+    for job, result in zip(jobs, results):
+        lambda_value, level, delta_value, _ = job
+        cells.setdefault((lambda_value, delta_value, level), []).append(result)
+    print()
+    print("Smallest peak from which every draw of every larger peak passes in floating")
+    print("and fixed point, by lambda and delta (- none), with * where a peak has")
+    print("runs that pass in one and not in the other")
+    rule = "=" * 6 + (" " + "=" * 7) * len(RANGE_DELTAS)
+    print(rule)
+    print("%-6s" % "Lambda" + "".join(" %7s" % delta_name(d) for d in RANGE_DELTAS))
+    print(rule)
+    for lambda_value in RANGE_LAMBDAS:
+        row = "%6.2f" % lambda_value
+        for delta_value in RANGE_DELTAS:
+            smallest = None
+            differ = False
+            for level in reversed(RANGE_LEVELS):
+                cell = cells[(lambda_value, delta_value, level)]
+                differ |= sum(run[0] for run in cell) != sum(run[1] for run in cell)
+            for level in reversed(RANGE_LEVELS):
+                cell = cells[(lambda_value, delta_value, level)]
+                if not all(run[0] and run[1] for run in cell):
+                    break
+                smallest = level[0] + level[1] - 1
+            row += " %7s" % (("-" if smallest is None else "2^%d" % smallest)
+                             + ("*" if differ else ""))
+        print(row)
+    print(rule)
     return 1 if float_only else 0
+
+
+def delta_name(delta_value):
+    """delta as a power of two, or as a number from 1 up."""
+    if delta_value >= 1:
+        return "%g" % delta_value
+    return "2^%d" % round(math.log2(delta_value))
 
 
 def main():

@@ -250,8 +250,8 @@ def lane_shares(p, u, cfg):
             p_real, p_imag = model.p_entry(p, i, j)
             sum_real += p_real * u[j][0] - p_imag * u[j][1]
             sum_imag += p_real * u[j][1] + p_imag * u[j][0]
-        pi.append((model.sat(sum_real >> 15, model.PI_W, "pi", counts),
-                   model.sat(sum_imag >> 15, model.PI_W, "pi", counts)))
+        pi.append((model.sat(sum_real >> (15 + model.P_GUARD), model.PI_W, "pi", counts),
+                   model.sat(sum_imag >> (15 + model.P_GUARD), model.PI_W, "pi", counts)))
     shares = [pi[m][0] * u[m][0] + pi[m][1] * u[m][1] for m in range(model.NUM_LAYERS)]
     shares[0] += cfg.lambda_ << 18
     return pi, shares, sum(counts.values())
@@ -731,14 +731,18 @@ def case_reset():
 # Lambda 0.8 with layers at about -24 dBFS: the inverse covariance reaches
 # several hundred, far above delta. Lambda 0.85 with layers at about -42 dBFS,
 # and lambda 0.5 at the largest delta with layers at about -24 dBFS, drive
-# |k| past 30 and P past 7000, beyond Q3.14 and Q13.20.
+# |k| past 30 and P past 7000, beyond Q3.14 and Q13.20. Lambda 0.8 at a delta
+# of 2 LSBs (2^-19), with layers at about -36 dBFS, needs P to grow from a
+# start below 2^15 / (ILAMBDA - 2^15) LSBs of Q5.20.
 LOW_LAMBDA = (
     (model.Config(rb_tag=0x0F04, lambda_=104858, ilambda=40960, delta=4194304,
                   t_pass=16, t_warn=256), 3),
     (model.Config(rb_tag=0x0F05, lambda_=111411, ilambda=38551, delta=4194304,
                   t_pass=16, t_warn=256), 0),
     (model.Config(rb_tag=0x0F06, lambda_=65536, ilambda=65536, delta=33554431,
-                  t_pass=16, t_warn=256), 3))
+                  t_pass=16, t_warn=256), 3),
+    (model.Config(rb_tag=0x0F07, lambda_=104858, ilambda=40960, delta=2,
+                  t_pass=16, t_warn=256), 1))
 
 
 def case_low_lambda():

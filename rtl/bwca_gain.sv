@@ -19,7 +19,7 @@ module bwca_gain (
 
   localparam int LANES   = NUM_LAYERS;
   localparam int A_W     = P_W;
-  localparam int ACC_W   = 65;
+  localparam int ACC_W   = 73;
   localparam int KRAW_W  = 34;
   localparam int K_DELAY = GAIN_K_OUT - GAIN_U_OUT;
 
@@ -271,7 +271,8 @@ module bwca_gain (
         post_next[m]    = int'(issue) == K_ISSUE ? POST_K_REAL : POST_K_IMAG;
       end
 
-      // P' = Q - k lp^H with k = K 2^S, subtracted from a preset of
+      // P' = Q - k lp^H with k = K 2^S and lp taken to the P_GUARD further
+      // fraction bits of P, subtracted from a preset of
       // Q 2^(14-S) + 2^(14-S) - 1 so that the floor of the product sum
       // comes out of a single shift. S is that of the k in use.
       if (int'(issue) >= P_ISSUE && int'(issue) < P_ISSUE + 8) begin
@@ -338,8 +339,9 @@ module bwca_gain (
       for (int e = 0; e < 8; e++) begin
         row_entry[e] = p_word[row_word(m, e / 2, e % 2)];
       end
+      // P starts at delta I, with delta (Q5.20) taken to Q25.28
       if (first_flag) begin
-        row_entry[2 * m] = A_W'($signed(delta));
+        row_entry[2 * m] = A_W'($signed({delta, P_GUARD'(0)}));
       end
     end
 
@@ -347,9 +349,9 @@ module bwca_gain (
       case (a_source[m])
         A_PI_REAL: a_next = A_W'($signed(pi_real[m]));
         A_PI_IMAG: a_next = A_W'($signed(pi_imag[m]));
-        A_LP_REAL: a_next = A_W'($signed(lp_real[m]));
-        A_LP_IMAG: a_next = A_W'($signed(lp_imag[m]));
-        A_LP_BUS:  a_next = A_W'($signed(lp_bus));
+        A_LP_REAL: a_next = A_W'($signed({lp_real[m], P_GUARD'(0)}));
+        A_LP_IMAG: a_next = A_W'($signed({lp_imag[m], P_GUARD'(0)}));
+        A_LP_BUS:  a_next = A_W'($signed({lp_bus, P_GUARD'(0)}));
         default:   a_next = row_entry[a_source[m][2:0]];
       endcase
     end
@@ -493,9 +495,12 @@ module bwca_gain (
 
     always_comb begin
       case (post_here)
-        POST_Q:  result[m] = saturate(accumulator[m], 15, P_W);
-        POST_P:  result[m] = saturate(p_aligned, 0, P_W);
-        default: result[m] = saturate(accumulator[m], 15, PI_W);
+        // pi = P u / 2^(15 + P_GUARD), lp = ILAMBDA pi / 2^15, Q = ILAMBDA P / 2^15
+        POST_PI_REAL,
+        POST_PI_IMAG: result[m] = saturate(accumulator[m], 15 + P_GUARD, PI_W);
+        POST_Q:       result[m] = saturate(accumulator[m], 15, P_W);
+        POST_P:       result[m] = saturate(p_aligned, 0, P_W);
+        default:      result[m] = saturate(accumulator[m], 15, PI_W);
       endcase
     end
 

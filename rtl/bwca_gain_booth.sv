@@ -1,10 +1,10 @@
 // ============================================================================
-// bwca_gain_booth.sv : radix-4 Booth 46 x 18 product in carry-save form
+// bwca_gain_booth.sv : radix-4 Booth 54 x 18 product in carry-save form
 // ============================================================================
 
 module bwca_gain_booth #(
-  parameter int A_WIDTH = 46,
-  parameter int WIDTH   = 65
+  parameter int A_WIDTH = 54,
+  parameter int WIDTH   = 73
 ) (
   input  logic [A_WIDTH-1:0] multiplicand,
   input  logic [17:0]        multiplier,

@@ -355,3 +355,79 @@ The repair closed it with 1,169 resizes and 88 buffers, but left no margin
 for the tree stage and routing. The preset is now formed in the issue
 cycle, as ``(Q 2^14 + 2^14 - 1) >> S``, and registered beside the operands
 (commit f8885a7), and the top was started again from its synthesis.
+
+The top's build from the registered preset reached its clock tree
+(2026-12-29) and was then stopped for the third repair below, which
+changes the gain unit; its figures are not kept.
+
+4 Third repair: fraction bits of P
+==================================
+
+4.1 Fault
+---------
+
+``P`` kept 20 fraction bits, the LSB of ``delta``. ``Q = floor(ILAMBDA P /
+2^15)`` equals ``P`` while ``P (ILAMBDA - 2^15) < 2^15``, so a ``P`` that
+starts at a ``delta`` of a few LSBs never grew by ``1 / lambda``: below 1.5
+LSBs at ``lambda = 0.6``, 4 at 0.8, 9 at 0.9 and 11.5 at 0.92. The floors of
+``PI``, ``K`` and ``P'``, each up to one LSB towards minus infinity, then
+built up in the off-diagonal entries until ``P`` was indefinite, ``G`` went
+negative, ``R`` clamped and ``K`` saturated.
+
+The RB added to the ``low_lambda`` case shows it: ``lambda = 0.8``
+(``ILAMBDA`` 40960), ``delta = 2`` LSBs (``2^-19``), layers at exponent 1
+with random 9-bit mantissas (peaks of ``2^9`` LSBs), captures exactly
+``floor(sum_l w_l u_l / 2^15)`` before compression and the weights
+configured as applied (``rb_tag`` 0x0F07; 0x0F06 is the case's third RB).
+
+4.2 Fix
+-------
+
+``P`` and ``Q`` hold 8 fraction bits more, Q25.28 in 54 bits. ``delta``
+enters as ``DELTA 2^8``, ``PI`` is the sum shifted by 23 instead of 15, and
+the ``K LP`` products of ``P'`` are taken to ``2^-28`` (the gain unit feeds
+``LP 2^8`` to the multiplier, so the preset and the shift by ``14 - S`` stay
+as they were). ``pi``, ``lp``, ``G``, ``R``, ``K``, ``obs_k``, the schedule
+and the lane are unchanged; the gain unit's multipliers are 54 by 18 and
+their accumulators 73 bits. The smallest ``delta`` whose ``P`` grows is now
+``2^7 / (ILAMBDA - 2^15)`` LSBs, below 1 LSB up to ``lambda = 0.996``.
+
+The model (``bwca_model.py``, ``P_GUARD = 8``), the testbench run and the
+range table give these figures (2026-12-29)::
+
+    python3 model/gen_cases.py
+    low_lambda   4116    4    4     128      0   0.00214     0     16    0  128/0/0     512/0/0
+    result: pass
+
+    RTL before the fix, the new case's first three RBs with their earlier
+    records (weights move by up to 49 LSBs there):
+    ERROR 55162.452 ns low_lambda record 96 (RB 3 element 0) beat 0:
+          expected 0000000300000f07 got 0000000302000f07
+    ERROR 55164.452 ns low_lambda record 96 (RB 3 element 0) beat 1:
+          expected 00003ff7d0fd26f2 got bfffdfffffbfffff
+    BENCH FAIL 5 error(s) in test low_lambda
+
+    RTL before the fix, the new case as committed:
+    BENCH FAIL 5 error(s) in test low_lambda (from record 0, in the LSBs)
+
+    RTL after the fix (signoff run signoff/bwca.toml --only bench):
+    PASS  bench        16 of 16 items passed, 23 s
+    figures: bench_rb_cycles=10752
+
+On the RTL before the fix every element of the new RB grades 2 with
+``err_pow`` 65535 and saturated weights; after it every element grades 0,
+and the estimates lie 0.0021 from the applied weights and within 0.00007 of
+floating point (``bwca_reference.py``). Over every earlier case the grades of
+every element and layer are unchanged; one layer of ``malformed`` moves by
+1 in ``err_pow``, and the weights by up to 5 LSBs. The ``malformed`` case's
+stream changes in the RB that puts ``G`` at a rounding edge, since the
+search for that edge runs on the new ``P``.
+
+The range table (``bwca_reference.py --range``, 4,160 runs, 58 s) now
+covers ``delta`` from ``2^-20`` and peaks from ``2^3`` LSBs: no run that
+floating point grades pass grades otherwise, and each of those 2,079 runs
+follows floating point within 0.002. The configurations of the fault, run
+directly with two draws each (``lambda`` 0.6 at delta 1, 0.7 at 1 and 2, 0.8
+at 1 to 3, 0.85 at 1 to 4, 0.9 at 1 to 8, 0.92 at 12 to 16 LSBs and 0.5 at
+1, layers at two to four exponents from 0 to 7 each, 84 runs), grade as
+floating point does in every run and lie within 0.00019 of it.
