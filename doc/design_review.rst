@@ -739,12 +739,13 @@ following faults. Both are fixed on main and covered by a testbench run.
        where floating-point RLS lands within 0.003 of the applied weights.
      - ``P`` and ``Q`` hold 8 fraction bits more (Q25.28, 54 bits):
        ``delta`` enters as ``DELTA 2^8``, ``PI`` is shifted by 23 and the
-       ``K LP`` products of ``P'`` are taken to ``2^-28``. The gain unit's
-       multipliers are 54 by 18 with 73-bit accumulators; the schedule,
-       ``pi``, ``lp``, ``G``, ``K`` and the lane are unchanged. Every
-       earlier case keeps its grades; ``err_pow`` moves by 1 in one layer
-       of ``malformed`` and the weights by up to 5 LSBs elsewhere. The
-       range table now covers ``delta`` from ``2^-20``.
+       ``K LP`` products of ``P'`` are taken to ``2^-28``. From ``delta =
+       2^-10`` up, where the recursion on ``2^-20`` follows floating point,
+       ``Q`` and ``P'`` are floored at ``2^-20``, so every result there is
+       the same bit for bit, every earlier case's records included. The
+       gain unit's multipliers are 54 by 18 with 73-bit accumulators; the
+       schedule, ``pi``, ``lp``, ``G``, ``K`` and the lane are unchanged.
+       The range table now covers ``delta`` from ``2^-20``.
      - Testbench run ``low_lambda`` with a fourth RB (``lambda = 0.8``,
        ``delta = 2^-19``, layers at exponent 1): on the RTL before the
        fix it gives grade 2 and ``err_pow`` 65535 from record 96, the

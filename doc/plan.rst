@@ -86,7 +86,12 @@ delta                          Q5.20     26      configuration set
 Every result below is computed exactly on integers, then shifted right
 arithmetically (a floor), then saturated to its format. ``sat_N`` clamps to
 ``[-2^(N-1), 2^(N-1) - 1]``. Sums are exact, so their order is free. The
-capital letters are the integers that represent the quantities.
+capital letters are the integers that represent the quantities. ``P`` keeps
+8 guard bits below the LSB of ``delta`` when ``DELTA < 2^10`` (``delta``
+below ``2^-10``), and ``g`` is 1 then, else 0. ``c(V)`` is ``V`` when
+``g = 1``, else ``V`` with its 8 low bits cleared (``floor(V / 2^8) 2^8``).
+With ``g = 0``, ``P`` and ``Q`` are therefore Q25.20 values in Q25.28, and
+every result equals that of the same recursion on Q25.20.
 
 =========  ===================================================================
 Result     Integer definition
@@ -99,16 +104,17 @@ G          ``LAMBDA * 8 + floor(sum_i (PIr_i Ur_i + PIi_i Ui_i) / 2^15)``,
            not saturated
 R          ``2^17 - 1`` if ``G <= 2^18``, else ``min(2^17 - 1, floor(2^35 / G))``
 LP_i       ``sat38(floor(ILAMBDA * PI_i / 2^15))``, each part
-Q_ij       ``sat54(floor(ILAMBDA * P_ij / 2^15))``, each part
+Q_ij       ``c(sat54(floor(ILAMBDA * P_ij / 2^15)))``, each part
 S_i        the smallest ``s`` from 0 to 14 for which both parts of
            ``floor(R * PI_i / 2^(21 + s))`` lie in ``[-2^17, 2^17 - 1]``,
            else 14
 K_i        ``sat18(floor(R * PI_i / 2^(21 + S_i)))``, each part, so that
            ``k_i = K_i 2^(S_i - 14)``
-P'_ii      ``sat54(Q_ii - floor((Kr_i LPr_i + Ki_i LPi_i) 2^8 / 2^(14 - S_i)))``
-P'_ij      real ``sat54(Qr_ij - floor((Kr_i LPr_j + Ki_i LPi_j) 2^8 / 2^(14 - S_i)))``,
-           imaginary ``sat54(Qi_ij - floor((Ki_i LPr_j - Kr_i LPi_j) 2^8 / 2^(14 - S_i)))``
-           for ``i < j``
+P'_ii      ``c(sat54(Q_ii - D(Kr_i LPr_i + Ki_i LPi_i, S_i)))``
+P'_ij      real ``c(sat54(Qr_ij - D(Kr_i LPr_j + Ki_i LPi_j, S_i)))``,
+           imaginary ``c(sat54(Qi_ij - D(Ki_i LPr_j - Kr_i LPi_j, S_i)))``
+           for ``i < j``, where ``D(V, S) = floor(V 2^8 / 2^(14 - S))``
+           if ``g = 1``, else ``floor(V / 2^(14 - S)) 2^8``
 Y          ``sum_l W_l U_l`` exact, complex
 E          ``sat24(X * 2^5 - floor(Y / 2^15))``, each part
 W'_l       real ``sat23(Wr_l + floor((Er Kr_l + Ei Ki_l) / 2^(14 - S_l)))``,
@@ -128,13 +134,17 @@ them in directions that the samples do not excite. ``|k|`` grows to about
 ``sqrt(P / lambda)``, so to about the inverse of the sample magnitude. ``P``,
 ``pi`` and ``lp`` therefore hold 20 integer bits more than ``delta`` needs,
 and ``G`` follows from them. ``P`` and ``Q`` also hold 8 fraction bits below
-the LSB of ``delta``. Without them, ``Q = floor(ILAMBDA P / 2^15)`` equals
-``P`` while ``P (ILAMBDA - 2^15) < 2^15``, so a ``P`` that starts at a delta
-of a few LSBs (below 4 LSBs at ``lambda`` 0.8, 9 at 0.9) never grows by
-``1 / lambda``, and the floors of ``PI``, ``K`` and ``P'`` build up in the
-off-diagonal entries until ``P`` is no longer positive definite. With them
-that bound falls to ``2^7 / (ILAMBDA - 2^15)`` LSBs of Q5.20, below 1 LSB up
-to ``lambda`` 0.996, and the floors act on ``2^-28``. ``K`` keeps 18 bits and a shift, so a small
+the LSB of ``delta``. Floored at ``2^-20``, ``Q = floor(ILAMBDA P / 2^15)``
+equals ``P`` while ``P (ILAMBDA - 2^15) < 2^15``, so a ``P`` that starts at a
+delta of a few LSBs (below 4 LSBs at ``lambda`` 0.8, 9 at 0.9) would never
+grow by ``1 / lambda``, and the floors of ``PI``, ``K`` and ``P'`` would build
+up in the off-diagonal entries until ``P`` is no longer positive definite.
+With the guard bits that bound falls to ``2^7 / (ILAMBDA - 2^15)`` LSBs of
+Q5.20, below 1 LSB up to ``lambda`` 0.996, and the floors act on ``2^-28``.
+From ``delta = 2^-10`` up the recursion follows floating point on ``2^-20``
+(section 10), so there ``Q`` and ``P'`` are floored at ``2^-20`` and the
+results of those configurations are those of the earlier Q25.20 recursion
+bit for bit. ``K`` keeps 18 bits and a shift, so a small
 ``k`` keeps Q3.14 exactly and a large one keeps 17 bits of relative
 precision. ``R`` keeps 15 fraction bits, so ``k`` loses relative precision
 as ``gamma`` grows. A saturation inside the recursion is not flagged.
@@ -1113,7 +1123,7 @@ the floating-point weights being rounded to Q2.20.
 
 The fixed-point estimates grade pass in every run that floating point grades
 pass (2,079 runs), and follow floating point within 0.002 in each of them.
-Fixed point grades pass in 7 runs more, at ``lambda = 0.5`` with peaks of
+Fixed point grades pass in 8 runs more, at ``lambda = 0.5`` with peaks of
 ``2^6`` LSBs. Quantities of the recursion saturate only at ``lambda`` 0.5 to
 0.7 with peaks of ``2^3`` to ``2^5`` LSBs, where floating point fails as well,
 and the largest ``K`` shift elsewhere is 8. Floating point fails where the
@@ -1127,7 +1137,7 @@ the peaks at which some runs pass in fixed point and not in floating point.
 ======  =======  =======  =======  =======  =======  =======  =======  =======
 lambda  2^-20    2^-19    2^-18    2^-16    2^-10    1        4        32
 ======  =======  =======  =======  =======  =======  =======  =======  =======
-0.5     2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7
+0.5     2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *    2^7 *
 0.6     2^7      2^7      2^7      2^7      2^7      2^7      2^7      2^7
 0.7     2^6      2^6      2^6      2^6      2^6      2^6      2^6      2^6
 0.8     2^6      2^6      2^6      2^6      2^6      2^6      2^6      2^6

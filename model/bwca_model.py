@@ -30,6 +30,7 @@ PACKET_LENGTH = {MSG_UPLANE: 44, MSG_CPLANE: 156, MSG_CONFIG: 28}
 SAMPLE_W  = 16
 P_W       = 54
 P_GUARD   = 8
+P_GUARD_DELTA = 1024
 PI_W      = 38
 R_W       = 18
 K_W       = 18
@@ -163,6 +164,28 @@ def gain(recip, pi, counts):
     return k
 
 
+def guarded(cfg):
+    """P keeps its guard bits for a delta below 2^-10. From 2^-10 up, Q and P'
+    are floored at 2^-20, so that P holds what Q25.20 held."""
+    return cfg.delta < P_GUARD_DELTA
+
+
+def coarse(value):
+    return (value >> P_GUARD) << P_GUARD
+
+
+def q_word(ilambda, value, fine, counts):
+    q = sat((ilambda * value) >> 15, P_W, "q", counts)
+    return q if fine else coarse(q)
+
+
+def next_p(q, product, shift, fine, counts):
+    """P' from Q and the sum of K LP products, whose K has the given shift."""
+    if fine:
+        return sat(q - ((product << P_GUARD) >> (14 - shift)), P_W, "p", counts)
+    return coarse(sat(q - ((product >> (14 - shift)) << P_GUARD), P_W, "p", counts))
+
+
 def gain_step(p, u, cfg, counts):
     """One recursion on P with layer samples u, giving (P', K, G)."""
     pi = []
@@ -194,19 +217,17 @@ def gain_step(p, u, cfg, counts):
            sat((ilambda * imag) >> 15, PI_W, "lp", counts)) for real, imag in pi]
     k = gain(recip, pi, counts)
 
+    fine = guarded(cfg)
     diag = []
     for i in range(NUM_LAYERS):
-        q = sat((ilambda * p["diag"][i]) >> 15, P_W, "q", counts)
-        update = ((k[i][0] * lp[i][0] + k[i][1] * lp[i][1]) << P_GUARD) >> (14 - k[i][2])
-        diag.append(sat(q - update, P_W, "p", counts))
+        q = q_word(ilambda, p["diag"][i], fine, counts)
+        diag.append(next_p(q, k[i][0] * lp[i][0] + k[i][1] * lp[i][1], k[i][2], fine, counts))
     off = {}
     for (i, j), (p_real, p_imag) in p["off"].items():
-        q_real = sat((ilambda * p_real) >> 15, P_W, "q", counts)
-        q_imag = sat((ilambda * p_imag) >> 15, P_W, "q", counts)
-        update_real = ((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) << P_GUARD) >> (14 - k[i][2])
-        update_imag = ((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) << P_GUARD) >> (14 - k[i][2])
-        off[(i, j)] = (sat(q_real - update_real, P_W, "p", counts),
-                       sat(q_imag - update_imag, P_W, "p", counts))
+        q_real = q_word(ilambda, p_real, fine, counts)
+        q_imag = q_word(ilambda, p_imag, fine, counts)
+        off[(i, j)] = (next_p(q_real, k[i][0] * lp[j][0] + k[i][1] * lp[j][1], k[i][2], fine, counts),
+                       next_p(q_imag, k[i][1] * lp[j][0] - k[i][0] * lp[j][1], k[i][2], fine, counts))
     return {"diag": diag, "off": off}, k, gamma
 
 
@@ -683,15 +704,18 @@ def check_hermitian(rng, cfg, scale):
         shift = max(shift for _, _, shift in k)
         largest_shift = max(largest_shift, shift)
         largest = max(abs(part) for value in lp for part in value)
-        allowed = (4 * largest << (shift + P_GUARD)) // 2 ** 14 + (4 << shift)
+        allowed = (4 * largest << (shift + P_GUARD)) // 2 ** 14 + (4 << (shift + P_GUARD))
         bound = max(bound, allowed)
         for i in range(NUM_LAYERS):
             for j in range(i):
-                q_real = (cfg.ilambda * full[i][j][0]) >> 15
-                q_imag = (cfg.ilambda * full[i][j][1]) >> 15
-                down = 14 - k[i][2]
-                direct_real = q_real - (((k[i][0] * lp[j][0] + k[i][1] * lp[j][1]) << P_GUARD) >> down)
-                direct_imag = q_imag - (((k[i][1] * lp[j][0] - k[i][0] * lp[j][1]) << P_GUARD) >> down)
+                fine = guarded(cfg)
+                scratch = collections.Counter()
+                q_real = q_word(cfg.ilambda, full[i][j][0], fine, scratch)
+                q_imag = q_word(cfg.ilambda, full[i][j][1], fine, scratch)
+                direct_real = next_p(q_real, k[i][0] * lp[j][0] + k[i][1] * lp[j][1], k[i][2],
+                                     fine, scratch)
+                direct_imag = next_p(q_imag, k[i][1] * lp[j][0] - k[i][0] * lp[j][1], k[i][2],
+                                     fine, scratch)
                 mirror_real, mirror_imag = p_entry(new, i, j)
                 difference = max(abs(direct_real - mirror_real), abs(direct_imag - mirror_imag))
                 worst = max(worst, difference)
@@ -824,7 +848,7 @@ def check_package(path):
                 "DEFAULT_ILAMBDA": DEFAULT_CONFIG.ilambda, "DEFAULT_DELTA": DEFAULT_CONFIG.delta,
                 "DEFAULT_T_PASS": DEFAULT_CONFIG.t_pass, "DEFAULT_T_WARN": DEFAULT_CONFIG.t_warn,
                 "NUM_ELEMENTS": NUM_ELEMENTS, "NUM_LAYERS": NUM_LAYERS, "NUM_RE": NUM_RE,
-                "P_W": P_W, "P_GUARD": P_GUARD, "PI_W": PI_W, "G_W": G_W, "R_W": R_W, "K_W": K_W, "KS_W": KS_W,
+                "P_W": P_W, "P_GUARD": P_GUARD, "P_GUARD_DELTA": P_GUARD_DELTA, "PI_W": PI_W, "G_W": G_W, "R_W": R_W, "K_W": K_W, "KS_W": KS_W,
                 "KS_MAX": KS_MAX, "OBS_K_W": OBS_K_W, "W_W": W_W, "E_W": E_W}
     failures = []
     found = {}
@@ -854,6 +878,12 @@ def self_test():
     print("Hermitian P, K shifted     %s (lambda 0.5, samples of 32 LSB, K shifts up to %d,"
           " within %d LSB, K rounding allows %d)"
           % ("pass" if result == 0 else "FAIL (%d)" % result, shift, worst, bound))
+    total += result
+    small_delta = DEFAULT_CONFIG._replace(lambda_=104858, ilambda=40960, delta=2)
+    result, worst, bound, shift = check_hermitian(rng, small_delta, 512)
+    print("Hermitian P, guard bits    %s (lambda 0.8, delta 2 LSBs, samples of 512 LSB,"
+          " within %d LSB, K rounding allows %d)"
+          % ("pass" if result == 0 else "FAIL (%d)" % result, worst, bound))
     total += result
     result = check_saturation()
     print("saturation counts          %s" % ("pass" if result == 0 else "FAIL (%d)" % result))

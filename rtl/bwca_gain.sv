@@ -102,6 +102,7 @@ module bwca_gain (
   // of the current cycle.
   logic [6:0]         issue;
   logic               first_flag;
+  logic               guard_flag;
   logic [K_DELAY-1:0] k_delay;
   logic               u_load;
 
@@ -115,9 +116,13 @@ module bwca_gain (
     end
   end
 
+  // P keeps its guard bits for a delta below 2^-10. From 2^-10 up, Q and P'
+  // are floored at 2^-20, so that P holds what Q25.20 held and the results
+  // of those configurations stay as they were.
   always_ff @(posedge clk) begin
     if (start) begin
       first_flag <= first;
+      guard_flag <= delta < DELTA_W'(P_GUARD_DELTA);
     end
   end
 
@@ -384,7 +389,10 @@ module bwca_gain (
     logic [ACC_W-1:0] carry_word;
 
     // Preset of a restart, formed with the operands. For P' it is
-    // Q 2^(14-S) + 2^(14-S) - 1, which is (Q 2^14 + 2^14 - 1) >> S.
+    // Q 2^(14-S) + 2^(14-S) - 1, which is (Q 2^14 + 2^14 - 1) >> S. Without
+    // the guard bits Q's low P_GUARD bits are 0 and the preset is
+    // Q 2^(14-S) + 2^(22-S) - 1, so that P' floored at 2^-20 comes out of
+    // the same shift once its low P_GUARD bits are dropped.
     always_comb begin
       own_word = p_word[owned_word(m, 0)];
       for (int k = 1; k < 4; k++) begin
@@ -397,7 +405,9 @@ module bwca_gain (
     always_comb begin
       case (restart_next[m] ? preset_next[m] : PRESET_ZERO)
         PRESET_LAMBDA: preset_next_value = ACC_W'(lambda) << 18;
-        PRESET_WORD:   preset_next_value = ACC_W'($signed({own_word, 14'h3fff}) >>> shift_next[m]);
+        PRESET_WORD:   preset_next_value = ACC_W'($signed({own_word[P_W-1:P_GUARD],
+                                                           own_word[P_GUARD-1:0] | {P_GUARD{!guard_flag}},
+                                                           14'h3fff}) >>> shift_next[m]);
         default:       preset_next_value = '0;
       endcase
     end
@@ -498,8 +508,8 @@ module bwca_gain (
         // pi = P u / 2^(15 + P_GUARD), lp = ILAMBDA pi / 2^15, Q = ILAMBDA P / 2^15
         POST_PI_REAL,
         POST_PI_IMAG: result[m] = saturate(accumulator[m], 15 + P_GUARD, PI_W);
-        POST_Q:       result[m] = saturate(accumulator[m], 15, P_W);
-        POST_P:       result[m] = saturate(p_aligned, 0, P_W);
+        POST_Q:       result[m] = coarse(saturate(accumulator[m], 15, P_W));
+        POST_P:       result[m] = coarse(saturate(p_aligned, 0, P_W));
         default:      result[m] = saturate(accumulator[m], 15, PI_W);
       endcase
     end
@@ -616,6 +626,10 @@ module bwca_gain (
     end
     limit = A_W'((64'sd1 <<< (width - 1)) - 1);
     return value[ACC_W-1] ? ~limit : limit;
+  endfunction
+
+  function automatic logic [A_W-1:0] coarse(input logic [A_W-1:0] value);
+    return guard_flag ? value : {value[A_W-1:P_GUARD], P_GUARD'(0)};
   endfunction
 
   function automatic logic [K_W-1:0] k_mantissa(input logic [KRAW_W-1:0] value,

@@ -18,6 +18,7 @@ package bwca_pkg;
   localparam int SAMPLE_W  = 16;   // Q0.15
   localparam int P_W       = 54;   // Q25.28
   localparam int P_GUARD   = 8;    // fraction bits of P below the LSB of delta
+  localparam int P_GUARD_DELTA = 1024;  // delta (2^-10) from which Q and P' drop them
   localparam int PI_W      = 38;   // Q17.20
   localparam int G_W       = 42;   // Q21.20
   localparam int R_W       = 18;   // Q2.15

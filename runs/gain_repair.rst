@@ -387,43 +387,51 @@ configured as applied (``rb_tag`` 0x0F07; 0x0F06 is the case's third RB).
 enters as ``DELTA 2^8``, ``PI`` is the sum shifted by 23 instead of 15, and
 the ``K LP`` products of ``P'`` are taken to ``2^-28`` (the gain unit feeds
 ``LP 2^8`` to the multiplier, so the preset and the shift by ``14 - S`` stay
-as they were). ``pi``, ``lp``, ``G``, ``R``, ``K``, ``obs_k``, the schedule
-and the lane are unchanged; the gain unit's multipliers are 54 by 18 and
-their accumulators 73 bits. The smallest ``delta`` whose ``P`` grows is now
+as they were). The smallest ``delta`` whose ``P`` grows is then
 ``2^7 / (ILAMBDA - 2^15)`` LSBs, below 1 LSB up to ``lambda = 0.996``.
 
-The model (``bwca_model.py``, ``P_GUARD = 8``), the testbench run and the
-range table give these figures (2026-12-29)::
+A model with the guard bits at every ``delta`` (commit 0a6835d) moved the
+weights of the earlier cases by up to 5 LSBs and one ``err_pow`` by 1; the
+grades stayed. Those cases' records are locked test vectors, and the lane's
+sign-off run failed its ``lock`` check on them. From ``delta = 2^-10`` up
+the recursion on ``2^-20`` already follows floating point (section 10 of the
+specification), so there ``Q`` and ``P'`` are now floored at ``2^-20``: the
+preset of ``P'`` becomes ``Q 2^(14-S) + 2^(22-S) - 1`` and the low 8 bits of
+``Q`` and ``P'`` are cleared, which gives the Q25.20 results bit for bit.
+The guard bits act only for a ``delta`` below ``2^-10``. Every earlier
+case now regenerates byte for byte (``signoff lock``: 0 of 32 locked files
+changed), and so do the first three RBs of ``low_lambda``.
+
+``pi``, ``lp``, ``G``, ``R``, ``K``, ``obs_k``, the schedule and the lane
+are unchanged; the gain unit's multipliers are 54 by 18 and their
+accumulators 73 bits. The lane's synthesized netlist is the same file byte
+for byte as before the fix.
+
+The model (``bwca_model.py``, ``P_GUARD = 8``, ``P_GUARD_DELTA = 1024``),
+the testbench and the reference give these figures (2026-12-30)::
 
     python3 model/gen_cases.py
     low_lambda   4116    4    4     128      0   0.00214     0     16    0  128/0/0     512/0/0
     result: pass
 
-    RTL before the fix, the new case's first three RBs with their earlier
-    records (weights move by up to 49 LSBs there):
+    RTL before the fix (signoff run signoff/bwca.toml --only bench):
     ERROR 55162.452 ns low_lambda record 96 (RB 3 element 0) beat 0:
           expected 0000000300000f07 got 0000000302000f07
     ERROR 55164.452 ns low_lambda record 96 (RB 3 element 0) beat 1:
           expected 00003ff7d0fd26f2 got bfffdfffffbfffff
     BENCH FAIL 5 error(s) in test low_lambda
 
-    RTL before the fix, the new case as committed:
-    BENCH FAIL 5 error(s) in test low_lambda (from record 0, in the LSBs)
-
-    RTL after the fix (signoff run signoff/bwca.toml --only bench):
-    PASS  bench        16 of 16 items passed, 23 s
+    RTL after the fix (signoff run signoff/bwca.toml --only lock,bench):
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 18 s
     figures: bench_rb_cycles=10752
 
 On the RTL before the fix every element of the new RB grades 2 with
 ``err_pow`` 65535 and saturated weights; after it every element grades 0,
-and the estimates lie 0.0021 from the applied weights and within 0.00007 of
-floating point (``bwca_reference.py``). Over every earlier case the grades of
-every element and layer are unchanged; one layer of ``malformed`` moves by
-1 in ``err_pow``, and the weights by up to 5 LSBs. The ``malformed`` case's
-stream changes in the RB that puts ``G`` at a rounding edge, since the
-search for that edge runs on the new ``P``.
+and over the case the estimates lie within 0.0022 of the applied weights
+and 0.00007 of floating point (``bwca_reference.py``).
 
-The range table (``bwca_reference.py --range``, 4,160 runs, 58 s) now
+The range table (``bwca_reference.py --range``, 4,160 runs, 42 s) now
 covers ``delta`` from ``2^-20`` and peaks from ``2^3`` LSBs: no run that
 floating point grades pass grades otherwise, and each of those 2,079 runs
 follows floating point within 0.002. The configurations of the fault, run
