@@ -1284,9 +1284,9 @@ The following are not covered by these runs:
 10.3 Surviving mutants
 ----------------------
 
-The mutant draws of the sign-off runs of 2026-12-26 (``signoff run
-signoff/bwca_lane.toml`` and ``signoff run signoff/bwca.toml``, default seed)
-leave nine survivors. None of them changes a value at the top's ports under any
+The mutant draws of the sign-off runs (``signoff run signoff/bwca_lane.toml``
+of 2026-12-26 and ``signoff run signoff/bwca.toml --only mutants`` of
+2026-12-30 at commit 231915d, default seed) leave nine survivors. None of them changes a value at the top's ports under any
 input, so no run of the testbench can catch one. The lane's mutants are run in
 all four lanes, and none of them changes a lane's pins under the inputs that the
 top gives its lanes.
@@ -1335,7 +1335,7 @@ The top draw leaves these survivors.
 ======  ==============================  ==================================================
 Number  Mutant                          Reason
 ======  ==============================  ==================================================
-4       ``new_valid`` of ``u_lane3``    After a core reset that follows the final
+2       ``new_valid`` of ``u_lane3``    After a core reset that follows the final
         reset to 1                      weights of an RB, lane 3 raises ``res_valid``
                                         for one cycle with the weight of its last
                                         update, and in the reset it writes that weight

@@ -50,32 +50,40 @@ found); the flat hold margin inside the lanes is thin at FF (+1.4 ps frozen,
 block's power are estimates (integration notes, section 7); and `make
 signoff` has not yet run as one uninterrupted invocation.
 
-**The gain unit repair** (design review L-45 and L-46) is on main and is
-not yet laid out or signed off. Release 1.0 held `P` and `Q` in Q5.20 and
-`K` in Q3.14 and clamped them, so that at a low forgetting factor with small
-layer samples a conformant capture graded 2 on every element. `K` is now an
-18-bit mantissa with a shift of 0 to 14 for each layer (`obs_k` 160 bits),
-`P` and `Q` hold Q25.20, `pi` and `lp` Q17.20 and `G` 42 bits. The
-specification, section 10, gives the range table: over `lambda` from 0.5 to
-1.0 and layer peaks of `2^5` to `2^15` LSBs, no capture that floating-point
-RLS grades pass grades otherwise. The testbench run `low_lambda` (three RBs)
-fails on the RTL before the repair and passes on main, and every earlier
-case keeps its records (run record `runs/gain_repair.rst`, section 3). The
-repair grows the top's synthesized cells from 52,461 to 65,223 and the
-lane's from 14,282 to 15,330 (flow synthesis with units kept apart), so the
-starting utilization of the outline fixed at RTL freeze rises above the 52%
-within one point that the floorplan check holds (pending rows of
+**The gain unit repair** (design review L-45, L-46 and L-47) is on main and
+is not yet laid out or signed off at the top. Release 1.0 held `P` and `Q`
+in Q5.20 and `K` in Q3.14 and clamped them, so that at a low forgetting
+factor with small layer samples a conformant capture graded 2 on every
+element. `K` is now an 18-bit mantissa with a shift of 0 to 14 for each
+layer (`obs_k` 160 bits), `pi` and `lp` hold Q17.20 and `G` 42 bits, and
+`P` and `Q` hold Q25.28: 20 integer bits more than release 1.0 and 8
+guard bits below the LSB of `delta`, without which a `P` that starts at a
+`delta` of a few LSBs never grows. From `delta = 2^-10` up `Q` and `P'`
+are floored at `2^-20`, so there every result is that of the Q25.20
+recursion bit for bit and the locked cases keep their records (`signoff
+lock` passes). The specification, section 10, gives the range table: over
+`lambda` from 0.5 to 1.0, layer peaks of `2^3` to `2^15` LSBs and `delta`
+from `2^-20` to 32 (4,160 runs), no capture that floating-point RLS grades
+pass grades otherwise. The testbench run `low_lambda` (four RBs) fails on
+the RTL before each repair and passes on main (run record "Gain unit
+saturation repair and layout", sections 3 and 4). The repair grows the
+top's synthesized cells from 52,461 to 65,223 and the lane's from 14,282
+to 15,330 (flow synthesis with units kept apart, before the guard bits),
+so the starting utilization of the outline fixed at RTL freeze rises above
+the 52% within one point that the floorplan check holds (pending rows of
 `check_floorplan` and `check_outline` in `signoff/pending`). The lane's
-channel is 4.32 um wider (die 64.368 x 170.37 um), since the repair's cells
-and hold buffers overflowed global routing in the old one. The repaired lane
-is routed and gives SIGNOFF PASS in its recorded run (27 passed; setup
-+11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`). The top's layout
-runs by `make signoff SIGNOFF_ARGS=--record` in the same build folder and
-had passed placement (+0.9 ps of setup after repair) when this was written;
-its route chain, its kit-update ECO, the lane ECO and their recorded
+channel is 4.32 um wider (die 64.368 x 170.37 um), since the repair's
+cells and hold buffers overflowed global routing in the old one. The guard
+bits leave the lane as it was: its synthesized netlist is the same file,
+and its routed layout, recorded sign-off (SIGNOFF PASS, 27 passed; setup
++11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`) and kit-update ECO
+stand. The top's layout runs by `make signoff SIGNOFF_ARGS=--record` in
+one build folder; its route chain, its kit-update ECO and their recorded
 sign-off runs have not ended. Until they have, main is not signed off, and
-the figures below are release 1.0's. The layout of the first repair, stopped
-in the top's repair round, is replaced by this one (run record, section 2).
+the figures below are release 1.0's. The layouts of the first repair and
+of the second one before the guard bits were stopped in the top's repair
+round and tree stage and are replaced by this one (run record, sections 2
+and 3.4).
 
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
