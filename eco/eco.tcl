@@ -96,6 +96,94 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "Replaced $replaced banned instances."
 
+# ---------------------------------------------------------------- clock leaves
+# With ECO_LEAF_SPAN set (um), a clock net driven by a buffer that reaches
+# farther than that is split when every sink more than half that distance
+# away is a register: those registers move to a new buffer of the driver's
+# cell at their centre. The widened lane's tree left one leaf driver 76 um from six of its
+# registers, whose clock slew was 57 ps at TT on the frozen wires and 82.5 ps
+# on the update's raised ones (sign-off's limit is 60 ps). Those registers
+# get one stage more; the repair below times them on it.
+set leaf_span [eco_setting ECO_LEAF_SPAN 0]
+set leaf_splits 0
+if { $leaf_span > 0 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if { $driver eq "" || [llength $sinks] == 0 \
+           || ![string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    set reach 0
+    set registers 1
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] x y
+      set distance [expr { (abs($x - $dx) + abs($y - $dy)) / double($dbu) }]
+      set reach [expr { max($reach, $distance) }]
+      if { $distance > $leaf_span / 2.0 } {
+        lappend far $sink
+        if { [[$sink getMTerm] getName] ne "CLK" \
+               || ![regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]] } {
+          set registers 0
+        }
+      }
+    }
+    if { $reach > $leaf_span && $registers } {
+      lappend leaves [list $net $driver $far $reach]
+    }
+  }
+  foreach leaf $leaves {
+    lassign $leaf net driver far reach
+    set master [[$driver getInst] getMaster]
+    set sx 0
+    set sy 0
+    foreach sink $far {
+      lassign [[$sink getInst] getLocation] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set count [llength $far]
+    set name "eco_leaf_${leaf_splits}"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    $buffer setLocation [expr { round($sx / $count) }] [expr { round($sy / $count) }]
+    $buffer setPlacementStatus PLACED
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [$mterm getIoType] eq "INPUT" } {
+        [$buffer findITerm [$mterm getName]] connect $net
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $branch
+      }
+    }
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $branch
+    }
+    utl::info FLW 958 [format "Clock net %s (%d sinks, %.1f um from its driver): %d registers moved to %s (%s)." \
+      [$net getName] [expr { [llength [$net getITerms]] - 2 + $count }] $reach $count $name [$master getName]]
+    incr leaf_splits
+  }
+  global_connect
+}
+
 # A replacement takes the gap beside it, or pushes at most two neighbours
 # within 3 um along its row or a row within 1.1 um (four rows) up or down.
 # The bottom 22 um of the channel, at the memories' inputs, is full of port

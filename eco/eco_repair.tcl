@@ -73,6 +73,53 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_
   -skip_buffer_removal -verbose
 eco_legalize $start $shift $reaches
 eco_read_parasitics $routed_spef $start_pins
+
+# repair_design judges each net on its own wire estimate, which read a
+# 84 um net of the widened lane 20% faster than its extracted route (345 ps
+# at SS against the limit of 320 after the repair). With ECO_UPSIZE_SLEW set
+# (ps), every buffer that drives a load slower than that on the extracted
+# wires is sized up two steps, once.
+set upsize_slew [eco_setting ECO_UPSIZE_SLEW 0]
+if { $upsize_slew > 0 } {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set_max_transition $upsize_slew [current_design]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set upsized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour] } {
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    set target [lindex $sizes [expr { min($index + 2, [llength $sizes] - 1) }]]_$flavour
+    if { $target eq $master || [[ord::get_db] findMaster $target] eq "NULL" } {
+      continue
+    }
+    utl::info FLW 959 "$name ($master) drives a load over $upsize_slew ps on the extracted wires: $target."
+    replace_cell $name $target
+    incr upsized
+  }
+  # the library's limits bind again
+  set_max_transition 1e6 [current_design]
+  if { $upsized > 0 } {
+    eco_legalize $start $shift $reaches
+    eco_read_parasitics $routed_spef $start_pins
+  }
+}
 puts "Repaired, before routing:"
 report_worst_slack -max
 report_worst_slack -min
