@@ -439,3 +439,53 @@ directly with two draws each (``lambda`` 0.6 at delta 1, 0.7 at 1 and 2, 0.8
 at 1 to 3, 0.85 at 1 to 4, 0.9 at 1 to 8, 0.92 at 12 to 16 LSBs and 0.5 at
 1, layers at two to four exponents from 0 to 7 each, 84 runs), grade as
 floating point does in every run and lie within 0.00019 of it.
+
+4.3 Size
+--------
+
+The flow's synthesis with units kept apart (``make -f Makefile -f
+scripts/trial.mk unit-counts-top``, 2026-12-30, at commit 231915d) counts
+41,483 cells and 4,852 um2 in the gain unit (4,296 um2 before the guard
+bits) and 69,353 cells in the top. The flat synthesis of the top's flow
+counts 65,989 cells (``synth_stat.txt``), 11 under the sign-off size check's
+limit of 1.5 times the planned 44,000. CI's floorplan check reads 15,482 um2
+of synthesized cells, which with the macros fill 55.5% of the outline fixed
+at RTL freeze (pending row of ``check_floorplan``).
+
+4.4 Layout
+----------
+
+The guard bits leave the lane as it was: its synthesized netlist is the same
+file byte for byte (md5 c213d1e8...). A make of the top after the package
+changed rebuilt the lane's stages up to its tree by date; each database came
+out with the checksum of the signed-off build's (``4_1_cts``
+5a032b6c4ffd94d2afca), and the run was stopped in global route with the
+routed stages kept. The lane's recorded sign-off run was repeated
+(``signoff run signoff/bwca_lane.toml --record``, 2026-12-30)::
+
+    SIGNOFF PASS bwca_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with every figure of ``runs/signoff.csv`` unchanged.
+
+The first kit-update ECO of the widened lane (``make eco-lane``,
+2026-12-29) replaced 3,708 banned instances and passed ``eco_check.py``
+(2.25% of other cells changed, against 4%), but its recorded sign-off run
+failed two checks::
+
+    FAIL  electrical   11 of 13 items passed
+      fail slew/func/SS: 2 pins over; worst place1830/A 0.3452 ns (at most 0.32),
+           _25825_/C 0.3267 ns (at most 0.32)
+    FAIL  clocks       8 of 10 items passed
+      fail slew/func/TT: 82.544 ps (at most 60), rst$_DFF_P_/CLK; 9 of 1423 pins over
+
+The clock leaf ``clknet_3_0__leaf_clk_lane_regs`` has its BUFx24 driver at
+y = 99.9 um and six of its eight registers at y = 24 to 37 um; their clock
+slew was 57 ps at TT on the frozen wires and 82.5 ps on the update's raised
+ones. The ninth pin (61.7 ps) hangs 60 um from its driver on another net.
+``repair_design`` had judged the two signal nets on its own wire estimate:
+net1830 runs 84 um from a BUFx3 to one load, net2397 from a BUFx5 to 40
+loads. The ECO stage now moves the registers of a buffer-driven clock net
+that lie more than 30 um from its driver to a new buffer of the driver's
+cell at their centre when the net reaches beyond 60 um, and the repair
+sizes up by two steps every buffer whose load passes 288 ps on the
+extracted wires (commit c12277d).
