@@ -74,12 +74,19 @@ the 52% within one point that the floorplan check holds (pending rows of
 `check_floorplan` and `check_outline` in `signoff/pending`). The lane's
 channel is 4.32 um wider (die 64.368 x 170.37 um), since the repair's
 cells and hold buffers overflowed global routing in the old one. The guard
-bits leave the lane as it was: its synthesized netlist is the same file,
-and its routed layout, recorded sign-off (SIGNOFF PASS, 27 passed; setup
-+11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`) and kit-update ECO
-stand. The top's layout runs by `make signoff SIGNOFF_ARGS=--record` in
-one build folder; its route chain, its kit-update ECO and their recorded
-sign-off runs have not ended. Until they have, main is not signed off, and
+bits leave the lane as it was: its synthesized netlist is the same file, and
+its routed layout and recorded sign-off stand (SIGNOFF PASS, 27 passed;
+setup +11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`, run again
+2026-12-30 with the same figures). The widened lane's kit-update ECO failed
+its recorded sign-off run on clock slew (82.5 ps at TT on one clock leaf,
+against 60) and on two signal pins (345 and 327 ps at SS, against 320);
+the ECO now splits clock nets that reach beyond 60 um and sizes up buffers
+whose loads pass 288 ps on the extracted wires, and its rebuild and sign-off
+have not ended. The top's synthesized netlist has 65,989 cells, 11 under
+the size check's limit of 66,000, and its placement met setup (+0.8 ps after
+repair, from -265.5 ps). The top's layout runs by `make signoff
+SIGNOFF_ARGS=--record` in one build folder; its route chain, its kit-update
+ECO and their recorded sign-off runs have not ended. Until they have, main is not signed off, and
 the figures below are release 1.0's. The layouts of the first repair and
 of the second one before the guard bits were stopped in the top's repair
 round and tree stage and are replaced by this one (run record, sections 2
