@@ -489,3 +489,22 @@ that lie more than 30 um from its driver to a new buffer of the driver's
 cell at their centre when the net reaches beyond 60 um, and the repair
 sizes up by two steps every buffer whose load passes 288 ps on the
 extracted wires (commit c12277d).
+
+The rebuilt lane ECO (``make eco-lane``, 2026-12-30) split four clock nets
+(6, 2, 8 and 2 registers moved to new BUFx24 buffers), sized up two BUFx3
+drivers, repaired hold from -32.0 ps after the split to +3.7 ps, routed its
+repair with 0 markers and passed ``eco_check.py`` (2.41% of other cells
+changed). Its recorded sign-off run passed 28 checks, electrical among them,
+and still failed clocks::
+
+    FAIL  clocks       8 of 10 items passed
+      fail slew/func/TT: 90.921 ps (at most 60), cap_write$_SDFF_PP0_/CLK; 6 of 1423 pins over
+    SIGNOFF FAIL bwca_lane_eco (not signed off): 28 passed; failed: clocks
+
+The split of ``clknet_3_4__leaf_clk_lane_regs`` is at fault: its driver
+stands between two groups of registers (y = 140 um and y = 52 to 57 um), and
+the new buffer went to the centre of all eight, 65 um from ``cap_write`` and
+``op_tag[39]`` (90.9 and 90.5 ps). Four ``res_weight`` registers on another
+net read 64.3 to 64.9 ps. The split must group the far registers by place
+before it places a buffer; that rebuild has not run. The failed run's
+figures are not in ``runs/signoff.csv``.

@@ -81,8 +81,10 @@ setup +11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`, run again
 its recorded sign-off run on clock slew (82.5 ps at TT on one clock leaf,
 against 60) and on two signal pins (345 and 327 ps at SS, against 320);
 the ECO now splits clock nets that reach beyond 60 um and sizes up buffers
-whose loads pass 288 ps on the extracted wires, and its rebuild and sign-off
-have not ended. The top's synthesized netlist has 65,989 cells, 11 under
+whose loads pass 288 ps on the extracted wires. Rebuilt so, it passes
+electrical but still fails clocks (90.9 ps at TT on two registers that the
+split left 65 um from its new buffer; run record, section 4.4), so the lane
+ECO is not signed off. The top's synthesized netlist has 65,989 cells, 11 under
 the size check's limit of 66,000, and its placement met setup (+0.8 ps after
 repair, from -265.5 ps). The top's layout runs by `make signoff
 SIGNOFF_ARGS=--record` in one build folder; its route chain, its kit-update
