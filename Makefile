@@ -44,7 +44,7 @@ PLACE_INPUTS := flow/common/place.tcl flow/common/repair_placed.tcl flow/common/
 CTS_INPUTS   := flow/common/backend.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 GRT_INPUTS   := flow/common/grt_post.tcl
 FINAL_INPUTS := flow/common/final_report.tcl
-HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
+HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/clock_groups.tcl flow/common/extract_routed.tcl \
                    flow/common/refresh_masters.tcl flow/common/route_clean.tcl \
                    flow/common/route_finish.tcl
 
@@ -52,7 +52,7 @@ HOLD_ECO_INPUTS := flow/common/hold_eco.tcl flow/common/extract_routed.tcl \
         lane-global-route lane-route lane-final lane-abstract \
         top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final \
         pictures signoff signoff-lane signoff-top signoff-checks signoff-flat \
-        check-flow check-lane-flow check-floorplan test-floorplan-check early signoff-quick ci clean
+        check-flow check-lane-flow check-floorplan test-floorplan-check test-clock-groups early signoff-quick ci clean
 
 all: top-final
 
@@ -301,6 +301,11 @@ test-floorplan-check:
 	  echo "check_floorplan rejected the bad floorplan, as it must"; \
 	fi
 
+# The grouping of a split clock net's registers (clock_groups.tcl), on the
+# lane's leaf that an earlier split got wrong and on random draws.
+test-clock-groups:
+	tclsh scripts/test_clock_groups.tcl
+
 # ---------------------------------------------------------------- sign-off
 signoff-quick:
 	signoff run signoff/bwca_lane.toml --only lock,design,bench,coverage,mutants -j 4
@@ -390,7 +395,7 @@ ci:
 	$(MAKE) top-global-place
 	$(MAKE) check-lane-flow check-flow
 	$(MAKE) early
-	$(MAKE) test-floorplan-check check-floorplan
+	$(MAKE) test-floorplan-check check-floorplan test-clock-groups
 
 clean:
 	rm -rf build/bwca_lane build/bwca

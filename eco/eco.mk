@@ -30,7 +30,8 @@ $(KIT_UPDATE)/banned.tsv: eco/kit_update.py $(KIT)/setRC.tcl $(KIT)/rcx_patterns
 # ---------------------------------------------------------------- lane
 ECO_SCRIPTS      := eco/eco.tcl eco/eco_route.tcl eco/eco_repair.tcl eco/eco_finish.tcl eco/sessions.tcl \
                     eco/extract.tcl eco/margin.tcl flow/common/reroute.tcl flow/common/refresh_masters.tcl \
-                    flow/common/route_finish.tcl flow/common/route_clean.tcl flow/common/extract_routed.tcl
+                    flow/common/route_finish.tcl flow/common/route_clean.tcl flow/common/extract_routed.tcl \
+                    flow/common/clock_groups.tcl
 
 # The ECO stage writes the replaced and repaired placement (6_0_eco_place).
 # The reroute and the repair at the extracted parasitics each run in a

@@ -99,15 +99,23 @@ utl::info FLW 953 "Replaced $replaced banned instances."
 # ---------------------------------------------------------------- clock leaves
 # With ECO_LEAF_SPAN set (um), a clock net driven by a buffer that reaches
 # farther than that is split when every sink more than half that distance
-# away is a register: those registers move to a new buffer of the driver's
-# cell at their centre. The widened lane's tree left one leaf driver 76 um from six of its
-# registers, whose clock slew was 57 ps at TT on the frozen wires and 82.5 ps
-# on the update's raised ones (sign-off's limit is 60 ps). Those registers
-# get one stage more; the repair below times them on it.
+# away is a register. With ECO_LEAF_SLEW set as well (ps at the slow
+# corner, on the raised rules' extraction read above), a net is split also
+# when one of its registers reads more slew than that, and those registers
+# leave it with the far ones. The registers that leave are grouped by place
+# (clock_groups.tcl), so that none lies farther than a quarter of the span
+# from its group's centre, and each group gets a new buffer of the driver's
+# cell there. The widened lane's tree left one leaf driver 76 um from six
+# of its registers, whose clock slew was 57 ps at TT on the frozen wires and
+# 82.5 ps on the update's raised ones (sign-off's limit is 60 ps). Those
+# registers get one stage more; the repair below times them on it.
+source $::env(FLOW_COMMON)/clock_groups.tcl
 set leaf_span [eco_setting ECO_LEAF_SPAN 0]
+set leaf_slew [eco_setting ECO_LEAF_SLEW 0]
 set leaf_splits 0
 if { $leaf_span > 0 } {
   set dbu [$block getDbUnitsPerMicron]
+  set slow_corner [lindex $::env(CORNERS) 0]
   set leaves {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
@@ -129,57 +137,65 @@ if { $leaf_span > 0 } {
     lassign [[$driver getInst] getLocation] dx dy
     set far {}
     set reach 0
+    set worst 0
     set registers 1
     foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] x y
+      set inst [$sink getInst]
+      lassign [$inst getLocation] x y
       set distance [expr { (abs($x - $dx) + abs($y - $dy)) / double($dbu) }]
       set reach [expr { max($reach, $distance) }]
-      if { $distance > $leaf_span / 2.0 } {
+      set register [expr { [[$sink getMTerm] getName] eq "CLK" \
+                             && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] }]
+      set slew 0
+      if { $register } {
+        set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+      }
+      if { $distance > $leaf_span / 2.0 || ($leaf_slew > 0 && $slew > $leaf_slew) } {
         lappend far $sink
-        if { [[$sink getMTerm] getName] ne "CLK" \
-               || ![regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]] } {
+        if { !$register } {
           set registers 0
         }
       }
+      set worst [expr { max($worst, $slew) }]
     }
-    if { $reach > $leaf_span && $registers } {
-      lappend leaves [list $net $driver $far $reach]
+    if { ($reach > $leaf_span || ($leaf_slew > 0 && $worst > $leaf_slew)) && $registers && [llength $far] > 0 } {
+      lappend leaves [list $net $driver $far $reach $worst]
     }
   }
   foreach leaf $leaves {
-    lassign $leaf net driver far reach
+    lassign $leaf net driver far reach worst
     set master [[$driver getInst] getMaster]
-    set sx 0
-    set sy 0
-    foreach sink $far {
-      lassign [[$sink getInst] getLocation] x y
-      set sx [expr { $sx + $x }]
-      set sy [expr { $sy + $y }]
-    }
-    set count [llength $far]
-    set name "eco_leaf_${leaf_splits}"
-    set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $branch setSigType CLOCK
-    $buffer setLocation [expr { round($sx / $count) }] [expr { round($sy / $count) }]
-    $buffer setPlacementStatus PLACED
-    foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] ne "SIGNAL" } {
-        continue
+    set items [lmap sink $far { list $sink {*}[[$sink getInst] getLocation] }]
+    set groups [clock_groups $items [expr { round($leaf_span / 2.0 * $dbu) }]]
+    set names {}
+    foreach group $groups {
+      lassign $group cx cy members
+      set name "eco_leaf_${leaf_splits}"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getSigType] ne "SIGNAL" } {
+          continue
+        }
+        if { [$mterm getIoType] eq "INPUT" } {
+          [$buffer findITerm [$mterm getName]] connect $net
+        } else {
+          [$buffer findITerm [$mterm getName]] connect $branch
+        }
       }
-      if { [$mterm getIoType] eq "INPUT" } {
-        [$buffer findITerm [$mterm getName]] connect $net
-      } else {
-        [$buffer findITerm [$mterm getName]] connect $branch
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $branch
       }
+      lappend names "$name ([llength $members])"
+      incr leaf_splits
     }
-    foreach sink $far {
-      $sink disconnect
-      $sink connect $branch
-    }
-    utl::info FLW 958 [format "Clock net %s (%d sinks, %.1f um from its driver): %d registers moved to %s (%s)." \
-      [$net getName] [expr { [llength [$net getITerms]] - 2 + $count }] $reach $count $name [$master getName]]
-    incr leaf_splits
+    utl::info FLW 958 [format "Clock net %s (%d sinks, %.1f um from its driver, %.1f ps at %s): %d registers moved to %s (%s)." \
+      [$net getName] [expr { [llength [$net getITerms]] - 1 - [llength $groups] + [llength $far] }] \
+      $reach $worst $slow_corner [llength $far] [join $names ", "] [$master getName]]
   }
   global_connect
 }

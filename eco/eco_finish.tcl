@@ -103,6 +103,25 @@ if { $swapped > 0 } {
 }
 report_check_types -max_slew -max_capacitance -violators
 
+# The ten register clock pins with the most slew on the final extraction
+# (the worst of the loaded corners, the slow one; sign-off judges clock
+# slew at TT on its own extraction).
+set slews {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if { $pin ne "" } {
+    lappend slews [list [get_property $pin slew_max] [$inst getName] [[[$inst findITerm CLK] getNet] getName]]
+  }
+}
+puts "Register clock pins with the most slew (slowest loaded corner):"
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+  lassign $entry slew name net
+  puts [format "  %7.1f ps  %s on %s" $slew $name $net]
+}
+
 # ---------------------------------------------------------------- fill and write
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -429,10 +429,11 @@ if { $clock_plan ne "" } {
 # limit is 60 ps at TT), while the repair below keeps every clock net as it
 # is. With ECO_CLOCK_SLEW set (ps at the slow corner), each clock net that
 # drives only registers and reaches that slew at one of them is split: its
-# registers are grouped along the row direction into spans of at most
-# ECO_CLOCK_SPAN um, and each group gets a buffer of the net's own driver
-# cell at its centre, so that every register of the leaf keeps the same
-# number of stages.
+# registers are grouped by place (clock_groups.tcl) into groups whose
+# bounding box has a half perimeter of at most ECO_CLOCK_SPAN um, and each
+# group gets a buffer of the net's own driver cell at the box's centre, so
+# that every register of the leaf keeps the same number of stages.
+source $::env(FLOW_COMMON)/clock_groups.tcl
 proc eco_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -496,37 +497,14 @@ if { $clock_slew > 0 } {
   foreach entry $leaves {
     lassign $entry net driver loads worst
     set cell [[[$driver getInst] getMaster] getName]
-    set sorted [lsort -integer -index 1 [lmap iterm $loads {
-      list $iterm [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1]
-    }]]
-    set groups {}
-    set group {}
-    set first 0
-    foreach entry2 $sorted {
-      lassign $entry2 iterm x y
-      if { [llength $group] > 0 && $x - $first > $clock_span * $dbu } {
-        lappend groups $group
-        set group {}
-      }
-      if { [llength $group] == 0 } {
-        set first $x
-      }
-      lappend group $entry2
-    }
-    lappend groups $group
+    set items [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
+    set groups [clock_groups $items [expr { round($clock_span * $dbu) }]]
     set index 0
     foreach group $groups {
-      set pins {}
-      set sx 0
-      set sy 0
-      foreach entry2 $group {
-        lassign $entry2 iterm x y
-        lappend pins [eco_pin $iterm]
-        incr sx $x
-        incr sy $y
-      }
-      set cx [expr { double($sx) / [llength $group] / $dbu }]
-      set cy [expr { double($sy) / [llength $group] / $dbu }]
+      lassign $group gx gy members
+      set pins [lmap iterm $members { eco_pin $iterm }]
+      set cx [expr { double($gx) / $dbu }]
+      set cy [expr { double($gy) / $dbu }]
       set name "[$net getName]_split$index"
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
         -buffer_name ${name}_buf -net_name $name
