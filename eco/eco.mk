@@ -45,12 +45,15 @@ ECO_REPAIR_STEPS  = $(1) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
                     $(1) ECO_OUTPUT=6_0_eco_repair RUN_SCRIPT=flow/common/route_finish.tcl \
                       RUN_LOG_NAME_STEM=eco_repair_finish $(RUN) && \
                     $(1) RUN_SCRIPT=eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish $(RUN)
-# The lane's ECO splits clock leaves that reach more than 60 um, and sizes
-# up the buffers whose loads pass 288 ps (90% of the limit) on the extracted
-# wires after the repair (eco.tcl, eco_repair.tcl).
+# The lane's ECO splits clock leaves that reach more than 60 um or whose
+# registers read more than 55 ps of clock slew at SS on the raised rules'
+# extraction (sign-off's limit is 60 ps at TT, where the frozen lane's
+# register clock pins read 0.95 of their SS slew), and sizes up the buffers
+# whose loads pass 288 ps (90% of the limit) on the extracted wires after
+# the repair (eco.tcl, eco_repair.tcl).
 LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
                     MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc' \
-                    ECO_LEAF_SPAN=60 ECO_UPSIZE_SLEW=288
+                    ECO_LEAF_SPAN=60 ECO_LEAF_SLEW=55 ECO_UPSIZE_SLEW=288
 
 $(LANE_ECO_RESULTS)/6_0_eco_place.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)
