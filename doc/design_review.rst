@@ -751,3 +751,41 @@ following faults. Both are fixed on main and covered by a testbench run.
        fix it gives grade 2 and ``err_pow`` 65535 from record 96, the
        first of the new RB; it passes after it. Run record "Gain unit
        saturation repair and layout".
+
+6 Layout after release 1.0
+==========================
+
+The kit-update ECO of the lane widened by the gain unit repair showed the
+following fault in its clock-net split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - ID
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - L-48
+     - The ECO's clock-net split moved every register of a net that lay
+       more than 30 um from its driver to one new buffer at their centre.
+       On ``clknet_3_4__leaf_clk_lane_regs`` those registers stood in two
+       groups (y = 140 um and y = 52 to 57 um), so the buffer stood between
+       them, 65 um from ``cap_write`` and ``op_tag[39]``, whose clock slew
+       was 90.9 ps at TT against 60. The top's repair round grouped its
+       split registers along x only, with the same weakness in y. A
+       register that lies within 30 um of its driver but reads much slew
+       was not split at all.
+     - The registers that leave a net are grouped by place, bottom-up while
+       a group's bounding box has a half perimeter of at most the span
+       (``clock_groups.tcl``), and each group gets its own buffer of the
+       driver's cell at its box's centre, so that none lies farther than
+       half the span from its buffer; the top's round uses the same
+       grouping. The lane's ECO also moves a register whose clock slew
+       passes 55 ps at SS on the raised extraction.
+     - ``make test-clock-groups`` (in CI): the grouping keeps every
+       register within half the span on the eight registers of the failed
+       split and on 500 random draws, and the same bound rejects the old
+       split (66.4 um). The lane ECO's rebuild: run record "Gain unit
+       saturation repair and layout", section 4.5. The top's round: open,
+       since the top has not been laid out with it.

@@ -25,6 +25,14 @@ build, ``make check-flat-timing`` on their outputs, and the hand-off views
 that ``make views`` wrote from its routed databases. Figures of the
 kit-update ECO design name their own runs.
 
+Release 1.0 (commit e53acf1) is the last design whose four levels are laid
+out and signed off. Main holds the gain unit repair of design review L-45
+to L-47, which changes the top's gain unit and the lane's weight update
+and widens the lane to 64.368 x 170.37 um. Of main, only the frozen lane is
+signed off (README); its top and the kit-update ECO of both levels are not,
+so the top's figures below are release 1.0's and the lane's outline and
+views differ from it.
+
 2 Ports and budgets
 ===================
 

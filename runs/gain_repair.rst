@@ -508,3 +508,61 @@ the new buffer went to the centre of all eight, 65 um from ``cap_write`` and
 net read 64.3 to 64.9 ps. The split must group the far registers by place
 before it places a buffer; that rebuild has not run. The failed run's
 figures are not in ``runs/signoff.csv``.
+
+4.5 Kit-update ECO with grouped splits
+--------------------------------------
+
+The split now groups the registers that leave a net by place (design
+review L-48, commit 98a1bfc), and the lane's ECO also moves a register
+whose clock slew passes 55 ps at SS on the raised extraction (commit
+f3f47f3).
+
+The lane was rebuilt from an empty build folder on a replaced machine
+(``make NUM_CORES=8 lane-abstract``, 2026-12-30 22:33 to 2026-12-31 01:35).
+Its synthesized netlist is the same file (md5 c213d1e8...); its tree
+stage's database has another checksum than the signed-off build's
+(``4_1_cts`` 1a95b560... against 5a032b6c...). The lane's recorded sign-off
+run on it (``signoff run signoff/bwca_lane.toml --record``, 2026-12-31)
+gave::
+
+    SIGNOFF PASS bwca_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+and wrote every figure of ``runs/signoff.csv`` as it stood (setup +11.13 ps
+at SS, hold +9.59 ps at FF, wire length 163,190 um).
+
+The register clock pins of that frozen lane, extracted with the kit
+update's raised rules, read at most 67.8 ps at SS and 64.5 ps at TT
+(``scripts/clock_slew_probe.tcl``, one corner a session, 1,439 pins). Pins
+over 55 ps at SS: two on ``clknet_3_6__leaf_clk_lane_regs`` (67.6 um from
+their driver; 67.8 and 67.3 ps at SS, 64.5 and 63.9 ps at TT), five on
+``clknet_3_0__leaf`` (up to 78.8 um), two on ``clknet_3_4__leaf`` (64.4
+um), two on ``clknet_3_4_0__13970_`` (61.8 um) and one on
+``clknet_leaf_12__13976_``, 57.7 um from its driver and so within the span,
+at 63.6 ps at SS and 59.1 ps at TT. The next pin reads 40.9 ps at SS. TT
+read 0.95 of SS on these pins, so 55 ps at SS leaves about 8 ps below the
+limit at TT.
+
+The ECO stage of ``make NUM_CORES=8 eco-lane`` (2026-12-31, commit
+f3f47f3) replaced 3,708 banned instances and split five clock nets, each
+group on a new BUFx24 at its centre::
+
+    clknet_3_0__leaf_clk_lane_regs (78.8 um, 64.4 ps at SS): 6 registers to eco_leaf_0
+    clknet_3_6__leaf_clk_lane_regs (67.6 um, 67.8 ps): 2 registers to eco_leaf_1
+    clknet_3_4__leaf_clk_lane_regs (64.4 um, 63.1 ps): 2 to eco_leaf_2, 6 to eco_leaf_3
+    clknet_leaf_12__13976_ (57.7 um, 63.5 ps): 1 register to eco_leaf_4
+    clknet_3_4_0__13970_ (61.8 um, 64.9 ps): 2 registers to eco_leaf_5
+
+The net of the failed split now has two buffers, one for each group of
+registers. The stage's reroute (9,030 nets: 90 clock nets, 5,717 signal
+nets touched and 3,223 beside them) ran its global route's extra
+iterations to the end with congestion allowed, and its detailed route
+counted 14,601 markers after the first pass. That run was stopped in the
+detailed route's optimization passes with the session (2026-12-31 04:1x),
+so the ECO's repair, views, ``eco_check.py`` and recorded sign-off run
+have not run on it. The lane's kit-update ECO of main is not signed off.
+
+The top's floorplan and placement ran beside it from the rebuilt lane's
+abstract (``make NUM_CORES=6 top-place``, 2026-12-31): repair after global
+placement took setup at SS from -265.5 ps on 960 endpoints (the worst into
+``u_gain.u_div.divisor[39]``) to +0.8 ps, with 409 cells resized and 24
+buffers inserted. The top's layout has not run further.

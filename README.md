@@ -73,26 +73,25 @@ so the starting utilization of the outline fixed at RTL freeze rises above
 the 52% within one point that the floorplan check holds (pending rows of
 `check_floorplan` and `check_outline` in `signoff/pending`). The lane's
 channel is 4.32 um wider (die 64.368 x 170.37 um), since the repair's
-cells and hold buffers overflowed global routing in the old one. The guard
-bits leave the lane as it was: its synthesized netlist is the same file, and
-its routed layout and recorded sign-off stand (SIGNOFF PASS, 27 passed;
-setup +11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`, run again
-2026-12-30 with the same figures). The widened lane's kit-update ECO failed
-its recorded sign-off run on clock slew (82.5 ps at TT on one clock leaf,
-against 60) and on two signal pins (345 and 327 ps at SS, against 320);
-the ECO now splits clock nets that reach beyond 60 um and sizes up buffers
-whose loads pass 288 ps on the extracted wires. Rebuilt so, it passes
-electrical but still fails clocks (90.9 ps at TT on two registers that the
-split left 65 um from its new buffer; run record, section 4.4), so the lane
-ECO is not signed off. The top's synthesized netlist has 65,989 cells, 11 under
-the size check's limit of 66,000, and its placement met setup (+0.8 ps after
-repair, from -265.5 ps). The top's layout runs by `make signoff
-SIGNOFF_ARGS=--record` in one build folder; its route chain, its kit-update
-ECO and their recorded sign-off runs have not ended. Until they have, main is not signed off, and
-the figures below are release 1.0's. The layouts of the first repair and
-of the second one before the guard bits were stopped in the top's repair
-round and tree stage and are replaced by this one (run record, sections 2
-and 3.4).
+cells and hold buffers overflowed global routing in the old one.
+
+**Main is not signed off as a whole.** Of its four levels, only the
+frozen lane is: its recorded sign-off run gives SIGNOFF PASS (27 passed;
+setup +11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`), last run on
+a rebuild from an empty build folder on 2026-12-31 with the same figures
+(run record "Gain unit saturation repair and layout", section 4.5). The
+lane's kit-update ECO, the frozen top and the top's ECO are not signed
+off: the ECO's clock-net split now groups the registers that leave a net
+by place and also moves registers over 55 ps of clock slew at SS (design
+review L-48), and the rebuild of the lane's ECO with it was stopped in its
+reroute, before its repair, views, ECO check and sign-off run. The top's
+synthesized netlist has 65,989 cells, 11 under the size check's limit of
+66,000, and its placement meets setup (+0.8 ps after repair, from -265.5
+ps; `make top-place`, 2026-12-31); its clock tree, routes, repair passes,
+kit-update ECO and their sign-off runs have not run. The last finished and
+signed-off layout of all four levels is release 1.0 at commit e53acf1,
+which does not have the gain unit repair, and the figures below are
+release 1.0's.
 
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
