@@ -556,13 +556,15 @@ The net of the failed split now has two buffers, one for each group of
 registers. The stage's reroute (9,030 nets: 90 clock nets, 5,717 signal
 nets touched and 3,223 beside them) ran its global route's extra
 iterations to the end with congestion allowed, and its detailed route
-counted 14,601 markers after the first pass. That run was stopped in the
-detailed route's optimization passes with the session (2026-12-31 04:1x),
+counted 14,601 markers after its first pass, 1,050 after the next and
+none after the ninth (``The ECO route ends with 0 markers``, 02:27 to
+04:15). The run was stopped there with the session, as its repair began,
 so the ECO's repair, views, ``eco_check.py`` and recorded sign-off run
-have not run on it. The lane's kit-update ECO of main is not signed off.
+have not run. The lane's kit-update ECO of main is not signed off.
 
 The top's floorplan and placement ran beside it from the rebuilt lane's
 abstract (``make NUM_CORES=6 top-place``, 2026-12-31): repair after global
 placement took setup at SS from -265.5 ps on 960 endpoints (the worst into
 ``u_gain.u_div.divisor[39]``) to +0.8 ps, with 409 cells resized and 24
-buffers inserted. The top's layout has not run further.
+buffers inserted. Its tree stage was stopped with the session, and the
+top's layout has not run further.

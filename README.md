@@ -83,8 +83,9 @@ a rebuild from an empty build folder on 2026-12-31 with the same figures
 lane's kit-update ECO, the frozen top and the top's ECO are not signed
 off: the ECO's clock-net split now groups the registers that leave a net
 by place and also moves registers over 55 ps of clock slew at SS (design
-review L-48), and the rebuild of the lane's ECO with it was stopped in its
-reroute, before its repair, views, ECO check and sign-off run. The top's
+review L-48), and the rebuild of the lane's ECO with it was stopped after
+its reroute (0 router markers), before its repair, views, ECO check and
+sign-off run. The top's
 synthesized netlist has 65,989 cells, 11 under the size check's limit of
 66,000, and its placement meets setup (+0.8 ps after repair, from -265.5
 ps; `make top-place`, 2026-12-31); its clock tree, routes, repair passes,
