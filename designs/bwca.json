@@ -74,7 +74,7 @@
       "+test=malformed",
       "+test=reset_stream",
       "+test=reset_core",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+1",
       "+test=reset_sweep",
       "+test=low_lambda"
     ]

@@ -143,8 +143,8 @@ it stood, and each is fixed in the specification.
      - serious
      - The clock enables are held high during a core reset and for 8 cycles
        after it.
-     - ``reset_both`` from random start states; gate-level runs from random
-       and all-ones states.
+     - ``reset_both`` from an all-ones start on the RTL; gate-level runs
+       from random and all-ones starts.
    * - R2-3
      - One configuration packet reaches only the buffer being filled, so
        alternate RBs run on defaults.

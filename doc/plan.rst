@@ -1158,6 +1158,12 @@ period from ``+period_ns``, and ``clk_stream`` runs at 2.0 ns with a phase
 drawn from ``+seed`` and the run's name. ``scan_en``, ``test_mode`` and
 ``scan_in`` are held at 0. Every run starts from both resets, and the checks
 below are active from the assertion of the first reset to the end of the run.
+Variables without a start value, in the design, the macro models and the
+testbench, start at zero in every run but the top's ``reset_both``, which
+starts them at all ones (the simulator's ``+verilator+rand+reset+1``); the
+lane's sign-off configuration runs ``reset_both`` from zero. A constant field
+of a record that the design never writes, such as header bits 31:26
+(interface description, section 3), then reads as ones there.
 
 =================  ==========================================================
 Check              Rule
@@ -1230,12 +1236,13 @@ reset_core    core reset with two beats of a record sent and the      DR-6, DR-8
               restarted. A core reset while idle follows, then two
               RBs back to back with a core reset inside the second's
               final-weight burst, whose records must never leave.
-reset_both    initial resets in random order and gap, then both       DR-7, DR-8, R2-2
-              resets (core first, in the first fill), both resets
-              (stream first), core alone and stream alone, each at a
-              random beat of a random record while the third RB
-              fills. Traffic restarts after each, and its records
-              are checked before the next reset.
+reset_both    from an all-ones start, initial resets in random        DR-7, DR-8, R2-2
+              order and gap, then both resets (core first, in the
+              first fill), both resets (stream first), core alone
+              and stream alone, each at a random beat of a random
+              record while the third RB fills. Traffic restarts
+              after each, and its records are checked before the
+              next reset.
 reset_sweep   core and then stream resets in each ``clk_core`` and    DR-7, DR-8, R2-1
               each ``clk_stream`` cycle of a beat entering the
               ingest FIFO (14 each), stream resets in each cycle of

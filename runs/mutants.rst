@@ -150,7 +150,56 @@ lane    105 ``bwca_lane.sv:132``,             context 0 loads ``gain_in`` at    
                                               10
 ======  ====================================  ==================================  ==================================================
 
-5 Open points
+5 A header field that the design never writes
+=============================================
+
+One fault outside the sign-off draws deletes the write of header bits 31:26
+(interface description, section 3: zero) at the start of a record, line 195
+of ``bwca_record.sv`` (``header[31:26] <= 6'd0;``). Nothing else writes those
+bits and the header register has no reset, so they keep their start value
+for ever. Every run of the testbench started its variables at zero, where the
+fault changes no port value, and the top's bench check passed on the faulty
+RTL (``signoff run signoff/bwca.toml --only design,bench``, 2026-12-31: bench
+16 of 16).
+
+The top's ``reset_both`` run now starts every variable without a start value,
+in the design, the macro models and the testbench, at all ones
+(``+verilator+rand+reset+1`` in its plusargs in the top's design
+description). Any constant field that the design forgets to write then shows
+in the first record. The runs with a zero start stay as they were, so a field
+that must read one and is never written still shows there. Gate-level
+simulation appends its own start options after the run's, and the simulator
+takes the last one given (on the faulty build, ``conform`` with
+``+verilator+rand+reset+1 +verilator+rand+reset+0`` passes and with the two
+swapped fails), so its three random starts and its all-ones start are
+unchanged. Gate-level simulation was not run for this change.
+
+The RTL without the fault passes every one of the twelve runs from all ones
+and from a random start (``+verilator+rand+reset+2``, seed 1), each run by
+hand on the sign-off build. With the fault, the top's bench check fails
+(``signoff run signoff/bwca.toml --only design,bench``, 2026-12-31, on a copy
+of the repository with that line deleted):
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed
+           fail run/test=reset_both,verilator+rand+reset+1: BENCH FAIL 5 error(s) in test reset_both
+   ERROR 19806.407 ns workload record 0 (RB 0 element 0) beat 0: expected 0000000000000a01 got 00000000fc000a01
+
+Every record-giving run fails the same way from all ones when run by hand on
+the faulty RTL (``workload``, ``from_idle``, ``config``, ``backpressure``,
+``conform``, ``malformed``, ``reset_stream``, ``reset_core``,
+``reset_sweep``, ``low_lambda``); ``idle`` gives no record and passes.
+
+On the RTL without the fault, CI's sign-off checks of the top
+(``signoff run signoff/bwca.toml --only lock,design,bench,coverage,mutants
+-j 4``, 2026-12-31) pass: bench 16 of 16, lines 100 %, branches 98.75 %
+(633 of 641), mutants 29 of 30 and 18 of 20, with the same three survivors
+(2, 100 and 106) as before. The lane's own sign-off
+configuration still runs ``reset_both`` from zero; the record module is not
+in the lane.
+
+6 Open points
 =============
 
 Gate-level simulation was not run for this record, so the ready-edge rule has
