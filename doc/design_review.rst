@@ -786,6 +786,6 @@ following fault in its clock-net split.
      - ``make test-clock-groups`` (in CI): the grouping keeps every
        register within half the span on the eight registers of the failed
        split and on 500 random draws, and the same bound rejects the old
-       split (66.4 um). The lane ECO's rebuild: run record "Gain unit
-       saturation repair and layout", section 4.5. The top's round: open,
+       split (66.4 um). The lane ECO's rebuilds: run record "Gain unit
+       saturation repair and layout", sections 4.5 and 4.6. The top's round: open,
        since the top has not been laid out with it.

@@ -50,10 +50,12 @@ ECO_REPAIR_STEPS  = $(1) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
 # extraction (sign-off's limit is 60 ps at TT, where the frozen lane's
 # register clock pins read 0.95 of their SS slew), and sizes up the buffers
 # whose loads pass 288 ps (90% of the limit) on the extracted wires after
-# the repair (eco.tcl, eco_repair.tcl).
+# the repair (eco.tcl, eco_repair.tcl). The ECO, its reroute and its
+# repair run at 12 threads, as the top's repair rounds do, whatever count
+# the make is given, so that they repeat exactly.
 LANE_ECO_STAGE    = $(LANE_ECO) ECO_START=$(LANE_RESULTS)/6_final.odb ECO_SDC=$(LANE_RESULTS)/6_final.sdc \
                     MARGIN_SDCS='flow/sdc/bwca_lane_func.sdc flow/sdc/bwca_lane_shift.sdc' \
-                    ECO_LEAF_SPAN=60 ECO_LEAF_SLEW=55 ECO_UPSIZE_SLEW=288
+                    ECO_LEAF_SPAN=60 ECO_LEAF_SLEW=55 ECO_UPSIZE_SLEW=288 NUM_CORES=12
 
 $(LANE_ECO_RESULTS)/6_0_eco_place.odb: $(LANE_RESULTS)/6_final.odb $(KIT_UPDATE)/banned.tsv $(ECO_SCRIPTS)
 	$(LANE_ECO_STAGE) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(RUN)

@@ -568,3 +568,48 @@ placement took setup at SS from -265.5 ps on 960 endpoints (the worst into
 ``u_gain.u_div.divisor[39]``) to +0.8 ps, with 409 cells resized and 24
 buffers inserted. Its tree stage was stopped with the session, and the
 top's layout has not run further.
+
+4.6 Kit-update ECO at twelve threads
+------------------------------------
+
+The machine was replaced again, and the build folder started empty. The
+lane was rebuilt (``make NUM_CORES=8 lane-abstract``, 2026-12-31 20:45 to
+2027-01-01 00:14). Its synthesized netlist (md5 c213d1e8...) and its tree
+stage's database (``4_1_cts`` 1a95b560...) are the files of the rebuild of
+section 4.5; its final database is ``6_final.odb`` md5 f2a43a78.... Its
+recorded sign-off run (``signoff run signoff/bwca_lane.toml --record``,
+2027-01-01 00:22 to 00:29) gave::
+
+    SIGNOFF PASS bwca_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+and wrote every figure of ``runs/signoff.csv`` as it stood (setup +11.13 ps
+at SS, hold +9.59 ps at FF, wire length 163,190 um).
+
+The lane's ECO, its reroute and its repair now run at 12 threads whatever
+count the make is given (``eco/eco.mk``), as the top's repair rounds do.
+``make NUM_CORES=8 eco-lane`` (2027-01-01, from 00:12) replaced the same
+3,708 banned instances and split the same five clock nets into the same
+six groups as the 8-thread run of section 4.5, and its reroute of the same
+9,030 nets counted the same markers pass by pass: 14,601, 1,050, 539, 183,
+82, 17, 19, 9 and 0 (``The ECO route ends with 0 markers``, 00:18 to 01:55,
+1 h 38 min against 1 h 48 min at 8 threads).
+
+Its repair (from 01:55) read the rerouted lane with the raised rules at
+setup -113.0 ps and hold -21.2 ps in its first report, buffered
+34 nets over the slew limit, took setup from -92.9 ps on 18 endpoints to
++24.0 ps by two resized cells, hold from -21.2 ps to +3.6 ps by 5 hold
+buffers, and after legalization setup from -24.4 ps on 11 endpoints to
++27.1 ps by two more, and sized one BUFx16f driver whose load passed 288 ps
+up to BUFx24. Its route counted 2,843, 324, 197, 18 and 0 markers (to
+02:27), and the run was stopped with the session in the clean-up routes
+that follow. The ECO's repair route, views,
+``eco_check.py`` and recorded sign-off run have not run, so the lane's
+kit-update ECO of main is still not signed off.
+
+The top's placement was run again beside it (``make NUM_CORES=6
+top-place``, 2027-01-01 00:14 to 00:57) and came out as in section 4.5:
+setup at SS from -265.5 ps on 960 endpoints to +0.837 ps after repair
+(409 cells resized, 24 buffers inserted, 7 removed), and -15.3 ps after
+detailed placement in the stage's own report. Its tree stage (``make
+NUM_CORES=6 top-cts``, from 00:58) was stopped with the session before it
+ended.

@@ -78,21 +78,21 @@ cells and hold buffers overflowed global routing in the old one.
 **Main is not signed off as a whole.** Of its four levels, only the
 frozen lane is: its recorded sign-off run gives SIGNOFF PASS (27 passed;
 setup +11.1 ps at SS, hold +9.6 ps at FF; `runs/signoff.csv`), last run on
-a rebuild from an empty build folder on 2026-12-31 with the same figures
-(run record "Gain unit saturation repair and layout", section 4.5). The
+a rebuild from an empty build folder on 2027-01-01 with the same figures
+(run record "Gain unit saturation repair and layout", section 4.6). The
 lane's kit-update ECO, the frozen top and the top's ECO are not signed
-off: the ECO's clock-net split now groups the registers that leave a net
-by place and also moves registers over 55 ps of clock slew at SS (design
-review L-48), and the rebuild of the lane's ECO with it was stopped after
-its reroute (0 router markers), before its repair, views, ECO check and
-sign-off run. The top's
-synthesized netlist has 65,989 cells, 11 under the size check's limit of
-66,000, and its placement meets setup (+0.8 ps after repair, from -265.5
-ps; `make top-place`, 2026-12-31); its clock tree, routes, repair passes,
-kit-update ECO and their sign-off runs have not run. The last finished and
-signed-off layout of all four levels is release 1.0 at commit e53acf1,
-which does not have the gain unit repair, and the figures below are
-release 1.0's.
+off: the ECO's clock-net split groups the registers that leave a net by
+place and also moves registers over 55 ps of clock slew at SS (design
+review L-48), and the last rebuild of the lane's ECO with it (at 12
+threads) rerouted with 0 router markers, repaired setup and hold and
+routed its repair with 0 markers, and was stopped after that, before its
+views, ECO check and sign-off run. The top's synthesized netlist has 65,989 cells, 11 under the
+size check's limit of 66,000, and its placement meets setup (+0.8 ps after
+repair, from -265.5 ps; `make top-place`, 2027-01-01); its clock tree,
+routes, repair passes, kit-update ECO and their sign-off runs have not
+run to their end. The last finished and signed-off layout of all four
+levels is release 1.0 at commit e53acf1, which does not have the gain
+unit repair, and the figures below are release 1.0's.
 
 **Release 1.1**, a power and area recovery, is deferred. Its work so far
 (the top memories' clock gates, the lane's shallow tree, chains ordered by
